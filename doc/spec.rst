@@ -1,0 +1,440 @@
+Pacer specification
+===================
+
+The pacer is the transmit pacing scheduler of the 400G SmartNIC. It keeps the
+next departure time of each of 16,384 flows and hands the transmit scheduler
+the earliest flow whose time has come. We build it as four identical tree
+slices (``pacer_slice``, one hardened partition placed four times) and a top
+(``pacer``) on ASAP7 at 800 MHz, with 44 SRAM macros and about 113,000 placed
+cells in all.
+
+Software and the transmit scheduler talk to the top through commands. The top
+keeps each flow's interval code and last departure in the flow table, works
+out the next departure time and sends the owning slice one op. Each slice keeps
+a radix tree of departure times whose root is its successor. The top compares
+the four successors against ``now`` and moves the earliest eligible one into
+the departure queue. Everything seen at the ports and registers, with the
+formats, the command effects and the outcome of colliding requests, is given
+in *Pacer interface*. This note covers the structure behind it and the
+physical plan.
+
+Data structures
+---------------
+
+A flow ID is 14 bits. Bits [1:0] select the slice and bits [13:2] are the
+index inside it, so consecutive flows spread over the four slices. Times are
+27 bits in 4 ns ticks and every comparison is modulo 2^27.
+
+Each slice keeps an 8-way radix tree over its 4,096 indices. A child entry
+holds an occupancy bit, the minimum time in the child's subtree and the
+position of that minimum inside the subtree. The position lets the successor
+carry its flow index without a walk down the tree, which would cost two more
+macro reads for every departure.
+
+=====  =====  ==============================  ==========  ========================  =============  =============
+level  words  child entry                     word bits   storage                   word index     slot
+=====  =====  ==============================  ==========  ========================  =============  =============
+leaf   512    occupancy, time                 224         8 x ``fakeram_256x64``    ``idx[11:3]``  ``idx[2:0]``
+L1     64     occupancy, min, 3-bit position  248 of 256  1 x ``fakeram7_64x256``   ``idx[11:6]``  ``idx[5:3]``
+L2     8      occupancy, min, 6-bit position  272         flops (1,792 + 384 bits)  ``idx[11:9]``  ``idx[8:6]``
+root   1      occupancy, min, 9-bit position  296         flops                     none           ``idx[11:9]``
+=====  =====  ==============================  ==========  ========================  =============  =============
+
+The root minimum with its 12-bit position is the successor.
+
+The new memory release has no 256x128 single-port macro, so the leaf level is
+rebanked onto eight 256x64 macros as two banks of four lanes. ``idx[11]``
+selects the bank and ``idx[10:3]`` is the macro address. Lane k holds children
+2k and 2k+1 in bits [55:0] of its word, and bits [63:56] are unused. Both
+children of a pair come out of one macro, so the pair compare sits beside the
+lane and only four 29-bit pair results (occupancy, minimum, winning child)
+travel to the middle of the slice.
+
+The top keeps the flow table in eight ``fakeram7_2048x39`` macros. The word is
+``{interval[11:0], last[26:0]}``, the macro is ``flow[4:2]`` and the address
+is ``{flow[13:5], flow[1:0]}``. Consecutive flow IDs therefore spread over all
+eight macros.
+
+At ``FLOWS_PER_SLICE`` = 2048 the flow ID is 13 bits, each slice has one leaf
+bank (four macros), and the flow table has four macros of 2,048 words. Every
+width and count is derived from the parameter.
+
+Slice pipeline
+--------------
+
+Each memory level reads on one edge and writes on the next. An op registered
+at edge E0 reads the leaf at E1 and writes it at E2, reads L1 at E3 and writes
+it at E4, and so on. With one op every two cycles every level is busy on every
+edge, and each read-modify-write ends before the next op reads the same level.
+No forwarding is needed between ops at any level. The price is that the path
+from a macro's data output through the bank select and merge back to its write
+data must close in one cycle and cannot be pipelined.
+
+=====  ===================================================================  ==================================
+cycle  work                                                                 registered at
+=====  ===================================================================  ==================================
+0      op register drives the leaf address and bank enable                  E1, leaf read
+1      leaf data, bank select, op applied to the slot (set, clear,          E2, leaf write and pair results
+       ``clear_if`` equality, ``age`` modulo compare and select), write
+       back to the lane that holds the slot, pair compare
+2      two compare stages give the leaf node minimum and position,          E3, L1 read
+       L1 address driven
+3      L1 data, merge of the leaf node result, write back, first compare    E4, L1 write
+4      two compare stages give the L1 node minimum                          E5
+5      L2 word select, merge, write, first compare                          E6, L2 write
+6      two compare stages give the L2 node minimum                          E7
+7      root merge, write, first compare                                     E8, root write
+8      two compare stages give the root minimum                             E9, successor and ``op_done``
+=====  ===================================================================  ==================================
+
+The ``age`` compare and the ``clear_if`` equality sit in cycle 1 with the bank
+select and merge. The macro timing of cycles 1 and 3 rests on the
+typical-only SRAM models and is an estimate until the first routed slice.
+
+After reset the slice writes zeros to every leaf and L1 word in 256 cycles,
+all nine macros in parallel, and clears the occupancy bits of L2 and the root.
+``op_ready`` is low until the sweep ends.
+
+Latency against the 13-cycle bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The requirements bound the time from an op registered at the slice input to
+the updated successor at its output at 13 cycles. The pipeline above takes 9,
+which leaves 4 spare cycles. They are kept for registers that the floorplan
+shows to be needed, such as one between the lane strips and the leaf minimum
+stage in the middle of the slice. A spare register may only go between levels.
+A register inside a level's read-modify-write loop would split its read and
+write onto non-adjacent edges and halve the op rate, so the macro wire of
+cycles 1 and 3 cannot be absorbed this way.
+
+Top units
+---------
+
+=================  ==========================================================================
+unit               job
+=================  ==========================================================================
+command stage      registers ``cmd_*``, decodes the opcode, rejects and counts bad commands
+flow table         eight macros behind one wrapper, one read-modify-write per command,
+                   the scrubber and the init sweep
+next departure     ``max(now, last) + ((length x interval) >> S)``, pipelined 16 x 12
+                   multiplier, clamp to ``now + QUARTER``
+slice issue        one op queue per slice, ``clear_if`` entered at the head, one op per
+                   slice every two cycles
+successor select   four successor registers, eligibility, earliest wins, pick blocking
+departure queue    8 entries of 48 bits in flops
+timebase           ``timebase`` registered at the port and distributed as ``now``
+APB                registers in the ``pclk`` domain and the handshake to the main domain
+=================  ==========================================================================
+
+Flow table
+~~~~~~~~~~
+
+The flow table runs on a free-running phase bit. Reads use one global parity
+and writes the other, so a command waits at most one cycle for its read slot,
+and a read and a write never meet on one single-port macro. Every opcode
+writes its word at the same depth, so writes land in command order. A
+``cancel`` passes through the same stages and writes its word back unchanged,
+so its op cannot overtake the op of an earlier ``schedule``. The whole 39-bit
+word of every write still in flight is forwarded to a later command for the
+same flow.
+
+The scrubber walks each macro in address order on read slots that no command
+uses. It passes over a word while a command for that flow is in flight, so it
+never writes back a stale ``last`` over a command's. When it ages a word and
+the flow's slice queue cannot take the ``age`` op, the word is left as it is
+and the walker stays on it. A macro that has had no free read slot for 2^14
+cycles gives the next command slot to its scrubber, which can only happen when
+all traffic goes to that one macro.
+
+After a main reset the init sweep writes every word to ``{0, now - AGE_LAG}``.
+It uses every cycle of every macro, since no command reads during the sweep,
+and takes 2,048 cycles.
+
+Slice issue
+~~~~~~~~~~~
+
+Each slice has a queue of at least four ops plus room for every command in
+flight between the command stage and the queue. Because the target slice is
+not known until ``cmd_data`` has been decoded, the registered ``cmd_ready``
+is high only when every slice queue has room for every command in flight plus
+one. The 0.5 ns budgets on both sides of the command port leave no room for a
+combinational ready. The queue absorbs the departure deletes, which enter at
+the head and would otherwise take one slice slot in five and stall the command
+pipeline.
+
+Successor select
+~~~~~~~~~~~~~~~~
+
+The top holds the four slice successors in registers, marks each eligible when
+it is valid and not later than ``now``, and picks the earliest eligible
+unblocked one, the lower slice on a tie. The pick writes the departure queue
+and enters ``clear_if`` at the head of that slice's queue. The four-way
+compare is one of the top's known timing risks, and the successor select
+sits under slices 1 and 2 to keep the four ``succ_*`` buses short.
+
+A slice is blocked from picks in two cases:
+
+- The top counts ops in flight per slice and keeps the slice blocked from a
+  pick until the ``op_done`` of that pick's own ``clear_if``. Until then the
+  successor registers can still show the departed flow, and an earlier op's
+  ``op_done`` must not unblock it.
+- From the moment an ``age`` op is queued for the slice until its
+  ``op_done`` the slice is also blocked, and no ``age`` op is queued between a
+  pick and the issue of its ``clear_if``. An ``age`` that lands between a pick
+  and its ``clear_if`` would change the stored time, the ``clear_if`` would
+  then miss, and the flow would depart twice.
+
+APB
+~~~
+
+``CTRL`` and ``STATUS`` live in the ``pclk`` domain. The main domain holds a
+copy of ``CTRL.dep_enable``, the counters and the ``now`` snapshot, and the
+handshake carries writes of ``CTRL`` one way and main-domain read data the
+other. It uses request and acknowledge toggles through two-flop synchronizers
+with the data held stable while a toggle is in flight.
+
+Thresholds
+----------
+
+Every stored time must stay within half a wrap (2^26 ticks) of every other and
+of ``now``, or the modulo comparison gives the wrong order and a due flow can
+read as far in the future and hide every flow behind it in its slice. We keep
+future times at most a quarter wrap ahead and due times at most a quarter wrap
+behind.
+
+=================  ==========  ===========================================================
+constant           value       reason
+=================  ==========  ===========================================================
+``QUARTER``        2^25 ticks  furthest a stored time may lie ahead of ``now``
+``AGE_THRESHOLD``  2^24 ticks  a ``last`` further behind is aged, half of the room behind
+``AGE_LAG``        2^23 ticks  aged times sit this far behind ``now``
+walk period        < 2^24      ticks between visits of one word, keeps due leaves in range
+``S``              8           interval code in 1/256 tick per byte
+=================  ==========  ===========================================================
+
+- A leaf's time is never earlier than its flow's ``last``. ``schedule`` and
+  ``set_time`` write both to the same value, and ``config`` and the scrubber
+  only move ``last`` to ``now - AGE_LAG`` and raise a leaf that lies behind.
+  A due leaf is therefore at most ``AGE_THRESHOLD`` plus one walk period
+  behind ``now``, which is under ``QUARTER`` while the walk period stays
+  under 2^24 ticks.
+- ``AGE_LAG`` is half of ``AGE_THRESHOLD`` so that an aged word is not aged
+  again for another 2^23 ticks. This limits the scrubber to one ``age`` op per
+  flow per 33.5 ms, and with it the time that slices spend blocked by ages.
+- ``set_time`` is clamped to no earlier than ``now - AGE_THRESHOLD``, the
+  point where aging starts, and no later than ``now + QUARTER``, so an
+  explicit time never starts outside the window.
+- ``config`` writes ``last = now - AGE_LAG`` rather than ``now``. The next
+  ``schedule`` gets the same base either way, and software that keeps
+  reconfiguring a waiting flow would otherwise keep ``last`` fresh while the
+  leaf itself fell behind unseen. The ``age`` op that ``config`` sends
+  refreshes the leaf as well.
+- The walk of one macro is 2,048 words on one read slot every two cycles, so
+  4,096 cycles when commands leave free slots. At the largest timebase step
+  of 256 ticks a cycle that is 2^20 ticks. When a macro is starved, one
+  forced slot per 2^14 cycles gives a walk of 2^25 cycles. At the NIC's real
+  rate of 0.3125 ticks a cycle that is about 1.05 x 10^7 ticks (2^23.3), still
+  under 2^24. The forced slot costs a command one slot in 2^14 cycles.
+- With ``S`` = 8 the gap is (length x code) / 256 ticks, so code c paces a
+  flow at 512/c Gbit/s, from 512 Gbit/s at code 1 to 125 Mbit/s at code 4095,
+  with steps of 1% or finer at 5.12 Gbit/s and below. The product is 28 bits and the
+  shifted gap at most 2^20 ticks (4.2 ms), far inside ``QUARTER``. The
+  fraction of a tick is dropped on every packet.
+
+Clocks and resets
+-----------------
+
+========  =======  =====  =============================================
+clock     func     shift  sinks
+========  =======  =====  =============================================
+``clk``   1.25 ns  10 ns  slices, top logic, flow table
+``pclk``  10 ns    10 ns  APB registers and their side of the handshake
+========  =======  =====  =============================================
+
+The only crossings are the APB handshake and the reset synchronizers. They are
+bounded by ``set_max_delay`` of 1.25 ns.
+
+``rst_n`` and ``presetn`` assert asynchronously and release through a
+synchronizer in their own domain. Each is also synchronized into the other
+domain, four synchronizers in all. A synchronizer output asserts
+asynchronously, which is safe in its own domain but would be a metastable
+event for running logic in the other one. Each cross-domain copy is therefore
+followed by two ordinary flops in the receiving domain, and only their output
+feeds that domain's logic, so assertion is synchronous there too. All other
+registers use the synchronized reset synchronously, because no ASAP7 scan flop
+has an asynchronous reset. Each slice receives a registered copy of the main
+reset on its ``rst_n``.
+
+Both ends of the handshake and the main copy of ``CTRL`` are held in reset
+while either reset is asserted, so neither side can see a stale toggle after
+one domain alone has been reset.
+
+A main reset alone clears the trees, sweeps the flow table, empties the
+departure queue and clears the counters and the main copy of ``CTRL``. Before
+``init_done`` is set the main side asks for ``CTRL`` again through the
+handshake, because the ``pclk`` register kept its value through the main
+reset. The ``pclk`` side meanwhile answers main-domain accesses with
+``pslverr``, decided from its copy of the main reset.
+
+An APB reset alone returns ``CTRL`` and its main copy to 0 and leaves the rest
+of the main domain running. ``pready`` stays low until the ``pclk`` reset has
+been released, so no access is acknowledged and then lost.
+
+Scan
+----
+
+Scan is full, with muxed scan flops. ASAP7's SDFH has only an inverted output,
+so the chains invert, and the shift test takes its expected pattern from the
+stitched netlist. ``shift`` mode runs both clocks at 10 ns with ``scan_en``
+held at 1.
+
+- Each slice has four chains on ``scan_in[3:0]`` and ``scan_out[3:0]``.
+- The top has two ``clk`` chains and one ``pclk`` chain. Its 19-bit
+  ``scan_in`` and ``scan_out`` carry slice s chain c on bit 4s+c, the ``clk``
+  chains on bits 16 and 17 and the ``pclk`` chain on bit 18.
+- No chain mixes clocks. The reset synchronizer flops stay off the chains.
+  The two flops behind each cross-domain copy are ordinary scan flops on a
+  chain of the receiving domain.
+
+Clock gating
+------------
+
+Clock gates are ICG cells behind a wrapper, with SE tied to ``scan_en``. They
+sit on each L2 word, the root, the lane and pipeline registers, the flow-table
+pipeline, the op and departure queues and the APB registers. The enable of
+every gate with reset registers behind it includes the domain's reset, since a
+synchronous reset needs a clock edge.
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+==============================  ==================  ==============
+item                            size                area
+==============================  ==================  ==============
+leaf macros                     8 x 16.72 x 42 um   5,617.9 um2
+L1 macro                        33.25 x 46.8 um     1,556.1 um2
+standard cells (estimate)                           4,000 um2
+total at 52% utilization                            21,488 um2
+==============================  ==================  ==============
+
+The cell area is the estimate for 25,000 cells and will be replaced by the
+synthesized figure. The height is set by two lanes stacked on each side edge,
+2 x 84 um plus 4 um margins north and south, which is 176 um. The width is
+then 21,488 / 176, so the first cut is 122 x 176 um (21,472 um2, 52.0%). It is
+fixed at RTL freeze from the synthesized cell area at 52% utilization.
+
+- Two lanes, each a bank 0 and a bank 1 macro stacked (16.72 x 84 um), stand
+  on the west edge mirrored (MY) so their pins face east, and two stand on the
+  east edge (R0) with pins facing west. Each lane's merge and pair compare sit
+  in a strip along its pin edge.
+- The L1 macro stands upright near the north of the centre column, pins toward
+  the middle. The centre column is 122 - 2 x 16.72 = 88.6 um wide.
+- The L2 flops and minimum trees fill the centre, with the root and successor
+  registers next to the ports.
+- All slice pins are on the south edge.
+- Every SRAM is upright (R0 or MY) because its pins are on M4, a horizontal
+  layer.
+
+Top
+~~~
+
+The die is a 1.5:1 rectangle with the long edge south. It is the smallest one
+that holds the slice row and is also tall enough for a slice above an upright
+flow-table strip. With a 5 um margin at the die edges and a 5 um halo under
+the slice ports:
+
+=====================  =====================================  ==========
+dimension              sum                                    first cut
+=====================  =====================================  ==========
+slice row width        5 + 4 x 122 + 3 x 12 + 5               534.0 um
+height                 5 + 176 + 5 + 166.6 + 5                357.6 um
+width from height      1.5 x 357.6                            536.4 um
+die                                                           536.4 x 357.6 um
+=====================  =====================================  ==========
+
+The height binds, and the 2.4 um of width beyond the slice row goes to the
+west and east ends, never into the channels. The row binds instead once the
+slice is wider than about 122.6 um. The outline is rounded up to the
+placement grid by the floorplan script and fixed at RTL freeze with the slice.
+
+- The four slices stand in a row across the north, slice 0 to 3 from west to
+  east, with 12 um channels between them and their ports facing south.
+- The south band holds the flow table as two groups of four upright strips
+  (20.33 x 166.6 um each, each group two facing pairs, about 101 x 167 um) at
+  the west and east ends, pins facing the centre.
+- The top logic fills the middle of the south band, next to the wide pins.
+  The successor select and departure queue sit under slices 1 and 2.
+- ``cmd_*``, ``dep_*``, ``timebase``, ``clk`` and ``rst_n`` are on the south
+  edge in the transmit scheduler's pin order, which the project writes down.
+  The APB pins are on the north edge above the channel between slices 1 and
+  2, and the APB wires run south along that channel. The scan pins are on the
+  west and east edges.
+
+Slices route on M1 to M6 and the top on M1 to M7.
+
+Power grid
+----------
+
+The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
+on M6. The top adds M7 straps over everything, and M8 and M9 straps for power,
+fed from M9.
+
+The static IR drop limit of 3% per rail is shared out because the drops of the
+two levels add. The slice gets 1.0% and the top 2.0%. The top carries the
+current of all four slices and its own eight macros from M9 down, while a
+slice only spreads its own current from the M6 pins. For IR every SRAM counts
+3 mW, which gives 27 mW per slice, 24 mW for the flow table and 132 mW in
+all, about 190 mA at 0.7 V before the logic. The logic share comes from the
+activity of the bench's workload run and has not been run yet.
+
+Sizes and budgets
+-----------------
+
+=============  ============================  ==================================
+item           estimate                      bound
+=============  ============================  ==================================
+slice cells    25,000 placed                 sign-off ``cells`` 50,000
+top cells      13,000 placed                 sign-off ``cells`` 26,000
+macros         44 (9 per slice, 8 at top)
+SLVT share                                   28% of cells at most
+channels       12 um                         12 um at most
+=============  ============================  ==================================
+
+The ``cells`` bounds are twice the estimates. The cell counts of every
+synthesis and placement are recorded against 25,000 and 13,000, and
+``FLOWS_PER_SLICE`` is set to come nearest them.
+
+===============  =====  ==============================  ==============================
+port group       mode   input                           output
+===============  =====  ==============================  ==============================
+``cmd_*``        func   0.50 ns                         0.50 ns (``cmd_ready``)
+``timebase``     func   0.68 ns
+``dep_*``        func   0.56 ns (``dep_ready``)         0.56 ns
+APB              func   5.0 ns                          5.0 ns
+``scan_*``       shift  4.0 ns (top), 5.0 ns (slice)    4.0 ns (top), 5.0 ns (slice)
+any other port   any    40% of its clock                40% of its clock
+===============  =====  ==============================  ==============================
+
+The requirements give one number per interface, so the command and departure
+budgets apply to every port of the interface in both directions. Hold budgets
+are 0 ns. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs see 4 fF.
+Uncertainty is 35 ps for setup and 8 ps for hold on every clock, with 5% OCV
+derates at SS and FF.
+
+A slice scan port gets 5.0 ns in ``shift`` against the top's 4.0 ns because a
+chain runs from a top pin straight to a slice port, and the 1 ns between the
+two covers 200 to 450 um of top wire. The slice's functional port budgets
+split each cycle with the top and are set in the slice constraints.
+
+The throughput and latency goals are checked on the bench figures listed in
+*Pacer interface*.
+
+Status of the figures
+---------------------
+
+Nothing in this note has been synthesized, placed or simulated yet. The cell
+area, the outlines and the die size are first cuts. The macro timing and any
+figure derived from the SRAM models, which are typical-only, are estimates.
