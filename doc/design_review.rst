@@ -19,7 +19,7 @@ names are filled in when the benches land.
      - fix or reason for none
      - covered by
    * - R1
-     - The ``op_done`` of a command issued to a slice just before a pick
+     - The ``op_done`` of a command sent to a slice just before a pick
        unblocks that slice while its successor still shows the departed flow,
        so the flow departs twice.
      - serious
@@ -140,7 +140,7 @@ names are filled in when the benches land.
      - serious
      - Picks from a slice are blocked from the queueing of an ``age`` op for
        it until its ``op_done``, and no ``age`` op is queued for a slice
-       between a pick and the issue of its ``clear_if``.
+       between a pick and the dispatch of its ``clear_if``.
      - top bench, run with ``config`` commands and scrubber ages on the
        picked slice, scoreboard failing on any duplicate departure
    * - S2

@@ -209,7 +209,7 @@ leaf that has fallen far behind, and leaves a leaf with a later time as it is.
 
 Commands take effect on the flow table in acceptance order. Each accepted
 command that is not rejected sends exactly one op to its slice, and the ops of
-one slice are issued in acceptance order. A command sees the whole word written
+one slice are dispatched in acceptance order. A command sees the whole word written
 by every earlier command on the same flow, however close the two are.
 
 Departures
@@ -237,7 +237,7 @@ A slice is blocked from picks:
 - from the moment an ``age`` op for it is queued until that op's ``op_done``.
 
 An ``age`` op is not queued for a slice between a pick from that slice and
-the issue of the pick's ``clear_if``. These rules keep a flow from departing
+the dispatch of the pick's ``clear_if``. These rules keep a flow from departing
 twice on one leaf time, and they are invisible at the ports except through
 the departure rate.
 

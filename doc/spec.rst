@@ -118,7 +118,7 @@ flow table         eight macros behind one wrapper, one read-modify-write per co
                    the scrubber and the init sweep
 next departure     ``max(now, last) + ((length x interval) >> S)``, pipelined 16 x 12
                    multiplier, clamp to ``now + QUARTER``
-slice issue        one op queue per slice, ``clear_if`` entered at the head, one op per
+slice dispatch     one op queue per slice, ``clear_if`` entered at the head, one op per
                    slice every two cycles
 successor select   four successor registers, eligibility, earliest wins, pick blocking
 departure queue    8 entries of 48 bits in flops
@@ -150,8 +150,8 @@ After a main reset the init sweep writes every word to ``{0, now - AGE_LAG}``.
 It uses every cycle of every macro, since no command reads during the sweep,
 and takes 2,048 cycles.
 
-Slice issue
-~~~~~~~~~~~
+Slice dispatch
+~~~~~~~~~~~~~~
 
 Each slice has a queue of at least four ops plus room for every command in
 flight between the command stage and the queue. Because the target slice is
@@ -180,7 +180,7 @@ A slice is blocked from picks in two cases:
   ``op_done`` must not unblock it.
 - From the moment an ``age`` op is queued for the slice until its
   ``op_done`` the slice is also blocked, and no ``age`` op is queued between a
-  pick and the issue of its ``clear_if``. An ``age`` that lands between a pick
+  pick and the dispatch of its ``clear_if``. An ``age`` that lands between a pick
   and its ``clear_if`` would change the stored time, the ``clear_if`` would
   then miss, and the flow would depart twice.
 
@@ -382,13 +382,14 @@ The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M7 straps over everything, and M8 and M9 straps for power,
 fed from M9.
 
-The static IR drop limit of 3% per rail is shared out because the drops of the
-two levels add. The slice gets 1.0% and the top 2.0%. The top carries the
+The static IR drop limit of 3% per rail is divided between the levels,
+because the drops of the two levels add. The slice gets 1.0% and the top
+2.0%. The top carries the
 current of all four slices and its own eight macros from M9 down, while a
 slice only spreads its own current from the M6 pins. For IR every SRAM counts
 3 mW, which gives 27 mW per slice, 24 mW for the flow table and 132 mW in
-all, about 190 mA at 0.7 V before the logic. The logic share comes from the
-activity of the bench's workload run and has not been run yet.
+all, about 190 mA at 0.7 V before the logic. The logic power will come from
+the activity of the bench's workload run, which has not been run yet.
 
 Sizes and budgets
 -----------------
