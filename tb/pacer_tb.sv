@@ -1,0 +1,1027 @@
+`timescale 1ns/1ps
+
+module pacer_tb;
+  import pacer_model_pkg::*;
+
+  localparam int FLOWS_PER_SLICE = 4096;  // the design's default
+  localparam int FW = $clog2(FLOWS_PER_SLICE) + 2;
+  localparam int FLOWS = 4 * FLOWS_PER_SLICE;
+  localparam int READ_WINDOW = 24;       // cycles from acceptance to the flow-table read, at most
+  localparam int PICK_WINDOW = 48;       // cycles from a pick to its delivery with dep_ready high
+  localparam int HISTORY = 8192;
+  localparam int SWEEP_CYCLES = 2048;
+  localparam int INIT_LIMIT = 2400;
+  localparam int APB_LIMIT = 64;
+
+  localparam bit [11:0] CTRL = 12'h000;
+  localparam bit [11:0] STATUS = 12'h004;
+  localparam bit [11:0] CMD_COUNT = 12'h008;
+  localparam bit [11:0] DEP_COUNT = 12'h00c;
+  localparam bit [11:0] REJECT_COUNT = 12'h010;
+  localparam bit [11:0] NOW = 12'h014;
+
+  // DUT
+  logic        clk;
+  logic        rst_n;
+  logic        pclk;
+  logic        presetn;
+  logic        cmd_valid;
+  logic        cmd_ready;
+  logic [63:0] cmd_data;
+  logic        dep_valid;
+  logic        dep_ready;
+  logic [47:0] dep_data;
+  logic [26:0] timebase;
+  logic        psel;
+  logic        penable;
+  logic        pwrite;
+  logic [11:0] paddr;
+  logic [31:0] pwdata;
+  logic [31:0] prdata;
+  logic        pready;
+  logic        pslverr;
+  logic        scan_en;
+  logic [18:0] scan_in;
+  logic [18:0] scan_out;
+
+  pacer dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .pclk      (pclk),
+    .presetn   (presetn),
+    .cmd_valid (cmd_valid),
+    .cmd_ready (cmd_ready),
+    .cmd_data  (cmd_data),
+    .dep_valid (dep_valid),
+    .dep_ready (dep_ready),
+    .dep_data  (dep_data),
+    .timebase  (timebase),
+    .psel      (psel),
+    .penable   (penable),
+    .pwrite    (pwrite),
+    .paddr     (paddr),
+    .pwdata    (pwdata),
+    .prdata    (prdata),
+    .pready    (pready),
+    .pslverr   (pslverr),
+    .scan_en   (scan_en),
+    .scan_in   (scan_in),
+    .scan_out  (scan_out)
+  );
+
+  // CLOCKS
+  // pclk runs at 8.0125 main periods (10.016 ns at 1.25 ns) from a 3.3 ns
+  // offset, so its edges walk across the clk cycle.
+  real period_ns;
+
+  initial begin
+    clk = 0;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.25;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    pclk = 0;
+    #3.3;
+    forever #(period_ns * 4.00625) pclk = ~pclk;
+  end
+
+  // SCOREBOARD STATE
+  typedef enum {EVENT_COMMAND, EVENT_DEPARTURE, EVENT_RESET, EVENT_SWEEP} event_kind_t;
+
+  typedef struct {
+    event_kind_t kind;
+    bit [63:0]   data;
+    longint      cycle;
+    longint      stall;
+    bit          tight;
+    int unsigned now_lo;
+    int unsigned now_hi;
+  } event_t;
+
+  pacer_model  model;
+  event_t      events[$];
+  bit [63:0]   commands[$];
+  int unsigned history[HISTORY];
+
+  longint      cycle;
+  int          errors;
+  int unsigned time_value;               // next timebase value
+  int          time_step;                // ticks per cycle
+  int          time_jitter;              // extra random ticks per cycle, at most
+  int          ready_mode;               // 0 high, 1 low, 2 random
+  bit          hold_commands;
+  longint      stall_count;
+  longint      ready_run;
+  bit          main_in_reset;
+  bit          init_done;
+  longint      reset_cycle;
+  longint      release_cycle;
+  int unsigned release_time;
+  longint      accepted_count;
+  longint      delivered_count;
+  longint      delivered_since_reset;
+  int          last_departure_slice;
+  bit [47:0]   held_data;
+  bit          held;
+  bit          record;
+  longint      accept_cycles[$];
+  longint      delivery_cycles[$];
+  int          flow_departures[int];     // per flow, since it was cleared by the test
+  bit [47:0]   first_departure;
+  bit          watch_first;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("ERROR cycle %0d: %s", cycle, message);
+  endfunction
+
+  function automatic int unsigned time_at(longint at);
+    if (at < 0)
+      at = 0;
+    if (cycle - at >= HISTORY - 1)
+      at = cycle - HISTORY + 2;
+    return history[at % HISTORY];
+  endfunction
+
+  // COMMAND ENCODING
+  function automatic bit [63:0] schedule(int flow, int length);
+    return {CMD_SCHEDULE, flow[13:0], length[15:0], 32'd0};
+  endfunction
+
+  function automatic bit [63:0] cancel(int flow);
+    return {CMD_CANCEL, flow[13:0], 48'd0};
+  endfunction
+
+  function automatic bit [63:0] configure(int flow, int code);
+    return {CMD_CONFIG, flow[13:0], 36'd0, code[11:0]};
+  endfunction
+
+  function automatic bit [63:0] set_time(int flow, int unsigned t);
+    return {CMD_SET_TIME, flow[13:0], 21'd0, t[26:0]};
+  endfunction
+
+  function automatic int flow_in(int slice, int index);
+    return (index << 2) | slice;
+  endfunction
+
+  // EVENT PROCESSING
+  // The model runs READ_WINDOW cycles behind the ports, so the whole range
+  // of now that a command can have read is known when it is applied.
+  function automatic void process(event_t e);
+    time_range_t now;
+    int          flow;
+    int unsigned t;
+    int unsigned late;
+    case (e.kind)
+      EVENT_COMMAND: begin
+        now.lo = time_at(e.cycle - 1);
+        now.hi = time_at(e.cycle + READ_WINDOW);
+        void'(model.command(e.data, now, e.cycle, e.stall));
+      end
+      EVENT_DEPARTURE: begin
+        flow = e.data[47:34];
+        t = e.data[33:7];
+        late = e.data[6:0];
+        now.hi = time_at(e.cycle);
+        now.lo = e.tight ? time_at(e.cycle - PICK_WINDOW) : sub(now.hi, QUARTER);
+        if (!model.departure(flow, t, late, now, e.cycle, e.stall))
+          fail($sformatf("departure at cycle %0d: %s", e.cycle, model.last_error));
+      end
+      EVENT_RESET:
+        model.main_reset(0, 0);
+      EVENT_SWEEP: begin
+        model.sweep_last.lo = config_last(e.now_lo);
+        model.sweep_last.hi = config_last(e.now_hi);
+      end
+    endcase
+  endfunction
+
+  function automatic void post(event_kind_t kind, bit [63:0] data);
+    event_t e;
+    e.kind = kind;
+    e.data = data;
+    e.cycle = cycle;
+    e.stall = stall_count;
+    e.tight = ready_run > 64;
+    e.now_lo = release_time;
+    e.now_hi = history[cycle % HISTORY];
+    events.push_back(e);
+  endfunction
+
+  // MAIN CLOCK MONITOR AND DRIVER
+  always @(posedge clk) begin
+    bit [63:0] command;
+
+    cycle++;
+    history[cycle % HISTORY] = timebase;
+
+    // reset and init
+    if (!rst_n) begin
+      if (!main_in_reset) begin
+        main_in_reset = 1;
+        reset_cycle = cycle;
+        post(EVENT_RESET, 0);
+      end
+      init_done = 0;
+      if (cycle > reset_cycle && (cmd_ready !== 0 || dep_valid !== 0))
+        fail($sformatf("in main reset: cmd_ready %b dep_valid %b", cmd_ready, dep_valid));
+    end
+    else if (main_in_reset) begin
+      main_in_reset = 0;
+      release_cycle = cycle;
+      release_time = timebase;
+    end
+    else if (!init_done) begin
+      if (dep_valid !== 0)
+        fail("dep_valid before init done");
+      if (cmd_ready === 1) begin
+        init_done = 1;
+        $display("cycle %0d: init done %0d cycles after reset release", cycle, cycle - release_cycle);
+        if (cycle - release_cycle < SWEEP_CYCLES)
+          fail($sformatf("cmd_ready %0d cycles after reset, before the sweep can end", cycle - release_cycle));
+        post(EVENT_SWEEP, 0);
+        delivered_since_reset = 0;
+      end
+      else if (cycle - release_cycle > INIT_LIMIT && presetn)
+        fail("init not done");
+    end
+
+    // command transfer
+    if (rst_n && cmd_valid && cmd_ready === 1) begin
+      if (!init_done)
+        fail("command accepted before init done");
+      command = commands.pop_front();
+      post(EVENT_COMMAND, command);
+      accepted_count++;
+      if (record)
+        accept_cycles.push_back(cycle);
+    end
+
+    // departure transfer
+    if (rst_n && dep_valid === 1) begin
+      if (held && dep_data !== held_data)
+        fail($sformatf("dep_data changed from %012h to %012h while dep_ready was low", held_data, dep_data));
+      if (dep_ready) begin
+        post(EVENT_DEPARTURE, {16'd0, dep_data});
+        delivered_count++;
+        delivered_since_reset++;
+        last_departure_slice = dep_data[35:34];
+        if (flow_departures.exists(dep_data[47:34]))
+          flow_departures[dep_data[47:34]]++;
+        else
+          flow_departures[dep_data[47:34]] = 1;
+        if (watch_first) begin
+          first_departure = dep_data;
+          watch_first = 0;
+        end
+        if (record)
+          delivery_cycles.push_back(cycle);
+        held = 0;
+      end
+      else begin
+        stall_count++;
+        held = 1;
+        held_data = dep_data;
+      end
+    end
+    else begin
+      if (dep_valid === 1'bx)
+        fail("dep_valid unknown");
+      held = 0;
+    end
+    ready_run = dep_ready ? ready_run + 1 : 0;
+
+    while (events.size() > 0 && events[0].cycle <= cycle - READ_WINDOW - 1)
+      process(events.pop_front());
+
+    // drive
+    cmd_valid <= commands.size() > 0 && !hold_commands;
+    cmd_data  <= commands.size() > 0 ? commands[0] : 64'd0;
+    case (ready_mode)
+      0: dep_ready <= 1;
+      1: dep_ready <= 0;
+      default: dep_ready <= $urandom_range(3) != 0;
+    endcase
+    timebase <= time_value[26:0];
+    time_value = add(time_value, time_step + (time_jitter > 0 ? $urandom_range(time_jitter) : 0));
+  end
+
+  // APB MONITOR
+  always @(posedge pclk) begin
+    if (!presetn && pready !== 0)
+      fail("pready high while presetn is low");
+    if (pready !== 1 && (pslverr !== 0 || prdata !== 0) && presetn)
+      fail($sformatf("pslverr %b prdata %08h while pready is low", pslverr, prdata));
+  end
+
+  // APB MASTER
+  task automatic apb(bit write, bit [11:0] address, bit [31:0] value,
+                     output bit [31:0] data, output bit error, output int waits);
+    @(posedge pclk);
+    psel <= 1;
+    penable <= 0;
+    pwrite <= write;
+    paddr <= address;
+    pwdata <= value;
+    @(posedge pclk);
+    penable <= 1;
+    waits = 0;
+    @(posedge pclk);
+    while (pready !== 1 && waits < APB_LIMIT) begin
+      waits++;
+      @(posedge pclk);
+    end
+    if (pready !== 1)
+      fail($sformatf("APB %s of %03h not answered", write ? "write" : "read", address));
+    data = prdata;
+    error = pslverr;
+    psel <= 0;
+    penable <= 0;
+    pwrite <= 0;
+  endtask
+
+  task automatic apb_read(bit [11:0] address, output bit [31:0] data);
+    bit error;
+    int waits;
+    apb(0, address, 0, data, error, waits);
+    if (error)
+      fail($sformatf("read of %03h answered pslverr", address));
+  endtask
+
+  task automatic apb_write(bit [11:0] address, bit [31:0] value);
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+    apb(1, address, value, data, error, waits);
+    if (error)
+      fail($sformatf("write of %03h answered pslverr", address));
+  endtask
+
+  task automatic expect_register(bit [11:0] address, bit [31:0] expected, string label);
+    bit [31:0] data;
+    apb_read(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %03h reads %08h, expected %08h", label, address, data, expected));
+  endtask
+
+  task automatic expect_error(bit write, bit [11:0] address, string label);
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+    apb(write, address, 32'hffff_ffff, data, error, waits);
+    if (!error || data !== 0 || waits != 0)
+      fail($sformatf("%s: pslverr %b prdata %08h after %0d wait states", label, error, data, waits));
+  endtask
+
+  // HELPERS
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic wait_commands();
+    int limit;
+    limit = 0;
+    while ((commands.size() > 0 || cmd_valid) && limit < 400000) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (commands.size() > 0)
+      fail("commands not taken");
+  endtask
+
+  task automatic wait_init();
+    int limit;
+    limit = 0;
+    while (!init_done && limit < 3 * INIT_LIMIT) begin
+      @(posedge clk);
+      limit++;
+    end
+    if (!init_done)
+      fail("init never done");
+  endtask
+
+  task automatic settle();
+    cycles(READ_WINDOW + PICK_WINDOW + 8);
+  endtask
+
+  // Every booked time due by margin ticks must have departed.
+  task automatic expect_drained(int limit_cycles, int unsigned margin, string label);
+    string report;
+    int    count;
+    for (int i = 0; i < limit_cycles; i += 64) begin
+      cycles(64);
+      if (model.missing(sub(time_at(cycle), margin), 0, report) == 0 && events.size() == 0)
+        break;
+    end
+    settle();
+    count = model.missing(sub(time_at(cycle), margin), 0, report);
+    if (count > 0)
+      fail($sformatf("%s: %0d due flows never departed:%s", label, count, report));
+  endtask
+
+  task automatic expect_counters(string label);
+    wait_commands();
+    settle();
+    cycles(200);
+    expect_register(CMD_COUNT, model.accepted_commands, label);
+    expect_register(REJECT_COUNT, model.rejected_commands, label);
+    expect_register(DEP_COUNT, delivered_since_reset, label);
+  endtask
+
+  task automatic freeze_time(int unsigned value);
+    time_step = 0;
+    time_jitter = 0;
+    time_value = value & TIME_MASK;
+    cycles(READ_WINDOW + 4);
+  endtask
+
+  task automatic run_time(int step, int jitter);
+    time_step = step;
+    time_jitter = jitter;
+  endtask
+
+  function automatic int unsigned current_time();
+    return timebase;
+  endfunction
+
+  function automatic bit [63:0] random_command(int flow, int unsigned now);
+    int pick;
+    pick = $urandom_range(99);
+    if (pick < 40)
+      return schedule(flow, $urandom_range(1500));
+    if (pick < 60)
+      return set_time(flow, sub(add(now, $urandom_range(2000)), $urandom_range(1 << 16)));
+    if (pick < 72)
+      return cancel(flow);
+    if (pick < 90)
+      return configure(flow, $urandom_range(63));
+    return rejected_command(flow);
+  endfunction
+
+  function automatic bit [63:0] rejected_command(int flow);
+    bit [63:0] command;
+    int        bit_index;
+    case ($urandom_range(3))
+      0: begin command = schedule(flow, 100); bit_index = $urandom_range(31); end
+      1: begin command = cancel(flow); bit_index = $urandom_range(47); end
+      2: begin command = configure(flow, 7); bit_index = 12 + $urandom_range(35); end
+      default: begin command = set_time(flow, 0); bit_index = 27 + $urandom_range(20); end
+    endcase
+    command[bit_index] = 1;
+    return command;
+  endfunction
+
+  // TESTS
+  // Backlog of due flows, then commands at full rate with departures
+  task automatic test_workload();
+    int          flow;
+    int          window;
+    int          first;
+    int          last;
+    int          count;
+    real         per_command;
+    real         per_departure;
+
+    run_time(2, 2);
+    apb_write(CTRL, 0);
+    for (int i = 0; i < 1600; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), 1000 + $urandom_range(1 << 18))));
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    cycles(100);
+
+    // steady state: every command queued ahead, a fifth aimed at the slice that just departed
+    window = 6000;
+    for (int i = 0; i < window / 2 + 400; i++) begin
+      if (i % 5 == 0)
+        flow = flow_in(last_departure_slice, $urandom_range(FLOWS_PER_SLICE - 1));
+      else
+        flow = $urandom_range(FLOWS - 1);
+      commands.push_back(random_command(flow, add(current_time(), i * 4)));
+    end
+    record = 1;
+    wait_commands();
+    record = 0;
+
+    count = accept_cycles.size();
+    first = 200;
+    last = count - 200;
+    per_command = real'(accept_cycles[last] - accept_cycles[first]) / real'(last - first);
+    count = 0;
+    foreach (delivery_cycles[i])
+      if (delivery_cycles[i] >= accept_cycles[first] && delivery_cycles[i] < accept_cycles[last])
+        count++;
+    per_departure = count > 0 ? real'(accept_cycles[last] - accept_cycles[first]) / real'(count) : 1.0e9;
+    $display("FIGURE cycles_per_command %0.3f", per_command);
+    $display("FIGURE cycles_per_departure %0.3f", per_departure);
+    if (per_command > 2.0)
+      fail($sformatf("cycles_per_command %0.3f above 2.0", per_command));
+    if (per_departure > 5.0)
+      fail($sformatf("cycles_per_departure %0.3f above 5.0", per_departure));
+    $display("workload: %0d departures in the window, %0d flows still booked", count, model.booked());
+
+    run_time(8, 0);
+    expect_drained(40000, 0, "workload drain");
+    expect_counters("after the workload");
+  endtask
+
+  // Commands on one flow and one macro, close together
+  task automatic test_hazards();
+    int unsigned t;
+    int          flow;
+    bit [63:0]   command;
+
+    // R2: random gaps of 2 to 5 cycles between commands to flows of macro 3
+    run_time(1, 3);
+    apb_write(CTRL, 1);
+    for (int i = 0; i < 1500; i++) begin
+      flow = ($urandom_range(511) << 5) | (3 << 2) | $urandom_range(3);
+      if (i % 3 == 0)
+        flow = (flow & ~32'h1e0) | ($urandom_range(1) << 5);
+      commands.push_back(random_command(flow, current_time()));
+      wait_commands();
+      cycles($urandom_range(4));
+    end
+    expect_drained(20000, 0, "one macro with gaps");
+
+    // R3: back-to-back pairs on one flow with now frozen, so every time is exact
+    apb_write(CTRL, 0);
+    freeze_time(27'h2ab_cdef);
+    t = 27'h2ab_cdef;
+    commands.push_back(configure(100, 100));
+    commands.push_back(schedule(100, 256));
+    commands.push_back(schedule(101, 512));
+    commands.push_back(configure(101, 200));
+    commands.push_back(configure(102, 64));
+    commands.push_back(schedule(102, 1024));
+    commands.push_back(cancel(102));
+    commands.push_back(configure(103, 16));
+    commands.push_back(schedule(103, 256));
+    commands.push_back(schedule(103, 256));
+    commands.push_back(configure(104, 4000));
+    commands.push_back(schedule(104, 65535));
+    commands.push_back(schedule(104, 65535));
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    run_time(1, 0);
+    cycles(2000);
+    run_time(256, 0);
+    cycles(7000);
+    run_time(4, 0);
+    expect_drained(4000, 0, "back-to-back pairs");
+    if (flow_departures.exists(102))
+      fail("flow 102 departed after schedule then cancel");
+    if (!flow_departures.exists(100) || flow_departures[100] != 1)
+      fail("config then schedule: flow 100 did not depart once");
+
+    // the same pairs with gaps of 0 to 8 cycles against a moving now
+    run_time(3, 2);
+    for (int gap = 0; gap < 9; gap++)
+      for (int k = 0; k < 6; k++) begin
+        flow = flow_in(k % 4, 200 + 16 * gap + k);
+        case (k % 3)
+          0: begin commands.push_back(configure(flow, 50)); command = schedule(flow, 300); end
+          1: begin commands.push_back(schedule(flow, 300)); command = configure(flow, 50); end
+          default: begin commands.push_back(schedule(flow, 300)); command = cancel(flow); end
+        endcase
+        wait_commands();
+        cycles(gap);
+        commands.push_back(command);
+        wait_commands();
+      end
+    expect_drained(10000, 0, "pairs with gaps");
+
+    // R3 scrubber slot right after a schedule: free slots everywhere, now fast
+    run_time(256, 0);
+    for (int i = 0; i < 400; i++) begin
+      commands.push_back(schedule($urandom_range(FLOWS - 1), $urandom_range(2000)));
+      wait_commands();
+      cycles($urandom_range(6));
+    end
+    run_time(16, 0);
+    expect_drained(20000, 0, "schedules among scrubber slots");
+    expect_counters("after hazards");
+  endtask
+
+  // Reset order, R11, selection, lateness, config against waiting leaves,
+  // age against clear_if, rejected commands and register rules
+  task automatic test_sweep();
+    int unsigned t;
+    int          flow;
+    bit [31:0]   data;
+
+    // R11: now in the upper half since reset, schedule before any config
+    t = time_value;
+    if (!init_done)
+      wait_init();
+    commands.push_back(schedule(flow_in(2, 77), 5000));
+    commands.push_back(schedule(flow_in(1, 78), 0));
+    wait_commands();
+    settle();
+    watch_first = 1;
+    apb_write(CTRL, 1);
+    settle();
+    cycles(100);
+    if (!flow_departures.exists(flow_in(2, 77)) || !flow_departures.exists(flow_in(1, 78)))
+      fail("R11: schedule before config did not depart at now");
+    if (first_departure[33:7] != t || first_departure[6:0] != 0 || first_departure[35:34] != 1)
+      fail($sformatf("R11: first departure %012h, expected slice 1 at %07h with lateness 0", first_departure, t));
+
+    // selection: earliest eligible first, lower slice on a tie, exact lateness
+    apb_write(CTRL, 0);
+    t = add(t, 1000);
+    freeze_time(t);
+    commands.push_back(set_time(flow_in(3, 5), sub(t, 10)));
+    commands.push_back(set_time(flow_in(1, 6), sub(t, 10)));
+    commands.push_back(set_time(flow_in(2, 7), sub(t, 10)));
+    commands.push_back(set_time(flow_in(0, 8), sub(t, 9)));
+    wait_commands();
+    settle();
+    watch_first = 1;
+    apb_write(CTRL, 1);
+    settle();
+    if (first_departure != {14'(flow_in(1, 6)), 27'(sub(t, 10)), 7'd10})
+      fail($sformatf("tie: first departure %012h, expected flow %0d at %07h lateness 10",
+                     first_departure, flow_in(1, 6), sub(t, 10)));
+
+    // set_time clamped below, lateness saturated
+    commands.push_back(set_time(flow_in(0, 9), sub(t, 1 << 25)));
+    wait_commands();
+    settle();
+    if (!flow_departures.exists(flow_in(0, 9)))
+      fail("set_time clamped below did not depart");
+
+    // second review case 2: config raises a leaf waiting far behind to now - AGE_LAG
+    apb_write(CTRL, 0);
+    for (int i = 0; i < 8; i++) begin
+      commands.push_back(set_time(flow_in(i % 4, 300 + i), sub(t, AGE_THRESHOLD)));
+      commands.push_back(set_time(flow_in(i % 4, 400 + i), sub(t, 1000)));
+    end
+    wait_commands();
+    cycles(50);
+    for (int i = 0; i < 8; i++) begin
+      commands.push_back(configure(flow_in(i % 4, 300 + i), 9));
+      commands.push_back(configure(flow_in(i % 4, 400 + i), 9));
+    end
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    settle();
+    cycles(200);
+    for (int i = 0; i < 8; i++)
+      if (!flow_departures.exists(flow_in(i % 4, 300 + i)) || !flow_departures.exists(flow_in(i % 4, 400 + i)))
+        fail($sformatf("config against a waiting leaf: flow %0d or %0d missing", flow_in(i % 4, 300 + i),
+                       flow_in(i % 4, 400 + i)));
+
+    // second review case 1: config (age) lands around the pick of the same flow
+    run_time(0, 0);
+    for (int gap = 0; gap < 40; gap++) begin
+      flow = flow_in(gap % 4, 600 + gap);
+      commands.push_back(set_time(flow, sub(t, AGE_THRESHOLD)));
+      wait_commands();
+      cycles(gap);
+      commands.push_back(configure(flow, 3));
+      wait_commands();
+    end
+    settle();
+    cycles(300);
+    for (int gap = 0; gap < 40; gap++)
+      if (!flow_departures.exists(flow_in(gap % 4, 600 + gap)))
+        fail($sformatf("age against clear_if: flow %0d never departed", flow_in(gap % 4, 600 + gap)));
+
+    // rejected commands do nothing but count
+    for (int i = 0; i < 200; i++)
+      commands.push_back(rejected_command($urandom_range(FLOWS - 1)));
+    commands.push_back({CMD_SET_TIME, 14'd5, 21'd1, t[26:0]});
+    commands.push_back({CMD_SCHEDULE, 14'd6, 16'd10, 5'd1, 27'd0});
+    wait_commands();
+    settle();
+    cycles(200);
+    expect_counters("rejects");
+
+    // register rules
+    expect_register(NOW, t, "NOW with a frozen timebase");
+    expect_register(STATUS, 32'h1, "STATUS after init");
+    expect_register(CTRL, 32'h1, "CTRL");
+    expect_error(1, STATUS, "write to STATUS");
+    expect_error(1, CMD_COUNT, "write to CMD_COUNT");
+    expect_error(1, NOW, "write to NOW");
+    expect_error(0, 12'h018, "read of 0x018");
+    expect_error(1, 12'h018, "write of 0x018");
+    expect_error(0, 12'hffc, "read of 0xffc");
+    expect_register(CTRL, 32'h1, "CTRL after rejected writes");
+    expect_counters("after register rules");
+  endtask
+
+  // R6 and both set_time clamps: departures held past half a wrap at 256 ticks a cycle
+  task automatic test_hold();
+    int unsigned t;
+    int          flow;
+
+    // set_time clamped above departs at now + QUARTER exactly
+    apb_write(CTRL, 1);
+    t = 27'h7f0_0000;
+    freeze_time(t);
+    commands.push_back(set_time(flow_in(3, 1), add(t, (1 << 26) - 8)));
+    commands.push_back(set_time(flow_in(2, 2), add(t, QUARTER)));
+    commands.push_back(set_time(flow_in(1, 3), sub(t, (1 << 26) - 8)));
+    wait_commands();
+    settle();
+    run_time(256, 0);
+    cycles(QUARTER / 256 + 200);
+    if (!flow_departures.exists(flow_in(3, 1)) || !flow_departures.exists(flow_in(2, 2)))
+      fail("set_time clamped above did not depart by now + QUARTER");
+
+    // book flows in every slice, then hold departures
+    for (int i = 0; i < 256; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), $urandom_range(1 << 20))));
+    for (int i = 0; i < 64; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), add(current_time(), $urandom_range(1 << 24))));
+    apb_write(CTRL, 0);
+    wait_commands();
+    cycles((1 << 26) / 256 + 8192);
+    apb_write(CTRL, 1);
+    expect_drained(20000, 0, "released after half a wrap with enable low");
+
+    // dep_ready held low with a full queue, then random
+    ready_mode = 1;
+    for (int i = 0; i < 64; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), $urandom_range(1 << 20))));
+    wait_commands();
+    cycles(6000);
+    if (dep_valid !== 1)
+      fail("dep_valid low with the queue full");
+    ready_mode = 2;
+    expect_drained(20000, 0, "released after half a wrap with dep_ready low");
+    ready_mode = 0;
+    expect_counters("after the hold");
+  endtask
+
+  // R7: every command to one flow-table macro for more than 2^14 cycles
+  task automatic test_starve();
+    int  idle;
+    int  flow;
+    real per_command;
+
+    apb_write(CTRL, 0);
+    run_time(0, 0);
+    idle = (77 << 5) | (5 << 2) | 2;
+    commands.push_back(set_time(idle, sub(current_time(), AGE_THRESHOLD)));
+    wait_commands();
+    run_time(64, 0);
+    record = 1;
+    for (int i = 0; i < 10000; i++) begin
+      flow = ($urandom_range(511) << 5) | (5 << 2) | $urandom_range(3);
+      if (flow == idle)
+        flow = flow ^ 32'h20;
+      commands.push_back(random_command(flow, add(current_time(), i * 128)));
+    end
+    wait_commands();
+    record = 0;
+    per_command = real'(accept_cycles[$] - accept_cycles[0]) / real'(accept_cycles.size() - 1);
+    $display("one macro: %0d commands at %0.4f cycles each over %0d cycles", accept_cycles.size(), per_command,
+             accept_cycles[$] - accept_cycles[0]);
+    if (accept_cycles[$] - accept_cycles[0] <= (1 << 14))
+      fail("one-macro traffic shorter than 2^14 cycles");
+    if (per_command > 2.01)
+      fail($sformatf("one-macro traffic at %0.4f cycles per command", per_command));
+    apb_write(CTRL, 1);
+    run_time(4, 0);
+    expect_drained(20000, 0, "after one-macro traffic");
+    if (!flow_departures.exists(idle))
+      fail("the aged idle flow never departed");
+    commands.push_back(schedule(idle, 0));
+    wait_commands();
+    expect_drained(4000, 0, "idle flow scheduled again");
+    if (!flow_departures.exists(idle) || flow_departures[idle] != 2)
+      fail("the idle flow's next schedule did not depart once");
+    expect_counters("after one-macro traffic");
+  endtask
+
+  // traffic for the reset runs
+  task automatic start_traffic(int count);
+    for (int i = 0; i < count; i++)
+      commands.push_back(random_command($urandom_range(FLOWS - 1), add(current_time(), 2 * i)));
+  endtask
+
+  // R8 main reset alone, second review case 3
+  task automatic test_main_reset();
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+
+    run_time(2, 2);
+    apb_write(CTRL, 1);
+    start_traffic(3000);
+    cycles(2000);
+
+    // reset in the middle of traffic and of a read of CMD_COUNT
+    fork
+      begin
+        apb(0, CMD_COUNT, 0, data, error, waits);
+        if (error && data !== 0)
+          fail("read cut by the main reset: pslverr with data");
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #0.7;
+        rst_n = 0;
+      end
+    join
+    commands.delete();
+    cycles(20);
+    apb(0, CMD_COUNT, 0, data, error, waits);
+    if (!error || data !== 0 || waits != 0)
+      fail($sformatf("main-domain read in main reset: pslverr %b data %08h waits %0d", error, data, waits));
+    expect_register(STATUS, 32'h2, "STATUS in main reset");
+    expect_register(CTRL, 32'h1, "CTRL in main reset");
+    apb(1, CTRL, 1, data, error, waits);
+    if (error || waits != 0)
+      fail("CTRL write in main reset");
+    cycles(40);
+
+    // release with a command and a main-domain read in the first cycles after
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    commands.push_back(schedule(flow_in(3, 999), 0));
+    commands.push_back(set_time(flow_in(0, 998), sub(current_time(), 5000)));
+    apb(0, CMD_COUNT, 0, data, error, waits);
+    if (data !== 0)
+      fail($sformatf("CMD_COUNT right after the main reset reads %08h", data));
+    wait_init();
+    expect_register(STATUS, 32'h1, "STATUS after init");
+    expect_register(CTRL, 32'h1, "CTRL after init");
+    wait_commands();
+    settle();
+    cycles(200);
+    if (!flow_departures.exists(flow_in(0, 998)))
+      fail("no departure after the main reset: main copy of CTRL not restored");
+    start_traffic(2000);
+    wait_commands();
+    run_time(8, 0);
+    expect_drained(20000, 0, "after the main reset");
+    expect_counters("after the main reset");
+  endtask
+
+  // R8 APB reset alone
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit        error;
+    int        waits;
+    longint    delivered;
+
+    run_time(2, 2);
+    apb_write(CTRL, 1);
+    for (int i = 0; i < 400; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), 1000 + $urandom_range(1 << 16))));
+    start_traffic(3000);
+    cycles(500);
+
+    // APB reset in the middle of a main-domain read, the access is abandoned
+    fork
+      begin : access
+        apb(0, DEP_COUNT, 0, data, error, waits);
+      end
+      begin
+        repeat (2) @(posedge pclk);
+        #1.1;
+        presetn = 0;
+        disable access;
+      end
+    join
+    psel <= 0;
+    penable <= 0;
+    repeat (6) @(posedge pclk);
+    @(posedge pclk);
+    #0.9;
+    presetn = 1;
+
+    // access in the first pclk cycle after the release
+    apb(1, CTRL, 1, data, error, waits);
+    if (error)
+      fail("CTRL write right after the APB reset answered pslverr");
+    if (waits == 0)
+      fail("CTRL write right after the APB reset acknowledged at once");
+    expect_register(CTRL, 1, "CTRL after the write");
+
+    // picks stop while CTRL is 0 after a second APB reset, commands go on
+    @(posedge pclk);
+    presetn = 0;
+    repeat (4) @(posedge pclk);
+    presetn = 1;
+    repeat (8) @(posedge pclk);
+    expect_register(CTRL, 0, "CTRL after the APB reset");
+    for (int i = 0; i < 100; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), 100)));
+    cycles(200);
+    delivered = delivered_count;
+    wait_commands();
+    cycles(2000);
+    if (delivered_count != delivered)
+      fail($sformatf("%0d departures with CTRL at 0", delivered_count - delivered));
+    apb_write(CTRL, 1);
+    run_time(8, 0);
+    expect_drained(20000, 0, "after the APB reset");
+    expect_counters("after the APB reset");
+  endtask
+
+  // SEQUENCE
+  string  test;
+  int     seed;
+  longint watchdog_cycles;
+
+  initial begin
+    rst_n = 0;
+    presetn = 0;
+    cmd_valid = 0;
+    cmd_data = '0;
+    dep_ready = 1;
+    psel = 0;
+    penable = 0;
+    pwrite = 0;
+    paddr = '0;
+    pwdata = '0;
+    scan_en = 0;
+    scan_in = '0;
+    cycle = 0;
+    errors = 0;
+    time_step = 0;
+    time_jitter = 0;
+    ready_mode = 0;
+    hold_commands = 0;
+    stall_count = 0;
+    ready_run = 0;
+    main_in_reset = 0;
+    init_done = 0;
+    reset_cycle = 0;
+    release_cycle = 0;
+    release_time = 0;
+    accepted_count = 0;
+    delivered_count = 0;
+    delivered_since_reset = 0;
+    last_departure_slice = 0;
+    held = 0;
+    held_data = '0;
+    record = 0;
+    watch_first = 0;
+    first_departure = '0;
+    foreach (history[i])
+      history[i] = 0;
+    model = new(FLOWS_PER_SLICE);
+    if (!$value$plusargs("test=%s", test))
+      test = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    time_value = (test == "sweep") ? 27'h612_3456 : $urandom & TIME_MASK;
+    timebase = time_value[26:0];
+
+    #25;
+    presetn = 1;
+    #7;
+    rst_n = 1;
+    wait_init();
+
+    case (test)
+      "workload":   test_workload();
+      "hazards":    test_hazards();
+      "sweep":      test_sweep();
+      "hold":       test_hold();
+      "starve":     test_starve();
+      "main_reset": test_main_reset();
+      "apb_reset":  test_apb_reset();
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    settle();
+
+    if (accepted_count == 0 || delivered_count == 0)
+      fail("no traffic");
+    $display("%s: %0d commands, %0d departures, %0d cycles", test, accepted_count, delivered_count, cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", errors);
+    end
+    $finish;
+  end
+
+  // WATCHDOG
+  initial begin
+    if (!$value$plusargs("watchdog=%d", watchdog_cycles))
+      watchdog_cycles = 1500000;
+    #1;
+    wait (cycle > watchdog_cycles);
+    $display("ERROR watchdog at cycle %0d", cycle);
+    $display("BENCH FAIL");
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
