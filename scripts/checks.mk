@@ -1,0 +1,70 @@
+include tools/checks.mk
+
+PROJECT ?= $(CURDIR)
+BUILD ?= $(PROJECT)/build
+CHECKS := $(BUILD)/checks
+KIT := $(FLOW_HOME)/platforms/asap7
+
+.PHONY: checks check-cases reset-x reset-x-slice reset-x-top scan-shift scan-shift-slice scan-shift-top \
+	flat-timing targets-check case-reset-x case-scan-shift case-flat-timing case-targets
+checks: reset-x scan-shift flat-timing targets-check
+check-cases: case-reset-x case-scan-shift case-flat-timing case-targets
+
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+# expect_fail: the check's command, what the case is
+define expect_fail
+@if $(1); then echo "CASE FAIL: the check passed on $(2)"; exit 1; else echo "CASE PASS: the check failed on $(2)"; fi
+endef
+
+# LEVELS AND THEIR FILES
+SLICE_DESIGN ?= designs/pacer_slice.json
+TOP_DESIGN ?= design.json
+SLICE_SIGNOFF ?= $(BUILD)/signoff/pacer_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/pacer
+SLICE_NETLIST ?= $(SLICE_SIGNOFF)/layout/final.v
+TOP_NETLIST ?= $(TOP_SIGNOFF)/layout/final.v
+MACRO_MODELS := $(abspath $(wildcard rtl/models/*.sv))
+CHECK_CELLS := $(CHECKS)/cells/asap7_cells.v
+
+$(CHECK_CELLS): scripts/cell_models.tcl
+	tclsh scripts/cell_models.tcl $@ $(wildcard $(KIT)/verilog/stdcell/asap7sc7p5t_*.v) $(KIT)/verilog/stdcell/empty.v
+
+# RESET X
+# RESET_X_NETLIST = 1 runs the final netlists in place of the RTL.
+RESET_X_NETLIST ?=
+ifeq ($(RESET_X_NETLIST),)
+RESET_X_SLICE_FILES = $(abspath $(filter-out rtl/models/%,$(call design_files,$(SLICE_DESIGN))))
+RESET_X_TOP_FILES = $(abspath $(filter-out rtl/models/%,$(call design_files,$(TOP_DESIGN))))
+RESET_X_SLICE_INPUTS = $(SLICE_DESIGN)
+RESET_X_TOP_INPUTS = $(TOP_DESIGN)
+else
+RESET_X_SLICE_FILES = $(CHECK_SIM_NETLIST) $(abspath $(SLICE_NETLIST))
+RESET_X_TOP_FILES = $(CHECK_SIM_NETLIST) $(abspath $(SLICE_NETLIST) $(TOP_NETLIST))
+RESET_X_SLICE_INPUTS = $(SLICE_NETLIST)
+RESET_X_TOP_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST)
+endif
+RESET_X_BENCH := $(abspath tb/reset_x_tb.sv)
+
+reset-x: reset-x-slice reset-x-top
+
+reset-x-slice: $(CHECK_CELLS)
+	@for input in $(RESET_X_SLICE_INPUTS); do test -f $$input || { echo "RESET_X FAIL: no $$input"; exit 1; }; done
+	$(call run_check_sim,$(CHECKS)/reset_x_slice/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_SLICE_FILES) $(RESET_X_BENCH))
+	tclsh scripts/sim_verdict.tcl $(CHECKS)/reset_x_slice/sim.log RESET_X
+
+reset-x-top: $(CHECK_CELLS)
+	@for input in $(RESET_X_TOP_INPUTS); do test -f $$input || { echo "RESET_X FAIL: no $$input"; exit 1; }; done
+	$(call run_check_sim,$(CHECKS)/reset_x_top/sim.log,reset_x_tb,LEVEL_TOP,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_TOP_FILES) $(RESET_X_BENCH))
+	tclsh scripts/sim_verdict.tcl $(CHECKS)/reset_x_top/sim.log RESET_X
+
+# The slice RTL with the reset of its init flag removed, in a scratch copy.
+RESET_X_CASE := $(CHECKS)/cases/reset_x
+RESET_X_CASE_FILES = $(patsubst $(PROJECT)/%,$(RESET_X_CASE)/%,$(abspath $(call design_files,$(SLICE_DESIGN))))
+
+case-reset-x: $(CHECK_CELLS)
+	rm -rf $(RESET_X_CASE) && mkdir -p $(RESET_X_CASE)
+	cp -r rtl $(RESET_X_CASE)/
+	patch -p1 -d $(RESET_X_CASE) < tests/cases/reset_x_slice_init_unreset.patch
+	$(call run_check_sim,$(RESET_X_CASE)/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_CASE_FILES) $(RESET_X_BENCH))
+	$(call expect_fail,tclsh scripts/sim_verdict.tcl $(RESET_X_CASE)/sim.log RESET_X,a slice whose init flag has no reset)
