@@ -68,3 +68,41 @@ case-reset-x: $(CHECK_CELLS)
 	patch -p1 -d $(RESET_X_CASE) < tests/cases/reset_x_slice_init_unreset.patch
 	$(call run_check_sim,$(RESET_X_CASE)/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_CASE_FILES) $(RESET_X_BENCH))
 	$(call expect_fail,tclsh scripts/sim_verdict.tcl $(RESET_X_CASE)/sim.log RESET_X,a slice whose init flag has no reset)
+
+# SCAN SHIFT
+# The chains are traced in the stitched netlists, and their lengths and polarities go into an
+# include of the bench. SCAN_SLICE_NETLIST and SCAN_TOP_NETLIST may name other netlists.
+SCAN_SLICE_NETLIST ?= $(SLICE_NETLIST)
+SCAN_TOP_NETLIST ?= $(TOP_NETLIST)
+SCAN_SLICE_DIR ?= $(CHECKS)/scan_slice
+SCAN_TOP_DIR ?= $(CHECKS)/scan_top
+SCAN_BENCH := $(abspath tb/scan_shift_tb.sv)
+
+# scan_shift: folder, trace options, netlists, bench define
+define scan_shift
+@rm -rf $(1) && mkdir -p $(1)
+python3 scripts/scan_chains.py $(2) --include $(1)/scan_chains.svh $(3) | tee $(1)/chains.txt; test $${PIPESTATUS[0]} -eq 0
+$(call run_check_sim,$(1)/sim.log,scan_shift_tb,$(4),$(CHECK_SIM_NETLIST) $(CHECK_CELLS) $(MACRO_MODELS) $(abspath $(3)) $(SCAN_BENCH))
+tclsh scripts/sim_verdict.tcl $(1)/sim.log SCAN
+endef
+
+scan-shift: scan-shift-slice scan-shift-top
+
+scan-shift-slice: SHELL := /bin/bash
+scan-shift-slice: $(CHECK_CELLS)
+	$(call scan_shift,$(SCAN_SLICE_DIR),--top pacer_slice,$(SCAN_SLICE_NETLIST),)
+
+scan-shift-top: SHELL := /bin/bash
+scan-shift-top: $(CHECK_CELLS)
+	$(call scan_shift,$(SCAN_TOP_DIR),--top pacer --block pacer_slice,$(SCAN_TOP_NETLIST) $(SCAN_SLICE_NETLIST),LEVEL_TOP)
+
+# Two neighbouring SI nets swapped, and a clock gate whose SE is tied low, in copies of the slice netlist.
+SCAN_CASE := $(CHECKS)/cases/scan
+
+case-scan-shift: SHELL := /bin/bash
+case-scan-shift: $(CHECK_CELLS)
+	@mkdir -p $(SCAN_CASE)
+	python3 tests/cases/scan_break.py swap $(SCAN_SLICE_NETLIST) $(SCAN_CASE)/swap.v
+	python3 tests/cases/scan_break.py gate $(SCAN_SLICE_NETLIST) $(SCAN_CASE)/gate.v
+	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice SCAN_SLICE_NETLIST=$(SCAN_CASE)/swap.v SCAN_SLICE_DIR=$(SCAN_CASE)/swap,a slice netlist with two SI nets swapped)
+	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice SCAN_SLICE_NETLIST=$(SCAN_CASE)/gate.v SCAN_SLICE_DIR=$(SCAN_CASE)/gate,a slice netlist whose clock gate ignores scan_en)
