@@ -25,6 +25,18 @@ module pacer_slice #(
   // Scan chains are stitched in layout.
   assign scan_out = 4'd0;
 
+  // RESET
+  // Registers behind clock gates are cleared for one more edge after rst_n rises. A gate
+  // opened by the reset then clears its registers even when the release is seen at that edge.
+  logic reset_tail;
+  logic clear;
+
+  always_ff @(posedge clk) begin
+    reset_tail <= ~rst_n;
+  end
+
+  assign clear = ~rst_n | reset_tail;
+
   // INIT SWEEP
   logic       initializing;
   logic [7:0] init_address;
@@ -74,7 +86,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(IW+29)) u_op (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (accept),
     .d       (op_data),
@@ -125,7 +137,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(4*29 + IW-3)) u_pairs_e2 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[1]),
     .d       ({leaf_pairs, op_index[IW-1:3]}),
@@ -143,7 +155,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(31)) u_leaf_node_e3 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[2]),
     .d       (leaf_node),
@@ -173,7 +185,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(128 + IW-6)) u_l1_pairs_e4 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[3]),
     .d       ({l1_pairs, index_e2[IW-1:6]}),
@@ -191,7 +203,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(34)) u_l1_node_e5 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[4]),
     .d       (l1_node),
@@ -203,7 +215,7 @@ module pacer_slice #(
 
   slice_l2_level #(.WORDS(L2_WORDS)) u_l2 (
     .clk        (clk),
-    .rst_n      (rst_n),
+    .clear      (clear),
     .scan_en    (scan_en),
     .write      (stage_valid[5]),
     .word_index (index_e4[IW-1:9]),
@@ -217,7 +229,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(140 + IW-9)) u_l2_pairs_e6 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[5]),
     .d       ({l2_pairs, index_e4[IW-1:9]}),
@@ -235,7 +247,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(37)) u_l2_node_e7 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[6]),
     .d       (l2_node),
@@ -247,7 +259,7 @@ module pacer_slice #(
 
   slice_root #(.SLOTS(L2_WORDS)) u_root (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .write   (stage_valid[7]),
     .slot    (3'(index_e6)),
@@ -259,7 +271,7 @@ module pacer_slice #(
 
   slice_gated_register #(.WIDTH(152)) u_root_pairs_e8 (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[7]),
     .d       (root_pairs),
@@ -282,13 +294,22 @@ module pacer_slice #(
   assign root_time = root_minimum[38:12] & {27{root_occupied}};
   assign root_flow = root_minimum[IW-1:0] & {IW{root_occupied}};
 
-  slice_gated_register #(.WIDTH(28 + IW), .RESET(1'b1)) u_successor (
+  // The valid bit stays off the gate, so that it falls at the first edge that sees rst_n low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      succ_valid <= 1'b0;
+    end else if (stage_valid[8]) begin
+      succ_valid <= root_occupied;
+    end
+  end
+
+  slice_gated_register #(.WIDTH(27 + IW), .RESET(1'b1)) u_successor (
     .clk     (clk),
-    .rst_n   (rst_n),
+    .clear   (clear),
     .scan_en (scan_en),
     .load    (stage_valid[8]),
-    .d       ({root_occupied, root_time, root_flow}),
-    .q       ({succ_valid, succ_time, succ_flow})
+    .d       ({root_time, root_flow}),
+    .q       ({succ_time, succ_flow})
   );
 
 endmodule

@@ -4,7 +4,7 @@ module slice_gated_register #(
   parameter bit RESET = 1'b0
 ) (
   input  logic             clk,
-  input  logic             rst_n,
+  input  logic             clear,      // synchronous reset, active high
   input  logic             scan_en,
   input  logic             load,
   input  logic [WIDTH-1:0] d,
@@ -24,10 +24,10 @@ module slice_gated_register #(
   generate
     if (RESET) begin : g_reset
       // the reset needs an edge, so it opens the gate
-      assign enable = load | ~rst_n;
+      assign enable = load | clear;
 
       always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (clear) begin
           q <= '0;
         end else begin
           q <= d;

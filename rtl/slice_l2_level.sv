@@ -3,7 +3,7 @@ module slice_l2_level #(
   parameter int WORDS = 8
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clear,          // synchronous reset, active high
   input  logic         scan_en,
   input  logic         write,          // op cycle 5
   input  logic [$clog2(WORDS)-1:0] word_index,
@@ -22,7 +22,7 @@ module slice_l2_level #(
     for (w = 0; w < WORDS; w = w + 1) begin : g_word
       slice_l2_word u_word (
         .clk        (clk),
-        .rst_n      (rst_n),
+        .clear      (clear),
         .scan_en    (scan_en),
         .write      (write & (word_index == w)),
         .write_data (merged),

@@ -1,7 +1,7 @@
 // One second-level node word in flops behind its own clock gate.
 module slice_l2_word (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clear,          // synchronous reset, active high
   input  logic         scan_en,
   input  logic         write,
   input  logic [271:0] write_data,   // eight {occupied, time, position[5:0]}
@@ -12,7 +12,7 @@ module slice_l2_word (
   logic gated_clk;
 
   // the reset needs an edge, so it opens the gate
-  assign enable = write | ~rst_n;
+  assign enable = write | clear;
 
   lib_clock_gate u_gate (
     .clk       (clk),
@@ -28,7 +28,7 @@ module slice_l2_word (
       logic [32:0] minimum;   // time and position
 
       always_ff @(posedge gated_clk) begin
-        if (!rst_n) begin
+        if (clear) begin
           occupied <= 1'b0;
         end else begin
           occupied <= write_data[c*34 + 33];

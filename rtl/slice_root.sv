@@ -3,7 +3,7 @@ module slice_root #(
   parameter int SLOTS = 8
 ) (
   input  logic         clk,
-  input  logic         rst_n,
+  input  logic         clear,          // synchronous reset, active high
   input  logic         scan_en,
   input  logic         write,          // op cycle 7
   input  logic [2:0]   slot,
@@ -17,7 +17,7 @@ module slice_root #(
   logic [295:0] merged;
 
   // the reset needs an edge, so it opens the gate
-  assign enable = write | ~rst_n;
+  assign enable = write | clear;
 
   lib_clock_gate u_gate (
     .clk       (clk),
@@ -36,7 +36,7 @@ module slice_root #(
         logic [35:0] minimum;   // time and position
 
         always_ff @(posedge gated_clk) begin
-          if (!rst_n) begin
+          if (clear) begin
             occupied <= 1'b0;
           end else begin
             occupied <= merged[c*37 + 36];
