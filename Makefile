@@ -1,0 +1,108 @@
+include tools/tools.mk
+
+PROJECT := $(CURDIR)
+BUILD := $(PROJECT)/build
+NUM_CORES ?= 8
+export NUM_CORES
+export FLOW_HOME
+
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+json_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+
+# The platform sets its own list, so it is given on the command line. DFFHQx4 has no scan twin,
+# and new clock gates are not wanted.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, never for a date alone. The stamp
+# holds a hash of the inputs and of the command, and is rewritten only when that hash changes.
+define stamp
+@mkdir -p $(dir $(1))
+@{ cat $(2) | sha256sum; echo '$(3)'; } > $(1).new
+@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
+endef
+
+.PHONY: all FORCE synth floorplan place views ci-place \
+	synth-slice floorplan-slice place-slice image-slice check-slice early-slice \
+	synth-top floorplan-top place-top clean-slice
+all: place
+synth: synth-slice synth-top
+floorplan: floorplan-slice floorplan-top
+place: place-slice place-top
+ci-place: place-slice check-slice early-slice
+FORCE:
+
+# PACER_SLICE
+SLICE := $(BUILD)/pacer_slice
+SLICE_RTL := $(call json_files,designs/pacer_slice.json)
+SLICE_SDC := constraints/pacer_slice.sdc
+SLICE_MACROS := fakeram_256x64 fakeram7_64x256
+SLICE_RESULTS := $(SLICE)/flow/results/asap7/pacer_slice/base
+SLICE_FLOW_FILES := flow/pacer_slice/config.mk $(wildcard flow/scripts/*.tcl) $(SLICE_SDC) tools/tools.mk
+SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/pacer_slice/config.mk PROJECT=$(PROJECT) \
+	WORK_HOME=$(SLICE)/flow OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(DONT_USE)"
+SLICE_DEF = cd $(SLICE_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(SLICE)/def.log 2>&1
+
+synth-slice: $(SLICE)/synth.v
+floorplan-slice: $(SLICE)/floorplan.def
+place-slice: $(SLICE)/placed.def
+image-slice: $(SLICE)/placed.png
+
+$(SLICE)/synth.stamp: FORCE
+	$(call stamp,$@,$(SLICE_RTL) $(SLICE_SDC) tools/synth.tcl tools/tools.mk,$(SLICE_MACROS))
+
+$(SLICE)/synth.v: $(SLICE)/synth.stamp
+	$(SYNTH) pacer_slice $@ $(SLICE_SDC) "$(SLICE_MACROS)" $(SLICE_RTL) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
+	@grep -E "FLOW-040|cells|worst slack" $(SLICE)/synth.log | head -4
+
+$(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
+	$(call stamp,$@,$(SLICE)/synth.v $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/floorplan.def: $(SLICE)/floorplan.stamp
+	rm -rf $(SLICE)/flow && mkdir -p $(SLICE_RESULTS)
+	cp $(SLICE)/synth.v $(SLICE_RESULTS)/1_2_yosys.v
+	cp $(SLICE_SDC) $(SLICE_RESULTS)/1_2_yosys.sdc
+	$(SLICE_ORFS) do-1_synth do-floorplan > $(SLICE)/floorplan.log 2>&1 || { tail -30 $(SLICE)/floorplan.log; exit 1; }
+	$(call SLICE_DEF,2_floorplan.odb,$@)
+
+$(SLICE)/placed.stamp: $(SLICE)/floorplan.def FORCE
+	$(call stamp,$@,$(SLICE)/floorplan.def $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/placed.def: $(SLICE)/placed.stamp
+	$(SLICE_ORFS) do-place > $(SLICE)/place.log 2>&1 || { tail -30 $(SLICE)/place.log; exit 1; }
+	$(call SLICE_DEF,3_3_place_gp.odb,$(SLICE)/global_placed.def)
+	$(call SLICE_DEF,3_place.odb,$@)
+	cd $(SLICE_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/place_timing.log 2>&1
+	@grep -E "^(wns|tns|worst slack)" $(SLICE)/place_timing.log
+
+$(SLICE)/placed.png: $(SLICE)/placed.def
+	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+		QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/scripts/save_image.tcl > $(SLICE)/image.log 2>&1
+
+check-slice: $(SLICE)/placed.def
+	python3 scripts/check_floorplan.py --def $< --config flow/pacer_slice/config.mk --lef-dir $(PLATFORM_DIR)/lef
+
+early-slice: $(SLICE)/placed.def
+	signoff run signoff/pacer_slice.toml --early $<
+
+clean-slice:
+	rm -rf $(SLICE)
+
+# PACER
+TOP := $(BUILD)/pacer
+TOP_RTL = $(call json_files,design.json)
+TOP_SDC := constraints/pacer.sdc
+TOP_MACROS := fakeram7_2048x39
+
+synth-top: $(TOP)/synth.v
+
+$(TOP)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_MACROS))
+
+$(TOP)/synth.v: $(TOP)/synth.stamp
+	$(SYNTH) pacer $@ $(TOP_SDC) "$(TOP_MACROS)" $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
+
+floorplan-top place-top views:
+	@echo "$@: the top's flow configuration is not written yet"; exit 1
