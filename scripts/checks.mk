@@ -51,12 +51,12 @@ reset-x: reset-x-slice reset-x-top
 reset-x-slice: $(CHECK_CELLS)
 	@for input in $(RESET_X_SLICE_INPUTS); do test -f $$input || { echo "RESET_X FAIL: no $$input"; exit 1; }; done
 	$(call run_check_sim,$(CHECKS)/reset_x_slice/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_SLICE_FILES) $(RESET_X_BENCH))
-	tclsh scripts/sim_verdict.tcl $(CHECKS)/reset_x_slice/sim.log RESET_X
+	tclsh scripts/run_verdict.tcl $(CHECKS)/reset_x_slice/sim.log RESET_X
 
 reset-x-top: $(CHECK_CELLS)
 	@for input in $(RESET_X_TOP_INPUTS); do test -f $$input || { echo "RESET_X FAIL: no $$input"; exit 1; }; done
 	$(call run_check_sim,$(CHECKS)/reset_x_top/sim.log,reset_x_tb,LEVEL_TOP,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_TOP_FILES) $(RESET_X_BENCH))
-	tclsh scripts/sim_verdict.tcl $(CHECKS)/reset_x_top/sim.log RESET_X
+	tclsh scripts/run_verdict.tcl $(CHECKS)/reset_x_top/sim.log RESET_X
 
 # The slice RTL with the reset of its init flag removed, in a scratch copy.
 RESET_X_CASE := $(CHECKS)/cases/reset_x
@@ -67,7 +67,7 @@ case-reset-x: $(CHECK_CELLS)
 	cp -r rtl $(RESET_X_CASE)/
 	patch -p1 -d $(RESET_X_CASE) < tests/cases/reset_x_slice_init_unreset.patch
 	$(call run_check_sim,$(RESET_X_CASE)/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_CASE_FILES) $(RESET_X_BENCH))
-	$(call expect_fail,tclsh scripts/sim_verdict.tcl $(RESET_X_CASE)/sim.log RESET_X,a slice whose init flag has no reset)
+	$(call expect_fail,tclsh scripts/run_verdict.tcl $(RESET_X_CASE)/sim.log RESET_X,a slice whose init flag has no reset)
 
 # SCAN SHIFT
 # The chains are traced in the stitched netlists, and their lengths and polarities go into an
@@ -83,7 +83,7 @@ define scan_shift
 @rm -rf $(1) && mkdir -p $(1)
 python3 scripts/scan_chains.py $(2) --include $(1)/scan_chains.svh $(3) | tee $(1)/chains.txt; test $${PIPESTATUS[0]} -eq 0
 $(call run_check_sim,$(1)/sim.log,scan_shift_tb,$(4),$(CHECK_SIM_NETLIST) $(CHECK_CELLS) $(MACRO_MODELS) $(abspath $(3)) $(SCAN_BENCH))
-tclsh scripts/sim_verdict.tcl $(1)/sim.log SCAN
+tclsh scripts/run_verdict.tcl $(1)/sim.log SCAN
 endef
 
 scan-shift: scan-shift-slice scan-shift-top
@@ -106,3 +106,37 @@ case-scan-shift: $(CHECK_CELLS)
 	python3 tests/cases/scan_break.py gate $(SCAN_SLICE_NETLIST) $(SCAN_CASE)/gate.v
 	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice SCAN_SLICE_NETLIST=$(SCAN_CASE)/swap.v SCAN_SLICE_DIR=$(SCAN_CASE)/swap,a slice netlist with two SI nets swapped)
 	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) scan-shift-slice SCAN_SLICE_NETLIST=$(SCAN_CASE)/gate.v SCAN_SLICE_DIR=$(SCAN_CASE)/gate,a slice netlist whose clock gate ignores scan_en)
+
+# FLAT TIMING
+# One session for each mode and corner. SLICE_SPEF and TOP_SPEF take the corner's name for %.
+FLAT_MODES := func shift
+FLAT_CORNERS := SS FF
+SLICE_SPEF ?= $(SLICE_SIGNOFF)/parasitics/%.spef
+TOP_SPEF ?= $(TOP_SIGNOFF)/parasitics/%.spef
+TOP_SDC ?= constraints/pacer.sdc
+FLAT_DIR ?= $(CHECKS)/flat
+FLAT_MACROS := fakeram7_2048x39 fakeram_256x64 fakeram7_64x256
+flat_liberty = $(filter-out %_FAKE.lib,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_*VT_$(1)_nldm_2*.lib*)) \
+	$(foreach macro,$(FLAT_MACROS),$(KIT)/lib/NLDM/$(macro).lib)
+FLAT_RUNS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),flat-timing-$(mode)-$(corner)))
+
+.PHONY: $(FLAT_RUNS)
+flat-timing: $(FLAT_RUNS)
+
+$(FLAT_RUNS): flat-timing-%:
+	$(call run_check_sta,$(FLAT_DIR)/$*.log,scripts/flat_timing.tcl,\
+		FLAT_MODE=$(word 1,$(subst -, ,$*)) FLAT_CORNER=$(word 2,$(subst -, ,$*)) \
+		FLAT_LIBERTY="$(call flat_liberty,$(word 2,$(subst -, ,$*)))" \
+		FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
+		FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(TOP_SPEF)) \
+		FLAT_SLICE_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(SLICE_SPEF)) \
+		FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_DIR)/clock_pins_$(word 2,$(subst -, ,$*)).txt)
+	tclsh scripts/run_verdict.tcl $(FLAT_DIR)/$*.log FLAT
+
+# A slice SPEF in which one flop output carries 2 pF.
+FLAT_CASE := $(CHECKS)/cases/flat
+
+case-flat-timing:
+	@mkdir -p $(FLAT_CASE)
+	python3 tests/cases/spef_heavy_net.py $(subst %,SS,$(SLICE_SPEF)) $(FLAT_CASE)/slice_SS.spef
+	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS SLICE_SPEF=$(FLAT_CASE)/slice_%.spef FLAT_DIR=$(FLAT_CASE),a slice SPEF with 2 pF on one flop output)

@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
-# usage: sim_verdict.tcl LOG WORD
+# usage: run_verdict.tcl LOG WORD
 if {[llength $argv] != 2} {
-  puts stderr "usage: sim_verdict.tcl LOG WORD"
+  puts stderr "usage: run_verdict.tcl LOG WORD"
   exit 2
 }
 lassign $argv log word
@@ -19,7 +19,7 @@ set status ""
 set passed 0
 set failures {}
 foreach line $lines {
-  if {[regexp {^simulator exit (\d+)$} $line -> code]} {
+  if {[regexp {^(simulator|timer) exit (\d+)$} $line -> tool code]} {
     set status $code
   } elseif {[regexp "^$word PASS" $line]} {
     incr passed
@@ -31,7 +31,7 @@ foreach line $lines {
 }
 
 if {$status eq ""} { lappend failures "the run did not finish" }
-if {$status ne "" && $status != 0} { lappend failures "the simulator ended with status $status" }
+if {$status ne "" && $status != 0} { lappend failures "the run ended with status $status" }
 if {$passed != 1} { lappend failures "$passed pass lines where exactly one is expected" }
 
 if {[llength $failures] > 0} {
