@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place views ci-place \
-	synth-slice floorplan-slice place-slice image-slice check-slice early-slice \
+	synth-slice floorplan-slice place-slice cts-slice image-slice check-slice early-slice \
 	synth-top floorplan-top place-top clean-slice
 all: place
 synth: synth-slice synth-top
@@ -48,6 +48,7 @@ SLICE_DEF = cd $(SLICE_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(PNR_EXE) -exit 
 synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.def
 place-slice: $(SLICE)/placed.def
+cts-slice: $(SLICE)/cts.def
 image-slice: $(SLICE)/placed.png
 
 $(SLICE)/synth.stamp: FORCE
@@ -76,6 +77,15 @@ $(SLICE)/placed.def: $(SLICE)/placed.stamp
 	$(call SLICE_DEF,3_place.odb,$@)
 	cd $(SLICE_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/place_timing.log 2>&1
 	@grep -E "^(wns|tns|worst slack)" $(SLICE)/place_timing.log
+
+$(SLICE)/cts.stamp: $(SLICE)/placed.def FORCE
+	$(call stamp,$@,$(SLICE)/placed.def $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/cts.def: $(SLICE)/cts.stamp
+	$(SLICE_ORFS) do-cts > $(SLICE)/cts.log 2>&1 || { tail -30 $(SLICE)/cts.log; exit 1; }
+	$(call SLICE_DEF,4_cts.odb,$@)
+	cd $(SLICE_RESULTS) && ODB_FILE=4_cts.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) CLOCK_TREE_BUILT=1 $(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/cts_timing.log 2>&1
+	@grep -E "^(wns|tns|worst slack)" $(SLICE)/cts_timing.log
 
 $(SLICE)/placed.png: $(SLICE)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \

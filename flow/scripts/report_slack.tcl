@@ -16,6 +16,7 @@ foreach {corner tag} {slow SS fast FF} {
 
 # DESIGN
 read_db $::env(ODB_FILE)
+set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 estimate_parasitics -placement
