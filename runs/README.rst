@@ -1,0 +1,19 @@
+Flow runs
+=========
+
+Each row is a run that decided something; its record beside this file gives cause, fix and the
+lines of the reports. Slack is at SS with 5% derates and 35 ps of setup uncertainty, hold at FF
+with 8 ps. Area is that of cells, taps and SRAMs. Runs stopped before routing have no DRC count.
+
+==================  ===============  =========  ======  =========  =========  =====  ===========  ======
+Run                 Stage reached    WNS (ps)   TNS     Hold (ps)  Overflow   DRC    Area (um2)   Cells
+==================  ===============  =========  ======  =========  =========  =====  ===========  ======
+slice_synth_1       synthesis        +10 (est)  0       n/a        n/a        n/a    8,688        10,222
+slice_floorplan_1   power grid       n/a        n/a     n/a        n/a        n/a    n/a          10,222
+slice_place_1       placement        +133.5     0       +5.2       n/a        n/a    9,195        10,883
+slice_place_2       placement        +52.9      0       +4.7       0.099      n/a    9,206        10,844
+slice_cts_1         clock tree       +27.5      0       +9.9       0.099      n/a    9,333        12,119
+==================  ===============  =========  ======  =========  =========  =====  ===========  ======
+
+``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. The slack of
+``slice_synth_1`` is the synthesis estimate. Placement runs are on ideal clocks.
