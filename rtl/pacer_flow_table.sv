@@ -26,6 +26,7 @@ module pacer_flow_table #(
 
   localparam logic [1:0] CANCEL = 2'd1;
   localparam logic [1:0] CONFIG = 2'd2;
+  localparam logic [1:0] SET_TIME = 2'd3;
   localparam logic [1:0] OP_SET = 2'd0;
   localparam logic [1:0] OP_CLEAR = 2'd1;
   localparam logic [1:0] OP_AGE = 2'd3;
@@ -125,9 +126,7 @@ module pacer_flow_table #(
   logic [FW-1:0] s7_flow;
   logic [26:0]   s1_arg;
   logic [26:0]   s2_arg;
-  logic [26:0]   s3_arg;
-  logic [26:0]   s4_arg;
-  logic [26:0]   s5_arg;
+  logic [15:0]   s3_length;
   logic [38:0]   s2_word;
   logic [38:0]   s3_word;
   logic [38:0]   s4_word;
@@ -268,7 +267,13 @@ module pacer_flow_table #(
   );
 
   // S2: interval from the entries two and four ahead, own code for config
+  // From here a set_time carries its time in the last field, and no last is forwarded to it.
   logic [11:0] s2_interval;
+  logic [26:0] s2_last;
+  logic        s2_forward;
+
+  assign s2_last = s2_op == SET_TIME ? s2_arg : s2_word[26:0];
+  assign s2_forward = s2_op != SET_TIME;
 
   always_comb begin
     if (s2_op == CONFIG) begin
@@ -282,13 +287,13 @@ module pacer_flow_table #(
     end
   end
 
-  pacer_gated_register #(.WIDTH(2+FW+27+39+1)) u_s3 (
+  pacer_gated_register #(.WIDTH(2+FW+16+39+1)) u_s3 (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .load    (valid[2]),
-    .d       ({s2_op, s2_flow, s2_arg, s2_interval, s2_word[26:0], valid[6] & s6_flow == s2_flow}),
-    .q       ({s3_op, s3_flow, s3_arg, s3_word, s3_hit})
+    .d       ({s2_op, s2_flow, s2_arg[15:0], s2_interval, s2_last, s2_forward & valid[6] & s6_flow == s2_flow}),
+    .q       ({s3_op, s3_flow, s3_length, s3_word, s3_hit})
   );
 
   // S3: last from the entry four ahead
@@ -296,23 +301,23 @@ module pacer_flow_table #(
 
   assign s3_last = s3_hit ? s7_word[26:0] : s3_word[26:0];
 
-  pacer_gated_register #(.WIDTH(2+FW+27+39)) u_s4 (
+  pacer_gated_register #(.WIDTH(2+FW+39)) u_s4 (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .load    (valid[3]),
-    .d       ({s3_op, s3_flow, s3_arg, s3_word[38:27], s3_last}),
-    .q       ({s4_op, s4_flow, s4_arg, s4_word})
+    .d       ({s3_op, s3_flow, s3_word[38:27], s3_last}),
+    .q       ({s4_op, s4_flow, s4_word})
   );
 
   // S4: hit on the entry two ahead
-  pacer_gated_register #(.WIDTH(2+FW+27+39+1)) u_s5 (
+  pacer_gated_register #(.WIDTH(2+FW+39+1)) u_s5 (
     .clk     (clk),
     .rst     (rst),
     .scan_en (scan_en),
     .load    (valid[4]),
-    .d       ({s4_op, s4_flow, s4_arg, s4_word, valid[6] & s6_flow == s4_flow}),
-    .q       ({s5_op, s5_flow, s5_arg, s5_word, s5_hit})
+    .d       ({s4_op, s4_flow, s4_word, s4_op != SET_TIME & valid[6] & s6_flow == s4_flow}),
+    .q       ({s5_op, s5_flow, s5_word, s5_hit})
   );
 
   // S5: last from the entry two ahead
@@ -340,10 +345,9 @@ module pacer_flow_table #(
     .valid4    (valid[4]),
     .valid5    (valid[5]),
     .interval3 (s3_word[38:27]),
-    .length3   (s3_arg[15:0]),
+    .length3   (s3_length),
     .op5       (s5_op),
     .last5     (s5_last),
-    .time5     (s5_arg),
     .op6       (s6_op),
     .next6     (s6_next)
   );

@@ -9,8 +9,7 @@ module pacer_next_departure (
   input  logic [11:0] interval3,
   input  logic [15:0] length3,
   input  logic [1:0]  op5,
-  input  logic [26:0] last5,          // after forwarding
-  input  logic [26:0] time5,          // set_time argument
+  input  logic [26:0] last5,          // after forwarding, or the set_time argument
   input  logic [1:0]  op6,
   output logic [26:0] next6
 );
@@ -46,9 +45,9 @@ module pacer_next_departure (
   logic [19:0] addend5;
 
   assign schedule5 = op5 == SCHEDULE;
-  assign offset5 = (schedule5 ? last5 : time5) - now;
+  assign offset5 = last5 - now;
   assign last_ahead5 = ~offset5[26] & (offset5[25] ? offset5[24:0] == 25'd0 : offset5[24:0] != 25'd0);
-  assign absolute5 = schedule5 ? (last_ahead5 ? last5 : now) : time5;
+  assign absolute5 = schedule5 & ~last_ahead5 ? now : last5;
   assign relative5 = schedule5 ? (last_ahead5 ? offset5 : 27'd0) : offset5;
   assign addend5 = schedule5 ? product5 : 20'd0;
 
