@@ -22,9 +22,9 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: all FORCE synth floorplan place views ci-place \
+.PHONY: all FORCE synth floorplan place ci-place \
 	synth-slice floorplan-slice place-slice cts-slice image-slice check-slice early-slice \
-	synth-top floorplan-top place-top clean-slice
+	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
@@ -38,7 +38,8 @@ SLICE_RTL := $(call json_files,designs/pacer_slice.json)
 SLICE_SDC := constraints/pacer_slice.sdc
 SLICE_MACROS := fakeram_256x64 fakeram7_64x256
 SLICE_RESULTS := $(SLICE)/flow/results/asap7/pacer_slice/base
-SLICE_FLOW_FILES := flow/pacer_slice/config.mk $(wildcard flow/scripts/*.tcl) $(SLICE_SDC) tools/tools.mk
+SLICE_FLOW_FILES := flow/pacer_slice/config.mk $(wildcard flow/scripts/slice_*.tcl flow/scripts/scan_*.tcl) \
+	flow/scripts/post_cts.tcl flow/scripts/write_def.tcl flow/scripts/report_slack.tcl $(SLICE_SDC) tools/tools.mk
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/pacer_slice/config.mk PROJECT=$(PROJECT) \
 	WORK_HOME=$(SLICE)/flow OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
@@ -101,18 +102,6 @@ clean-slice:
 	rm -rf $(SLICE)
 
 # PACER
-TOP := $(BUILD)/pacer
-TOP_RTL = $(call json_files,design.json)
-TOP_SDC := constraints/pacer.sdc
-TOP_MACROS := fakeram7_2048x39
-
-synth-top: $(TOP)/synth.v
-
-$(TOP)/synth.stamp: FORCE
-	$(call stamp,$@,$(TOP_RTL) $(TOP_SDC) tools/synth.tcl tools/tools.mk,$(TOP_MACROS))
-
-$(TOP)/synth.v: $(TOP)/synth.stamp
-	$(SYNTH) pacer $@ $(TOP_SDC) "$(TOP_MACROS)" $(TOP_RTL) > $(TOP)/synth.log 2>&1 || { tail -20 $(TOP)/synth.log; exit 1; }
-
-floorplan-top place-top views:
-	@echo "$@: the top's flow configuration is not written yet"; exit 1
+# The top's flow stands in its own include, beside the slice's views that it reads.
+-include flow/pacer/pacer.mk
+synth-top: $(TOP_BUILD)/synth.v
