@@ -23,13 +23,13 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place ci-place \
-	synth-slice floorplan-slice place-slice cts-slice image-slice check-slice early-slice \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top
-ci-place: place-slice check-slice early-slice
+ci-place: vt-slice place-slice check-slice early-slice
 FORCE:
 
 # PACER_SLICE
@@ -58,6 +58,13 @@ $(SLICE)/synth.stamp: FORCE
 $(SLICE)/synth.v: $(SLICE)/synth.stamp
 	$(SYNTH) pacer_slice $@ $(SLICE_SDC) "$(SLICE_MACROS)" $(SLICE_RTL) > $(SLICE)/synth.log 2>&1 || { tail -20 $(SLICE)/synth.log; exit 1; }
 	@grep -E "FLOW-040|cells|worst slack" $(SLICE)/synth.log | head -4
+
+# SLVT at most 28% of the cells, counted on the synthesized netlist
+SLVT_LIMIT ?= 28
+vt-slice: $(SLICE)/synth.v
+	@awk '/_ASAP7_75t_(L|R|SL)$$/ { cells += $$1 } /_ASAP7_75t_SL$$/ { slvt += $$1 } \
+		END { share = 100 * slvt / cells; printf "SLVT share %.1f%% of %d cells, limit %s%%\n", share, cells, $(SLVT_LIMIT); \
+		exit !(cells > 0 && share < $(SLVT_LIMIT)) }' $(SLICE)/synth_cells.txt
 
 $(SLICE)/floorplan.stamp: $(SLICE)/synth.v FORCE
 	$(call stamp,$@,$(SLICE)/synth.v $(SLICE_FLOW_FILES),$(DONT_USE))
@@ -94,6 +101,9 @@ $(SLICE)/placed.png: $(SLICE)/placed.def
 
 check-slice: $(SLICE)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/pacer_slice/config.mk --lef-dir $(PLATFORM_DIR)/lef
+
+case-floorplan: $(SLICE)/placed.def
+	bash tests/cases/floorplan_pin_moved.sh $<
 
 early-slice: $(SLICE)/placed.def
 	signoff run signoff/pacer_slice.toml --early $<
