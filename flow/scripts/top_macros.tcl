@@ -32,11 +32,13 @@ foreach slice $slices {
   set x [expr {$x + $slice_width + $slice_channel}]
 }
 
-# Keep cells out of the strip under the slice ports, so the port wires can turn north.
+# Keep global placement out of the strip under the slice ports, so the port wires can turn
+# north. The blockage is soft because the taps of those rows stand in it.
 foreach slice $slices {
   set box [$slice getBBox]
-  odb::dbBlockage_create $block [$box xMin] \
-    [expr {[$box yMin] - [ord::microns_to_dbu $port_halo]}] [$box xMax] [$box yMin]
+  set halo [odb::dbBlockage_create $block [$box xMin] \
+    [expr {[$box yMin] - [ord::microns_to_dbu $port_halo]}] [$box xMax] [$box yMin]]
+  $halo setSoft
 }
 
 # FLOW TABLE

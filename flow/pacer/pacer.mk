@@ -1,0 +1,86 @@
+# PACER TOP
+# Included by the root Makefile after tools/tools.mk, so PROJECT, BUILD, the stamp function and
+# the executables are set there.
+TOP_BUILD := $(BUILD)/pacer_top
+TOP_RESULTS := $(TOP_BUILD)/flow/results/asap7/pacer/base
+TOP_SDC := constraints/pacer.sdc
+TOP_MACROS := fakeram7_2048x39
+TOP_CORES := 4
+TOP_PIN := taskset -c 11-14
+TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(wildcard flow/scripts/*.tcl) $(TOP_SDC) tools/tools.mk
+
+# The slices stay black boxes, so their RTL is left out of the top's synthesis.
+TOP_OWN_RTL = $(filter-out rtl/pacer_slice.sv rtl/slice_%,$(call json_files,design.json))
+
+# SLICE VIEWS
+# SLICE_VIEWS may name the slice's own hand-off folder. By default an early abstract and timing
+# views are written here from the slice flow's floorplan and placed databases.
+SLICE_VIEWS ?= $(TOP_BUILD)/slice
+SLICE_FLOORPLAN_ODB ?= $(SLICE_RESULTS)/2_floorplan.odb
+SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/pacer_slice.lef $(SLICE_VIEWS)/pacer_slice_slow.lib $(SLICE_VIEWS)/pacer_slice_fast.lib
+
+TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT)/flow/pacer/config.mk PROJECT=$(PROJECT) TOP_BUILD=$(TOP_BUILD) \
+	SLICE_VIEWS=$(SLICE_VIEWS) WORK_HOME=$(TOP_BUILD)/flow OPENROAD_EXE=$(OPENROAD_EXE) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
+TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
+
+.PHONY: slice-views-top floorplan-top grid-top place-top image-top early-top
+slice-views-top: $(SLICE_VIEW_FILES)
+floorplan-top: $(TOP_BUILD)/floorplan.def
+grid-top: $(TOP_BUILD)/grid.def
+place-top: $(TOP_BUILD)/placed.def
+image-top: $(TOP_BUILD)/placed.png
+
+$(TOP_BUILD)/slice/pacer_slice.lef: $(SLICE_FLOORPLAN_ODB)
+	@mkdir -p $(dir $@)
+	SLICE_FLOORPLAN_ODB=$< SLICE_VIEWS=$(dir $@) $(TOP_PIN) $(PNR_EXE) -exit flow/scripts/top_slice_views.tcl > $(dir $@)lef.log 2>&1 || { tail -20 $(dir $@)lef.log; exit 1; }
+
+$(TOP_BUILD)/slice/pacer_slice.sdc: constraints/pacer_slice.sdc
+	@mkdir -p $(dir $@)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP_BUILD)/slice/pacer_slice_%.lib: $(SLICE_PLACED_ODB) $(TOP_BUILD)/slice/pacer_slice.sdc
+	SLICE_CORNER=$* SLICE_PLACED_ODB=$< SLICE_VIEW_SDC=$(TOP_BUILD)/slice/pacer_slice.sdc SLICE_VIEWS=$(dir $@) \
+		$(TOP_PIN) $(PNR_EXE) -exit flow/scripts/top_slice_views.tcl > $(dir $@)$*.log 2>&1 || { tail -20 $(dir $@)$*.log; exit 1; }
+
+# SYNTHESIS
+$(TOP_BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,$(TOP_OWN_RTL) $(TOP_SDC) tools/top_synth.tcl tools/tools.mk $(SLICE_VIEWS)/pacer_slice_slow.lib,$(TOP_MACROS))
+
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(SLICE_VIEW_FILES)
+	NUM_CORES=$(TOP_CORES) $(TOP_PIN) $(SYNTH_EXE) $(PROJECT)/tools/top_synth.tcl pacer $@ $(TOP_SDC) "$(TOP_MACROS)" \
+		$(SLICE_VIEWS)/pacer_slice_slow.lib $(TOP_OWN_RTL) > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|worst slack" $(TOP_BUILD)/synth.log | head -4
+
+# FLOORPLAN AND GRID
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/synth.v FORCE
+	$(call stamp,$@,$(TOP_BUILD)/synth.v $(SLICE_VIEW_FILES) $(TOP_FLOW_FILES),$(DONT_USE))
+
+$(TOP_BUILD)/floorplan.def $(TOP_BUILD)/grid.def &: $(TOP_BUILD)/floorplan.stamp
+	rm -rf $(TOP_BUILD)/flow && mkdir -p $(TOP_RESULTS)
+	cp $(TOP_BUILD)/synth.v $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan > $(TOP_BUILD)/floorplan.log 2>&1 || { tail -30 $(TOP_BUILD)/floorplan.log; exit 1; }
+	$(call TOP_DEF,2_2_floorplan_macro.odb,$(TOP_BUILD)/floorplan.def)
+	$(call TOP_DEF,2_floorplan.odb,$(TOP_BUILD)/grid.def)
+
+# PLACEMENT
+$(TOP_BUILD)/placed.stamp: $(TOP_BUILD)/grid.def FORCE
+	$(call stamp,$@,$(TOP_BUILD)/grid.def $(TOP_FLOW_FILES),$(DONT_USE))
+
+$(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.stamp
+	$(TOP_ORFS) do-place > $(TOP_BUILD)/place.log 2>&1 || { tail -30 $(TOP_BUILD)/place.log; exit 1; }
+	$(call TOP_DEF,3_3_place_gp.odb,$(TOP_BUILD)/global_placed.def)
+	$(call TOP_DEF,3_place.odb,$@)
+	cd $(TOP_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
+		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_report.tcl > $(TOP_BUILD)/place_timing.log 2>&1
+	@grep -E "^(wns|tns|worst slack)|overflow" $(TOP_BUILD)/place_timing.log
+
+$(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+early-top: $(TOP_BUILD)/placed.def
+	signoff run signoff/pacer.toml --early $<
