@@ -7,15 +7,15 @@ TOP_SDC := constraints/pacer.sdc
 TOP_MACROS := fakeram7_2048x39
 TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
-TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(wildcard flow/scripts/*.tcl) $(TOP_SDC) tools/tools.mk
+TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/post_cts.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk
 
 # The slices stay black boxes, so their RTL is left out of the top's synthesis.
 TOP_OWN_RTL = $(filter-out rtl/pacer_slice.sv rtl/slice_%,$(call json_files,design.json))
 
 # SLICE VIEWS
-# SLICE_VIEWS may name the slice's own hand-off folder. By default an early abstract and timing
-# views are written here from the slice flow's floorplan and placed databases.
-SLICE_VIEWS ?= $(TOP_BUILD)/slice
+# The slice's own hand-off views once they exist. Until then an early abstract and timing views
+# are written here from the slice flow's floorplan and placed databases.
+SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/pacer_slice_fast.lib),$(SLICE),$(TOP_BUILD)/slice)
 SLICE_FLOORPLAN_ODB ?= $(SLICE_RESULTS)/2_floorplan.odb
 SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pacer_slice.lef $(SLICE_VIEWS)/pacer_slice_slow.lib $(SLICE_VIEWS)/pacer_slice_fast.lib
@@ -76,7 +76,7 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.stamp
 	$(call TOP_DEF,3_place.odb,$@)
 	cd $(TOP_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) \
 		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_report.tcl > $(TOP_BUILD)/place_timing.log 2>&1
-	@grep -E "^(wns|tns|worst slack)|overflow" $(TOP_BUILD)/place_timing.log
+	@grep -E "^(wns|tns|worst slack)|GRT-9038. Overflow" $(TOP_BUILD)/place_timing.log
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \

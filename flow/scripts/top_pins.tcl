@@ -34,7 +34,7 @@ proc place_row {pins layer x_first pitch y {size {0.024 0.192}}} {
   foreach pin $pins {
     if {[[ord::get_db_block] findBTerm $pin] eq "NULL"} { error "no port $pin" }
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
     set x [expr {$x + $pitch}]
   }
 }
@@ -44,7 +44,7 @@ proc place_column {pins layer x y_first pitch {size {0.192 0.024}}} {
   foreach pin $pins {
     if {[[ord::get_db_block] findBTerm $pin] eq "NULL"} { error "no port $pin" }
     place_pin -pin_name $pin -layer $layer -location [list $x $y] -pin_size $size \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
     set y [expr {$y + $pitch}]
   }
 }

@@ -24,6 +24,7 @@ report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew ca
 report_checks -corner fast -path_delay min -group_path_count 3 -digits 1
 report_wns -digits 1
 report_tns -digits 1
+report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
