@@ -1,6 +1,7 @@
 {
   "top": "pacer",
   "files": [
+    "rtl/pacer_config_pkg.sv",
     "rtl/lib_clock_gate.sv",
     "rtl/lib_reset_sync.sv",
     "rtl/lib_sync.sv",

@@ -1,6 +1,7 @@
 {
   "top": "pacer_slice",
   "files": [
+    "rtl/pacer_config_pkg.sv",
     "rtl/lib_clock_gate.sv",
     "rtl/slice_gated_register.sv",
     "rtl/slice_min2.sv",

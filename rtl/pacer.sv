@@ -1,6 +1,6 @@
 // Transmit pacing scheduler: flow table, four tree slices and the departure path.
 module pacer #(
-  parameter int FLOWS_PER_SLICE = 4096
+  parameter int FLOWS_PER_SLICE = pacer_config_pkg::FLOWS_PER_SLICE
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,6 +1,6 @@
 // One tree slice of the pacer: an 8-way radix tree of departure times with its successor.
 module pacer_slice #(
-  parameter int FLOWS_PER_SLICE = 4096
+  parameter int FLOWS_PER_SLICE = pacer_config_pkg::FLOWS_PER_SLICE
 ) (
   input  logic                                 clk,
   input  logic                                 rst_n,
