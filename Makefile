@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place ci-place \
-	synth-slice vt-slice floorplan-slice place-slice cts-slice image-slice check-slice case-floorplan early-slice \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
@@ -50,6 +50,7 @@ synth-slice: $(SLICE)/synth.v
 floorplan-slice: $(SLICE)/floorplan.def
 place-slice: $(SLICE)/placed.def
 cts-slice: $(SLICE)/cts.def
+grt-slice: $(SLICE)/grt.def
 image-slice: $(SLICE)/placed.png
 
 $(SLICE)/synth.stamp: FORCE
@@ -94,6 +95,17 @@ $(SLICE)/cts.def: $(SLICE)/cts.stamp
 	$(call SLICE_DEF,4_cts.odb,$@)
 	cd $(SLICE_RESULTS) && ODB_FILE=4_cts.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) CLOCK_TREE_BUILT=1 $(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/cts_timing.log 2>&1
 	@grep -E "^(wns|tns|worst slack)" $(SLICE)/cts_timing.log
+
+$(SLICE)/grt.stamp: $(SLICE)/cts.def FORCE
+	$(call stamp,$@,$(SLICE)/cts.def $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/grt.def: $(SLICE)/grt.stamp
+	$(SLICE_ORFS) do-5_1_grt > $(SLICE)/grt.log 2>&1 || { tail -30 $(SLICE)/grt.log; exit 1; }
+	$(call SLICE_DEF,5_1_grt.odb,$@)
+	cd $(SLICE_RESULTS) && ODB_FILE=5_1_grt.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) CLOCK_TREE_BUILT=1 GLOBAL_ROUTED=1 \
+		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
+		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/grt_timing.log 2>&1
+	@grep -E "^(wns|tns|worst slack)" $(SLICE)/grt_timing.log
 
 $(SLICE)/placed.png: $(SLICE)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \

@@ -13,7 +13,10 @@ slice_floorplan_1   power grid       n/a        n/a     n/a        n/a        n/
 slice_place_1       placement        +133.5     0       +5.2       n/a        n/a    9,195        10,883
 slice_place_2       placement        +52.9      0       +4.7       0.099      n/a    9,206        10,844
 slice_cts_1         clock tree       +27.5      0       +9.9       0.099      n/a    9,333        12,119
+slice_grt_1         global route     +68.6      0       +10.3      0          n/a    9,370        12,791
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
-``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. The slack of
+``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
+first stopped on SRAM pins off the routing tracks; its row is the repeat with the SRAMs placed on
+tracks, and its record gives the placed and clock tree figures of that repeat. The slack of
 ``slice_synth_1`` is the synthesis estimate. Placement runs are on ideal clocks.

@@ -19,7 +19,13 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(GLOBAL_ROUTED)]} {
+  source $platform/fastroute.tcl
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 
 # REPORTS
 report_checks -corner slow -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1

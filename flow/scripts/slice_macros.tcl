@@ -25,10 +25,10 @@ foreach inst [$block getInsts] {
 }
 if {[dict size $leaf] != 4 || $l1 eq ""} { error "slice_macros.tcl: expected four leaf lanes and one L1 macro" }
 
+# place_macro puts the M4 pins of the macro on the routing tracks, which a bare location does
+# not (DRT-0073 at global routing). FIRM keeps the macro placer from moving the macros again.
 proc place_at {inst x y orientation} {
-  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  $inst setOrient $orientation
-  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
 
