@@ -36,6 +36,7 @@ module pacer #(
   // Each reset is synchronized into both domains. The copies that cross a domain pass two
   // more flops before any logic uses them.
   logic       main_rst_n_sync;
+  logic       main_rst_early;
   logic       main_rst;
   logic [3:0] slice_rst_n;
   logic       apb_rst_n_clk;
@@ -80,6 +81,10 @@ module pacer #(
 
   assign apb_rst_clk = apb_rst_clk_stages[1];
 
+  // The synchronizer output asserts with rst_n, one edge ahead of main_rst. It gates cmd_ready
+  // and dep_valid, so that nothing transfers at the first edge after rst_n falls.
+  assign main_rst_early = ~main_rst_n_sync;
+
   always_ff @(posedge pclk) begin
     main_rst_pclk_stages <= {main_rst_pclk_stages[0], ~main_rst_n_pclk};
   end
@@ -110,6 +115,7 @@ module pacer #(
   pacer_command #(.FLOW_WIDTH(FW)) u_command (
     .clk           (clk),
     .rst           (main_rst),
+    .early_rst     (main_rst_early),
     .scan_en       (scan_en),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
@@ -268,6 +274,7 @@ module pacer #(
   pacer_departure_queue #(.WIDTH(48), .DEPTH(8)) u_departures (
     .clk       (clk),
     .rst       (main_rst),
+    .early_rst (main_rst_early),
     .scan_en   (scan_en),
     .push      (pick_valid),
     .push_data ({14'(pick_flow), pick_time, pick_lateness}),

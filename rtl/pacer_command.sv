@@ -4,6 +4,7 @@ module pacer_command #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  early_rst,      // synchronizer output, asserts with rst_n
   input  logic                  scan_en,
   input  logic                  cmd_valid,
   output logic                  cmd_ready,
@@ -80,12 +81,16 @@ module pacer_command #(
 
   // READY
   // Low in the cycle after an accept, so commands arrive at most every second cycle.
+  logic ready;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_ready <= 1'b0;
+      ready <= 1'b0;
     end else begin
-      cmd_ready <= init_done & room_ok & ~accepted & ~(held & ~leave);
+      ready <= init_done & room_ok & ~accepted & ~(held & ~leave);
     end
   end
+
+  assign cmd_ready = ready & ~early_rst;
 
 endmodule

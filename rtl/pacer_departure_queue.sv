@@ -5,6 +5,7 @@ module pacer_departure_queue #(
 ) (
   input  logic             clk,
   input  logic             rst,
+  input  logic             early_rst,      // synchronizer output, asserts with rst_n
   input  logic             scan_en,
   input  logic             push,
   input  logic [WIDTH-1:0] push_data,
@@ -52,14 +53,18 @@ module pacer_departure_queue #(
     end
   endgenerate
 
+  logic filled;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       count <= '0;
-      dep_valid <= 1'b0;
+      filled <= 1'b0;
     end else begin
       count <= count + CW'(push) - CW'(pop);
-      dep_valid <= count + CW'(push) - CW'(pop) != '0;
+      filled <= count + CW'(push) - CW'(pop) != '0;
     end
   end
+
+  assign dep_valid = filled & ~early_rst;
 
 endmodule
