@@ -220,8 +220,13 @@ package pacer_model_pkg;
   } time_range_t;
 
   // One booking is one time written into a leaf by set, or raised by age.
+  // Absolute times count ticks without the wrap, so a booking held for more
+  // than half a wrap keeps its order against now.
   typedef struct {
     time_range_t when;
+    longint abs_lo;          // when.lo without the wrap
+    longint abs_hi;
+    longint abs_last;        // last in the flow table when booked, the scrubber ages from it
     longint accepted;        // cycle of the command
     longint superseded;      // cycle of the next command on the flow, -1 while current
     longint stall_at_supersede;
@@ -298,9 +303,13 @@ package pacer_model_pkg;
           end
     endfunction
 
-    function void book(int flow, time_range_t when, longint cycle, int lineage);
+    function void book(int flow, time_range_t when, longint abs_lo, longint abs_hi, longint abs_last,
+                       longint cycle, int lineage);
       booking_t b;
       b.when = when;
+      b.abs_lo = abs_lo;
+      b.abs_hi = abs_hi;
+      b.abs_last = abs_last;
       b.accepted = cycle;
       b.superseded = -1;
       b.stall_at_supersede = 0;
@@ -314,14 +323,17 @@ package pacer_model_pkg;
         void'(bookings[flow].pop_front());
     endfunction
 
-    // Apply one accepted command with now somewhere in [now.lo, now.hi].
-    // Returns 1 when the command is rejected.
-    function bit command(bit [63:0] cmd, time_range_t now, longint cycle, longint stall);
+    // Apply one accepted command with now somewhere in [now.lo, now.hi], and
+    // abs_now the unwrapped now.lo. Returns 1 when the command is rejected.
+    function bit command(bit [63:0] cmd, time_range_t now, longint abs_now, longint cycle, longint stall);
       int flow;
       time_range_t old_last;
       time_range_t r;
       int unsigned code;
       booking_t current;
+      longint abs_now_hi;
+      longint abs_lo;
+      longint abs_hi;
 
       accepted_commands++;
       if (command_rejected(cmd, flows_per_slice)) begin
@@ -331,6 +343,7 @@ package pacer_model_pkg;
 
       flow = cmd[61:48];
       old_last = flow_last(flow);
+      abs_now_hi = abs_now + sub(now.hi, now.lo);
       case (cmd[63:62])
         CMD_SCHEDULE: begin
           code = flow_interval(flow);
@@ -339,7 +352,9 @@ package pacer_model_pkg;
           last[flow] = r;
           supersede(flow, cycle, stall);
           next_lineage = next_lineage + 1;
-          book(flow, r, cycle, next_lineage);
+          abs_lo = abs_now + signed_diff(r.lo, now.lo);
+          abs_hi = abs_now_hi + signed_diff(r.hi, now.hi);
+          book(flow, r, abs_lo, abs_hi, abs_lo, cycle, next_lineage);
         end
         CMD_CANCEL: begin
           supersede(flow, cycle, stall);
@@ -353,9 +368,11 @@ package pacer_model_pkg;
           if (flow_occupied(flow)) begin
             current = bookings[flow][$];
             supersede(flow, cycle, stall);
-            r.lo = later_of(current.when.lo, r.lo);
-            r.hi = later_of(current.when.hi, r.hi);
-            book(flow, r, cycle, current.lineage);
+            abs_lo = current.abs_lo > abs_now - AGE_LAG ? current.abs_lo : abs_now - AGE_LAG;
+            abs_hi = current.abs_hi > abs_now_hi - AGE_LAG ? current.abs_hi : abs_now_hi - AGE_LAG;
+            r.lo = wrap(abs_lo);
+            r.hi = wrap(abs_hi);
+            book(flow, r, abs_lo, abs_hi, abs_now - AGE_LAG, cycle, current.lineage);
           end
         end
         CMD_SET_TIME: begin
@@ -364,21 +381,25 @@ package pacer_model_pkg;
           last[flow] = r;
           supersede(flow, cycle, stall);
           next_lineage = next_lineage + 1;
-          book(flow, r, cycle, next_lineage);
+          abs_lo = abs_now + signed_diff(r.lo, now.lo);
+          abs_hi = abs_now_hi + signed_diff(r.hi, now.hi);
+          book(flow, r, abs_lo, abs_hi, abs_lo, cycle, next_lineage);
         end
       endcase
       return 0;
     endfunction
 
     // Check one delivered departure. now_pick is the range the pick can have
-    // seen. stall counts the cycles so far with dep_valid high and dep_ready
-    // low, which stretch the grace after a superseding command.
+    // seen and abs_pick the unwrapped now_pick.hi. stall counts the cycles so
+    // far with dep_valid high and dep_ready low, which stretch the grace after
+    // a superseding command.
     function bit departure(int flow, int unsigned t, int unsigned late,
-                           time_range_t now_pick, longint cycle, longint stall);
+                           time_range_t now_pick, longint abs_pick, longint cycle, longint stall);
       int pick;
       int unsigned pick_now;
       bit aged;
       booking_t b;
+      longint abs_t;
 
       last_error = "";
       departures++;
@@ -407,6 +428,14 @@ package pacer_model_pkg;
         return 0;
       end
 
+      // a due leaf is never more than a quarter wrap behind now, judged only
+      // when the pick is known to within a few cycles
+      abs_t = abs_pick - sub(now_pick.hi, t);
+      if (sub(now_pick.hi, now_pick.lo) < QUARTER && abs_pick - abs_t >= QUARTER) begin
+        last_error = $sformatf("flow %0d time %07h is %0d ticks behind now", flow, t, abs_pick - abs_t);
+        return 0;
+      end
+
       // the oldest unconsumed booking that can still be in the tree
       pick = -1;
       aged = 0;
@@ -415,11 +444,11 @@ package pacer_model_pkg;
           b = bookings[flow][i];
           if (pick < 0 && !b.consumed && b.accepted < cycle
               && (b.superseded < 0 || cycle - b.superseded <= grace_cycles + (stall - b.stall_at_supersede))) begin
-            if (in_range(b.when, t))
+            if (abs_t >= b.abs_lo && abs_t <= b.abs_hi)
               pick = i;
             // raised by the scrubber: a stale last is pulled to now - AGE_LAG
-            else if (!earlier(t, b.when.lo) && !earlier(sub(now_pick.hi, AGE_LAG), t)
-                     && signed_diff(now_pick.hi, b.when.lo) > int'(AGE_THRESHOLD)) begin
+            else if (abs_t > b.abs_lo && abs_t + AGE_LAG <= abs_pick
+                     && abs_t + AGE_LAG > b.abs_last + AGE_THRESHOLD) begin
               pick = i;
               aged = 1;
             end
@@ -435,7 +464,7 @@ package pacer_model_pkg;
       for (int i = 0; i < bookings[flow].size(); i++) begin
         if (bookings[flow][i].lineage == b.lineage && !bookings[flow][i].consumed)
           bookings[flow][i].consumed = 1;
-        else if (i > pick && in_range(bookings[flow][i].when, t))
+        else if (i > pick && abs_t >= bookings[flow][i].abs_lo && abs_t <= bookings[flow][i].abs_hi)
           bookings[flow][i].absorbable = 1;
       end
       if (bookings[flow][$].consumed)
@@ -443,8 +472,8 @@ package pacer_model_pkg;
       return 1;
     endfunction
 
-    // Flows still booked at a time that is due by margin before now
-    function int missing(int unsigned now, int unsigned margin, ref string report);
+    // Flows still booked at a time that is due at abs_due, unwrapped
+    function int missing(longint abs_due, ref string report);
       int count;
       booking_t b;
       count = 0;
@@ -452,7 +481,7 @@ package pacer_model_pkg;
       foreach (occupied[flow])
         if (occupied[flow]) begin
           b = bookings[flow][$];
-          if (!b.consumed && !b.absorbable && !earlier(sub(now, margin), b.when.hi)) begin
+          if (!b.consumed && !b.absorbable && b.abs_hi <= abs_due) begin
             count++;
             if (count <= 8)
               report = {report, $sformatf(" flow %0d time %07h..%07h;", flow, b.when.lo, b.when.hi)};

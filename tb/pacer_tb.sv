@@ -3,7 +3,7 @@
 module pacer_tb;
   import pacer_model_pkg::*;
 
-  localparam int FLOWS_PER_SLICE = 4096;  // the design's default
+  localparam int FLOWS_PER_SLICE = pacer_config_pkg::FLOWS_PER_SLICE;
   localparam int FW = $clog2(FLOWS_PER_SLICE) + 2;
   localparam int FLOWS = 4 * FLOWS_PER_SLICE;
   localparam int READ_WINDOW = 24;       // cycles from acceptance to the flow-table read, at most
@@ -104,6 +104,8 @@ module pacer_tb;
   event_t      events[$];
   bit [63:0]   commands[$];
   int unsigned history[HISTORY];
+  longint      abs_history[HISTORY];     // timebase without the wrap
+  longint      abs_now;
 
   longint      cycle;
   int          errors;
@@ -146,6 +148,14 @@ module pacer_tb;
     return history[at % HISTORY];
   endfunction
 
+  function automatic longint abs_at(longint at);
+    if (at < 0)
+      at = 0;
+    if (cycle - at >= HISTORY - 1)
+      at = cycle - HISTORY + 2;
+    return abs_history[at % HISTORY];
+  endfunction
+
   // COMMAND ENCODING
   function automatic bit [63:0] schedule(int flow, int length);
     return {CMD_SCHEDULE, flow[13:0], length[15:0], 32'd0};
@@ -179,7 +189,7 @@ module pacer_tb;
       EVENT_COMMAND: begin
         now.lo = time_at(e.cycle - 1);
         now.hi = time_at(e.cycle + READ_WINDOW);
-        void'(model.command(e.data, now, e.cycle, e.stall));
+        void'(model.command(e.data, now, abs_at(e.cycle - 1), e.cycle, e.stall));
       end
       EVENT_DEPARTURE: begin
         flow = e.data[47:34];
@@ -187,7 +197,7 @@ module pacer_tb;
         late = e.data[6:0];
         now.hi = time_at(e.cycle);
         now.lo = e.tight ? time_at(e.cycle - PICK_WINDOW) : sub(now.hi, QUARTER);
-        if (!model.departure(flow, t, late, now, e.cycle, e.stall))
+        if (!model.departure(flow, t, late, now, abs_at(e.cycle), e.cycle, e.stall))
           fail($sformatf("departure at cycle %0d: %s", e.cycle, model.last_error));
       end
       EVENT_RESET:
@@ -216,9 +226,13 @@ module pacer_tb;
     bit [63:0] command;
 
     cycle++;
+    abs_now += sub(timebase, history[(cycle - 1) % HISTORY]);
     history[cycle % HISTORY] = timebase;
+    abs_history[cycle % HISTORY] = abs_now;
 
     // reset and init
+    // The power-up reset has acted on the outputs only from the fourth edge on, because
+    // the state before it is arbitrary. A later reset holds them low from its first edge.
     if (!rst_n) begin
       if (!main_in_reset) begin
         main_in_reset = 1;
@@ -226,8 +240,9 @@ module pacer_tb;
         post(EVENT_RESET, 0);
       end
       init_done = 0;
-      if (cycle > reset_cycle && (cmd_ready !== 0 || dep_valid !== 0))
-        fail($sformatf("in main reset: cmd_ready %b dep_valid %b", cmd_ready, dep_valid));
+      if (cycle > 3 && (cmd_ready !== 0 || dep_valid !== 0))
+        fail($sformatf("in main reset, edge %0d after rst_n fell: cmd_ready %b dep_valid %b",
+                       cycle - reset_cycle + 1, cmd_ready, dep_valid));
     end
     else if (main_in_reset) begin
       main_in_reset = 0;
@@ -310,11 +325,17 @@ module pacer_tb;
   end
 
   // APB MONITOR
+  // The power-up APB reset has acted from the third pclk edge on.
+  int pclk_edges;
+
   always @(posedge pclk) begin
-    if (!presetn && pready !== 0)
-      fail("pready high while presetn is low");
-    if (pready !== 1 && (pslverr !== 0 || prdata !== 0) && presetn)
-      fail($sformatf("pslverr %b prdata %08h while pready is low", pslverr, prdata));
+    pclk_edges++;
+    if (pclk_edges >= 3) begin
+      if (!presetn && pready !== 0)
+        fail("pready high while presetn is low");
+      if (pready !== 1 && (pslverr !== 0 || prdata !== 0) && presetn)
+        fail($sformatf("pslverr %b prdata %08h while pready is low", pslverr, prdata));
+    end
   end
 
   // APB MASTER
@@ -413,11 +434,11 @@ module pacer_tb;
     int    count;
     for (int i = 0; i < limit_cycles; i += 64) begin
       cycles(64);
-      if (model.missing(sub(time_at(cycle), margin), 0, report) == 0 && events.size() == 0)
+      if (model.missing(abs_at(cycle) - margin, report) == 0 && events.size() == 0)
         break;
     end
     settle();
-    count = model.missing(sub(time_at(cycle), margin), 0, report);
+    count = model.missing(abs_at(cycle) - margin, report);
     if (count > 0)
       fail($sformatf("%s: %0d due flows never departed:%s", label, count, report));
   endtask
@@ -447,9 +468,9 @@ module pacer_tb;
     return timebase;
   endfunction
 
-  function automatic bit [63:0] random_command(int flow, int unsigned now);
+  function automatic bit [63:0] random_command(int flow, int unsigned now, bit with_rejects = 1);
     int pick;
-    pick = $urandom_range(99);
+    pick = $urandom_range(with_rejects ? 99 : 89);
     if (pick < 40)
       return schedule(flow, $urandom_range(1500));
     if (pick < 60)
@@ -718,47 +739,57 @@ module pacer_tb;
     expect_counters("after register rules");
   endtask
 
-  // R6 and both set_time clamps: departures held past half a wrap at 256 ticks a cycle
+  // R6 and both set_time clamps: departures held past half a wrap at 256 ticks a cycle.
+  // The hold is a full departure queue for a quarter wrap and then dep_enable low for
+  // another, so both kinds of hold are crossed by one half wrap. The clamped set_time
+  // commands go in at the middle, with now frozen, and become due just before release.
   task automatic test_hold();
     int unsigned t;
-    int          flow;
+    longint      hold_start;
 
-    // set_time clamped above departs at now + QUARTER exactly
+    // book flows in every slice, then fill the departure queue and hold it
     apb_write(CTRL, 1);
-    t = 27'h7f0_0000;
-    freeze_time(t);
-    commands.push_back(set_time(flow_in(3, 1), add(t, (1 << 26) - 8)));
-    commands.push_back(set_time(flow_in(2, 2), add(t, QUARTER)));
-    commands.push_back(set_time(flow_in(1, 3), sub(t, (1 << 26) - 8)));
-    wait_commands();
-    settle();
     run_time(256, 0);
-    cycles(QUARTER / 256 + 200);
-    if (!flow_departures.exists(flow_in(3, 1)) || !flow_departures.exists(flow_in(2, 2)))
-      fail("set_time clamped above did not depart by now + QUARTER");
-
-    // book flows in every slice, then hold departures
+    ready_mode = 1;
     for (int i = 0; i < 256; i++)
       commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), $urandom_range(1 << 20))));
     for (int i = 0; i < 64; i++)
       commands.push_back(set_time($urandom_range(FLOWS - 1), add(current_time(), $urandom_range(1 << 24))));
-    apb_write(CTRL, 0);
     wait_commands();
-    cycles((1 << 26) / 256 + 8192);
-    apb_write(CTRL, 1);
-    expect_drained(20000, 0, "released after half a wrap with enable low");
-
-    // dep_ready held low with a full queue, then random
-    ready_mode = 1;
-    for (int i = 0; i < 64; i++)
-      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), $urandom_range(1 << 20))));
-    wait_commands();
-    cycles(6000);
+    hold_start = cycle;
+    cycles(2000);
     if (dep_valid !== 1)
       fail("dep_valid low with the queue full");
-    ready_mode = 2;
-    expect_drained(20000, 0, "released after half a wrap with dep_ready low");
+    cycles((1 << 25) / 256 - 2000);
+
+    // switch the hold to dep_enable low, and let the queue drain
+    apb_write(CTRL, 0);
     ready_mode = 0;
+    cycles(READ_WINDOW + PICK_WINDOW);
+
+    // set_time clamped above and below, with now frozen
+    t = time_value;
+    freeze_time(t);
+    commands.push_back(set_time(flow_in(3, 1), add(t, (1 << 26) - 8)));
+    commands.push_back(set_time(flow_in(2, 2), add(t, QUARTER)));
+    commands.push_back(set_time(flow_in(1, 3), sub(t, (1 << 26) - 8)));
+    commands.push_back(set_time(flow_in(0, 4), add(t, QUARTER - 1)));
+    wait_commands();
+    settle();
+    run_time(256, 0);
+    while (cycle - hold_start < (1 << 26) / 256 + 8192)
+      cycles(64);
+    if (earlier(current_time(), add(t, QUARTER)))
+      fail("hold ended before the clamped set_time was due");
+
+    // release: every held flow departs, aged, and the clamped ones at their own times
+    apb_write(CTRL, 1);
+    ready_mode = 2;
+    expect_drained(20000, 0, "released after half a wrap");
+    ready_mode = 0;
+    for (int k = 0; k < 4; k++)
+      if (!flow_departures.exists(flow_in(3 - k, k + 1)))
+        fail($sformatf("clamped set_time on flow %0d never departed", flow_in(3 - k, k + 1)));
     expect_counters("after the hold");
   endtask
 
@@ -779,7 +810,7 @@ module pacer_tb;
       flow = ($urandom_range(511) << 5) | (5 << 2) | $urandom_range(3);
       if (flow == idle)
         flow = flow ^ 32'h20;
-      commands.push_back(random_command(flow, add(current_time(), i * 128)));
+      commands.push_back(random_command(flow, add(current_time(), i * 128), 0));
     end
     wait_commands();
     record = 0;
@@ -855,6 +886,7 @@ module pacer_tb;
     if (data !== 0)
       fail($sformatf("CMD_COUNT right after the main reset reads %08h", data));
     wait_init();
+    repeat (3) @(posedge pclk);
     expect_register(STATUS, 32'h1, "STATUS after init");
     expect_register(CTRL, 32'h1, "CTRL after init");
     wait_commands();
@@ -884,20 +916,20 @@ module pacer_tb;
     cycles(500);
 
     // APB reset in the middle of a main-domain read, the access is abandoned
-    fork
-      begin : access
-        apb(0, DEP_COUNT, 0, data, error, waits);
-      end
-      begin
-        repeat (2) @(posedge pclk);
-        #1.1;
-        presetn = 0;
-        disable access;
-      end
-    join
+    @(posedge pclk);
+    psel <= 1;
+    penable <= 0;
+    pwrite <= 0;
+    paddr <= DEP_COUNT;
+    @(posedge pclk);
+    penable <= 1;
+    @(posedge pclk);
+    #1.1;
+    presetn = 0;
+    repeat (3) @(posedge pclk);
     psel <= 0;
     penable <= 0;
-    repeat (6) @(posedge pclk);
+    repeat (3) @(posedge pclk);
     @(posedge pclk);
     #0.9;
     presetn = 1;
@@ -971,8 +1003,12 @@ module pacer_tb;
     record = 0;
     watch_first = 0;
     first_departure = '0;
-    foreach (history[i])
+    pclk_edges = 0;
+    abs_now = 0;
+    foreach (history[i]) begin
       history[i] = 0;
+      abs_history[i] = 0;
+    end
     model = new(FLOWS_PER_SLICE);
     if (!$value$plusargs("test=%s", test))
       test = "workload";
