@@ -117,7 +117,10 @@ module pacer_slice_tb;
 
     cycle++;
 
-    if (reset_seen) begin
+    // The first edge is the one at which reset acts, so the outputs it samples are arbitrary.
+    if (cycle == 1)
+      ;
+    else if (reset_seen) begin
       if (op_ready !== 0 || op_done !== 0 || succ_valid !== 0)
         fail($sformatf("in reset: op_ready %b op_done %b succ_valid %b", op_ready, op_done, succ_valid));
     end
