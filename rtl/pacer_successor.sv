@@ -22,7 +22,6 @@ module pacer_successor #(
 
   // ELIGIBILITY AND ORDER (stage A)
   logic [3:0]    eligible;
-  logic [6:0]    lateness [4];
   logic [3:0]    earlier [4];    // earlier[i][j]: slice i strictly earlier than slice j
 
   genvar i;
@@ -33,7 +32,6 @@ module pacer_successor #(
 
       assign due = now - succ_time[27*i +: 27];
       assign eligible[i] = succ_valid[i] & ~due[26];
-      assign lateness[i] = due[25:7] != 19'd0 ? 7'd127 : due[6:0];
 
       for (j = 0; j < 4; j = j + 1) begin : g_pair
         if (i == j) begin : g_self
@@ -53,7 +51,6 @@ module pacer_successor #(
   logic [3:0]    earlier_q [4];
   logic [26:0]   time_q [4];
   logic [IW-1:0] index_q [4];
-  logic [6:0]    lateness_q [4];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -68,9 +65,21 @@ module pacer_successor #(
       earlier_q[k] <= earlier[k];
       time_q[k] <= succ_time[27*k +: 27];
       index_q[k] <= succ_flow[IW*k +: IW];
-      lateness_q[k] <= lateness[k];
     end
   end
+
+  // LATENESS AT THE PICK (stage B)
+  // Taken from the registered times, off the late slice outputs, and with now of the pick cycle.
+  logic [6:0] lateness [4];
+
+  generate
+    for (i = 0; i < 4; i = i + 1) begin : g_late
+      logic [26:0] late;
+
+      assign late = now - time_q[i];
+      assign lateness[i] = late[25:7] != 19'd0 ? 7'd127 : late[6:0];
+    end
+  endgenerate
 
   // PICK (stage B)
   // A slice wins over a lower one only when strictly earlier, and over a higher one unless
@@ -111,6 +120,6 @@ module pacer_successor #(
   assign pick_valid = |open;
   assign pick_index = index_q[pick_slice];
   assign pick_time = time_q[pick_slice];
-  assign pick_lateness = lateness_q[pick_slice];
+  assign pick_lateness = lateness[pick_slice];
 
 endmodule
