@@ -34,6 +34,7 @@ module pacer_issue #(
   // Free entries minus commands in flight. Every command in flight counts against every
   // queue, because its slice is known only after decode.
   logic [SW-1:0] slack [4];
+  logic [SW-1:0] slack_kept [4];
   logic [SW-1:0] slack_next [4];
   logic [3:0]    pop;
   logic [3:0]    deleting;
@@ -52,12 +53,15 @@ module pacer_issue #(
       assign scrub_push[q] = age_grant & age_slice == 2'(q);
       assign push = push_valid & push_slice == 2'(q) | scrub_push[q];
 
-      assign slack_next[q] = slack[q]
+      assign slack_kept[q] = slack[q]
                            + SW'(rejected)
                            + SW'(push_valid & push_slice != 2'(q))
-                           + SW'(pop[q])
                            - SW'(scrub_push[q]);
-      assign room[q] = slack_next[q] != '0;
+      assign slack_next[q] = slack_kept[q] + SW'(pop[q]);
+
+      // The op that leaves in this cycle is not counted as room, because op_ready comes late
+      // from the slice. cmd_ready can then stay low for one cycle more than needed.
+      assign room[q] = slack_kept[q] != '0;
 
       always_ff @(posedge clk) begin
         if (rst) begin
