@@ -110,7 +110,17 @@ module pacer_slice_tb;
 
   // MONITOR AND DRIVER
   // Outputs are sampled at the rising edge, so they are the values of the
-  // cycle that ends at that edge. The driver changes inputs after the edge.
+  // cycle that ends at that edge. Inputs change at the falling edge, because
+  // registers behind clock gates may otherwise take a value written at the
+  // same rising edge.
+  logic           next_valid;
+  logic [OPW-1:0] next_data;
+
+  always @(negedge clk) begin
+    op_valid <= next_valid;
+    op_data  <= next_data;
+  end
+
   always @(posedge clk) begin
     op_t op;
     int  latency;
@@ -185,12 +195,12 @@ module pacer_slice_tb;
     end
 
     if (pending.size() > 0) begin
-      op_valid <= 1;
-      op_data  <= {pending[0].kind, pending[0].index[IW-1:0], pending[0].t[26:0]};
+      next_valid = 1;
+      next_data  = {pending[0].kind, pending[0].index[IW-1:0], pending[0].t[26:0]};
     end
     else begin
-      op_valid <= 0;
-      op_data  <= '0;
+      next_valid = 0;
+      next_data  = '0;
     end
   end
 
@@ -255,10 +265,15 @@ module pacer_slice_tb;
     end
   endfunction
 
+  task automatic drive_reset(bit level);
+    @(negedge clk);
+    rst_n = level;
+  endtask
+
   task automatic do_reset(int cycles);
-    rst_n <= 0;
+    drive_reset(0);
     repeat (cycles) @(posedge clk);
-    rst_n <= 1;
+    drive_reset(1);
     @(posedge clk);
   endtask
 
@@ -397,13 +412,17 @@ module pacer_slice_tb;
     // reset at the accepting edge of an op
     for (int i = 0; i < 50; i++)
       random_op(center, 1 << 20);
-    @(posedge clk);
-    while (!(op_valid && op_ready))
-      @(posedge clk);
-    rst_n <= 0;
+    // both are settled a quarter cycle after the falling edge
+    @(negedge clk);
+    #(period_ns / 4.0);
+    while (!(op_valid && op_ready === 1)) begin
+      @(negedge clk);
+      #(period_ns / 4.0);
+    end
+    rst_n = 0;
     repeat (3) @(posedge clk);
     pending.delete();
-    rst_n <= 1;
+    drive_reset(1);
     shadow.reset();
     push(OP_AGE, 1234, center);
     push(OP_CLEAR_IF, 1235, center - 1);
@@ -445,6 +464,8 @@ module pacer_slice_tb;
     rst_n = 0;
     op_valid = 0;
     op_data = '0;
+    next_valid = 0;
+    next_data = '0;
     scan_en = 0;
     scan_in = '0;
     cycle = 0;
@@ -467,7 +488,7 @@ module pacer_slice_tb;
     void'($urandom(seed));
 
     repeat (4) @(posedge clk);
-    rst_n <= 1;
+    drive_reset(1);
     wait_idle();
 
     case (test)
