@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place ci-place \
-	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice image-slice check-slice case-floorplan early-slice \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice ir-slice image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
@@ -39,7 +39,7 @@ SLICE_SDC := constraints/pacer_slice.sdc
 SLICE_MACROS := fakeram_256x64 fakeram7_64x256
 SLICE_RESULTS := $(SLICE)/flow/results/asap7/pacer_slice/base
 SLICE_FLOW_FILES := flow/pacer_slice/config.mk $(wildcard flow/scripts/slice_*.tcl flow/scripts/scan_*.tcl) \
-	flow/scripts/post_cts.tcl flow/scripts/write_def.tcl flow/scripts/report_slack.tcl $(SLICE_SDC) tools/tools.mk
+	flow/scripts/post_cts.tcl $(SLICE_SDC) tools/tools.mk
 SLICE_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/pacer_slice/config.mk PROJECT=$(PROJECT) \
 	WORK_HOME=$(SLICE)/flow OPENROAD_EXE=$(OPENROAD_EXE) NUM_CORES=$(NUM_CORES) \
@@ -51,6 +51,7 @@ floorplan-slice: $(SLICE)/floorplan.def
 place-slice: $(SLICE)/placed.def
 cts-slice: $(SLICE)/cts.def
 grt-slice: $(SLICE)/grt.def
+route-slice: $(SLICE)/routed.def
 image-slice: $(SLICE)/placed.png
 
 $(SLICE)/synth.stamp: FORCE
@@ -106,6 +107,22 @@ $(SLICE)/grt.def: $(SLICE)/grt.stamp
 		MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M6 MIN_CLK_ROUTING_LAYER=M4 \
 		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/grt_timing.log 2>&1
 	@grep -E "^(wns|tns|worst slack)" $(SLICE)/grt_timing.log
+
+$(SLICE)/route.stamp: $(SLICE)/grt.def FORCE
+	$(call stamp,$@,$(SLICE)/grt.def $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/routed.def: $(SLICE)/route.stamp
+	$(SLICE_ORFS) do-5_2_route > $(SLICE)/route.log 2>&1 || { tail -30 $(SLICE)/route.log; exit 1; }
+	$(call SLICE_DEF,5_2_route.odb,$@)
+	cd $(SLICE_RESULTS) && ODB_FILE=5_2_route.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) CLOCK_TREE_BUILT=1 ROUTED=1 \
+		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/route_timing.log 2>&1
+	@grep -E "^(wns|tns|worst slack)" $(SLICE)/route_timing.log
+
+# Static drop on the routed slice, with every SRAM at 3 mW and the timer's default activity
+ir-slice: $(SLICE)/routed.def
+	cd $(SLICE_RESULTS) && ODB_FILE=5_2_route.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) \
+		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_ir.tcl > $(SLICE)/ir.log 2>&1
+	@grep -E "^(Net|Total power|Percentage drop)" $(SLICE)/ir.log
 
 $(SLICE)/placed.png: $(SLICE)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \

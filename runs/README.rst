@@ -3,7 +3,7 @@ Flow runs
 
 Each row is a run that decided something; its record beside this file gives cause, fix and the
 lines of the reports. Slack is at SS with 5% derates and 35 ps of setup uncertainty, hold at FF
-with 8 ps. Area is that of cells, taps and SRAMs. Runs stopped before routing have no DRC count.
+with 8 ps. Area is that of cells, taps and SRAMs. Runs stopped before detailed routing have no DRC count.
 
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 Run                 Stage reached    WNS (ps)   TNS     Hold (ps)  Overflow   DRC    Area (um2)   Cells
@@ -14,6 +14,7 @@ slice_place_1       placement        +133.5     0       +5.2       n/a        n/
 slice_place_2       placement        +52.9      0       +4.7       0.099      n/a    9,206        10,844
 slice_cts_1         clock tree       +27.5      0       +9.9       0.099      n/a    9,333        12,119
 slice_grt_1         global route     +68.6      0       +10.3      0          n/a    9,370        12,791
+slice_route_1       detailed route   +28.9      0       +9.8       0          0      9,417        13,193
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``

@@ -33,6 +33,7 @@ export MACRO_PLACEMENT_TCL = $(SCRIPTS)/slice_macros.tcl
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.0
 export HOLD_STRIP_WIDTH = 2.0
+export MACRO_STACK_GAP = 1.08
 export L1_EAST_SHIFT = 4.0
 
 # POWER GRID

@@ -19,7 +19,9 @@ read_db $::env(ODB_FILE)
 set ::clock_tree_built [info exists ::env(CLOCK_TREE_BUILT)]
 read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
-if {[info exists ::env(GLOBAL_ROUTED)]} {
+if {[info exists ::env(ROUTED)]} {
+  extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+} elseif {[info exists ::env(GLOBAL_ROUTED)]} {
   source $platform/fastroute.tcl
   global_route -allow_congestion
   estimate_parasitics -global_routing

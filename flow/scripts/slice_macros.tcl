@@ -35,13 +35,15 @@ proc place_at {inst x y orientation} {
 # LEAF LANES
 # Lanes 0 and 1 stand on the west edge, mirrored so that their pins face east, and lanes 2 and 3
 # on the east edge with their pins facing west. Bank 0 is below bank 1 in each lane, lane 0 and
-# lane 2 in the south half, next to the slice pins.
+# lane 2 in the south half, next to the slice pins. Stacked macros keep a gap, because a pin at
+# the foot of one breaks M4 spacing to the obstruction of the macro below when they abut.
+set gap $::env(MACRO_STACK_GAP)
 foreach lane {0 1 2 3} {
   foreach bank {0 1} {
     set inst [dict get $leaf $lane $bank]
     set width [expr {double([[$inst getMaster] getWidth]) / $dbu}]
     set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    set y [expr {$core_bottom + (2 * ($lane % 2) + $bank) * $height}]
+    set y [expr {$core_bottom + (2 * ($lane % 2) + $bank) * ($height + $gap)}]
     if {$lane < 2} {
       place_at $inst $core_left $y MY
     } else {
