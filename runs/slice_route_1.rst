@@ -34,7 +34,7 @@ Router violations                                                         0 (was
 Placement used ideal clocks. Global routing overflowed nowhere (11.9% of the tracks).
 
 The worst routed path runs between two L1 compare stages, from the L1 pair registers (E4) to
-the L1 node minimum (E5), 22 cells. The launching flop sits behind a clock gate and gets its edge
+the L1 node minimum (E5), 25 cells after the flop. The launching flop sits behind a clock gate and gets its edge
 38 ps after the capturing one::
 
    Startpoint: u_l1_pairs_e4.q[58]$_DFF_P_
