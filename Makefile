@@ -23,7 +23,7 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place ci-place \
-	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice ir-slice image-slice check-slice case-floorplan early-slice \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice ir-slice image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
@@ -52,6 +52,7 @@ place-slice: $(SLICE)/placed.def
 cts-slice: $(SLICE)/cts.def
 grt-slice: $(SLICE)/grt.def
 route-slice: $(SLICE)/routed.def
+final-slice: $(SLICE)/final.def
 image-slice: $(SLICE)/placed.png
 
 $(SLICE)/synth.stamp: FORCE
@@ -117,6 +118,14 @@ $(SLICE)/routed.def: $(SLICE)/route.stamp
 	cd $(SLICE_RESULTS) && ODB_FILE=5_2_route.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) CLOCK_TREE_BUILT=1 ROUTED=1 \
 		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/report_slack.tcl > $(SLICE)/route_timing.log 2>&1
 	@grep -E "^(wns|tns|worst slack)" $(SLICE)/route_timing.log
+
+$(SLICE)/final.stamp: $(SLICE)/routed.def FORCE
+	$(call stamp,$@,$(SLICE)/routed.def $(SLICE_FLOW_FILES),$(DONT_USE))
+
+$(SLICE)/final.def: $(SLICE)/final.stamp
+	$(SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds > $(SLICE)/final.log 2>&1 || { tail -30 $(SLICE)/final.log; exit 1; }
+	cp $(SLICE_RESULTS)/6_final.def $@
+	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
 
 # Static drop on the routed slice, with every SRAM at 3 mW and the timer's default activity
 ir-slice: $(SLICE)/routed.def
