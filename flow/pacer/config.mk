@@ -49,7 +49,9 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(SCRIPTS)/top_pdn.tcl
 
 # PLACEMENT
-export PLACE_DENSITY = 0.45
+# The top's own cells cover about 1% of the core, so the density target alone sets how far the
+# placer spreads them. 0.35 gave the best slack of the targets from 0.25 to 0.45.
+export PLACE_DENSITY = 0.35
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan_stitch.tcl

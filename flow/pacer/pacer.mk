@@ -26,23 +26,25 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top image-top early-top
+.PHONY: slice-views-top floorplan-top grid-top place-top image-top doc-image-top early-top
 slice-views-top: $(SLICE_VIEW_FILES)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
 place-top: $(TOP_BUILD)/placed.def
 image-top: $(TOP_BUILD)/placed.png
 
-$(TOP_BUILD)/slice/pacer_slice.lef: $(SLICE_FLOORPLAN_ODB)
+# The slice flow rebuilds its results folder on every run, so a view is kept while its source
+# is away and written again once a newer one lands.
+$(TOP_BUILD)/slice/pacer_slice.lef: $(wildcard $(SLICE_FLOORPLAN_ODB))
 	@mkdir -p $(dir $@)
-	SLICE_FLOORPLAN_ODB=$< SLICE_VIEWS=$(dir $@) $(TOP_PIN) $(PNR_EXE) -exit flow/scripts/top_slice_views.tcl > $(dir $@)lef.log 2>&1 || { tail -20 $(dir $@)lef.log; exit 1; }
+	SLICE_FLOORPLAN_ODB=$(SLICE_FLOORPLAN_ODB) SLICE_VIEWS=$(dir $@) $(TOP_PIN) $(PNR_EXE) -exit flow/scripts/top_slice_views.tcl > $(dir $@)lef.log 2>&1 || { tail -20 $(dir $@)lef.log; exit 1; }
 
 $(TOP_BUILD)/slice/pacer_slice.sdc: constraints/pacer_slice.sdc
 	@mkdir -p $(dir $@)
 	grep -v '^set_driving_cell' $< > $@
 
-$(TOP_BUILD)/slice/pacer_slice_%.lib: $(SLICE_PLACED_ODB) $(TOP_BUILD)/slice/pacer_slice.sdc
-	SLICE_CORNER=$* SLICE_PLACED_ODB=$< SLICE_VIEW_SDC=$(TOP_BUILD)/slice/pacer_slice.sdc SLICE_VIEWS=$(dir $@) \
+$(TOP_BUILD)/slice/pacer_slice_%.lib: $(wildcard $(SLICE_PLACED_ODB)) $(TOP_BUILD)/slice/pacer_slice.sdc
+	SLICE_CORNER=$* SLICE_PLACED_ODB=$(SLICE_PLACED_ODB) SLICE_VIEW_SDC=$(TOP_BUILD)/slice/pacer_slice.sdc SLICE_VIEWS=$(dir $@) \
 		$(TOP_PIN) $(PNR_EXE) -exit flow/scripts/top_slice_views.tcl > $(dir $@)$*.log 2>&1 || { tail -20 $(dir $@)$*.log; exit 1; }
 
 # SYNTHESIS
@@ -81,6 +83,10 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.stamp
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
 		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# The picture in doc/ is the placed top at half that width, in 32 colours.
+doc-image-top: $(TOP_BUILD)/placed.png
+	convert $< -resize 50% -colors 32 doc/pacer_placed.png
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $<
