@@ -15,9 +15,15 @@ slice_place_2       placement        +52.9      0       +4.7       0.099      n/
 slice_cts_1         clock tree       +27.5      0       +9.9       0.099      n/a    9,333        12,119
 slice_grt_1         global route     +68.6      0       +10.3      0          n/a    9,370        12,791
 slice_route_1       detailed route   +28.9      0       +9.8       0          0      9,417        13,193
+top_synth_1         synthesis        +2 (est)   0       n/a        n/a        n/a    28,877       12,843
+top_place_1         placement        -225.1     -5,309  +5.1       0.099      n/a    n/a          n/a
+top_place_2         placement        -45.9      -79.6   +3.1       0.099      n/a    30,316       16,293
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
 first stopped on SRAM pins off the routing tracks; its row is the repeat with the SRAMs placed on
 tracks, and its record gives the placed and clock tree figures of that repeat. The slack of
 ``slice_synth_1`` is the synthesis estimate. Placement runs are on ideal clocks.
+
+The top runs share the record ``top_place_1.rst``. Their slack is in the flow's mode, with
+``scan_en`` free, and their area leaves out the four slices (71,182 um2).
