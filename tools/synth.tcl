@@ -47,7 +47,7 @@ read_rtl -top $top {*}$files
 link_design $top
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+synthesize -stages $out/stages
 
 # RESULTS
 report_results
