@@ -5,18 +5,61 @@
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 
-proc port_net {block name} {
+# Every switching port needs a buffer of its own. The ports were buffered before the chains
+# existed, so a scan input may already have a buffer that drives nothing, and a scan output has none.
+proc new_port_buffer {block name} {
   set bterm [$block findBTerm $name]
-  if {$bterm eq "NULL"} { error "scan_stitch.tcl: no port $name" }
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block $name]
-    $bterm connect $net
-  }
-  return $net
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+  set dbu [$block getDbUnitsPerMicron]
+  $buffer setLocation [[$bterm getBBox] xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
+  $buffer setPlacementStatus PLACED
+  return $buffer
 }
 
-proc output_net {block inst} {
+proc scan_input {block name} {
+  set bterm [$block findBTerm $name]
+  set outer [$bterm getNet]
+  if {$outer eq "NULL"} {
+    set outer [odb::dbNet_create $block $name]
+    $bterm connect $outer
+  }
+  foreach iterm [$outer getITerms] {
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+      set inner [[$inst findITerm Y] getNet]
+      if {$inner ne "NULL"} { return $inner }
+    }
+  }
+  set buffer [new_port_buffer $block $name]
+  set inner [odb::dbNet_create $block ${name}_buffered]
+  [$buffer findITerm A] connect $outer
+  [$buffer findITerm Y] connect $inner
+  return $inner
+}
+
+proc scan_output {block name inner} {
+  set bterm [$block findBTerm $name]
+  set old [$bterm getNet]
+  if {$old ne "NULL"} {
+    $bterm disconnect
+    # The RTL ties the scan output low; the tie cell goes with its net.
+    set drivers [$old getITerms]
+    if {[llength $drivers] == 1 && [llength [$old getBTerms]] == 0} {
+      set tie [[lindex $drivers 0] getInst]
+      if {[string match TIE* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old
+      }
+    }
+  }
+  set outer [odb::dbNet_create $block ${name}_port]
+  $bterm connect $outer
+  set buffer [new_port_buffer $block $name]
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $outer
+}
+
+proc flop_output {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -48,29 +91,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set order [concat [lsort -integer -index 1 $up] [lsort -integer -decreasing -index 1 $down]]
 
-  set previous [port_net $block "scan_in\[$chain\]"]
+  set previous [scan_input $block "scan_in\[$chain\]"]
   foreach flop $order {
     set inst [lindex $flop 2]
     set si [$inst findITerm SI]
     if {[$si getNet] ne "NULL"} { $si disconnect }
     $si connect $previous
-    set previous [output_net $block $inst]
+    set previous [flop_output $block $inst]
   }
-
-  # The RTL ties the scan output low; the tie cell goes once the port is taken over.
-  set bterm [$block findBTerm "scan_out\[$chain\]"]
-  set old [$bterm getNet]
-  if {$old ne "NULL"} {
-    $bterm disconnect
-    set drivers [$old getITerms]
-    if {[llength $drivers] == 1 && [llength [$old getBTerms]] == 0} {
-      set tie [[lindex $drivers 0] getInst]
-      if {[string match TIE* [[$tie getMaster] getName]]} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $old
-      }
-    }
-  }
-  $bterm connect $previous
+  scan_output $block "scan_out\[$chain\]" $previous
   puts "scan_stitch: chain $chain has [llength $order] flops"
 }
