@@ -35,7 +35,7 @@ export DIE_AREA := $(shell tclsh $(SCRIPTS)/top_outline.tcl $(SLICE_LEF) die)
 export CORE_AREA := $(shell tclsh $(SCRIPTS)/top_outline.tcl $(SLICE_LEF) core)
 export FOOTPRINT_TCL = $(SCRIPTS)/top_pins.tcl
 export SOUTH_PIN_ORDER = $(PROJECT)/flow/pacer/south_pins.txt
-export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/top_post_floorplan.tcl
 # The synchronizers stay off the chains, so no chain ends on a first stage. The reset
 # synchronizers have an asynchronous reset and no scan twin.
 export SCAN_EXCLUDE = u_init_done.* u_handshake.u_acknowledge.* u_handshake.u_pclk_reset.* u_handshake.u_request.*
