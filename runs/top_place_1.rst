@@ -80,48 +80,64 @@ without a trend, which is about the spread of one placement. We kept 0.35.
 Result
 ------
 
-The last run is on RTL 0cb2d00.
+The last two runs are on RTL 0cb2d00 and one netlist.
 
-==============================  ==================  ==================
-figure                          first placement     last placement
-==============================  ==================  ==================
-pins                            moved by the flow   as written
-repair after placement          none                setup
-density target                  0.45                0.35
-WNS at SS, flow                 -225.1 ps           -45.9 ps
-TNS at SS, flow                 -5,309 ps           -79.6 ps
-worst setup at SS, func         not measured        +33.1 ps
-worst setup at SS, shift        not measured        +716.5 ps
-worst hold at FF                +5.1 ps             +3.1 ps
-global route overflow           42 gcell edges      none
-tightest gcell                  101%                93%
-placed cells (no taps)          not kept            16,293
-SLVT share of placed cells      not kept            6.7%
-==============================  ==================  ==================
+==============================  ==================  ==================  ==================
+figure                          first placement     density 0.35        scan_en branch
+==============================  ==================  ==================  ==================
+pins                            moved by the flow   as written          as written
+repair after placement          none                setup               setup
+density target                  0.45                0.35                0.35
+WNS at SS, flow                 -225.1 ps           -45.9 ps            -24.9 ps
+TNS at SS, flow                 -5,309 ps           -79.6 ps            -24.9 ps
+worst setup at SS, func         not measured        +33.1 ps            +32.4 ps
+worst setup at SS, shift        not measured        +716.5 ps           +735.6 ps
+worst hold at FF                +5.1 ps             +3.1 ps             +3.1 ps
+global route overflow           42 gcell edges      none                none
+tightest gcell                  101%                93%                 95%
+placed cells (no taps)          not kept            16,293              16,391
+SLVT share of placed cells      not kept            6.7%                7.2%
+==============================  ==================  ==================  ==================
 
-The repair started from -297.8 ps (its own estimate) and ended with two
-failing endpoints, both in the ``flow`` mode alone::
+After the density change the repair started from -297.8 ps (its own
+estimate) and ended with two failing endpoints, both in the ``flow`` mode
+alone::
 
    g_slice[1].u_slice/scan_en (pacer_slice)  766.98  812.87  -45.90 (VIOLATED)
    g_slice[3].u_slice/scan_en (pacer_slice)  766.48  800.22  -33.74 (VIOLATED)
 
-``scan_en`` enters on the west edge and crosses the die to slices 1 and 3 in
-ten buffers, after an input delay of 500 ps, and the slice's timing view asks
-for it 449 ps before the clock. The slice view was written from the flow
-constraints, in which ``scan_en`` is free at 1.25 ns. In ``func`` it is held
-at 0, and in ``shift`` the period is 10 ns, so neither sign-off mode sees this
-path. The worst ``func`` path runs from the flow-table pipeline into the
-next-departure multiplier (+33.1 ps). The scrubber lanes, which led the first
-run, now have over 60 ps to spare.
+``scan_en`` enters on the west edge and crosses the die to the slices after
+an input delay of 500 ps, and the slice's timing view asks for it 450 ps
+before the clock. The slice pins hung deep in the buffer tree of the top's
+3,787 scan flops. We now split them off after the floorplan, with one buffer
+beside the pin that drives the four slice pins alone, and the branch to slice
+3 became a plain chain of eight buffers::
 
-The placed top has 20,230 tap cells beside its 16,293 cells, because the
-rows cover the whole south band. The design area is 101,498 um2, of which the
+   500.0  500.0 v input external delay
+    22.7  526.2 v input107/Y (BUFx6f_ASAP7_75t_SL)
+    36.2  562.4 v rebuffer6099/Y (BUFx6f_ASAP7_75t_SL)
+   ... six more buffers of 35 to 38 ps
+     8.6  789.1 v g_slice[3].u_slice/scan_en (pacer_slice)
+  -450.8  764.2   library setup time
+           -24.9   slack (VIOLATED)
+
+That is about as fast as the 410 um from the pin to the slice 3 port can be
+on placement wires. The west edge is the better of the two: from the east
+edge, slice 0 would be 460 um away. The slice view was written from the flow
+constraints, in which ``scan_en`` is free at 1.25 ns. In ``func`` it is held
+at 0 and in ``shift`` the period is 10 ns, so neither sign-off mode sees this
+path. The worst ``func`` path runs from the flow-table pipeline into the
+next-departure multiplier (+32.4 ps). The scrubber lanes, which led the first
+run, have over 60 ps to spare.
+
+The placed top has 20,230 tap cells beside its 16,391 cells, because the
+rows cover the whole south band. The design area is 101,507 um2, of which the
 slices are 71,182 and the SRAMs 27,097.
 
-The early sign-off run on the placed DEF gave SIGNOFF PARTIAL with lock,
-placement (taps), exceptions, constrained and sdc passed. It could not judge
-the paths into and out of the slices, because the sign-off configuration
-points at the slice's own timing views, which do not exist yet.
+The early sign-off run on the placed DEF of the density run gave SIGNOFF
+PARTIAL with lock, placement (taps), exceptions, constrained and sdc passed.
+It could not judge the paths into and out of the slices, because the sign-off
+configuration points at the slice's own timing views, which do not exist yet.
 
 Not judged
 ----------
@@ -132,7 +148,7 @@ Not judged
   ideal clocks only.
 - Static IR drop of the top grid.
 - The scan chains of the top were stitched by location (two ``clk`` chains of
-  1,958 and 1,781 flops, one ``pclk`` chain of 48) but not simulated.
+  1,943 and 1,796 flops, one ``pclk`` chain of 48) but not simulated.
 
 Commands
 --------
