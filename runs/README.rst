@@ -19,6 +19,7 @@ top_synth_1         synthesis        +2 (est)   0       n/a        n/a        n/
 top_place_1         placement        -225.1     -5,309  +5.1       0.099      n/a    n/a          n/a
 top_place_2         placement        -45.9      -79.6   +3.1       0.099      n/a    30,316       16,293
 top_place_3         placement        -24.9      -24.9   +3.1       0.099      n/a    30,325       16,391
+top_place_4         placement        +38.5      0       +1.1       0.099      n/a    30,315       16,196
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``

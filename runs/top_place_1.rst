@@ -139,6 +139,35 @@ PARTIAL with lock, placement (taps), exceptions, constrained and sdc passed.
 It could not judge the paths into and out of the slices, because the sign-off
 configuration points at the slice's own timing views, which do not exist yet.
 
+New slice views
+---------------
+
+The slice was placed again with a buffer on each scan port (3e9b646), and we
+wrote the early views afresh from it. The outline is unchanged. The slice now
+wants ``scan_en`` 410 ps before the clock instead of 450, and its outputs
+changed enough that synthesis sized the top differently (12,739 cells of its
+own, 2,040 um2). On the same RTL the placed top now meets timing in every
+mode:
+
+==============================  ==================
+figure                          new slice views
+==============================  ==================
+WNS at SS, flow                 0 (worst +38.5 ps)
+TNS at SS, flow                 0
+worst setup at SS, func         +52.4 ps
+worst setup at SS, shift        +693.6 ps
+worst hold at FF                +1.1 ps
+global route overflow           none
+tightest gcell                  91%
+placed cells (no taps)          16,196
+SLVT share of placed cells      7.2%
+==============================  ==================
+
+The worst paths are ``scan_en`` into slices 3 and 2 (+38.5 and +41.6 ps in
+``flow``), then the next-departure multiplier (+52.4 ps). The repair started
+from -291.7 ps. These figures rest on views of the placed slice on ideal
+clocks and will move with the slice's own routed views.
+
 Not judged
 ----------
 
