@@ -26,7 +26,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top image-top doc-image-top early-top
+.PHONY: slice-views-top floorplan-top grid-top place-top image-top doc-image-top ir-top early-top
 slice-views-top: $(SLICE_VIEW_FILES)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
@@ -83,6 +83,16 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.stamp
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
 		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
+
+# STATIC DROP ON THE PLACED TOP
+# A slice counts with the total of its own drop estimate: nine SRAMs at 3 mW and its cells at the
+# timer's default activity.
+SLICE_POWER_W ?= 0.0388
+
+ir-top: $(TOP_BUILD)/placed.def
+	cd $(TOP_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_POWER_W=$(SLICE_POWER_W) \
+		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_ir.tcl > $(TOP_BUILD)/ir.log 2>&1
+	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/ir.log
 
 # The picture in doc/ is the placed top at half that width, in 32 colours.
 doc-image-top: $(TOP_BUILD)/placed.png
