@@ -131,8 +131,10 @@ every 10.88 um over the whole die, and the standard M5 and M6 straps and M1 and
 M2 rails of the cell rows. The slices join through the M7 straps that cross
 their M6 supply pins, and the SRAMs through M5 straps over their M4 pins.
 
-The static drop of the top has not been analysed yet. Its share of the drop
-budget is given in *Pacer specification*, section *Power grid*.
+The static drop of the placed top was estimated at 0.52% on VDD and 0.48%
+on VSS, fed from 16 um bumps on a 50 um grid over the M9 straps. Its share of
+the drop budget is given in *Pacer specification*, section *Power grid*. The
+estimate holds only for a feed at least that dense.
 
 Clocks and resets
 -----------------

@@ -168,6 +168,24 @@ The worst paths are ``scan_en`` into slices 3 and 2 (+38.5 and +41.6 ps in
 from -291.7 ps. These figures rest on views of the placed slice on ideal
 clocks and will move with the slice's own routed views.
 
+Static drop
+-----------
+
+We estimated the drop of the placed top at the typical corner, with every
+SRAM at 3 mW, each slice at the 38.8 mW of the slice's own drop estimate and
+the top's cells at the timer's default activity (186 mW in all). The grid was
+fed from 16 um bumps on a 50 um grid over the M9 straps::
+
+   Net              : VDD
+   Worstcase IR drop: 3.62e-03 V
+   Percentage drop  : 0.52 %
+   Net              : VSS
+   Worstcase IR drop: 3.37e-03 V
+   Percentage drop  : 0.48 %
+
+That is well inside the top's 2.0%. It rests on the assumed bumps, which the
+chip has not fixed yet.
+
 Not judged
 ----------
 
@@ -175,7 +193,7 @@ Not judged
   placed slice on ideal clocks, so the slice's clock latency is not in them.
 - Clock tree, hold repair, routing and routed parasitics. Hold is read on
   ideal clocks only.
-- Static IR drop of the top grid.
+- Static drop with the chip's real bumps and the workload's activity.
 - The scan chains of the top were stitched by location (two ``clk`` chains of
   1,943 and 1,796 flops, one ``pclk`` chain of 48) but not simulated.
 
@@ -184,6 +202,6 @@ Commands
 
 ::
 
-   make place-top image-top
+   make place-top image-top ir-top
    make doc-image-top
    signoff run signoff/pacer.toml --early build/pacer_top/placed.def
