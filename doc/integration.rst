@@ -62,8 +62,8 @@ flow table 6 and 7          480.992 to 531.652           5.040 to 171.640       
 Pins
 ----
 
-Signal pins are 0.024 um wide. South and north pins are on M5, west and east
-pins on M4, all on routing tracks.
+Signal pins are 0.024 x 0.192 um at the die edge. South and north pins are on
+M5, west and east pins on M4, all on routing tracks.
 
 South edge, west to east, 1.44 um apart. The order is kept in
 ``flow/pacer/south_pins.txt``, and buses run from bit 0 at the west:
