@@ -62,7 +62,7 @@ Placement density
 
 The top's cells fill about 1% of the core, so the density target alone sets
 how far the placer spreads them. We tried four targets on one netlist (12,749
-cells). The ``flow`` column is the flow's constraints, with ``scan_en`` free;
+cells). The ``flow`` column is the flow's constraints, with ``scan_en`` free, and
 ``func`` holds it at 0.
 
 =======  ===============  ===============  ==================
@@ -127,8 +127,7 @@ edge, slice 0 would be 460 um away. The slice view was written from the flow
 constraints, in which ``scan_en`` is free at 1.25 ns. In ``func`` it is held
 at 0 and in ``shift`` the period is 10 ns, so neither sign-off mode sees this
 path. The worst ``func`` path runs from the flow-table pipeline into the
-next-departure multiplier (+32.4 ps). The scrubber lanes, which led the first
-run, have over 60 ps to spare.
+next-departure multiplier (+32.4 ps).
 
 The placed top has 20,230 tap cells beside its 16,391 cells, because the
 rows cover the whole south band. The design area is 101,507 um2, of which the
@@ -164,7 +163,8 @@ SLVT share of placed cells      7.2%
 ==============================  ==================
 
 The worst paths are ``scan_en`` into slices 3 and 2 (+38.5 and +41.6 ps in
-``flow``), then the next-departure multiplier (+52.4 ps). The repair started
+``flow``), then the next-departure multiplier (+52.4 ps). The scrubber lanes,
+which led the first run, have more than 60 ps to spare. The repair started
 from -291.7 ps. These figures rest on views of the placed slice on ideal
 clocks and will move with the slice's own routed views.
 
