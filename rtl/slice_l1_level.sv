@@ -33,7 +33,12 @@ module slice_l1_level (
   // MERGE
   always_comb begin
     merged = read_data[247:0];
-    merged[slot*31 +: 31] = leaf_node;
+    // Constant indices avoid a shift cell that a netlist simulator computes wrongly.
+    for (int s = 0; s < 8; s = s + 1) begin
+      if (slot == 3'(s)) begin
+        merged[s*31 +: 31] = leaf_node;
+      end
+    end
   end
 
   assign write_data = {8'd0, merged & {248{~initializing}}};

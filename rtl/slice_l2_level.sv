@@ -36,7 +36,12 @@ module slice_l2_level #(
 
   always_comb begin
     merged = selected;
-    merged[slot*34 +: 34] = l1_node;
+    // Constant indices avoid a shift cell that a netlist simulator computes wrongly.
+    for (int s = 0; s < 8; s = s + 1) begin
+      if (slot == 3'(s)) begin
+        merged[s*34 +: 34] = l1_node;
+      end
+    end
   end
 
   // FIRST COMPARE STAGE

@@ -57,7 +57,12 @@ module slice_root #(
   // MERGE
   always_comb begin
     merged = children;
-    merged[slot*37 +: 37] = l2_node;
+    // Constant indices avoid a shift cell that a netlist simulator computes wrongly.
+    for (int s = 0; s < 8; s = s + 1) begin
+      if (slot == 3'(s)) begin
+        merged[s*37 +: 37] = l2_node;
+      end
+    end
   end
 
   // FIRST COMPARE STAGE
