@@ -50,7 +50,9 @@ export SCAN_CHAINS = 4
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
 export PACER_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 25 ps, because sign-off read a scan input path 20 ps worse than the
+# flow's own routed timing.
+export HOLD_SLACK_MARGIN = 25
 
 # ROUTING
 export MIN_ROUTING_LAYER = M2
