@@ -241,19 +241,37 @@ module pacer_flow_table #(
 
   // S1: macro data, pending scrubber word, write port
   logic [MB-1:0] s1_macro;
+  logic [10:0]   s1_pending_address;
+  logic [38:0]   s1_pending_word;
+  logic [38:0]   s1_read_word;
   logic          s1_pending_hit;
   logic [38:0]   s1_word;
 
   assign s1_macro = macro_of(s1_flow);
-  assign s1_pending_hit = pending_valid[s1_macro] & pending_address[11*s1_macro +: 11] == address_of(s1_flow);
+
+  // Constant indices avoid a shift cell that a netlist simulator computes wrongly.
+  always_comb begin
+    s1_pending_address = '0;
+    s1_pending_word = '0;
+    s1_read_word = '0;
+    for (int i = 0; i < MACROS; i = i + 1) begin
+      if (s1_macro == MB'(i)) begin
+        s1_pending_address = pending_address[11*i +: 11];
+        s1_pending_word = pending_word[39*i +: 39];
+        s1_read_word = ram_read_data[39*i +: 39];
+      end
+    end
+  end
+
+  assign s1_pending_hit = pending_valid[s1_macro] & s1_pending_address == address_of(s1_flow);
 
   always_comb begin
     if (s1_hit) begin
       s1_word = s7_word;
     end else if (s1_pending_hit) begin
-      s1_word = pending_word[39*s1_macro +: 39];
+      s1_word = s1_pending_word;
     end else begin
-      s1_word = ram_read_data[39*s1_macro +: 39];
+      s1_word = s1_read_word;
     end
   end
 

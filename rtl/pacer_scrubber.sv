@@ -52,9 +52,24 @@ module pacer_scrubber #(
     end
   end
 
+  // Constant indices avoid a shift cell that a netlist simulator computes wrongly.
+  logic [10:0] chosen_address;
+  logic [26:0] chosen_time;
+
+  always_comb begin
+    chosen_address = '0;
+    chosen_time = '0;
+    for (int m = 0; m < MACROS; m = m + 1) begin
+      if (chosen == MB'(m)) begin
+        chosen_address = pending_address[11*m +: 11];
+        chosen_time = pending_word[39*m +: 27];
+      end
+    end
+  end
+
   assign age_valid = |trying;
-  assign age_slice = pending_address[11*chosen +: 2];
-  assign age_data = {AGE, pending_address[11*chosen+2 +: 9], chosen, pending_word[39*chosen +: 27]};
+  assign age_slice = chosen_address[1:0];
+  assign age_data = {AGE, chosen_address[10:2], chosen, chosen_time};
 
   always_comb begin
     granted = '0;
