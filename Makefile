@@ -1,4 +1,5 @@
 include tools/tools.mk
+include tools/equiv.mk
 
 PROJECT := $(CURDIR)
 BUILD := $(PROJECT)/build
@@ -22,14 +23,15 @@ define stamp
 @if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(notdir $(1)): inputs changed"; fi
 endef
 
-.PHONY: all FORCE synth floorplan place ci-place \
-	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice ir-slice image-slice check-slice case-floorplan early-slice \
+.PHONY: all FORCE synth floorplan place views ci-place \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice views-slice ir-slice image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top
 ci-place: vt-slice place-slice check-slice early-slice
+views: views-slice
 FORCE:
 
 # PACER_SLICE
@@ -127,6 +129,24 @@ $(SLICE)/final.def: $(SLICE)/final.stamp
 	cp $(SLICE_RESULTS)/6_final.def $@
 	cp $(SLICE_RESULTS)/6_final.gds $(SLICE)/final.gds
 
+# HAND-OFF VIEWS
+SLICE_VIEW_FILES := $(SLICE)/pacer_slice.lef $(foreach corner,slow typical fast,$(SLICE)/pacer_slice_$(corner).lib)
+views-slice: $(SLICE_VIEW_FILES)
+
+$(SLICE)/views.stamp: $(SLICE)/final.def FORCE
+	$(call stamp,$@,$(SLICE)/final.def $(SLICE_SDC) flow/scripts/slice_views.tcl,views)
+
+$(SLICE)/view.sdc: $(SLICE)/views.stamp
+	grep -v '^set_driving_cell' $(SLICE_SDC) > $@
+
+$(SLICE)/pacer_slice.lef: $(SLICE)/views.stamp
+	cd $(SLICE_RESULTS) && ODB_FILE=6_final.odb SLICE_VIEWS=$(SLICE) SLICE_CORNER=abstract \
+		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/slice_views.tcl > $(SLICE)/view_abstract.log 2>&1
+
+$(SLICE)/pacer_slice_%.lib: $(SLICE)/views.stamp $(SLICE)/view.sdc
+	cd $(SLICE_RESULTS) && ODB_FILE=6_final.odb SLICE_VIEWS=$(SLICE) SLICE_CORNER=$* VIEW_SDC=$(SLICE)/view.sdc \
+		$(PNR_EXE) -exit $(PROJECT)/flow/scripts/slice_views.tcl > $(SLICE)/view_$*.log 2>&1
+
 # Static drop on the routed slice, with every SRAM at 3 mW and the timer's default activity
 ir-slice: $(SLICE)/routed.def
 	cd $(SLICE_RESULTS) && ODB_FILE=5_2_route.odb SDC_FILE=$(PROJECT)/$(SLICE_SDC) \
@@ -153,3 +173,25 @@ clean-slice:
 # The top's flow stands in its own include, beside the slice's views that it reads.
 -include flow/pacer/pacer.mk
 synth-top: $(TOP_BUILD)/synth.v
+
+# OWN CHECKS
+-include scripts/checks.mk
+
+# CI
+# The benches and their mutants at both levels, the slice through global placement with its
+# floorplan and constraint checks, the equivalence of that netlist with the RTL, and the
+# constraint checks of the top on its synthesized netlist.
+CI_STEPS ?= function-slice function-top ci-place equiv-slice early-top-synth
+.PHONY: ci function-slice function-top early-top-synth
+
+ci:
+	scripts/ci.sh $(CI_STEPS)
+
+function-slice:
+	signoff run signoff/pacer_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slice_function
+
+function-top:
+	signoff run signoff/pacer.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+
+early-top-synth: $(TOP_BUILD)/synth.v
+	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
