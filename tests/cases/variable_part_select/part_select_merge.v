@@ -1,6 +1,6 @@
 // Slot merge between gated registers, in the form of the mutant stage's netlist.
 `timescale 1ns/1ps
-module b2_merge (
+module part_select_merge (
   input  wire        clk,
   input  wire        load,
   input  wire [30:0] node_in,

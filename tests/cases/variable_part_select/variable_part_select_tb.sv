@@ -1,6 +1,6 @@
 // Bench of the slot merge: gated-register order and the merged word.
 `timescale 1ns/1ps
-module b2_gated_clock_tb;
+module variable_part_select_tb;
   logic         clk = 1'b0;
   logic         load = 1'b0;
   logic [30:0]  node_in = '0;
@@ -9,7 +9,7 @@ module b2_gated_clock_tb;
   logic         seen;
   int           errors = 0;
 
-  b2_merge dut (
+  part_select_merge dut (
     .clk     (clk),
     .load    (load),
     .node_in (node_in),
