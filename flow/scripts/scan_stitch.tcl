@@ -7,9 +7,14 @@ set chains $::env(SCAN_CHAINS)
 
 # Every switching port needs a buffer of its own. The ports were buffered before the chains
 # existed, so a scan input may already have a buffer that drives nothing, and a scan output has none.
+# New names carry no brackets, which the parasitics of sign-off would not match.
+proc plain {name} {
+  return [string map {[ _ ] {}} $name]
+}
+
 proc new_port_buffer {block name} {
   set bterm [$block findBTerm $name]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ${name}_buffer]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] [plain $name]_buffer]
   set dbu [$block getDbUnitsPerMicron]
   $buffer setLocation [[$bterm getBBox] xMin] [expr {[[$block getCoreArea] yMin] + $dbu}]
   $buffer setPlacementStatus PLACED
@@ -20,7 +25,7 @@ proc scan_input {block name} {
   set bterm [$block findBTerm $name]
   set outer [$bterm getNet]
   if {$outer eq "NULL"} {
-    set outer [odb::dbNet_create $block $name]
+    set outer [odb::dbNet_create $block [plain $name]]
     $bterm connect $outer
   }
   foreach iterm [$outer getITerms] {
@@ -31,7 +36,7 @@ proc scan_input {block name} {
     }
   }
   set buffer [new_port_buffer $block $name]
-  set inner [odb::dbNet_create $block ${name}_buffered]
+  set inner [odb::dbNet_create $block [plain $name]_buffered]
   [$buffer findITerm A] connect $outer
   [$buffer findITerm Y] connect $inner
   return $inner
@@ -52,7 +57,7 @@ proc scan_output {block name inner} {
       }
     }
   }
-  set outer [odb::dbNet_create $block ${name}_port]
+  set outer [odb::dbNet_create $block [plain $name]_port]
   $bterm connect $outer
   set buffer [new_port_buffer $block $name]
   [$buffer findITerm A] connect $inner
@@ -63,7 +68,7 @@ proc flop_output {block inst} {
   set iterm [$inst findITerm QN]
   set net [$iterm getNet]
   if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block [$inst getName]_scan]
+    set net [odb::dbNet_create $block [plain [$inst getName]]_scan]
     $iterm connect $net
   }
   return $net
