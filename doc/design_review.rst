@@ -5,9 +5,8 @@ The plan was worked through with concrete cases before any design work, and
 each fault that could be shown is listed below with its failing case. R1 to
 R14 were found on the first plan. S1 to S5 were found when the fixed plan was
 worked through again. Every fix is in the specification and in *Pacer
-interface*. Bench runs are named by bench and kind, the slice bench being
-``tb/pacer_slice_tb.sv`` and the top bench ``tb/pacer_tb.sv``. The exact run
-names are filled in when the benches land.
+interface*. Bench runs are named by bench and plusarg, the slice bench being
+``tb/pacer_slice_tb.sv`` and the top bench ``tb/pacer_tb.sv``.
 
 .. list-table::
    :header-rows: 1
@@ -25,8 +24,9 @@ names are filled in when the benches land.
      - serious
      - The top counts ops in flight per slice and keeps the slice blocked
        until the ``op_done`` of the pick's own ``clear_if``.
-     - top bench, run with commands in flight to the departing slice at every
-       pick, scoreboard failing on any duplicate departure
+     - top bench ``+test=workload``: a fifth of the commands go to the slice
+       that just departed, and the scoreboard fails on any duplicate
+       departure
    * - R2
      - With read and write parity counted from each command's start, a
        command after a one-cycle gap reads a flow-table macro on the edge
@@ -34,8 +34,8 @@ names are filled in when the benches land.
      - serious
      - A free-running phase bit puts every read on one parity and every
        write on the other, and a command waits at most one cycle.
-     - top bench, run with random gaps of 2 to 5 cycles between commands to
-       flows of one macro
+     - top bench ``+test=hazards``: random gaps of 2 to 5 cycles between
+       commands to flows of one macro
    * - R3
      - Only ``last`` is forwarded, so a ``schedule`` right after a ``config``
        on one flow uses the old interval, and the scrubber can write back a
@@ -44,23 +44,24 @@ names are filled in when the benches land.
      - The whole 39-bit word is forwarded, every opcode writes at the same
        depth, ``cancel`` takes the same stages and the scrubber skips words
        with a command in flight.
-     - top bench, back-to-back ``config``/``schedule``,
-       ``schedule``/``config`` and ``schedule``/``cancel`` on one flow, and a
-       scrubber slot right after a ``schedule``
+     - top bench ``+test=hazards``: back-to-back ``config``/``schedule``,
+       ``schedule``/``config`` and ``schedule``/``cancel`` on one flow with
+       gaps of 0 to 8 cycles, and schedules between scrubber slots
    * - R4
      - Departure deletes take one slice slot in five and stall the command
        pipeline to 2.17 to 2.33 cycles per command.
      - serious
      - A queue of at least four ops per slice with deletes at its head, and a
        registered ``cmd_ready`` that needs room for every command in flight.
-     - top bench, workload run (``cycles_per_command`` and
-       ``cycles_per_departure`` together)
+     - top bench ``+test=workload`` (``cycles_per_command`` and
+       ``cycles_per_departure`` measured together)
    * - R5
      - A 28-bit pair result has no room for the winning child, so a flow
        alone in an odd slot is reported as its even neighbour.
      - minor
      - Pair results are 29 bits.
-     - slice bench, a single occupied flow at every slot of a leaf word
+     - slice bench ``+test=slots``: a single occupied flow at each of the
+       4,096 indices
    * - R6
      - Departures held for longer than half a wrap, or an unclamped
        ``set_time`` far ahead, make a due flow read as future and hide every
@@ -68,16 +69,16 @@ names are filled in when the benches land.
      - serious
      - ``set_time`` is clamped, and the scrubber ages flows far behind
        ``now`` with an ``age`` op.
-     - top bench, held-departure run longer than half a wrap with the
-       timebase stepped at 256 ticks a cycle
+     - top bench ``+test=hold``: departures held for half a wrap with the
+       timebase stepped at 256 ticks a cycle, then released
    * - R7
      - Line-rate traffic to flows of one flow-table macro leaves its scrubber
        no slot, and an idle flow there ages past half a wrap.
      - serious
      - The macro is selected by ``flow[4:2]``, and after 2^14 cycles without
        a free slot the scrubber takes one command slot.
-     - top bench, starvation run of all commands to one macro for more than
-       2^14 cycles with an aged idle flow
+     - top bench ``+test=starve``: 10,000 commands to one macro with a stale
+       idle flow in it
    * - R8
      - The APB side cannot see a main reset and waits for ever, an APB reset
        alone leaves the handshake toggles unequal, and a write just after
@@ -87,29 +88,32 @@ names are filled in when the benches land.
        ends are held in reset by either reset, main-domain accesses answer
        ``pslverr`` during a main reset and ``pready`` waits for the
        ``pclk`` reset release.
-     - top bench, reset runs (each reset alone in mid-traffic and mid-access,
-       an access in the first cycle after each reset)
+     - top bench ``+test=main_reset`` and ``+test=apb_reset``: each reset
+       alone in mid-traffic and mid-access, and an access in the first cycle
+       after each reset
    * - R9
      - At 2,048 flows per slice, flow 0x2001 lands on the leaf of 0x0001 and
        departs under the wrong ID.
      - minor
      - Widths and counts follow ``FLOWS_PER_SLICE``, and out-of-range IDs are
        rejected and counted.
-     - top bench, run at 2,048 flows per slice with an out-of-range command
+     - ``tb/pacer_range_tb.sv``, a directed simulation built at 2,048 flows
+       per slice: out-of-range commands of every opcode are counted and leave
+       the flows they alias alone
    * - R10
      - A control register behind a clock gate enabled only by its write
        strobe gets no edge during synchronous reset and stays unknown.
      - minor
      - The enable of every such gate includes the domain's reset.
-     - four-state simulation of both levels, no control output unknown after
-       reset
+     - ``make reset-x``: four-state simulation of both levels, no control
+       output unknown after reset
    * - R11
      - A sweep value of ``last`` = 0 reads as the future when ``now`` is in
        the upper half of the wrap, so the first ``schedule`` saturates.
      - minor
      - The sweep writes ``last`` = ``now - AGE_LAG``.
-     - top bench, ``schedule`` before ``config`` after reset with the
-       timebase in the upper half of the wrap
+     - top bench ``+test=sweep``: ``schedule`` before any ``config`` after
+       reset with ``now`` at 0x6123456
    * - R12
      - An outline taken from the slice row alone is 352 um tall, less than a
        slice above an upright flow-table strip with margins.
@@ -117,7 +121,7 @@ names are filled in when the benches land.
      - The die is the smallest 1.5:1 rectangle that holds the slice row and
        is tall enough for slice, strip, margins and port halo, with extra
        width at the ends.
-     - floorplan check on the placed top
+     - ``make check-top``: floorplan check on the placed top
    * - R13
      - The sign-off ``cells`` limits of twice the estimates let a slice of up
        to 50,000 cells pass.
@@ -132,7 +136,8 @@ names are filled in when the benches land.
        4.0 ns at both levels the top wire between them is in neither budget.
      - minor
      - Slice scan ports get 5.0 ns in and out in ``shift``.
-     - ``shift`` mode timing at both levels and in the flat timing run
+     - ``shift`` mode timing at sign-off at both levels, and ``make
+       flat-timing``
    * - S1
      - An ``age`` op in flight changes a leaf's time after that flow is
        picked at its old time, so the ``clear_if`` misses and the flow
@@ -141,8 +146,8 @@ names are filled in when the benches land.
      - Picks from a slice are blocked from the queueing of an ``age`` op for
        it until its ``op_done``, and no ``age`` op is queued for a slice
        between a pick and the dispatch of its ``clear_if``.
-     - top bench, run with ``config`` commands and scrubber ages on the
-       picked slice, scoreboard failing on any duplicate departure
+     - top bench ``+test=sweep``: ``age`` against ``clear_if`` at 40
+       different gaps, scoreboard failing on any duplicate departure
    * - S2
      - Software that keeps reconfiguring a waiting flow keeps ``last`` fresh,
        so the scrubber never ages its leaf and the leaf falls past half a
@@ -150,8 +155,8 @@ names are filled in when the benches land.
      - serious
      - ``config`` writes ``last`` = ``now - AGE_LAG`` and sends
        ``age(f, now - AGE_LAG)``.
-     - top bench, held-departure run with repeated ``config`` of a waiting
-       flow
+     - top bench ``+test=sweep``: ``config`` of a waiting flow raises its
+       leaf
    * - S3
      - After a main reset alone the ``pclk`` ``CTRL`` keeps its value while
        the main copy is 0, so departures stay disabled with ``CTRL`` reading
@@ -159,20 +164,21 @@ names are filled in when the benches land.
      - serious
      - After every main reset the ``pclk`` control values are sent again
        through the handshake before ``init_done`` is set.
-     - top bench, reset runs (main reset alone with ``dep_enable`` set,
-       departures resume without a new write)
+     - top bench ``+test=main_reset``: main reset alone with ``dep_enable``
+       set, departures resume without a new write
    * - S4
      - A cross-domain reset copy asserts asynchronously into running
        synchronous logic of the other domain, which can go metastable.
      - serious
      - Each cross-domain copy is followed by two ordinary flops in the
        receiving domain, and only their output feeds that domain's logic.
-     - clock-domain crossing check of the top at sign-off, and top bench,
-       reset runs
+     - clock-domain crossing check of the top at sign-off, and top bench
+       ``+test=main_reset`` and ``+test=apb_reset``
    * - S5
      - A ``set_time`` with a time far in the past has no lower bound and
        breaks the modulo order in its slice.
      - serious
      - The signed difference from ``now`` is clamped to no earlier than
        ``now - AGE_THRESHOLD`` and no later than ``now + QUARTER``.
-     - top bench, ``set_time`` at both clamps and just inside them
+     - top bench ``+test=hold`` and ``+test=sweep``: ``set_time`` at both
+       clamps
