@@ -181,7 +181,7 @@ synth-top: $(TOP_BUILD)/synth.v
 # The benches and their mutants at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, and the
 # constraint checks of the top on its synthesized netlist.
-CI_STEPS ?= function-slice function-top ci-place equiv-slice early-top-synth
+CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice early-top-synth
 .PHONY: ci function-slice function-top early-top-synth
 
 ci:
@@ -195,3 +195,18 @@ function-top:
 
 early-top-synth: $(TOP_BUILD)/synth.v
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
+
+# 2,048 FLOWS PER SLICE
+# The range bench builds the RTL with the configuration package of tests/cases in place of the
+# design's own, since the slices take no parameter override.
+RANGE := $(BUILD)/range
+RANGE_RTL = $(patsubst rtl/pacer_config_pkg.sv,tests/cases/pacer_config_2048_pkg.sv,$(call json_files,design.json))
+.PHONY: range-2048
+range-2048:
+	@mkdir -p $(RANGE)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-TIMESCALEMOD \
+		--x-initial unique --x-assign unique -j 4 --Mdir $(RANGE)/obj --top-module pacer_range_tb -o bench \
+		rtl/models/*.sv $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(RANGE_RTL) \
+		model/pacer_model_pkg.sv tb/pacer_range_tb.sv > $(RANGE)/build.log 2>&1 || { tail -20 $(RANGE)/build.log; exit 1; }
+	$(RANGE)/obj/bench +period_ns=1.25 > $(RANGE)/run.log 2>&1 || { tail -20 $(RANGE)/run.log; exit 1; }
+	@grep -B1 -x "BENCH PASS" $(RANGE)/run.log && ! grep -q "BENCH FAIL" $(RANGE)/run.log
