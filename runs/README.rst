@@ -3,7 +3,7 @@ Flow runs
 
 Each row is a run that decided something; its record beside this file gives cause, fix and the
 lines of the reports. Slack is at SS with 5% derates and 35 ps of setup uncertainty, hold at FF
-with 8 ps. Area is that of cells, taps and SRAMs. The last row is sign-off's own reading of the routed slice; its record also keeps the two runs before it. Runs stopped before detailed routing have no DRC count.
+with 8 ps. Area is that of cells, taps and SRAMs. The last two rows are sign-off's own readings of the routed slice, and their records keep the runs before them. Runs stopped before detailed routing have no DRC count.
 
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 Run                 Stage reached    WNS (ps)   TNS     Hold (ps)  Overflow   DRC    Area (um2)   Cells
@@ -16,6 +16,7 @@ slice_cts_1         clock tree       +27.5      0       +9.9       0.099      n/
 slice_grt_1         global route     +68.6      0       +10.3      0          n/a    9,370        12,791
 slice_route_1       detailed route   +28.9      0       +9.8       0          0      9,417        13,193
 slice_signoff_1     sign-off timing  +107.9     0       +2.2       0          0      9,558        14,647
+slice_signoff_2     sign-off layout  +107.9     0       +16.4      0          0      9,558        14,647
 top_synth_1         synthesis        +2 (est)   0       n/a        n/a        n/a    28,877       12,843
 top_place_1         placement        -225.1     -5,309  +5.1       0.099      n/a    n/a          n/a
 top_place_2         placement        -45.9      -79.6   +3.1       0.099      n/a    30,316       16,293
