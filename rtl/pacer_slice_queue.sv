@@ -30,7 +30,15 @@ module pacer_slice_queue #(
   logic [CW-1:0]       count;
   logic [OP_WIDTH-1:0] head;
 
-  assign head = entries[read_pointer];
+  // Pointer values past the last entry never occur, and read as zero rather than unknown.
+  always_comb begin
+    head = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      if (read_pointer == PW'(e)) begin
+        head = entries[e];
+      end
+    end
+  end
 
   genvar i;
   generate
