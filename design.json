@@ -74,7 +74,10 @@
       "+test=hold",
       "+test=starve",
       "+test=main_reset",
-      "+test=apb_reset"
+      "+test=apb_reset",
+      "+test=order",
+      "+test=flood",
+      "+test=table"
     ],
     "timescale": "1ns/1ps"
   },

@@ -133,6 +133,8 @@ module pacer_tb;
   int          flow_departures[int];     // per flow, since it was cleared by the test
   bit [47:0]   first_departure;
   bit          watch_first;
+  bit          logging;
+  bit [47:0]   dep_log[$];               // departures in order while logging
 
   function automatic void fail(string message);
     errors++;
@@ -288,6 +290,8 @@ module pacer_tb;
           flow_departures[dep_data[47:34]]++;
         else
           flow_departures[dep_data[47:34]] = 1;
+        if (logging)
+          dep_log.push_back(dep_data);
         if (watch_first) begin
           first_departure = dep_data;
           watch_first = 0;
@@ -834,6 +838,229 @@ module pacer_tb;
     expect_counters("after one-macro traffic");
   endtask
 
+  // Slice order at the pick, an empty tree after power-up, and aging in every slice
+  task automatic test_order();
+    int unsigned t;
+    int unsigned times[4];
+    int          flows[4];
+    int          order[4];
+    int          round;
+    int          j;
+    int          flow;
+    int unsigned booked[int];
+    bit [47:0]   d;
+
+    apb_write(CTRL, 1);
+    t = time_value;
+    freeze_time(t);
+
+    // empty trees after power-up: two flows of slice 2 in two L2 subtrees, and nothing else
+    logging = 1;
+    dep_log.delete();
+    commands.push_back(set_time(flow_in(2, (5 << 9) | (3 << 6) | 9), add(t, 40)));
+    commands.push_back(set_time(flow_in(2, (1 << 9) | 17), add(t, 60)));
+    wait_commands();
+    settle();
+    if (dep_log.size() != 0)
+      fail($sformatf("empty tree: %0d departures before any booked time was due", dep_log.size()));
+    t = add(t, 200);
+    time_value = t;
+    settle();
+    cycles(400);
+    if (dep_log.size() != 2 || dep_log[0][47:34] != flow_in(2, (5 << 9) | (3 << 6) | 9)
+        || dep_log[1][47:34] != flow_in(2, (1 << 9) | 17))
+      fail($sformatf("empty tree: %0d departures after two bookings, first %012h", dep_log.size(),
+                     dep_log.size() > 0 ? dep_log[0] : 48'd0));
+
+    // every order of four slices, then ties: all four become due at one edge
+    for (round = 0; round < 40; round++) begin
+      if (round < 24) begin
+        order[0] = round / 6;
+        order[1] = (round / 2) % 3;
+        order[2] = round % 2;
+        // the k-th free rank among those left
+        begin
+          int rank[4];
+          bit used[4];
+          int pos;
+          foreach (used[k]) used[k] = 0;
+          rank[0] = order[0]; rank[1] = order[1]; rank[2] = order[2]; rank[3] = 0;
+          for (int s = 0; s < 4; s++) begin
+            pos = -1;
+            for (int k = 0; k < 4; k++)
+              if (!used[k]) begin
+                pos++;
+                if (pos == rank[s]) begin
+                  order[s] = k;
+                  used[k] = 1;
+                  break;
+                end
+              end
+          end
+        end
+        for (int s = 0; s < 4; s++)
+          times[s] = add(t, 20 + 8 * order[s]);
+      end
+      else
+        for (int s = 0; s < 4; s++)
+          times[s] = add(t, 20 + 8 * $urandom_range(1));
+      for (int s = 0; s < 4; s++) begin
+        flows[s] = flow_in(s, 1000 + 4 * round + s);
+        commands.push_back(set_time(flows[s], times[s]));
+      end
+      wait_commands();
+      settle();
+      dep_log.delete();
+      t = add(t, 100);
+      time_value = t;
+      cycles(PICK_WINDOW * 2 + 100);
+      // expected: earliest first, lower slice on a tie
+      for (int s = 0; s < 4; s++)
+        order[s] = s;
+      for (int a = 0; a < 4; a++)
+        for (int b = a + 1; b < 4; b++)
+          if (earlier(times[order[b]], times[order[a]])
+              || (times[order[b]] == times[order[a]] && order[b] < order[a])) begin
+            j = order[a];
+            order[a] = order[b];
+            order[b] = j;
+          end
+      if (dep_log.size() != 4)
+        fail($sformatf("order round %0d: %0d departures, expected 4", round, dep_log.size()));
+      else
+        for (int k = 0; k < 4; k++)
+          if (dep_log[k][47:34] != flows[order[k]] || dep_log[k][33:7] != times[order[k]])
+            fail($sformatf("order round %0d: departure %0d is %012h, expected flow %0d at %07h (times %07h %07h %07h %07h)",
+                           round, k, dep_log[k], flows[order[k]], times[order[k]],
+                           times[0], times[1], times[2], times[3]));
+    end
+
+    // aging: flows far behind in every slice are raised before they depart
+    apb_write(CTRL, 0);
+    for (int s = 0; s < 4; s++)
+      for (int k = 0; k < 8; k++) begin
+        flow = flow_in(s, 2000 + 64 * s + 5 * k + 3 * s);
+        booked[flow] = sub(t, AGE_THRESHOLD);
+        commands.push_back(set_time(flow, sub(t, QUARTER)));
+      end
+    wait_commands();
+    settle();
+    // every word is visited within 4,096 cycles while all slots are free
+    run_time(1, 0);
+    cycles(3 * 4096);
+    t = time_value;
+    freeze_time(t);
+    dep_log.delete();
+    apb_write(CTRL, 1);
+    settle();
+    cycles(400);
+    foreach (dep_log[k]) begin
+      d = dep_log[k];
+      flow = d[47:34];
+      if (booked.exists(flow)) begin
+        if (!earlier(booked[flow], d[33:7]) || d[6:0] != 127)
+          fail($sformatf("aging: flow %0d booked at %07h departed at %07h lateness %0d, not aged",
+                         flow, booked[flow], d[33:7], d[6:0]));
+        booked.delete(flow);
+      end
+    end
+    foreach (booked[f])
+      fail($sformatf("aging: flow %0d never departed", f));
+    logging = 0;
+    run_time(4, 0);
+    expect_drained(4000, 0, "order");
+    expect_counters("after the order rounds");
+  endtask
+
+  // Every command to one slice, with its departures, until its queue is full
+  task automatic test_flood();
+    int flow;
+
+    for (int q = 0; q < 4; q++) begin
+      apb_write(CTRL, 0);
+      run_time(2, 2);
+      for (int i = 0; i < 200; i++)
+        commands.push_back(set_time(flow_in(q, $urandom_range(FLOWS_PER_SLICE - 1)),
+                                    sub(current_time(), 100 + $urandom_range(1 << 14))));
+      wait_commands();
+      settle();
+      apb_write(CTRL, 1);
+      for (int i = 0; i < 1500; i++) begin
+        flow = flow_in(q, $urandom_range(FLOWS_PER_SLICE - 1));
+        if (i % 3 == 0)
+          commands.push_back(set_time(flow, sub(current_time(), $urandom_range(4000))));
+        else
+          commands.push_back(random_command(flow, add(current_time(), i)));
+      end
+      wait_commands();
+      run_time(8, 0);
+      expect_drained(20000, 0, $sformatf("flood of slice %0d", q));
+    end
+    expect_counters("after the floods");
+  endtask
+
+  // Flow-table words: every interval bit of every macro, and the scrubber against commands
+  function automatic int macro_flow(int macro, int address);
+    return ((address >> 2) << 5) | (macro << 2) | (address & 3);
+  endfunction
+
+  task automatic test_table();
+    int unsigned t;
+    int          flow;
+    int          lead;
+
+    // one-hot and one-cold codes, scheduled twice once the word has left the forwarding window
+    apb_write(CTRL, 0);
+    t = time_value;
+    freeze_time(t);
+    for (int m = 0; m < 8; m++)
+      for (int b = 0; b < 12; b++) begin
+        commands.push_back(configure(macro_flow(m, 800 + 4 * b + b % 4), 1 << b));
+        commands.push_back(configure(macro_flow(m, 900 + 4 * b + b % 4), 12'hfff ^ (1 << b)));
+      end
+    wait_commands();
+    settle();
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int m = 0; m < 8; m++)
+        for (int b = 0; b < 12; b++) begin
+          commands.push_back(schedule(macro_flow(m, 800 + 4 * b + b % 4), 256));
+          commands.push_back(schedule(macro_flow(m, 900 + 4 * b + b % 4), 256));
+        end
+      wait_commands();
+      settle();
+    end
+    apb_write(CTRL, 1);
+    run_time(8, 0);
+    expect_drained(20000, 0, "interval bits");
+
+    // scrubber against commands in macro 2: each word is made stale by a clamped set_time,
+    // then configured some periods later. Two of the four read slots of a period are free,
+    // so the walker gains one word a period on the commands and meets every offset.
+    apb_write(CTRL, 0);
+    run_time(1, 0);
+    lead = 4;
+    for (int a = 0; a < lead; a++)
+      commands.push_back(set_time(macro_flow(2, a), sub(current_time(), QUARTER)));
+    wait_commands();
+    for (int k = 0; k < 2048 + 64; k++) begin
+      commands.push_back(set_time(macro_flow(2, (k + lead) % 2048), sub(current_time(), QUARTER)));
+      commands.push_back(configure(macro_flow(2, k % 2048), 1 + k % 2000));
+      cycles(8);
+    end
+    wait_commands();
+    settle();
+    t = time_value;
+    freeze_time(t);
+    for (int a = 0; a < 2048; a++)
+      commands.push_back(schedule(macro_flow(2, a), 256));
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    run_time(4, 0);
+    expect_drained(40000, 0, "scrubber against commands");
+    expect_counters("after the table");
+  endtask
+
   // traffic for the reset runs
   task automatic start_traffic(int count);
     for (int i = 0; i < count; i++)
@@ -1002,6 +1229,7 @@ module pacer_tb;
     held_data = '0;
     record = 0;
     watch_first = 0;
+    logging = 0;
     first_departure = '0;
     pclk_edges = 0;
     abs_now = 0;
@@ -1032,6 +1260,9 @@ module pacer_tb;
       "starve":     test_starve();
       "main_reset": test_main_reset();
       "apb_reset":  test_apb_reset();
+      "order":      test_order();
+      "flood":      test_flood();
+      "table":      test_table();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     settle();
