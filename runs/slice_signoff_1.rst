@@ -28,7 +28,9 @@ scan input, in both modes::
 The flow's own routed timing had read +10.7 ps of hold on the same database, so sign-off's
 extraction and clock arrivals put this short path about 20 ps lower. The capture flop sits behind
 a clock gate and gets its edge 21 ps after the mean arrival from which the port delay counts. We
-raised ``HOLD_SLACK_MARGIN`` from 10 to 25 ps, so that the flow leaves that much in hand.
+raised ``HOLD_SLACK_MARGIN`` from 10 to 25 ps, so that the flow leaves that much in hand. The
+real cause was found later: the new port buffers had names that the extracted parasitics did not
+match, so their nets had no wires at sign-off (``slice_signoff_2.rst``).
 
 Result
 ------
