@@ -58,8 +58,11 @@ export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/top_scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(SCRIPTS)/top_place_repair.tcl
 
 # CLOCK TREE
+# The SRAM clock pins leave the clock net before the tree and join the register tree after it.
+# Timing repair waits until the constraints are read again on the built tree.
+export PRE_CTS_TCL = $(SCRIPTS)/top_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(SCRIPTS)/post_cts.tcl
+export POST_CTS_TCL = $(SCRIPTS)/top_post_cts.tcl
 export PACER_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 10
 
@@ -67,6 +70,12 @@ export HOLD_SLACK_MARGIN = 10
 # M8 and M9 carry only the supply.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# FINISHING
+# The slice GDS is merged into the top's. The SRAMs have no layout and stay empty cells.
+SLICE_GDS ?= $(PROJECT)/build/pacer_slice/final.gds
+export ADDITIONAL_GDS = $(SLICE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
 
 # REPORTS
 export PRE_FINAL_REPORT_TCL = $(SCRIPTS)/top_layer_rc.tcl

@@ -7,7 +7,9 @@ TOP_SDC := constraints/pacer.sdc
 TOP_MACROS := fakeram7_2048x39
 TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
-TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(wildcard flow/scripts/top_*.tcl) flow/scripts/scan_swap.tcl flow/scripts/post_cts.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk
+TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_timing.tcl)
+TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
+	flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk
 
 # The slices stay black boxes, so their RTL is left out of the top's synthesis.
 TOP_OWN_RTL = $(filter-out rtl/pacer_slice.sv rtl/slice_%,$(call json_files,design.json))
@@ -19,6 +21,9 @@ SLICE_VIEWS ?= $(if $(wildcard $(SLICE)/pacer_slice_fast.lib),$(SLICE),$(TOP_BUI
 SLICE_FLOORPLAN_ODB ?= $(SLICE_RESULTS)/2_floorplan.odb
 SLICE_PLACED_ODB ?= $(SLICE_RESULTS)/3_place.odb
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/pacer_slice.lef $(SLICE_VIEWS)/pacer_slice_slow.lib $(SLICE_VIEWS)/pacer_slice_fast.lib
+# The slice's own views are the slice flow's to rebuild, so the top reads them by content alone
+# and never asks for them as targets.
+TOP_SLICE_TARGETS := $(if $(filter $(SLICE),$(SLICE_VIEWS)),,$(SLICE_VIEW_FILES))
 
 TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT)/flow/pacer/config.mk PROJECT=$(PROJECT) TOP_BUILD=$(TOP_BUILD) \
@@ -26,11 +31,15 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top image-top doc-image-top ir-top early-top
-slice-views-top: $(SLICE_VIEW_FILES)
+.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top doc-image-top ir-top early-top
+slice-views-top: $(TOP_SLICE_TARGETS)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
 place-top: $(TOP_BUILD)/placed.def
+cts-top: $(TOP_BUILD)/cts.def
+grt-top: $(TOP_BUILD)/grt.def
+route-top: $(TOP_BUILD)/routed.def
+final-top: $(TOP_BUILD)/final.def
 image-top: $(TOP_BUILD)/placed.png
 
 # The slice flow rebuilds its results folder on every run, so a view is kept while its source
@@ -51,7 +60,7 @@ $(TOP_BUILD)/slice/pacer_slice_%.lib: $(wildcard $(SLICE_PLACED_ODB)) $(TOP_BUIL
 $(TOP_BUILD)/synth.stamp: FORCE
 	$(call stamp,$@,$(TOP_OWN_RTL) $(TOP_SDC) tools/top_synth.tcl tools/tools.mk $(SLICE_VIEWS)/pacer_slice_slow.lib,$(TOP_MACROS))
 
-$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(SLICE_VIEW_FILES)
+$(TOP_BUILD)/synth.v: $(TOP_BUILD)/synth.stamp $(TOP_SLICE_TARGETS)
 	NUM_CORES=$(TOP_CORES) $(TOP_PIN) $(SYNTH_EXE) $(PROJECT)/tools/top_synth.tcl pacer $@ $(TOP_SDC) "$(TOP_MACROS)" \
 		$(SLICE_VIEWS)/pacer_slice_slow.lib $(TOP_OWN_RTL) > $(TOP_BUILD)/synth.log 2>&1 || { tail -20 $(TOP_BUILD)/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|worst slack" $(TOP_BUILD)/synth.log | head -4
@@ -80,6 +89,57 @@ $(TOP_BUILD)/placed.def: $(TOP_BUILD)/placed.stamp
 		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_report.tcl > $(TOP_BUILD)/place_timing.log 2>&1
 	@grep -E "^(wns|tns|worst slack)|GRT-9038. Overflow" $(TOP_BUILD)/place_timing.log
 
+# TIMING AFTER EACH STAGE
+# One session a mode: flow (scan_en free, as the repairs see it), func and shift.
+# top_timing: database, parasitics, log prefix
+define top_timing
+for mode in flow func shift; do \
+	(cd $(TOP_RESULTS) && ODB_FILE=$(1) SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) TIMING_MODE=$$mode \
+		PARASITICS=$(2) SPEF_FILE=$(3).spef $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_timing.tcl > $(3)_$$mode.log 2>&1) || exit 1; \
+	echo "$$mode: $$(grep -E '^(wns|tns|hold) ' $(3)_$$mode.log | tr '\n' ' ')"; \
+done
+endef
+
+# CLOCK TREE
+$(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/placed.def FORCE
+	$(call stamp,$@,$(TOP_BUILD)/placed.def $(TOP_FLOW_FILES) $(TOP_STAGE_SCRIPTS),$(DONT_USE))
+
+$(TOP_BUILD)/cts.def: $(TOP_BUILD)/cts.stamp
+	$(TOP_ORFS) do-cts > $(TOP_BUILD)/cts.log 2>&1 || { tail -30 $(TOP_BUILD)/cts.log; exit 1; }
+	$(call TOP_DEF,4_cts.odb,$@)
+	@$(call top_timing,4_cts.odb,placement,$(TOP_BUILD)/cts_timing)
+
+# GLOBAL ROUTE
+$(TOP_BUILD)/grt.stamp: $(TOP_BUILD)/cts.def FORCE
+	$(call stamp,$@,$(TOP_BUILD)/cts.def $(TOP_FLOW_FILES) $(TOP_STAGE_SCRIPTS),$(DONT_USE))
+
+$(TOP_BUILD)/grt.def: $(TOP_BUILD)/grt.stamp
+	$(TOP_ORFS) do-5_1_grt > $(TOP_BUILD)/grt.log 2>&1 || { tail -30 $(TOP_BUILD)/grt.log; exit 1; }
+	$(call TOP_DEF,5_1_grt.odb,$@)
+	@grep -E "GRT-0(096|097|098|101)|Total overflow|overflow" $(TOP_BUILD)/grt.log | tail -4
+	@$(call top_timing,5_1_grt.odb,global_routing,$(TOP_BUILD)/grt_timing)
+
+# DETAILED ROUTE
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/grt.def FORCE
+	$(call stamp,$@,$(TOP_BUILD)/grt.def $(TOP_FLOW_FILES) $(TOP_STAGE_SCRIPTS),$(DONT_USE))
+
+$(TOP_BUILD)/routed.def: $(TOP_BUILD)/route.stamp
+	$(TOP_ORFS) do-5_2_route > $(TOP_BUILD)/route.log 2>&1 || { tail -30 $(TOP_BUILD)/route.log; exit 1; }
+	$(call TOP_DEF,5_2_route.odb,$@)
+	@$(call top_timing,5_2_route.odb,extracted,$(TOP_BUILD)/route_timing)
+
+# FILL, FINAL DEF AND GDS
+# The slice's GDS is an input of the merge, so a new slice layout redoes this stage.
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/routed.def FORCE
+	$(call stamp,$@,$(TOP_BUILD)/routed.def $(SLICE)/final.gds $(TOP_FLOW_FILES) $(TOP_STAGE_SCRIPTS),$(DONT_USE))
+
+$(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp
+	$(TOP_ORFS) SLICE_GDS=$(SLICE)/final.gds do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds \
+		> $(TOP_BUILD)/final.log 2>&1 || { tail -30 $(TOP_BUILD)/final.log; exit 1; }
+	cp $(TOP_RESULTS)/6_final.def $@
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/final.gds
+	@$(call top_timing,6_final.odb,extracted,$(TOP_BUILD)/final_timing)
+
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
 		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
@@ -95,8 +155,13 @@ ir-top: $(TOP_BUILD)/placed.def
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/ir.log
 
 # The picture in doc/ is the placed top at half that width, in 32 colours.
-doc-image-top: $(TOP_BUILD)/placed.png
+doc-cts-top: $(TOP_BUILD)/cts.def
+grt-top: $(TOP_BUILD)/grt.def
+route-top: $(TOP_BUILD)/routed.def
+final-top: $(TOP_BUILD)/final.def
+image-top: $(TOP_BUILD)/placed.png
 	convert $< -resize 50% -colors 32 doc/pacer_placed.png
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $<
+
