@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top doc-image-top ir-top early-top
+.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top doc-image-top ir-top early-top check-top case-top-floorplan
 slice-views-top: $(TOP_SLICE_TARGETS)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
@@ -165,3 +165,22 @@ image-top: $(TOP_BUILD)/placed.png
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $<
 
+# FLOORPLAN CHECK
+# The placed top against the floorplan: outline, slice row, macros, pin order and layers.
+TOP_CHECK_DEF ?= $(TOP_BUILD)/placed.def
+TOP_CHECK = python3 scripts/check_top_floorplan.py --lef $(PLATFORM_DIR)/lef/fakeram7_2048x39.lef \
+	--slice-lef $(SLICE_VIEWS)/pacer_slice.lef --config flow/pacer/config.mk --south-pins flow/pacer/south_pins.txt \
+	--outline flow/scripts/top_outline.tcl
+TOP_CHECK_CASES := pins channel orient layer
+
+check-top:
+	$(TOP_CHECK) --def $(TOP_CHECK_DEF)
+
+# Each case breaks one rule in a copy of the placed DEF, and the check must fail on it.
+case-top-floorplan:
+	@mkdir -p $(TOP_BUILD)/cases
+	@for fault in $(TOP_CHECK_CASES); do \
+		python3 tests/cases/top_floorplan_bad.py $$fault $(TOP_CHECK_DEF) $(TOP_BUILD)/cases/$$fault.def || exit 1; \
+		if $(TOP_CHECK) --def $(TOP_BUILD)/cases/$$fault.def; then echo "CASE FAIL: the check passed on the $$fault fault"; exit 1; \
+		else echo "CASE PASS: the check failed on the $$fault fault"; fi; \
+	done
