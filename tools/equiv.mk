@@ -69,7 +69,7 @@ equiv-top: synth-top
 	cp -r $(TOP_BUILD)/stages $(EQUIV_TOP)/in/stages
 	cp $(TOP_BUILD)/synth.v $(EQUIV_TOP)/in/net.v
 	cd $(EQUIV_TOP) && $(EQUIV_JOB) --top pacer --clock clk --clock pclk --reset rst_n=0 --reset presetn=0 \
-		--golden-x dont_care $(addprefix --lib ,$(EQUIV_TOP_LIBS)) > job.yaml
+		--golden-x free $(addprefix --lib ,$(EQUIV_TOP_LIBS)) > job.yaml
 	$(call run_equiv,$(EQUIV_TOP))
 	@test "$$(cat $(EQUIV_TOP)/status)" = 0
 
