@@ -210,3 +210,15 @@ range-2048:
 		model/pacer_model_pkg.sv tb/pacer_range_tb.sv > $(RANGE)/build.log 2>&1 || { tail -20 $(RANGE)/build.log; exit 1; }
 	$(RANGE)/obj/bench +period_ns=1.25 > $(RANGE)/run.log 2>&1 || { tail -20 $(RANGE)/run.log; exit 1; }
 	@grep -B1 -x "BENCH PASS" $(RANGE)/run.log && ! grep -q "BENCH FAIL" $(RANGE)/run.log
+
+# SIGN-OFF
+# Every level from the RTL to GDS, the slice first since the top reads its views, then the
+# sign-off command on each level and the project's own checks. Outside CI.
+.PHONY: signoff signoff-slice signoff-top
+signoff: signoff-slice signoff-top checks
+
+signoff-slice: final-slice views-slice
+	signoff run signoff/pacer_slice.toml --out $(BUILD)/signoff/pacer_slice
+
+signoff-top: signoff-slice final-top
+	signoff run signoff/pacer.toml --out $(BUILD)/signoff/pacer
