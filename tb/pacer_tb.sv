@@ -972,19 +972,20 @@ module pacer_tb;
     expect_counters("after the order rounds");
   endtask
 
-  // Every command to one slice, with its departures, until its queue is full
+  // Every command to one slice, with its departures and a burst of age ops, until its queue is full.
+  // Every word is left untouched for more than AGE_THRESHOLD - AGE_LAG first, so the scrubber
+  // ages all of them while the commands come in.
   task automatic test_flood();
     int flow;
 
     for (int q = 0; q < 4; q++) begin
-      apb_write(CTRL, 0);
+      apb_write(CTRL, 1);
+      run_time(256, 0);
+      cycles(AGE_LAG / 256 + 512);
       run_time(2, 2);
       for (int i = 0; i < 200; i++)
         commands.push_back(set_time(flow_in(q, $urandom_range(FLOWS_PER_SLICE - 1)),
                                     sub(current_time(), 100 + $urandom_range(1 << 14))));
-      wait_commands();
-      settle();
-      apb_write(CTRL, 1);
       for (int i = 0; i < 1500; i++) begin
         flow = flow_in(q, $urandom_range(FLOWS_PER_SLICE - 1));
         if (i % 3 == 0)
@@ -994,7 +995,7 @@ module pacer_tb;
       end
       wait_commands();
       run_time(8, 0);
-      expect_drained(20000, 0, $sformatf("flood of slice %0d", q));
+      expect_drained(60000, 0, $sformatf("flood of slice %0d", q));
     end
     expect_counters("after the floods");
   endtask
