@@ -50,13 +50,19 @@ module pacer_handshake (
 
   // MAIN END RESET
   // The main end leaves reset only after the pclk end has been through its own reset, so a
-  // stale toggle from either end can never look like a request.
+  // stale toggle from either end can never look like a request. The pclk end's reset is an OR
+  // of two pclk registers, so it is registered once more and only that flop crosses.
+  logic pclk_in_reset;
   logic pclk_rst_seen;
   logic waiting;
 
+  always_ff @(posedge pclk) begin
+    pclk_in_reset <= pclk_rst;
+  end
+
   lib_sync u_pclk_reset (
     .clk (clk),
-    .d   (pclk_rst),
+    .d   (pclk_in_reset),
     .q   (pclk_rst_seen)
   );
 

@@ -46,7 +46,7 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 # clock gate and the scan flops take SI, so no crossing scheme holds there.
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "presetn", "u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "init_done"]
+from = ["rst_n", "presetn", "u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "u_handshake.pclk_in_reset", "init_done"]
 modes = ["shift"]
 reason = "in shift the crossings carry no function: each chain shifts on one clock, and no chain crosses between clk and pclk"
 
@@ -60,9 +60,9 @@ reason = "both resets assert asynchronously and release through a two-flop reset
 # APB HANDSHAKE
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "init_done"]
+from = ["u_handshake.request_toggle", "u_handshake.acknowledge_toggle", "u_handshake.pclk_in_reset", "init_done"]
 modes = ["func"]
-reason = "request and acknowledge toggles and the init done level, each into a two-flop synchronizer"
+reason = "request and acknowledge toggles, the registered reset of the handshake's pclk end and the init done level, each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
