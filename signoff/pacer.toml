@@ -51,11 +51,13 @@ modes = ["shift"]
 reason = "in shift the crossings carry no function: each chain shifts on one clock, and no chain crosses between clk and pclk"
 
 # RESETS
+# The pins reach only the four reset synchronizers. The copy of each reset in the other domain
+# passes two ordinary flops there before any logic reads it, so it asserts synchronously there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through a two-flop reset synchronizer in each domain"
+reason = "both resets assert asynchronously and release through a two-flop reset synchronizer in each of the two domains"
 
 # APB HANDSHAKE
 [[crossing]]
@@ -69,3 +71,16 @@ scheme = "qualified"
 from = ["u_handshake.request_write", "u_handshake.request_index", "u_handshake.request_value", "u_handshake.u_read_value.q"]
 modes = ["func"]
 reason = "held stable from the request toggle until the acknowledge returns, and read only after the synchronized toggle"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = [
+  "paddr[0]", "paddr[1]", "pwdata[1]", "pwdata[2]", "pwdata[3]", "pwdata[4]", "pwdata[5]",
+  "pwdata[6]", "pwdata[7]", "pwdata[8]", "pwdata[9]", "pwdata[10]", "pwdata[11]", "pwdata[12]",
+  "pwdata[13]", "pwdata[14]", "pwdata[15]", "pwdata[16]", "pwdata[17]", "pwdata[18]",
+  "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]",
+  "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]",
+  "pwdata[31]"
+]
+reason = "registers are decoded from paddr[11:2] and CTRL holds only bit 0, so the byte address and the other write data bits are ignored, as the APB register table says"
