@@ -797,8 +797,9 @@ module pacer_tb;
     expect_counters("after the hold");
   endtask
 
-  // R7: every command to one flow-table macro for more than 2^14 cycles
+  // R7: every command to one flow-table macro for more than twice 2^14 cycles
   task automatic test_starve();
+    longint forced[$];
     int  idle;
     int  flow;
     real per_command;
@@ -810,7 +811,7 @@ module pacer_tb;
     wait_commands();
     run_time(64, 0);
     record = 1;
-    for (int i = 0; i < 10000; i++) begin
+    for (int i = 0; i < 17000; i++) begin
       flow = ($urandom_range(511) << 5) | (5 << 2) | $urandom_range(3);
       if (flow == idle)
         flow = flow ^ 32'h20;
@@ -825,6 +826,20 @@ module pacer_tb;
       fail("one-macro traffic shorter than 2^14 cycles");
     if (per_command > 2.01)
       fail($sformatf("one-macro traffic at %0.4f cycles per command", per_command));
+    // forced slots: a command waits one slot after 2^14 cycles without a free one
+    forced.delete();
+    for (int i = 1; i < accept_cycles.size(); i++)
+      if (accept_cycles[i] - accept_cycles[i - 1] > 2)
+        forced.push_back(accept_cycles[i - 1]);
+    if (forced.size() < 2)
+      fail($sformatf("one-macro traffic: %0d forced slots, expected 2", forced.size()));
+    else begin
+      if (forced[0] - accept_cycles[0] < (1 << 14) - 8)
+        fail($sformatf("first forced slot %0d cycles into the traffic", forced[0] - accept_cycles[0]));
+      for (int i = 1; i < forced.size(); i++)
+        if (forced[i] - forced[i - 1] < (1 << 14) || forced[i] - forced[i - 1] > (1 << 14) + 64)
+          fail($sformatf("forced slots %0d cycles apart", forced[i] - forced[i - 1]));
+    end
     apb_write(CTRL, 1);
     run_time(4, 0);
     expect_drained(20000, 0, "after one-macro traffic");
@@ -1127,6 +1142,34 @@ module pacer_tb;
     run_time(8, 0);
     expect_drained(20000, 0, "after the main reset");
     expect_counters("after the main reset");
+
+    // a leaf booked at a second reset leaves nothing behind in any tree level: after it, two
+    // flows of the same slice, one beside it in its L2 word and one in another, depart alone
+    apb_write(CTRL, 0);
+    commands.push_back(set_time(flow_in(2, (5 << 9) | (7 << 6) | 21), add(current_time(), 30000)));
+    wait_commands();
+    settle();
+    // due some 10,000 cycles later, well after the init sweep
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    cycles(20);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    wait_init();
+    apb_write(CTRL, 1);
+    logging = 1;
+    dep_log.delete();
+    commands.push_back(set_time(flow_in(2, (5 << 9) | (2 << 6) | 4), sub(current_time(), 100)));
+    commands.push_back(set_time(flow_in(2, (1 << 9) | 33), sub(current_time(), 50)));
+    wait_commands();
+    cycles(6000);
+    expect_drained(20000, 0, "after the second main reset");
+    if (dep_log.size() != 2)
+      fail($sformatf("after the second main reset: %0d departures, expected 2", dep_log.size()));
+    logging = 0;
+    expect_counters("after the second main reset");
   endtask
 
   // R8 APB reset alone
