@@ -31,7 +31,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top doc-image-top ir-top early-top check-top case-top-floorplan
+.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top routed-image-top doc-routed-image-top doc-image-top ir-top early-top check-top case-top-floorplan
 slice-views-top: $(TOP_SLICE_TARGETS)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
@@ -41,6 +41,7 @@ grt-top: $(TOP_BUILD)/grt.def
 route-top: $(TOP_BUILD)/routed.def
 final-top: $(TOP_BUILD)/final.def
 image-top: $(TOP_BUILD)/placed.png
+routed-image-top: $(TOP_BUILD)/final.png
 
 # The slice flow rebuilds its results folder on every run, so a view is kept while its source
 # is away and written again once a newer one lands.
@@ -144,6 +145,10 @@ $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
 		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
 
+$(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/final_image.log 2>&1
+
 # STATIC DROP ON THE PLACED TOP
 # A slice counts with the total of its own drop estimate: nine SRAMs at 3 mW and its cells at the
 # timer's default activity.
@@ -154,13 +159,13 @@ ir-top: $(TOP_BUILD)/placed.def
 		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_ir.tcl > $(TOP_BUILD)/ir.log 2>&1
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/ir.log
 
-# The picture in doc/ is the placed top at half that width, in 32 colours.
-doc-cts-top: $(TOP_BUILD)/cts.def
-grt-top: $(TOP_BUILD)/grt.def
-route-top: $(TOP_BUILD)/routed.def
-final-top: $(TOP_BUILD)/final.def
-image-top: $(TOP_BUILD)/placed.png
+# The pictures in doc/ are the placed top at half that width and the routed top at 40%, in
+# 32 colours.
+doc-image-top: $(TOP_BUILD)/placed.png
 	convert $< -resize 50% -colors 32 doc/pacer_placed.png
+
+doc-routed-image-top: $(TOP_BUILD)/final.png
+	convert $< -resize 40% -colors 32 doc/pacer_routed.png
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $<

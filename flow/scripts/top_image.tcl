@@ -8,6 +8,8 @@ foreach lef $::env(MACRO_LEFS) {
 }
 read_def $::env(DEF_FILE)
 
-# Without the supply and signal wires, at the width asked for
+# Without the supply wires, at the width asked for. Signal and clock wires are drawn where
+# SHOW_WIRES is 1, for a routed top.
+set wires [expr {[info exists ::env(SHOW_WIRES)] && $::env(SHOW_WIRES)}]
 save_image -width $::env(IMAGE_WIDTH) -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} -display_option {Nets/Clock false} $::env(IMAGE_FILE)
+  -display_option [list Nets/Signal $wires] -display_option [list Nets/Clock $wires] $::env(IMAGE_FILE)
