@@ -316,22 +316,34 @@ item                            size                area
 ==============================  ==================  ==============
 leaf macros                     8 x 16.72 x 42 um   5,617.9 um2
 L1 macro                        33.25 x 46.8 um     1,556.1 um2
-standard cells (estimate)                           4,000 um2
-total at 52% utilization                            21,488 um2
+standard cells, synthesized                         1,658 um2
+scan flops over plain flops                         236 um2
+tap cells                                           93 um2
+total at 52% utilization                            17,323 um2
 ==============================  ==================  ==============
 
-The cell area is the estimate for 25,000 cells and will be replaced by the
-synthesized figure. The height is set by two lanes stacked on each side edge,
-2 x 84 um plus 4 um margins north and south, which is 176 um. The width is
-then 21,488 / 176, so the first cut is 122 x 176 um (21,472 um2, 52.0%). It is
-fixed at RTL freeze from the synthesized cell area at 52% utilization.
+The plan's first cut (122 x 176 um) took 4,000 um2 of standard cells from the
+estimate of 25,000 cells. The frozen slice netlist has 10,069 cells (3,230
+registers) in 1,658 um2, so the outline was recomputed from that figure. The
+height is set by the four leaf macros stacked on each side edge (4 x 42 um,
+with a 1.08 um gap between macros) and the core margin of 1.08 um. The width
+then follows from 52% of the core area.
+
+==========  ======================  =========================  ==========
+level       die                     core                       core area
+==========  ======================  =========================  ==========
+slice       101.088 x 176.04 um     98.928 x 173.88 um         17,202 um2
+==========  ======================  =========================  ==========
+
+The outline is fixed at RTL freeze. ``FLOWS_PER_SLICE`` stays at 4,096, the
+setting that comes nearest the estimate of 25,000 cells.
 
 - Two lanes, each a bank 0 and a bank 1 macro stacked (16.72 x 84 um), stand
   on the west edge mirrored (MY) so their pins face east, and two stand on the
   east edge (R0) with pins facing west. Each lane's merge and pair compare sit
   in a strip along its pin edge.
 - The L1 macro stands upright near the north of the centre column, pins toward
-  the middle. The centre column is 122 - 2 x 16.72 = 88.6 um wide.
+  the middle. The centre column is 101.088 - 2 x 16.72 = 67.6 um wide.
 - The L2 flops and minimum trees fill the centre, with the root and successor
   registers next to the ports.
 - All slice pins are on the south edge.
@@ -346,19 +358,19 @@ that holds the slice row and is also tall enough for a slice above an upright
 flow-table strip. With a 5 um margin at the die edges and a 5 um halo under
 the slice ports:
 
-=====================  =====================================  ==========
-dimension              sum                                    first cut
-=====================  =====================================  ==========
-slice row width        5 + 4 x 122 + 3 x 12 + 5               534.0 um
-height                 5 + 176 + 5 + 166.6 + 5                357.6 um
-width from height      1.5 x 357.6                            536.4 um
-die                                                           536.4 x 357.6 um
-=====================  =====================================  ==========
+=====================  =====================================  ==============
+dimension              sum                                    frozen
+=====================  =====================================  ==============
+slice row width        4 x 101.088 + 3 x 12                   440.4 um
+height                 5 + 176.04 + 5 + 166.6 + 5             357.64 um
+die height             rounded up to the 0.27 um row          357.75 um
+die width              1.5 x 357.75, on the 0.054 um site     536.652 um
+die                                                           536.652 x 357.75 um
+=====================  =====================================  ==============
 
-The height binds, and the 2.4 um of width beyond the slice row goes to the
-west and east ends, never into the channels. The row binds instead once the
-slice is wider than about 122.6 um. The outline is rounded up to the
-placement grid by the floorplan script and fixed at RTL freeze with the slice.
+The height binds, and the width beyond the slice row goes to the west and
+east ends, never into the channels. The outline is fixed at RTL freeze with
+the slice. *Pacer integration notes* gives the placement of every block.
 
 - The four slices stand in a row across the north, slice 0 to 3 from west to
   east, with 12 um channels between them and their ports facing south.
@@ -436,6 +448,6 @@ The throughput and latency goals are checked on the bench figures listed in
 Status of the figures
 ---------------------
 
-Nothing in this note has been synthesized, placed or simulated yet. The cell
-area, the outlines and the die size are first cuts. The macro timing and any
-figure derived from the SRAM models, which are typical-only, are estimates.
+The outlines above are frozen with the RTL. Timing figures of paths through
+the SRAMs rest on their typical-only models and are estimates. Measured
+figures are in the runs records.
