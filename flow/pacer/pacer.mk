@@ -1,6 +1,8 @@
 # PACER TOP
 # Included by the root Makefile after tools/tools.mk, so PROJECT, BUILD, the stamp function and
 # the executables are set there.
+include tools/top_layout.mk
+
 TOP_BUILD := $(BUILD)/pacer_top
 TOP_RESULTS := $(TOP_BUILD)/flow/results/asap7/pacer/base
 TOP_SDC := constraints/pacer.sdc
@@ -9,7 +11,8 @@ TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
 TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_timing.tcl)
 TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
-	flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk
+	flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk \
+	tools/top_layout.mk tools/top_layout.tcl
 
 # The slices stay black boxes, so their RTL is left out of the top's synthesis.
 TOP_OWN_RTL = $(filter-out rtl/pacer_slice.sv rtl/slice_%,$(call json_files,design.json))
