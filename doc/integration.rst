@@ -7,9 +7,9 @@ copies of the hardened tree slice (``pacer_slice``), the eight
 cells of its own logic. The chip integrator needs the outline, the pins, the
 supplies, the clocks and resets and the views below.
 
-Figures here come from the placed top with early slice views (an abstract and
-timing views of the placed slice). They are estimates until the routed slice
-delivers its own views.
+Figures here come from the routed top, read with the routed slice's own
+abstract and timing views. Figures marked as placed come from the placed top
+with early slice views.
 
 Outline
 -------
@@ -132,7 +132,9 @@ M2 rails of the cell rows. The slices join through the M7 straps that cross
 their M6 supply pins, and the SRAMs through M5 straps over their M4 pins.
 
 The static drop of the placed top was estimated at 0.52% on VDD and 0.48%
-on VSS, fed from 16 um bumps on a 50 um grid over the M9 straps. Its share of
+on VSS, fed from 16 um bumps on a 50 um grid over the M9 straps. Sign-off
+is fed from the same bumps, each over the nearest M9 strap of its net, with
+the VSS grid 25 um east of the VDD grid. Its share of
 the drop budget is given in *Pacer specification*, section *Power grid*. The
 estimate holds only for a feed at least that dense.
 
@@ -151,6 +153,15 @@ port           at the boundary
 ``scan_en``    held low in the function, high while the chains shift.
 =============  ======================================================================
 
+The ``clk`` tree is balanced against the slices' own insertion delay, which
+their timing views give as the clock tree path of the slice ``clk`` pin (234 ps
+at SS and 132 ps at FF). A slice pin therefore gets its edge that much earlier
+than the top's registers, and the slice's registers within about 11 ps of them.
+The flow-table SRAMs are not on a macro tree. Each facing pair has a branch of
+its own from the clock net of the nearest slice, with delay buffers between the
+pair's pins that bring its edge to the mean arrival at the top's registers.
+``scan_en`` reaches its loads through a buffer tree.
+
 Input and output budgets are those of *Pacer specification*, section *Sizes
 and budgets*. They count from the mean arrival of ``clk`` or ``pclk`` at the
 top's registers, so the integrator balances the chip clock to that arrival.
@@ -163,11 +174,12 @@ view                           content                                   status
 =============================  ========================================  =============
 LEF abstract                   outline, pins, M9 supply pins, blockages  not written
 Liberty, slow and fast         boundary timing of the placed top         not written
-GDS                            full layout                               not written
+GDS                            full layout, the slices merged, the       written
+                               SRAMs empty cells
 netlist                        synthesized and scan-stitched netlist     placed only
 SDC                            ``constraints/pacer.sdc``, by mode        written
 pin order                      ``flow/pacer/south_pins.txt``             written
 =============================  ========================================  =============
 
-The top has been taken through synthesis, floorplan, power grid and
-placement. The views marked as not written come from the routed top.
+The top has been taken through routing to its final DEF and GDS. The views
+marked as not written are still to be made from the routed top.
