@@ -1,0 +1,15 @@
+name,figure,value
+pacer_slice,bench_cycles_per_op,2
+pacer_slice,bench_op_latency_cycles,9
+pacer_slice,cell_area_um2,2321.78
+pacer_slice,core_area_um2,17201.6
+pacer_slice,die_area_um2,17795.5
+pacer_slice,excepted_endpoints,0
+pacer_slice,exceptions,2
+pacer_slice,hold_slack_ns,0.016411
+pacer_slice,period_ns,1.25
+pacer_slice,power_mw,50.798
+pacer_slice,setup_slack_ns,0.107852
+pacer_slice,synth_cells,10060
+pacer_slice,timed_endpoints,14616
+pacer_slice,wire_length_um,112348
