@@ -3,7 +3,7 @@ Flow runs
 
 Each row is a run that decided something; its record beside this file gives cause, fix and the
 lines of the reports. Slack is at SS with 5% derates and 35 ps of setup uncertainty, hold at FF
-with 8 ps. Area is that of cells, taps and SRAMs. The last two rows are sign-off's own readings of the routed slice, and their records keep the runs before them. Runs stopped before detailed routing have no DRC count.
+with 8 ps. Area is that of cells, taps and SRAMs. The ``slice_signoff`` rows are sign-off's own readings of the routed slice, and their records keep the runs before them. Runs stopped before detailed routing have no DRC count.
 
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 Run                 Stage reached    WNS (ps)   TNS     Hold (ps)  Overflow   DRC    Area (um2)   Cells
@@ -17,6 +17,8 @@ slice_grt_1         global route     +68.6      0       +10.3      0          n/
 slice_route_1       detailed route   +28.9      0       +9.8       0          0      9,417        13,193
 slice_signoff_1     sign-off timing  +107.9     0       +2.2       0          0      9,558        14,647
 slice_signoff_2     sign-off layout  +107.9     0       +16.4      0          0      9,558        14,647
+slice_signoff_3     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
+slice_signoff_4     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
 top_synth_1         synthesis        +2 (est)   0       n/a        n/a        n/a    28,877       12,843
 top_place_1         placement        -225.1     -5,309  +5.1       0.099      n/a    n/a          n/a
 top_place_2         placement        -45.9      -79.6   +3.1       0.099      n/a    30,316       16,293
@@ -28,6 +30,8 @@ top_place_4         placement        +38.5      0       +1.1       0.099      n/
 first stopped on SRAM pins off the routing tracks; its row is the repeat with the SRAMs placed on
 tracks, and its record gives the placed and clock tree figures of that repeat. The slack of
 ``slice_synth_1`` is the synthesis estimate. Placement runs are on ideal clocks.
+``slice_signoff_3`` and ``slice_signoff_4`` are the first whole sign-off runs on the current RTL,
+before and after the record baseline, and share ``slice_signoff_3.rst``.
 
 The top runs share the record ``top_place_1.rst``. Their slack is in the flow's mode, with
 ``scan_en`` free, and their area leaves out the four slices (71,182 um2).
