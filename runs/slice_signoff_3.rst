@@ -81,7 +81,8 @@ Not judged
 - Every path that touches an SRAM is an estimate, because the SRAM views are typical only. So
   are power and drop, which take the SRAMs' power from their Liberty and 3 mW each.
 - DRC ran on 40 of the die's 198 windows, with 15,980 markers in 11 rules that stock blocks
-  break too.
+  break too. Two more draws of 40 windows (``--only drc --seed 2`` and ``--seed 3``) also passed, with
+  15,324 and 16,342 such markers. Draws may overlap, so some windows are still unchecked.
 - Crossings were searched in the function only, and the shift mode was not searched.
 - Mutants passed with three survivors (``init_address`` and the leaf RAM enable).
 - frozen, antenna, rebuilt, levels and faults had nothing to judge. The hand-off views are built
