@@ -178,20 +178,21 @@ synth-top: $(TOP_BUILD)/synth.v
 -include scripts/checks.mk
 
 # CI
-# The benches and their mutants at both levels, the slice through global placement with its
+# The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, and the
-# constraint checks of the top on its synthesized netlist.
-CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice early-top-synth
+# constraint checks of the top on its synthesized netlist, then the top placed and held to its
+# floorplan.
+CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice early-top-synth place-top check-top
 .PHONY: ci function-slice function-top early-top-synth
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
 
 function-slice:
-	signoff run signoff/pacer_slice.toml --only lock,design,bench,mutants --out $(BUILD)/ci/slice_function
+	signoff run signoff/pacer_slice.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/slice_function
 
 function-top:
-	signoff run signoff/pacer.toml --only lock,design,bench,mutants --out $(BUILD)/ci/top_function
+	signoff run signoff/pacer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_function
 
 early-top-synth: $(TOP_BUILD)/synth.v
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
