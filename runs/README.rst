@@ -24,6 +24,10 @@ top_place_1         placement        -225.1     -5,309  +5.1       0.099      n/
 top_place_2         placement        -45.9      -79.6   +3.1       0.099      n/a    30,316       16,293
 top_place_3         placement        -24.9      -24.9   +3.1       0.099      n/a    30,325       16,391
 top_place_4         placement        +38.5      0       +1.1       0.099      n/a    30,315       16,196
+top_cts_1           clock tree       +27.6      0       +10.0      n/a        n/a    30,388       17,081
+top_grt_1           global route     +7.8       0       +10.2      0          n/a    30,472       18,114
+top_route_1         final GDS        +54.2      0       +9.8       0          0      30,472       18,114
+top_signoff_1       sign-off timing  +54.6      0       +9.8       0          0      30,472       18,114
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -33,5 +37,9 @@ tracks, and its record gives the placed and clock tree figures of that repeat. T
 ``slice_signoff_3`` and ``slice_signoff_4`` are the first whole sign-off runs on the current RTL,
 before and after the record baseline, and share ``slice_signoff_3.rst``.
 
-The top runs share the record ``top_place_1.rst``. Their slack is in the flow's mode, with
+The top placement runs share the record ``top_place_1.rst``. Their slack is in the flow's mode, with
 ``scan_en`` free, and their area leaves out the four slices (71,182 um2).
+
+``top_cts_1`` to ``top_signoff_1`` are on the slice's own routed views, and their slack is in
+``func``, which sign-off judges. Their records are ``top_cts_1.rst`` (the clock tree),
+``top_route_1.rst`` (global route to the final GDS) and ``top_signoff_1.rst``.
