@@ -45,7 +45,7 @@ of it can't be read or a tool stops.
    * - ``targets-check``
      - both final DEFs, both sign-off reports, the south pin list and the
        clock arrival at each slice from the flat timing run
-     - slice utilization 52%, SLVT 28% of the cells of each level, channels
+     - SLVT 28% of the cells of each level, channels
        12 um, south pins in the listed order from west to east, each slice's
        clock insertion within 62.5 ps (5% of the ``clk`` period) of the
        top's, and IR drop of slice and top together 3% per rail
@@ -54,6 +54,11 @@ of it can't be read or a tool stops.
 
 Notes
 -----
+
+- The slice utilization of 52% fixes the outline from the frozen netlist. The
+  floorplan check (``make check-slice``) holds it at the floorplan, within 4
+  points. The targets check only shows the routed figure, which repair and
+  hold buffers raise.
 
 - The clock item adds the slice's own ``clock_latency_ns`` to the arrival of
   ``clk`` at the slice's pin in the flat run, and compares the sum with the

@@ -142,20 +142,20 @@ case-flat-timing:
 	$(call expect_fail,$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) flat-timing-func-SS SLICE_SPEF=$(FLAT_CASE)/slice_%.spef FLAT_DIR=$(FLAT_CASE),a slice SPEF with 2 pF on one flop output)
 
 # TARGETS
-SLICE_DEF ?= $(BUILD)/pacer_slice/final.def
-TOP_DEF ?= $(BUILD)/pacer_top/final.def
+TARGETS_SLICE_DEF ?= $(BUILD)/pacer_slice/final.def
+TARGETS_TOP_DEF ?= $(BUILD)/pacer_top/final.def
 SOUTH_PINS ?= flow/pacer/south_pins.txt
 CLOCK_PINS ?= $(FLAT_DIR)/clock_pins_SS.txt
-TARGETS_ARGUMENTS = --slice-def $(SLICE_DEF) --slice-report $(SLICE_SIGNOFF)/report.json \
+TARGETS_ARGUMENTS = --slice-def $(TARGETS_SLICE_DEF) --slice-report $(SLICE_SIGNOFF)/report.json \
 	--top-report $(TOP_SIGNOFF)/report.json --south-pins $(SOUTH_PINS) --clock-pins $(CLOCK_PINS)
 
 targets-check:
-	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TOP_DEF)
+	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_TOP_DEF)
 
 # The top with its easternmost slice 6 um further east.
 TARGETS_CASE := $(CHECKS)/cases/targets
 
 case-targets:
 	@mkdir -p $(TARGETS_CASE)
-	python3 tests/cases/def_move_slice.py $(TOP_DEF) $(TARGETS_CASE)/top.def
+	python3 tests/cases/def_move_slice.py $(TARGETS_TOP_DEF) $(TARGETS_CASE)/top.def
 	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_CASE)/top.def,a top whose last channel is 18 um)
