@@ -4,44 +4,91 @@ The pacer is the transmit pacing scheduler of a 400G SmartNIC. It keeps the next
 each of 16,384 flows and hands the transmit scheduler the earliest flow whose time has come. It is
 built on ASAP7 at 800 MHz as four hardened tree slices (`pacer_slice`, one partition placed four
 times) and a top (`pacer`) with the flow table, the successor select, the departure queue and the
-APB registers. Each slice holds a radix tree of departure times in nine SRAMs and flops, and the top
-holds the flow table in eight SRAMs: 44 macros in all.
+APB registers. Each slice holds a radix tree of departure times in nine SRAMs and flops, and the
+top holds the flow table in eight SRAMs, 44 macros in all.
 
-![placed top](doc/pacer_placed.png)
+![routed top](doc/pacer_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1.25 ns, the slice is routed, and the
-open items are listed below and in `signoff/pending`.
+## Status
+
+The RTL is frozen at commit `252ad38` (the last change under `rtl/`), with the outlines below.
+
+- `pacer_slice` is **signed off**: the whole `signoff` run gives `SIGNOFF PASS` (runs/slice_signoff_3.rst).
+- `pacer` is **not signed off**. It is routed to GDS and its timing passes in both modes at every
+  corner, but its static IR drop is over the top's share of the budget. The open items stand in
+  `signoff/pending` and in the table below.
 
 ## Targets and results
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| main clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | see runs | runs/README.rst |
+Figures are from the sign-off command's runs named in the last column, on the commits of those
+records. Every path through an SRAM rests on the typical-only SRAM views, so slack and power
+figures that include SRAMs are estimates.
+
+| target | limit | `pacer_slice` | `pacer` | run |
+| --- | --- | --- | --- | --- |
+| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +54.6 ps | slice_signoff_3, top_signoff_1 |
+| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +9.8 ps | slice_signoff_3, top_signoff_1 |
+| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.80 ns | slice_signoff_3, top_signoff_1 |
+| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` on the two runs above |
+| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% | 3.63% (VSS), 3.34% (VDD): **open** | slice_signoff_3, top_signoff_1 |
+| SLVT share of cells | <= 28% | 3.8% | 9.3% | `make targets-check` |
+| channels between slices | <= 12 um | | 12 um | `make targets-check` |
+| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | `make check-top` |
+| layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | `make check-slice`, `make check-top` |
+| ops per slice | one per 2 cycles | 2.000 cycles a op | | slice bench, workload |
+| op latency at a slice | <= 13 cycles | 9 | | slice bench, workload |
+| commands | one per 2 cycles | | 2.000 cycles a command | top bench, workload |
+| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | top bench, workload |
+| cells, estimate 25,000 and 13,000 | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 placed | 12,939 synthesized, 18,114 placed | slice_signoff_3, top_route_1 |
+| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 90% | 96.7%, 100% | sign-off mutants |
 
 ## Layout
 
-| level | die (um) | area (um2) | cells | SRAMs |
+| level | die (um) | core (um) | SRAMs | utilization |
 | --- | --- | --- | --- | --- |
-| `pacer_slice` | 101.088 x 176.04 | 17,796 | | 9 |
-| `pacer` | 536.652 x 357.75 | 191,987 | | 8 + 4 slices |
+| `pacer_slice` | 101.088 x 176.04 (17,796 um2) | 98.928 x 173.88 | 8 x `fakeram_256x64`, 1 x `fakeram7_64x256` | 52% at the floorplan, 55.6% routed |
+| `pacer` | 536.652 x 357.75 (191,987 um2) | 534.492 x 355.59 | 8 x `fakeram7_2048x39` and 4 slices | 53.5% routed |
+
+The slice outline is 52% utilization of its frozen netlist, and the top is the smallest 1.5:1
+rectangle that holds the slice row and a slice above an upright flow-table strip. Both derivations
+are in `doc/spec.rst`, and `doc/integration.rst` has the pins, supplies and clocks for the chip
+integrator.
+
+## Open items
+
+- Static IR drop of the top: 3.63% on VSS and 3.34% on VDD against its 2.0%, worst over slices 2
+  and 3, from 16 um bumps every 50 um per rail on M9 (runs/top_signoff_1.rst).
+- The top's whole sign-off run, and with it DRC, LVS, power and the levels check at the top, are
+  listed in `signoff/pending` until they have passed on the final top.
+- Weaknesses seen in testing, not violations of the specification: during a burst of scrubber
+  `age` ops, which block picks from their slice until done, a one-slice flood took over 20,000
+  cycles to drain its due flows (top bench, flood run). Three slice mutants and one top mutant
+  survive, each explained in the bench records.
 
 ## Test command
 
     make ci
 
-It runs the benches of both levels with their mutants, the slice through global placement with its
-floorplan and constraint checks, the equivalence of that netlist with the RTL, and the constraint
-checks of the top. `.ci/run` calls it. `make signoff` rebuilds every level from the RTL to GDS and
-runs the sign-off command and the project's own checks at both levels.
+`.ci/run` calls it. It runs the benches of both levels with their mutants and coverage, the
+directed bench at 2,048 flows per slice, the slice through global placement with its floorplan
+and constraint checks, the equivalence of that netlist with the RTL, the constraint checks of the
+top on its synthesized netlist, and the top placed and held to its floorplan. It ends with a line
+`N passed, N failed`.
+
+`make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
+and then the project's own checks (`make checks`: reset X simulation, scan shift through every
+chain, flat timing, and the targets above that the command does not measure). `make views` builds
+the hand-off views.
 
 ## Tools
 
 The project needs the installed `signoff` command, which is its sign-off: only `SIGNOFF PASS` at
 every level is signed off. Synthesis, place and route, simulation and equivalence run on the
-installed tools named in `tools/README.rst`, on OpenROAD-flow-scripts with the ASAP7 platform.
+installed tools named in `tools/README.rst`, inside OpenROAD-flow-scripts with the ASAP7 platform.
 Everything that names those tools is kept in `tools/`.
 
-## Layout of the repository
+## Repository
 
 | folder | contents |
 | --- | --- |
