@@ -1,0 +1,144 @@
+# HAND-OFF VIEWS
+# What the chip integrator gets of each level, in build/handoff/LEVEL. The routed databases and
+# final files are the flow's to rebuild, so they are read by content alone and never asked for
+# as targets: make final-slice, views-slice and final-top first.
+HANDOFF := $(BUILD)/handoff
+HANDOFF_TOP := $(HANDOFF)/pacer
+HANDOFF_SLICE := $(HANDOFF)/pacer_slice
+HANDOFF_CORNERS := slow typical fast
+HANDOFF_SPEF_CORNERS := SS TT FF
+HANDOFF_SCRIPT := flow/scripts/handoff_views.tcl
+SLICE_SIGNOFF ?= $(BUILD)/signoff/pacer_slice
+TOP_SIGNOFF ?= $(BUILD)/signoff/pacer
+
+# handoff_view: results folder, design, view folder, view, extra variables
+define handoff_view
+cd $(1) && ODB_FILE=6_final.odb VIEW_NAME=$(2) VIEW_DIR=$(3) VIEW=$(4) $(5) \
+	$(PNR_EXE) -exit $(PROJECT)/$(HANDOFF_SCRIPT) > $(3)/$(4).log 2>&1 || { tail -20 $(3)/$(4).log; exit 1; }
+endef
+
+# handoff_inputs: files that must exist before a stamp is taken
+define handoff_inputs
+@for file in $(1); do test -f $$file || { echo "$$file is missing: build the level first"; exit 1; }; done
+endef
+
+# handoff_spef: sign-off run, DEF, design, view folder, results folder
+# The sign-off run's SPEFs are copied when that run judged this very DEF; otherwise the router
+# extracts them with the platform's rules.
+define handoff_spef
+@mkdir -p $(4)
+if python3 scripts/signoff_parasitics.py --run $(1) --def $(2); then \
+	for corner in $(HANDOFF_SPEF_CORNERS); do cp $(1)/parasitics/$$corner.spef $(4)/$(3)_$$corner.spef; done; \
+	echo "$(3): SPEF copied from $(1)" > $(4)/parasitics.log; \
+else \
+	$(call handoff_view,$(5),$(3),$(4),parasitics); \
+fi
+endef
+
+.PHONY: handoff views-top views-slice-handoff case-pin-list
+handoff: views-top views-slice-handoff
+
+# TOP
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,pacer.gds pacer.lef pacer.v pacer.sdc pins.txt \
+	$(foreach c,$(HANDOFF_CORNERS),pacer_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_$(c).spef))
+HANDOFF_TOP_ODB := $(TOP_RESULTS)/6_final.odb
+HANDOFF_SLICE_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(SLICE)/pacer_slice_$(c).lib)
+views-top: $(HANDOFF_TOP_FILES)
+
+$(HANDOFF_TOP)/layout.stamp: FORCE
+	$(call handoff_inputs,$(HANDOFF_TOP_ODB) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds)
+	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_SCRIPT),layout)
+
+$(HANDOFF_TOP)/pacer.gds: $(HANDOFF_TOP)/layout.stamp
+	cp $(TOP_BUILD)/final.gds $@
+
+$(HANDOFF_TOP)/pacer.lef: $(HANDOFF_TOP)/layout.stamp
+	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),abstract)
+
+$(HANDOFF_TOP)/pacer.v: $(HANDOFF_TOP)/layout.stamp
+	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),netlist)
+
+# The sign-off run's report and SPEFs count, since they decide where the SPEFs come from.
+$(HANDOFF_TOP)/parasitics.stamp: $(HANDOFF_TOP)/layout.stamp FORCE
+	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(TOP_BUILD)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
+		$(wildcard $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/parasitics/*.spef),parasitics)
+
+$(HANDOFF_TOP)/pacer_SS.spef $(HANDOFF_TOP)/pacer_TT.spef $(HANDOFF_TOP)/pacer_FF.spef &: $(HANDOFF_TOP)/parasitics.stamp
+	$(call handoff_spef,$(TOP_SIGNOFF),$(TOP_BUILD)/final.def,pacer,$(HANDOFF_TOP),$(TOP_RESULTS))
+	@cat $(HANDOFF_TOP)/parasitics.log | grep -E "SPEF copied|RCX-0045"
+
+# The top is timed in its main mode, func, with scan_en held low.
+$(HANDOFF_TOP)/timing.stamp: $(HANDOFF_TOP)/pacer_TT.spef FORCE
+	$(call handoff_inputs,$(HANDOFF_SLICE_LIBS))
+	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP)/pacer_TT.spef $(TOP_SDC) $(HANDOFF_SLICE_LIBS) $(HANDOFF_SCRIPT),func)
+
+$(HANDOFF_TOP)/pacer.sdc: $(HANDOFF_TOP)/timing.stamp
+	cp $(TOP_SDC) $@
+
+$(HANDOFF_TOP)/view.sdc: $(HANDOFF_TOP)/timing.stamp
+	grep -v '^set_driving_cell' $(TOP_SDC) > $@
+
+$(HANDOFF_TOP)/pacer_%.lib: $(HANDOFF_TOP)/timing.stamp $(HANDOFF_TOP)/view.sdc
+	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=func VIEW_SDC=$(HANDOFF_TOP)/view.sdc \
+		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
+
+$(HANDOFF_TOP)/pins.stamp: $(HANDOFF_TOP)/pacer.v FORCE
+	$(call stamp,$@,$(TOP_BUILD)/final.def $(HANDOFF_TOP)/pacer.v flow/pacer/south_pins.txt scripts/pin_list.py,pins)
+
+$(HANDOFF_TOP)/pins.txt: $(HANDOFF_TOP)/pins.stamp
+	python3 scripts/pin_list.py --def $(TOP_BUILD)/final.def --netlist $(HANDOFF_TOP)/pacer.v \
+		--south flow/pacer/south_pins.txt -o $@
+
+# SLICE
+# The abstract and timing views are the slice flow's own (make views-slice), copied as they are.
+HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,pacer_slice.gds pacer_slice.lef pacer_slice.v pacer_slice.sdc pins.txt \
+	$(foreach c,$(HANDOFF_CORNERS),pacer_slice_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_slice_$(c).spef))
+HANDOFF_SLICE_ODB := $(SLICE_RESULTS)/6_final.odb
+views-slice-handoff: $(HANDOFF_SLICE_FILES)
+
+$(HANDOFF_SLICE)/layout.stamp: FORCE
+	$(call handoff_inputs,$(HANDOFF_SLICE_ODB) $(SLICE)/final.def $(SLICE)/final.gds)
+	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(HANDOFF_SCRIPT),layout)
+
+$(HANDOFF_SLICE)/pacer_slice.gds: $(HANDOFF_SLICE)/layout.stamp
+	cp $(SLICE)/final.gds $@
+
+$(HANDOFF_SLICE)/pacer_slice.v: $(HANDOFF_SLICE)/layout.stamp
+	$(call handoff_view,$(SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),netlist)
+
+$(HANDOFF_SLICE)/views.stamp: FORCE
+	$(call handoff_inputs,$(SLICE)/pacer_slice.lef $(HANDOFF_SLICE_LIBS))
+	$(call stamp,$@,$(SLICE)/pacer_slice.lef $(HANDOFF_SLICE_LIBS) $(SLICE_SDC),views)
+
+$(HANDOFF_SLICE)/pacer_slice.lef: $(HANDOFF_SLICE)/views.stamp
+	cp $(SLICE)/pacer_slice.lef $@
+
+$(HANDOFF_SLICE)/pacer_slice_%.lib: $(HANDOFF_SLICE)/views.stamp
+	cp $(SLICE)/pacer_slice_$*.lib $@
+
+$(HANDOFF_SLICE)/pacer_slice.sdc: $(HANDOFF_SLICE)/views.stamp
+	cp $(SLICE_SDC) $@
+
+$(HANDOFF_SLICE)/parasitics.stamp: $(HANDOFF_SLICE)/layout.stamp FORCE
+	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(SLICE)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
+		$(wildcard $(SLICE_SIGNOFF)/report.json $(SLICE_SIGNOFF)/parasitics/*.spef),parasitics)
+
+$(HANDOFF_SLICE)/pacer_slice_SS.spef $(HANDOFF_SLICE)/pacer_slice_TT.spef $(HANDOFF_SLICE)/pacer_slice_FF.spef &: $(HANDOFF_SLICE)/parasitics.stamp
+	$(call handoff_spef,$(SLICE_SIGNOFF),$(SLICE)/final.def,pacer_slice,$(HANDOFF_SLICE),$(SLICE_RESULTS))
+	@cat $(HANDOFF_SLICE)/parasitics.log | grep -E "SPEF copied|RCX-0045"
+
+$(HANDOFF_SLICE)/pins.stamp: $(HANDOFF_SLICE)/pacer_slice.v FORCE
+	$(call stamp,$@,$(SLICE)/final.def $(HANDOFF_SLICE)/pacer_slice.v scripts/pin_list.py,pins)
+
+$(HANDOFF_SLICE)/pins.txt: $(HANDOFF_SLICE)/pins.stamp
+	python3 scripts/pin_list.py --def $(SLICE)/final.def --netlist $(HANDOFF_SLICE)/pacer_slice.v -o $@
+
+# PIN LIST CASE
+# A copy of the top's final DEF without one pin, on which the pin list must fail.
+case-pin-list: $(HANDOFF_TOP)/pacer.v
+	@mkdir -p $(HANDOFF)/cases
+	python3 tests/cases/def_pin_removed.py $(TOP_BUILD)/final.def $(HANDOFF)/cases/pin_removed.def "cmd_data[5]"
+	@if python3 scripts/pin_list.py --def $(HANDOFF)/cases/pin_removed.def --netlist $(HANDOFF_TOP)/pacer.v \
+		--south flow/pacer/south_pins.txt -o $(HANDOFF)/cases/pins.txt; then \
+		echo "CASE FAIL: the pin list passed without cmd_data[5]"; exit 1; \
+	else echo "CASE PASS: the pin list failed without cmd_data[5]"; fi
