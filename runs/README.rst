@@ -27,7 +27,7 @@ top_place_4         placement        +38.5      0       +1.1       0.099      n/
 top_cts_1           clock tree       +27.6      0       +10.0      n/a        n/a    30,388       17,081
 top_grt_1           global route     +7.8       0       +10.2      0          n/a    30,472       18,114
 top_route_1         final GDS        +54.2      0       +9.8       0          0      30,472       18,114
-top_signoff_1       sign-off timing  +54.6      0       +9.8       0          0      30,472       18,114
+top_signoff_1       sign-off timing  +54.6      0       +9.8       0          n/a    30,472       18,114
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``

@@ -59,6 +59,13 @@ Decks
 -----
 
 LVS passed, with the SRAMs as black boxes and the slices traced to their pins.
+The routing check of the layout part passed as well (6 of 6 items), so the
+router's checker and the wire trace find no marker, open or short.
+
+DRC had checked 188 of its windows after 40 minutes and was still running when
+this record was written. Its verdict, and whether any marker lies beyond those
+of stock blocks, is not known yet. The DRC column of the run table is left
+open for this run.
 
 Not judged
 ----------
