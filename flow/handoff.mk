@@ -142,3 +142,17 @@ case-pin-list: $(HANDOFF_TOP)/pacer.v
 		--south flow/pacer/south_pins.txt -o $(HANDOFF)/cases/pins.txt; then \
 		echo "CASE FAIL: the pin list passed without cmd_data[5]"; exit 1; \
 	else echo "CASE PASS: the pin list failed without cmd_data[5]"; fi
+
+# CHECKS
+# Each LEF read back in openroad against its die and ports, and each level's Liberty and netlist
+# in sta: the netlist's ports, delays that fall from slow to fast, and every instance linked.
+.PHONY: check-handoff
+# handoff_check: design, view folder, final DEF, macros, hardened blocks' views
+define handoff_check
+VIEW_NAME=$(1) VIEW_DIR=$(2) DEF_FILE=$(3) CHECK=lef openroad -no_splash -exit scripts/check_handoff.tcl
+VIEW_NAME=$(1) VIEW_DIR=$(2) VIEW_MACROS="$(4)" VIEW_BLOCKS="$(5)" CHECK=timing sta -no_splash -exit scripts/check_handoff.tcl
+endef
+
+check-handoff: handoff
+	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE),$(SLICE)/final.def,$(SLICE_MACROS),)
+	$(call handoff_check,pacer,$(HANDOFF_TOP),$(TOP_BUILD)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
