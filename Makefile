@@ -31,7 +31,7 @@ synth: synth-slice synth-top
 floorplan: floorplan-slice floorplan-top
 place: place-slice place-top
 ci-place: vt-slice place-slice check-slice early-slice
-views: views-slice
+views: views-slice handoff
 FORCE:
 
 # PACER_SLICE
@@ -172,6 +172,9 @@ clean-slice:
 # PACER
 # The top's flow stands in its own include, beside the slice's views that it reads.
 -include flow/pacer/pacer.mk
+
+# HAND-OFF
+-include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
 
 # OWN CHECKS
