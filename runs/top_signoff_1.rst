@@ -49,7 +49,7 @@ kit's M9 (0.4 ohm a square) and the workload's power.
 The first sources fed each bump at three points on its strap. We then fed each
 bump along the 16 um of strap that its pad covers, at points 1.6 um apart,
 which is closer to a bump and took VDD from 3.34% to 3.26% (22.8 mV, again in
-the middle of slice 3). Most of the drop is the slices' own current crossing
+the middle of slice 3) and VSS from 3.63% to 3.27%. Most of the drop is the slices' own current crossing
 the top's M7 to M9 straps, so the cure is more metal over the slice row (wider
 or denser M8 and M9 straps, or M7 straps closer than 10.88 um there). That
 needs a new grid and another run of every stage, which this run did not reach.
