@@ -169,17 +169,30 @@ top's registers, so the integrator balances the chip clock to that arrival.
 Views
 -----
 
-=============================  ========================================  =============
-view                           content                                   status
-=============================  ========================================  =============
-LEF abstract                   outline, pins, M9 supply pins, blockages  not written
-Liberty, slow and fast         boundary timing of the placed top         not written
-GDS                            full layout, the slices merged, the       written
-                               SRAMs empty cells
-netlist                        synthesized and scan-stitched netlist     placed only
-SDC                            ``constraints/pacer.sdc``, by mode        written
-pin order                      ``flow/pacer/south_pins.txt``             written
-=============================  ========================================  =============
+``make views`` writes the hand-off views of both levels from the routed
+databases into ``build/handoff/pacer`` and ``build/handoff/pacer_slice``, and
+``make check-handoff`` reads them back.
 
-The top has been taken through routing to its final DEF and GDS. The views
-marked as not written are still to be made from the routed top.
+=============================  =================================================
+file                           content
+=============================  =================================================
+``pacer.gds``                  full layout with the slices merged, the SRAMs as
+                               empty cells of the kit's abstracts
+``pacer.lef``                  outline, pins, M9 supply pins and blockages
+``pacer_slow.lib``,            boundary timing in ``func``, one corner a file,
+``pacer_typical.lib``,         written without the driving cell of the inputs
+``pacer_fast.lib``
+``pacer.v``                    final netlist with the scan chains, without fill
+                               and tap cells
+``pacer_SS.spef`` (TT, FF)     extracted parasitics of the routed top (ASAP7
+                               has one set of extraction rules)
+``pacer.sdc``                  ``constraints/pacer.sdc``, modes ``func`` and
+                               ``shift`` by ``SIGNOFF_MODE``
+``pins.txt``                   the south-edge order of
+                               ``flow/pacer/south_pins.txt``, then the north,
+                               west and east pins with layer and position
+=============================  =================================================
+
+The timing views leave out the crossing bounds given with ``-to``, so they
+are tighter than sign-off on those paths. Paths through the SRAMs rest on
+their typical-only views and are estimates.
