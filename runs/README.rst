@@ -28,6 +28,7 @@ top_cts_1           clock tree       +27.6      0       +10.0      n/a        n/
 top_grt_1           global route     +7.8       0       +10.2      0          n/a    30,472       18,114
 top_route_1         final GDS        +54.2      0       +9.8       0          0      30,472       18,114
 top_signoff_1       sign-off timing  +54.6      0       +9.8       0          n/a    30,472       18,114
+top_grid_1          analysis only    n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -42,4 +43,5 @@ The top placement runs share the record ``top_place_1.rst``. Their slack is in t
 
 ``top_cts_1`` to ``top_signoff_1`` are on the slice's own routed views, and their slack is in
 ``func``, which sign-off judges. Their records are ``top_cts_1.rst`` (the clock tree),
-``top_route_1.rst`` (global route to the final GDS) and ``top_signoff_1.rst``.
+``top_route_1.rst`` (global route to the final GDS) and ``top_signoff_1.rst``. ``top_grid_1``
+reads where the static drop goes and changes no grid (``top_grid_1.rst``).
