@@ -29,6 +29,7 @@ top_grt_1           global route     +7.8       0       +10.2      0          n/
 top_route_1         final GDS        +54.2      0       +9.8       0          0      30,472       18,114
 top_signoff_1       sign-off timing  +54.6      0       +9.8       0          n/a    30,472       18,114
 top_grid_1          analysis only    n/a        n/a     n/a        n/a        n/a    n/a          n/a
+top_signoff_2       whole sign-off   +54.6      0       +9.8       0          0      30,472       18,114
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -45,3 +46,8 @@ The top placement runs share the record ``top_place_1.rst``. Their slack is in t
 ``func``, which sign-off judges. Their records are ``top_cts_1.rst`` (the clock tree),
 ``top_route_1.rst`` (global route to the final GDS) and ``top_signoff_1.rst``. ``top_grid_1``
 reads where the static drop goes and changes no grid (``top_grid_1.rst``).
+
+``top_signoff_2`` is the first whole sign-off run of the top (``top_signoff_2.txt``): 28 items pass,
+``ir`` is open (VDD 3.26%, VSS 3.27% against 2%, in the pending list) and ``record`` erred for want of
+a baseline row. The baseline was then written by a run with ``--record`` on the same layout
+(``bench``, ``size``, ``placement``, ``routing``, ``power`` and ``timing`` only) into ``signoff.csv``.
