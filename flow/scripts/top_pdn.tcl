@@ -6,14 +6,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # CORE GRID
 # Rails and the M5 and M6 straps of the standard-cell grid, then M7 straps over the whole die
 # and an M8 and M9 mesh for the supply, with the supply pins on M9.
+# Each slice draws its current through its M6 pins, so the M7 straps that cross them come every
+# 2.72 um and the M8 and M9 straps every 10.8 um. The M9 straps under the bumps keep their
+# centres (VDD at 4.8 um and VSS at 8.0 um past each 21.6 um step from the core's west edge).
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 10.88 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch 2.72 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 4.0
 
 # Via arrays above M6 get a cut pitch of their own, because the default array breaks the
 # cut spacing of V6, V7 and V8.
