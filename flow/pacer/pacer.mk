@@ -10,7 +10,9 @@ TOP_MACROS := fakeram7_2048x39
 TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
 TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_timing.tcl)
-TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
+# The drop estimate and the pictures read the layout and change none of it.
+TOP_ANALYSIS_SCRIPTS := $(addprefix flow/scripts/,top_ir.tcl top_image.tcl top_report.tcl)
+TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS) $(TOP_ANALYSIS_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
 	flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk \
 	tools/top_layout.mk tools/top_layout.tcl
 
@@ -152,14 +154,17 @@ $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
 		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/final_image.log 2>&1
 
-# STATIC DROP ON THE PLACED TOP
-# A slice counts with the total of its own drop estimate: nine SRAMs at 3 mW and its cells at the
-# timer's default activity.
-SLICE_POWER_W ?= 0.0388
+# STATIC DROP ON THE TOP
+# An estimate of the static drop of the top's placed or final database, fed at sign-off's bump
+# points. A slice counts with the power of its own sign-off run (runs/signoff.csv).
+SLICE_POWER_W ?= 0.0508
+IR_ODB ?= 3_place.odb
 
 ir-top: $(TOP_BUILD)/placed.def
-	cd $(TOP_RESULTS) && ODB_FILE=3_place.odb SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_POWER_W=$(SLICE_POWER_W) \
-		$(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_ir.tcl > $(TOP_BUILD)/ir.log 2>&1
+	@mkdir -p $(TOP_BUILD)/ir
+	for net in VDD VSS; do python3 scripts/ir_sources.py signoff/pacer.toml $$net > $(TOP_BUILD)/ir/$$net.csv || exit 1; done
+	cd $(TOP_RESULTS) && ODB_FILE=$(IR_ODB) SDC_FILE=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_VIEWS) SLICE_POWER_W=$(SLICE_POWER_W) \
+		SOURCES_DIR=$(TOP_BUILD)/ir $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/top_ir.tcl > $(TOP_BUILD)/ir.log 2>&1
 	@grep -E "^(Net|Worstcase IR drop|Percentage drop)" $(TOP_BUILD)/ir.log
 
 # The pictures in doc/ are the placed top at half that width and the routed top at 40%, in

@@ -8,7 +8,7 @@ foreach vt {L R SL} {
   }
 }
 read_liberty $lib_dir/fakeram7_2048x39.lib
-read_liberty $::env(SLICE_VIEWS)/pacer_slice_slow.lib
+read_liberty $::env(SLICE_VIEWS)/pacer_slice_typical.lib
 
 # DESIGN
 read_db $::env(ODB_FILE)
@@ -19,7 +19,7 @@ estimate_parasitics -placement
 
 # MACRO POWER
 # Every SRAM counts as active at 3 mW. A slice has no power in its timing view, so it is given
-# the total of the slice's own drop estimate. The top's cells take the timer's default activity.
+# the power of its own sign-off run. The top's cells take the timer's default activity.
 set slice_power $::env(SLICE_POWER_W)
 foreach inst [[ord::get_db_block] getInsts] {
   switch -glob -- [[$inst getMaster] getName] {
@@ -30,9 +30,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 report_power
 
 # DROP
-# Fed from bumps on a 50 um grid over the M9 straps, every bump on both nets.
-set_pdnsim_source_settings -bump_dx 50 -bump_dy 50 -bump_size 16 -bump_interval 1
+# Fed at the sign-off configuration's bump points, written by ir_sources.py.
 foreach net {VDD VSS} {
   set_pdnsim_net_voltage -net $net -voltage [expr {$net eq "VDD" ? 0.7 : 0.0}]
-  analyze_power_grid -net $net -source_type BUMPS
+  analyze_power_grid -net $net -vsrc $::env(SOURCES_DIR)/$net.csv \
+    -voltage_file $::env(SOURCES_DIR)/$net.voltage.csv -allow_reuse
 }

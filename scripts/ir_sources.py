@@ -1,0 +1,13 @@
+import sys
+import tomllib
+
+# Feed points of one supply net as the drop analysis reads them: x, y, size and voltage in um
+# and volts, from the sign-off configuration's power sources.
+config = tomllib.load(open(sys.argv[1], 'rb'))
+net = sys.argv[2]
+volts = 0.7 if net == 'VDD' else 0.0
+points = config['power']['sources'][net]
+if not points:
+    sys.exit(f'no sources for {net} in {sys.argv[1]}')
+for layer, x, y in points:
+    print(f'{x}, {y}, 0.4, {volts}')
