@@ -310,6 +310,10 @@ sources.VSS = [
   ["M9", 501.88, 325.8], ["M9", 501.88, 327.4], ["M9", 501.88, 329.0], ["M9", 501.88, 330.6], ["M9", 501.88, 332.2],
 ]
 
+# Each slice draws the power of its own sign-off run (slice_signoff_3), so that the top's drop
+# holds whether or not that run's report is in the build folder.
+macro_mw.pacer_slice = 50.8
+
 # MODES
 [[mode]]
 name = "func"
