@@ -30,6 +30,8 @@ top_route_1         final GDS        +54.2      0       +9.8       0          0 
 top_signoff_1       sign-off timing  +54.6      0       +9.8       0          n/a    30,472       18,114
 top_grid_1          analysis only    n/a        n/a     n/a        n/a        n/a    n/a          n/a
 top_signoff_2       whole sign-off   +54.6      0       +9.8       0          0      30,472       18,114
+top_grid_2          grid, estimate   n/a        n/a     n/a        n/a        n/a    n/a          n/a
+top_signoff_3       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -51,3 +53,8 @@ reads where the static drop goes and changes no grid (``top_grid_1.rst``).
 ``ir`` is open (VDD 3.26%, VSS 3.27% against 2%, in the pending list) and ``record`` erred for want of
 a baseline row. The baseline was then written by a run with ``--record`` on the same layout
 (``bench``, ``size``, ``placement``, ``routing``, ``power`` and ``timing`` only) into ``signoff.csv``.
+
+``top_grid_2`` compares top grids by the drop estimate and builds the denser one
+(``top_grid_2.rst``). ``top_signoff_3`` is the whole run on that layout (``top_signoff_3.txt``); its
+drop figure read every slice at 0 mW and is not counted, and its area and cell figures were not
+read.
