@@ -41,12 +41,15 @@ The whole run ``top_signoff_3`` on commit ``594a506`` passed DRC, LVS, routing a
 on this machine the slice's own sign-off report was not yet in the build folder, and sign-off
 takes a hardened block's power from there by default. That figure is not the top's drop. The
 slices' 50.8 mW now stands in ``signoff/pacer.toml`` (commit ``61cde1c``), and the drop is judged
-again on the same layout in ``top_ir_2`` below.
+again on the same layout in ``top_ir_2`` (``top_ir_2.txt``): VDD 1.82% (12.7 mV) and VSS 1.58%
+(11.0 mV), under the top's 2.0%. With the slice's own 0.31% the sums are 2.13% and 1.89%, under
+3%. The check itself failed in that run only because the drop rows were still in the pending list,
+and they have been removed.
 
 ================  ===========  ===========
                   VDD          VSS
 ================  ===========  ===========
 before (sign-off) 3.26%        3.27%
 after, estimate   0.71%        0.72%
-after, sign-off   see top_ir_2 see top_ir_2
+after, sign-off   1.82%        1.58%
 ================  ===========  ===========

@@ -14,11 +14,13 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 The RTL is frozen at commit `252ad38` (the last change under `rtl/`), with the outlines below.
 
 - `pacer_slice` is **signed off**: the whole `signoff` run gives `SIGNOFF PASS` (runs/slice_signoff_3.rst).
-- `pacer` is **not signed off**. It is routed to GDS on a denser top grid (runs/top_grid_2.rst),
-  and its whole run `top_signoff_3` passes DRC, LVS, routing, timing in both modes at every corner
-  and the other checks, but it read each slice's power as 0 mW, so its drop figure does not count.
-  The drop with the slices' 50.8 mW is judged again on the same layout; until it passes, both rails
-  stay in `signoff/pending`.
+- `pacer` is **not signed off**. It is routed to GDS on a denser top grid (runs/top_grid_2.rst).
+  Its whole run `top_signoff_3` passes DRC, LVS, routing, timing in both modes at every corner and
+  the other checks, but it read each slice's power as 0 mW, so its drop, power and record figures
+  do not count, and its levels check ran before the slice's own run on this machine. Sign-off's
+  drop check on the same layout with the slices' 50.8 mW (`top_ir_2`) reads VDD 1.82% and VSS
+  1.58%, under 2.0%. A new whole run of the top, after the slice's, is still to be made, and
+  until it passes the top is not signed off.
 
 ## Targets and results
 
@@ -32,7 +34,7 @@ figures that include SRAMs are estimates.
 | hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +9.4 ps | slice_signoff_3, top_signoff_3 |
 | scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.80 ns | slice_signoff_3, top_signoff_1 |
 | flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` on the two runs above |
-| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% | 3.27% (VSS), 3.26% (VDD) on the old grid; new grid estimated 0.72% and 0.71%: **open** | slice_signoff_3, top_signoff_2, top_grid_2 |
+| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.89% | slice_signoff_3, top_ir_2 |
 | SLVT share of cells | <= 28% | 3.8% | 9.3% | `make targets-check` |
 | channels between slices | <= 12 um | | 12 um | `make targets-check` |
 | outline 1.5:1, long edge south | | | 536.652 x 357.75 um | `make check-top` |
@@ -59,11 +61,9 @@ integrator.
 
 ## Open items
 
-- Static IR drop of the top: 3.26% on VDD and 3.27% on VSS against its 2.0% on the old grid
-  (top_signoff_2). The denser grid of top_grid_2 brings the estimate to 0.71% and 0.72%, but
-  sign-off has not yet judged it with the slices' power, so both rails stay in `signoff/pending`.
-- The levels check at the top needs the slice's own whole run on the same GDS in the build folder;
-  `make signoff` runs the slice first.
+- The top's whole sign-off run on its final layout, with the slices' power and after the slice's
+  own run (`make signoff` runs them in that order). The last one, `top_signoff_3`, failed only on
+  figures that rest on the slices' power and on the order of the runs (runs/top_signoff_3.txt).
 - Weaknesses seen in testing, not violations of the specification: during a burst of scrubber
   `age` ops, which block picks from their slice until done, a one-slice flood took over 20,000
   cycles to drain its due flows (top bench, flood run). Three slice mutants and one top mutant
