@@ -33,6 +33,7 @@ top_signoff_2       whole sign-off   +54.6      0       +9.8       0          0 
 top_grid_2          grid, estimate   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 top_signoff_3       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 top_ir_2            drop only        n/a        n/a     n/a        n/a        n/a    n/a          n/a
+top_signoff_4       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 slice_signoff_5     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
@@ -65,3 +66,7 @@ read.
 50.8 mW (``top_ir_2.txt``): VDD 1.82%, VSS 1.58%. ``slice_signoff_5`` is the slice's whole run on
 a rebuilt machine, SIGNOFF PASS with 29 passed; its slack and area figures are those of
 ``slice_signoff_3``, which the rebuilt layout repeats, and were not read again one by one.
+
+``top_signoff_4`` is the whole run of the top on the layout of ``top_signoff_3``, with the slices'
+power and after ``slice_signoff_5``: SIGNOFF PASS with 30 passed (``top_signoff_4.txt``). Its
+area and cell figures were not read.
