@@ -14,9 +14,12 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 The RTL is frozen at commit `252ad38` (the last change under `rtl/`), with the outlines below.
 
 - `pacer_slice` is **signed off**: the whole `signoff` run gives `SIGNOFF PASS` (runs/slice_signoff_3.rst).
-- `pacer` is **signed off**: its whole `signoff` run `top_signoff_4` gives `SIGNOFF PASS` (30 passed)
+- `pacer` passes the sign-off command: its whole run `top_signoff_4` gives `SIGNOFF PASS` (30 passed)
   on the denser top grid of runs/top_grid_2.rst, after the slice's own run on the same machine
   (runs/top_signoff_4.txt). The figures below are from that run and from commit `d684e10`.
+- The design is **not signed off** as a whole: on that layout `make checks` passes flat timing,
+  scan shift and reset X, but the targets check misses the clock skew between slices 0 and 3 and
+  the top's port registers (71.6 and 69.2 ps against 62.5 ps). Both stand in `signoff/pending`.
 
 ## Targets and results
 
@@ -28,8 +31,8 @@ figures that include SRAMs are estimates.
 | --- | --- | --- | --- | --- |
 | setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +75.3 ps | slice_signoff_3, top_signoff_4 |
 | hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +9.4 ps | slice_signoff_3, top_signoff_4 |
-| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.80 ns | slice_signoff_3, top_signoff_1 |
-| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` on the two runs above |
+| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.80 ns | slice_signoff_3, top_signoff_1 (not read again on top_signoff_4) |
+| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` on slice_signoff_5 and top_signoff_4 |
 | static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.89% | slice_signoff_3, top_ir_2 and top_signoff_4 |
 | SLVT share of cells | <= 28% | 3.8% | 9.3% | `make targets-check` |
 | channels between slices | <= 12 um | | 12 um | `make targets-check` |
@@ -57,9 +60,10 @@ integrator.
 
 ## Open items
 
-- The project's own checks (flat timing, scan shift, reset X, targets) last passed on the layout
-  of the old grid; on the final layout of `top_signoff_4` they are run by `make checks`, and their
-  result is in runs/top_signoff_4.rst once recorded.
+- Clock skew at the port registers across the levels, slices 0 and 3: 71.6 and 69.2 ps against
+  62.5 ps (`make targets-check` on `top_signoff_4`). The slices' clocks arrive 44 to 46 ps after the
+  top's port registers at SS, and the top's tree has not been balanced again to them on the denser
+  grid. The other two slices pass (61.0 and 52.3 ps).
 - Weaknesses seen in testing, not violations of the specification: during a burst of scrubber
   `age` ops, which block picks from their slice until done, a one-slice flood took over 20,000
   cycles to drain its due flows (top bench, flood run). Three slice mutants and one top mutant
