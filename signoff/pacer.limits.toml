@@ -89,3 +89,10 @@ max = 2.0
 [[goal]]
 figure = "bench_cycles_per_departure"
 max = 5.0
+
+# OUTLINE
+# Fixed at RTL freeze: the smallest 1.5:1 die, long edge south, that holds the slice row and a
+# slice above a flow-table strip, 536.652 x 357.75 um.
+[[goal]]
+figure = "die_area_um2"
+max = 191988

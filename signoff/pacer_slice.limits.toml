@@ -37,3 +37,9 @@ max = 2.0
 [[goal]]
 figure = "bench_op_latency_cycles"
 max = 13
+
+# OUTLINE
+# Fixed at RTL freeze from 52% utilization of the frozen slice netlist: 101.088 x 176.04 um.
+[[goal]]
+figure = "die_area_um2"
+max = 17796
