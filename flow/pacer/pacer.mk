@@ -9,7 +9,7 @@ TOP_SDC := constraints/pacer.sdc
 TOP_MACROS := fakeram7_2048x39
 TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
-TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_timing.tcl)
+TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_slice_clock.tcl top_timing.tcl)
 # The drop estimate and the pictures read the layout and change none of it.
 TOP_ANALYSIS_SCRIPTS := $(addprefix flow/scripts/,top_ir.tcl top_image.tcl top_report.tcl)
 TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS) $(TOP_ANALYSIS_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \

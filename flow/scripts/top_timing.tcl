@@ -51,44 +51,26 @@ foreach corner {slow fast} {
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # CLOCK ARRIVALS
-# The mean arrival at the top's registers, beside the arrival at each slice clock pin plus the
-# slice's own insertion delay from its timing view, and at each SRAM clock pin.
-# The view's clock tree paths, midway between min and max, at the sharpest clock slew
-proc view_insertion {lib_file} {
-  set handle [open $lib_file]
-  set text [read $handle]
-  close $handle
-  regexp {time_unit : "1(\w+)"} $text -> unit
-  set scale [dict get {ps 1.0 ns 1000.0} $unit]
-  set total 0.0
-  foreach type {min max} {
-    set at [string first "timing_type : ${type}_clock_tree_path" $text]
-    if {$at < 0 || ![regexp {values\("([0-9.eE+-]+)} [string range $text $at end] -> value]} { return 0.0 }
-    set total [expr {$total + $value}]
-  }
-  return [expr {$total / 2 * $scale}]
+# The mean arrival at the top's registers, each slice's offset against the top registers that it
+# exchanges data with, and the arrival at each SRAM clock pin.
+source [file join [file dirname [info script]] top_slice_clock.tcl]
+set slices [get_cells -filter "ref_name == pacer_slice" *]
+set partners [dict create]
+foreach slice $slices {
+  dict set partners [get_full_name $slice] [slice_partner_clock_pins $slice]
 }
-
-proc pin_arrival {pin corner} {
-  with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
-  if {[regexp {\(clk \^\) r ([0-9.-]+):([0-9.-]+)} $text -> early late]} {
-    return [expr {($early + $late) / 2.0}]
-  }
-  return ""
-}
-
 foreach corner {slow fast} {
   set mean [mean_clock_arrival clk $corner]
-  set insertion [view_insertion $slice_views/pacer_slice_$corner.lib]
   puts [format "latency %s registers mean %.1f" $corner $mean]
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == pacer_slice"] -filter "name == clk"] {
-    set at [pin_arrival $pin $corner]
-    if {$at eq ""} { continue }
-    puts [format "latency %s %s %.1f + view %.1f = %.1f (%+.1f)" $corner [get_full_name $pin] $at $insertion \
-      [expr {$at + $insertion}] [expr {$at + $insertion - $mean}]]
+  foreach slice $slices {
+    set name [get_full_name $slice]
+    lassign [slice_clock_offset $slice [dict get $partners $name] $slice_views/pacer_slice_$corner.lib $corner] \
+      offset at insertion partner_mean count
+    puts [format "latency %s %s/clk %.1f + view %.1f = %.1f against %d partners at %.1f (%+.1f)" $corner $name \
+      $at $insertion [expr {$at + $insertion}] $count $partner_mean $offset]
   }
   foreach pin [get_pins -of_objects [get_cells -filter "ref_name == fakeram7_2048x39"] -filter "name == clk"] {
-    set at [pin_arrival $pin $corner]
+    set at [slice_clock_arrival $pin $corner]
     if {$at eq ""} { continue }
     puts [format "latency %s %s %.1f (%+.1f)" $corner [get_full_name $pin] $at [expr {$at - $mean}]]
   }
