@@ -35,6 +35,7 @@ top_signoff_3       whole sign-off   +75.3      0       +9.4       0          0 
 top_ir_2            drop only        n/a        n/a     n/a        n/a        n/a    n/a          n/a
 top_signoff_4       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 slice_signoff_5     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
+top_cts_2           sign-off timing  +52.9      0       +10.2      n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
