@@ -153,10 +153,13 @@ port           at the boundary
 ``scan_en``    held low in the function, high while the chains shift.
 =============  ======================================================================
 
-The ``clk`` tree is balanced against the slices' own insertion delay, which
-their timing views give as the clock tree path of the slice ``clk`` pin (234 ps
-at SS and 132 ps at FF). A slice pin therefore gets its edge that much earlier
-than the top's registers, and the slice's registers within about 11 ps of them.
+The ``clk`` tree is balanced against the slices' own insertion delay. Their
+timing views give it as the clock tree path of the slice ``clk`` pin, and nearly
+all of a slice's registers sit near the longest path (263 to 270 ps at SS, at
+the clock slew that the top delivers). After the tree is built, the branch to
+the top's registers is delayed, and each slice pin gets a delay cell, until the
+slice's registers are clocked with the top registers that exchange data with
+them. In flat timing at SS the slices come 4 to 7 ps before those registers.
 The flow-table SRAMs are not on a macro tree. Each facing pair has a branch of
 its own from the clock net of the nearest slice, with delay buffers between the
 pair's pins that bring its edge to the mean arrival at the top's registers.
