@@ -7,6 +7,7 @@ module pacer_slice_tb;
   localparam int IW = $clog2(FLOWS);
   localparam int OPW = IW + 29;
   localparam int INIT_CYCLES = 256;
+  localparam int READY_EDGES = 260;      // op_ready high by this edge after the release
   localparam int MAX_LATENCY = 13;
 
   // DUT
@@ -144,8 +145,8 @@ module pacer_slice_tb;
         if (init_cycles < INIT_CYCLES)
           fail($sformatf("op_ready rose %0d cycles after reset, before the %0d-cycle sweep", init_cycles, INIT_CYCLES));
       end
-      else if (cycle - release_cycle > 4 * INIT_CYCLES)
-        fail("op_ready never rose after reset");
+      else if (cycle - release_cycle == READY_EDGES)
+        fail($sformatf("op_ready still low %0d edges after reset", READY_EDGES));
     end
     else begin
       if (op_done === 1) begin
