@@ -1074,6 +1074,33 @@ module pacer_tb;
     apb_write(CTRL, 1);
     run_time(4, 0);
     expect_drained(40000, 0, "scrubber against commands");
+
+    // schedule and cancel against the aging write: the same walk on macro 2, whose words keep
+    // the codes configured above, and on macro 1. A word that a cancel reaches before the walker
+    // stays stale and holds the walker back when it comes round, so macro 1 alternates cancels
+    // with schedules.
+    apb_write(CTRL, 0);
+    run_time(1, 0);
+    for (int a = 0; a < lead; a++) begin
+      commands.push_back(set_time(macro_flow(2, a), sub(current_time(), QUARTER)));
+      commands.push_back(set_time(macro_flow(1, a), sub(current_time(), QUARTER)));
+    end
+    wait_commands();
+    for (int k = 0; k < 2048 + 64; k++) begin
+      commands.push_back(set_time(macro_flow(2, (k + lead) % 2048), sub(current_time(), QUARTER)));
+      commands.push_back(schedule(macro_flow(2, k % 2048), 64 + k % 1024));
+      commands.push_back(set_time(macro_flow(1, (k + lead) % 2048), sub(current_time(), QUARTER)));
+      if (k % 2 == 1)
+        commands.push_back(cancel(macro_flow(1, k % 2048)));
+      else
+        commands.push_back(schedule(macro_flow(1, k % 2048), 64 + k % 1024));
+      cycles(8);
+    end
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    run_time(4, 0);
+    expect_drained(40000, 0, "schedule and cancel against the scrubber");
     expect_counters("after the table");
   endtask
 
