@@ -36,6 +36,7 @@ top_ir_2            drop only        n/a        n/a     n/a        n/a        n/
 top_signoff_4       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 slice_signoff_5     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
 top_cts_2           sign-off timing  +52.9      0       +10.2      n/a        n/a    n/a          n/a
+bench_mutants_1     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -71,3 +72,8 @@ a rebuilt machine, SIGNOFF PASS with 29 passed; its slack and area figures are t
 ``top_signoff_4`` is the whole run of the top on the layout of ``top_signoff_3``, with the slices'
 power and after ``slice_signoff_5``: SIGNOFF PASS with 30 passed (``top_signoff_4.txt``). Its
 area and cell figures were not read.
+
+``bench_mutants_1`` runs no layout. It is sign-off's mutant check at both levels before and
+after the bench changes for the four survivors, with the bench and coverage checks on the new
+benches (``bench_mutants_1.rst``). No survivor was caught, and the catch rates stay at 96.7% and
+90% for the slice and 96.7% and 100% for the top.
