@@ -48,9 +48,13 @@ of it can't be read or a tool stops.
      - SLVT 28% of the cells of each level, channels
        12 um, south pins in the listed order from west to east, each slice's
        clock insertion within 62.5 ps (5% of the ``clk`` period) of the
-       top's, and IR drop of slice and top together 3% per rail
+       top's, the registers across each slice boundary clocked within
+       62.5 ps of each other, and IR drop of slice and top together 3% per
+       rail
      - a top DEF with the easternmost slice moved 6 um east
-       (``tests/cases/def_move_slice.py``): an 18 um channel
+       (``tests/cases/def_move_slice.py``): an 18 um channel; a boundary
+       file with one slice register clocked 80 ps later
+       (``tests/cases/boundary_late_register.py``)
 
 Notes
 -----
@@ -62,9 +66,17 @@ Notes
 
 - The clock item adds the slice's own ``clock_latency_ns`` to the arrival of
   ``clk`` at the slice's pin in the flat run, and compares the sum with the
-  top's ``clock_latency_ns``. The skew item also adds half of each level's
-  ``clock_skew_ns``, which bounds the worst pair of registers across the
-  boundary.
+  top's ``clock_latency_ns``.
+- The skew item reads the flat run's clock arrivals at the flip-flops and
+  latches that launch into a slice's data pins or capture from them, on each
+  side of the boundary, and takes the latest of one side against the earliest
+  of the other. SRAMs and clock gates are left out, since they are clocked
+  early on purpose. The item first added half of each level's
+  ``clock_skew_ns`` to the clock item's offset. That figure compares the slice
+  with the top's port registers, which are clocked about 35 ps before the
+  registers that exchange data with the slices, and takes the slice's latency
+  from its own run, about 23 ps below its latency in the top (record
+  ``top_cts_2``). It is still printed, as information.
 - Where a sign-off report gives one IR figure, it is taken for every rail, so
   the sum is an upper bound.
 - The chain lengths and polarities are taken from the netlist each time, so

@@ -137,6 +137,8 @@ def main():
     parser.add_argument("--top-report", required=True)
     parser.add_argument("--south-pins", required=True)
     parser.add_argument("--clock-pins", required=True, help="clock arrival at each slice, from the flat timing run")
+    parser.add_argument("--boundary", required=True,
+                        help="clock arrivals at the registers across each slice boundary, from the flat timing run")
     arguments = parser.parse_args()
 
     try:
@@ -209,7 +211,37 @@ def main():
             judge(f"clk insertion {name} against top ps", offset_ps, limit_ps, abs(offset_ps) <= limit_ps,
                   f"{insertion:.3f} ns against {top_latency:.3f} ns at {corner}")
             spread_ps = abs(offset_ps) + 500.0 * (slice_skew + top_skew)
-            judge(f"clk skew {name} to top registers ps", spread_ps, limit_ps, spread_ps <= limit_ps)
+            print(f"INFO  clk skew {name} from the level figures: {spread_ps:.1f} ps, not judged")
+
+        # The skew is judged on the registers that exchange data across each boundary, as flat timing
+        # clocks them: the latest of one side against the earliest of the other. The level figures
+        # above compare the slice with the top's port registers and take the slice's latency from its
+        # own run, so they overstate it.
+        try:
+            rows = [line.split() for line in open(arguments.boundary).read().split("\n") if line.strip()]
+        except OSError as error:
+            raise InputError(f"{arguments.boundary}: {error.strerror}")
+        sides = {}
+        for row in rows:
+            if len(row) != 7 or row[2] not in ("top", "slice"):
+                raise InputError(f"{arguments.boundary}: line not understood: {' '.join(row)}")
+            try:
+                count, mean, early, late = int(row[3]), float(row[4]), float(row[5]), float(row[6])
+            except ValueError:
+                raise InputError(f"{arguments.boundary}: line not understood: {' '.join(row)}")
+            if count < 1:
+                raise InputError(f"{arguments.boundary}: no {row[2]} registers for {row[1]}")
+            sides.setdefault((row[0], row[1]), {})[row[2]] = (mean, early, late)
+        names = sorted(name for _, name, _ in arrivals)
+        found = sorted(name for _, name in sides)
+        if found != names or any(len(pair) != 2 for pair in sides.values()):
+            raise InputError(f"{arguments.boundary}: a top and a slice line expected for each of {', '.join(names)}")
+        for (corner, name), pair in sorted(sides.items(), key=lambda item: item[0][1]):
+            top_mean, top_early, top_late = pair["top"]
+            slice_mean, slice_early, slice_late = pair["slice"]
+            worst_ps = 1000.0 * max(top_late - slice_early, slice_late - top_early)
+            judge(f"clk skew {name} across the boundary ps", worst_ps, limit_ps, worst_ps <= limit_ps,
+                  f"means {1000.0 * top_mean:.1f} top, {1000.0 * slice_mean:.1f} slice at {corner}")
 
         # STATIC IR DROP
         rails = {}

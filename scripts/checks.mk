@@ -130,7 +130,8 @@ $(FLAT_RUNS): flat-timing-%:
 		FLAT_TOP_NETLIST=$(TOP_NETLIST) FLAT_SLICE_NETLIST=$(SLICE_NETLIST) \
 		FLAT_TOP_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(TOP_SPEF)) \
 		FLAT_SLICE_SPEF=$(subst %,$(word 2,$(subst -, ,$*)),$(SLICE_SPEF)) \
-		FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_DIR)/clock_pins_$(word 2,$(subst -, ,$*)).txt)
+		FLAT_SDC=$(TOP_SDC) FLAT_CLOCKS=$(FLAT_DIR)/clock_pins_$(word 2,$(subst -, ,$*)).txt \
+		FLAT_BOUNDARY=$(FLAT_DIR)/boundary_$(word 2,$(subst -, ,$*)).txt)
 	tclsh scripts/run_verdict.tcl $(FLAT_DIR)/$*.log FLAT
 
 # A slice SPEF in which one flop output carries 2 pF.
@@ -146,16 +147,20 @@ TARGETS_SLICE_DEF ?= $(BUILD)/pacer_slice/final.def
 TARGETS_TOP_DEF ?= $(BUILD)/pacer_top/final.def
 SOUTH_PINS ?= flow/pacer/south_pins.txt
 CLOCK_PINS ?= $(FLAT_DIR)/clock_pins_SS.txt
+BOUNDARY ?= $(FLAT_DIR)/boundary_SS.txt
 TARGETS_ARGUMENTS = --slice-def $(TARGETS_SLICE_DEF) --slice-report $(SLICE_SIGNOFF)/report.json \
-	--top-report $(TOP_SIGNOFF)/report.json --south-pins $(SOUTH_PINS) --clock-pins $(CLOCK_PINS)
+	--top-report $(TOP_SIGNOFF)/report.json --south-pins $(SOUTH_PINS) --clock-pins $(CLOCK_PINS) \
+	--boundary $(BOUNDARY)
 
 targets-check:
 	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_TOP_DEF)
 
-# The top with its easternmost slice 6 um further east.
+# The top with its easternmost slice 6 um further east, and a boundary register clocked late.
 TARGETS_CASE := $(CHECKS)/cases/targets
 
 case-targets:
 	@mkdir -p $(TARGETS_CASE)
 	python3 tests/cases/def_move_slice.py $(TARGETS_TOP_DEF) $(TARGETS_CASE)/top.def
 	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_CASE)/top.def,a top whose last channel is 18 um)
+	python3 tests/cases/boundary_late_register.py $(BOUNDARY) $(TARGETS_CASE)/boundary.txt
+	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --boundary $(TARGETS_CASE)/boundary.txt --top-def $(TARGETS_TOP_DEF),a slice whose latest boundary register is clocked 80 ps later)

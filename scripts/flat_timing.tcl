@@ -89,6 +89,56 @@ if {$mode eq "func"} {
   close $handle
 }
 
+# REGISTERS ACROSS EACH SLICE BOUNDARY
+# Clock arrivals at the flip-flops and latches that launch into a slice's data pins or capture
+# from them, on each side of the boundary. SRAMs and clock gates are left out, since they are
+# clocked early on purpose and timed as such.
+proc register_arrival {cell} {
+  if {![regexp {^(ASYNC_)?(S?DF|DHL|DLL)} [get_property $cell ref_name]]} { return "" }
+  foreach pin [get_pins -of_objects $cell -filter "is_clock == 1" -quiet] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < 1e29} { return [expr {$arrival * [sta::unit_scale time] * 1e9}] }
+  }
+  return ""
+}
+
+if {$mode eq "func"} {
+  set handle [open [setting FLAT_BOUNDARY] w]
+  foreach slice $slices {
+    set slice_name [get_full_name $slice]
+    set sides [dict create top {} slice {}]
+    set seen [dict create]
+    foreach pin [get_pins -of_objects $slice] {
+      if {[regexp {/(clk|scan_en|scan_in[^/]*|scan_out[^/]*)$} [get_full_name $pin]]} { continue }
+      set ends [concat [get_fanin -to $pin -startpoints_only -flat] [get_fanout -from $pin -endpoints_only -flat]]
+      foreach end $ends {
+        if {[get_property $end is_port]} { continue }
+        set cell [get_cells -of_objects $end]
+        set cell_name [get_full_name $cell]
+        if {[dict exists $seen $cell_name]} { continue }
+        dict set seen $cell_name 1
+        set arrival [register_arrival $cell]
+        if {$arrival eq ""} { continue }
+        set side [expr {[string first "$slice_name/" $cell_name] == 0 ? "slice" : "top"}]
+        dict lappend sides $side $arrival
+      }
+    }
+    foreach side {top slice} {
+      set arrivals [dict get $sides $side]
+      if {[llength $arrivals] == 0} {
+        puts "FLAT FAIL: no $side register exchanges data with $slice_name"
+        set failed 1
+        continue
+      }
+      set total 0.0
+      foreach arrival $arrivals { set total [expr {$total + $arrival}] }
+      puts $handle [format "%s %s %s %d %.4f %.4f %.4f" $corner $slice_name $side [llength $arrivals] \
+        [expr {$total / [llength $arrivals]}] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+    }
+  }
+  close $handle
+}
+
 if {$failed} {
   puts "FLAT FAIL $mode $corner"
   exit 1
