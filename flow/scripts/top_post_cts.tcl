@@ -85,8 +85,8 @@ foreach {first second} $rams {
 # SLICE CLOCKS AGAINST THEIR PARTNERS
 # The tree builder aims each slice clock pin at the midpoint of the view's shortest and longest
 # clock tree paths, while nearly all of a slice's registers sit near the longest, so the slices
-# came 15 to 35 ps after the top registers that they exchange data with. The top's register
-# branch, below the last clock net that all four slices share, gets delay cells, each sized to
+# came 15 to 35 ps after the top registers that they exchange data with. Each branch to the top's
+# registers that hangs on the slices' clock paths gets delay cells, each sized to
 # bring the slices' offsets closest to zero, and a slice that is then still early gets a sized
 # delay cell on its own pin. The SRAM taps are already in place, since their buffers load the
 # slices' clock nets.
@@ -115,11 +115,11 @@ proc largest_offset {offsets} {
   return $largest
 }
 
-# Each cell in turn on the new buffer, keeping the one that leaves the smallest cost
-proc size_delay_cell {buffer cells cost_script} {
+# Each cell in turn on the new buffers, keeping the one that leaves the smallest cost
+proc size_delay_cell {buffers cells cost_script} {
   set best ""
   foreach cell $cells {
-    replace_cell $buffer $cell
+    foreach buffer $buffers { replace_cell $buffer $cell }
     estimate_parasitics -placement
     set cost [uplevel 1 $cost_script]
     if {$best eq "" || $cost < $best_cost} {
@@ -127,7 +127,7 @@ proc size_delay_cell {buffer cells cost_script} {
       set best_cost $cost
     }
   }
-  replace_cell $buffer $best
+  foreach buffer $buffers { replace_cell $buffer $best }
   estimate_parasitics -placement
   return [list $best $best_cost]
 }
@@ -150,51 +150,60 @@ foreach slice $slices {
   }
   dict set paths [get_full_name $slice] $nets
 }
-set shared ""
-foreach net [lindex [dict values $paths] 0] {
-  set in_all 1
-  dict for {name nets} $paths {
-    if {[lsearch -exact $nets $net] < 0} { set in_all 0 }
-  }
-  if {$in_all} {
-    set shared $net
-    break
-  }
-}
-if {$shared eq ""} { error "top_post_cts.tcl: the slice clock pins share no clock net" }
-set slice_nets [concat {*}[dict values $paths]]
+set slice_nets [lsort -unique [concat {*}[dict values $paths]]]
 
-# Loads of the shared net that lead to no slice
-set branch_loads {}
-foreach load [get_pins -of_objects [get_nets $shared] -filter "direction == input"] {
-  set cell [get_cells -of_objects $load]
-  if {[get_property $cell ref_name] eq "pacer_slice"} { continue }
-  set output [get_pins -of_objects $cell -filter "direction == output" -quiet]
-  if {$output ne "" && [lsearch -exact $slice_nets [get_full_name [get_nets -of_objects $output]]] >= 0} { continue }
-  lappend branch_loads $load
+# Loads on the slices' clock paths that lead to the top's registers
+proc leads_to_registers {pin} {
+  set cell [get_cells -of_objects $pin]
+  set master [get_property $cell ref_name]
+  if {$master eq "pacer_slice" || [string match fakeram* $master]} { return 0 }
+  if {![regexp {^(BUF|INV|HB)} $master]} { return 1 }
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {[leads_to_registers $load]} { return 1 }
+  }
+  return 0
 }
-if {[llength $branch_loads] == 0} { error "top_post_cts.tcl: $shared has no register branch" }
-set first_load [lindex $branch_loads 0]
-lassign [[sta::sta_to_db_inst [get_cells -of_objects $first_load]] getLocation] branch_x branch_y
-set branch_location [list [ord::dbu_to_microns $branch_x] [ord::dbu_to_microns $branch_y]]
+
+set branch_loads {}
+foreach net $slice_nets {
+  foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+    if {![regexp {^(BUF|INV|HB)} [get_property [get_cells -of_objects $load] ref_name]]} { continue }
+    set output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output" -quiet]
+    if {$output ne "" && [lsearch -exact $slice_nets [get_full_name [get_nets -of_objects $output]]] >= 0} { continue }
+    if {[leads_to_registers $load]} { lappend branch_loads $load }
+  }
+}
+if {[llength $branch_loads] == 0} {
+  dict for {name nets} $paths { puts "top_post_cts: $name clock nets [join $nets {, }]" }
+  error "top_post_cts.tcl: no register branch hangs on the slices' clock paths"
+}
+
+proc load_location {load} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 
 set offsets [slice_offsets $slices $partners $slice_lib]
 puts "top_post_cts: slice offsets [join [lmap offset $offsets {format %+.1f $offset}]] before the branch delay"
 set stages 0
 while {[tcl::mathfunc::max {*}$offsets] > $skew_tolerance && $stages < 4} {
-  if {$stages == 0} {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $branch_loads -location $branch_location \
-      -buffer_name register_branch_delay -net_name register_branch]
-  } else {
-    set buffer [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $first_load] \
-      -location $branch_location -buffer_name register_branch_delay -net_name register_branch]
+  set buffers {}
+  foreach load $branch_loads {
+    if {$stages == 0} {
+      lappend buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $load -location [load_location $load] \
+        -buffer_name register_branch_delay -net_name register_branch]
+    } else {
+      lappend buffers [insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets -of_objects $load] \
+        -location [load_location $load] -buffer_name register_branch_delay -net_name register_branch]
+    }
   }
-  set choice [size_delay_cell $buffer $delay_cells {largest_offset [slice_offsets $slices $partners $slice_lib]}]
+  set choice [size_delay_cell $buffers $delay_cells {largest_offset [slice_offsets $slices $partners $slice_lib]}]
   incr stages
   set offsets [slice_offsets $slices $partners $slice_lib]
   puts "top_post_cts: branch stage $stages [lindex $choice 0], offsets [join [lmap offset $offsets {format %+.1f $offset}]]"
 }
-puts "top_post_cts: register branch below $shared, [llength $branch_loads] loads, $stages delay stages"
+puts "top_post_cts: [llength $branch_loads] register branches on the slices' clock paths, $stages delay stages"
 
 # A delay cell at an early slice's pin stays only where it brings the slice closer to zero.
 foreach slice $slices {
