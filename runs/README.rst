@@ -36,7 +36,9 @@ top_ir_2            drop only        n/a        n/a     n/a        n/a        n/
 top_signoff_4       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 slice_signoff_5     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
 top_cts_2           sign-off timing  +52.9      0       +10.2      n/a        n/a    n/a          n/a
+clean_signoff_1     whole sign-off   +48.6      0       +10.5      0          0      n/a          n/a
 bench_mutants_1     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+drc_draws_1         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -77,3 +79,9 @@ area and cell figures were not read.
 after the bench changes for the four survivors, with the bench and coverage checks on the new
 benches (``bench_mutants_1.rst``). No survivor was caught, and the catch rates stay at 96.7% and
 90% for the slice and 96.7% and 100% for the top.
+
+``top_cts_2`` balances the slices' clocks against the top registers that exchange data with them
+(``top_cts_2.rst``, with its second build on held port nets). ``clean_signoff_1`` is ``make
+signoff`` from a fresh clone at commit 7c5c88d: SIGNOFF PASS at both levels and every own check
+passing (``clean_signoff_1.rst``). Its slack row is the top's; the slice's figures repeat those of
+``slice_signoff_3``. ``drc_draws_1.rst`` records the DRC draws with other seeds.
