@@ -84,4 +84,7 @@ benches (``bench_mutants_1.rst``). No survivor was caught, and the catch rates s
 (``top_cts_2.rst``, with its second build on held port nets). ``clean_signoff_1`` is ``make
 signoff`` from a fresh clone at commit 7c5c88d: SIGNOFF PASS at both levels and every own check
 passing (``clean_signoff_1.rst``). Its slack row is the top's; the slice's figures repeat those of
-``slice_signoff_3``. ``drc_draws_1.rst`` records the DRC draws with other seeds.
+``slice_signoff_3``. ``drc_draws_1.rst`` records the DRC draws with other seeds. The top's rows of ``signoff.csv`` were
+then written again by a run with ``--record`` on the layout of ``clean_signoff_1`` (``bench``,
+``size``, ``placement``, ``routing``, ``power`` and ``timing``), since its slack, area, power and
+wire length had moved within the record's 2%.

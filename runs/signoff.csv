@@ -1,19 +1,19 @@
 name,figure,value
 pacer,bench_cycles_per_command,2
 pacer,bench_cycles_per_departure,3.783
-pacer,cell_area_um2,2786.27
+pacer,cell_area_um2,2797.36
 pacer,core_area_um2,190060
 pacer,die_area_um2,191987
 pacer,excepted_endpoints,316
 pacer,exceptions,8
-pacer,hold_slack_ns,0.00982
+pacer,hold_slack_ns,0.010512
 pacer,max_delays_ns,1.25
 pacer,period_ns,1.25
-pacer,power_mw,248.323
-pacer,setup_slack_ns,0.054554
+pacer,power_mw,248.379
+pacer,setup_slack_ns,0.048629
 pacer,synth_cells,12927
 pacer,timed_endpoints,16736
-pacer,wire_length_um,409356
+pacer,wire_length_um,409080
 pacer_slice,bench_cycles_per_op,2
 pacer_slice,bench_op_latency_cycles,9
 pacer_slice,cell_area_um2,2321.78
