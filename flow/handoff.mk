@@ -39,7 +39,8 @@ endef
 handoff: views-top views-slice-handoff
 
 # TOP
-HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,pacer.gds pacer.lef pacer.v pacer.sdc pins.txt \
+HANDOFF_MODES := func shift
+HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,pacer.gds pacer.lef pacer.v pins.txt $(foreach m,$(HANDOFF_MODES),pacer_$(m).sdc) \
 	$(foreach c,$(HANDOFF_CORNERS),pacer_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_$(c).spef))
 HANDOFF_TOP_ODB := $(TOP_RESULTS)/6_final.odb
 HANDOFF_SLICE_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(SLICE)/pacer_slice_$(c).lib)
@@ -72,8 +73,10 @@ $(HANDOFF_TOP)/timing.stamp: $(HANDOFF_TOP)/pacer_TT.spef FORCE
 	$(call handoff_inputs,$(HANDOFF_SLICE_LIBS))
 	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP)/pacer_TT.spef $(TOP_SDC) $(HANDOFF_SLICE_LIBS) $(HANDOFF_SCRIPT),func)
 
-$(HANDOFF_TOP)/pacer.sdc: $(HANDOFF_TOP)/timing.stamp
-	cp $(TOP_SDC) $@
+# One SDC a mode, as the timer resolves the project's SDC on the routed top
+$(HANDOFF_TOP)/pacer_%.sdc: $(HANDOFF_TOP)/timing.stamp
+	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(TOP_SDC) \
+		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
 
 $(HANDOFF_TOP)/view.sdc: $(HANDOFF_TOP)/timing.stamp
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
@@ -91,7 +94,8 @@ $(HANDOFF_TOP)/pins.txt: $(HANDOFF_TOP)/pins.stamp
 
 # SLICE
 # The abstract and timing views are the slice flow's own (make views-slice), copied as they are.
-HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,pacer_slice.gds pacer_slice.lef pacer_slice.v pacer_slice.sdc pins.txt \
+HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,pacer_slice.gds pacer_slice.lef pacer_slice.v pins.txt \
+	$(foreach m,$(HANDOFF_MODES),pacer_slice_$(m).sdc) \
 	$(foreach c,$(HANDOFF_CORNERS),pacer_slice_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_slice_$(c).spef))
 HANDOFF_SLICE_ODB := $(SLICE_RESULTS)/6_final.odb
 views-slice-handoff: $(HANDOFF_SLICE_FILES)
@@ -116,8 +120,9 @@ $(HANDOFF_SLICE)/pacer_slice.lef: $(HANDOFF_SLICE)/views.stamp
 $(HANDOFF_SLICE)/pacer_slice_%.lib: $(HANDOFF_SLICE)/views.stamp
 	cp $(SLICE)/pacer_slice_$*.lib $@
 
-$(HANDOFF_SLICE)/pacer_slice.sdc: $(HANDOFF_SLICE)/views.stamp
-	cp $(SLICE_SDC) $@
+$(HANDOFF_SLICE)/pacer_slice_%.sdc: $(HANDOFF_SLICE)/views.stamp $(HANDOFF_SLICE)/pacer_slice_TT.spef
+	$(call handoff_view,$(SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(SLICE_SDC) \
+		VIEW_SPEF=$(HANDOFF_SLICE)/pacer_slice_TT.spef VIEW_MACROS="$(SLICE_MACROS)" VIEW_BLOCKS=)
 
 $(HANDOFF_SLICE)/parasitics.stamp: $(HANDOFF_SLICE)/layout.stamp FORCE
 	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(SLICE)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
@@ -151,8 +156,26 @@ case-pin-list: $(HANDOFF_TOP)/pacer.v
 define handoff_check
 VIEW_NAME=$(1) VIEW_DIR=$(2) DEF_FILE=$(3) CHECK=lef openroad -no_splash -exit scripts/check_handoff.tcl
 VIEW_NAME=$(1) VIEW_DIR=$(2) VIEW_MACROS="$(4)" VIEW_BLOCKS="$(5)" CHECK=timing sta -no_splash -exit scripts/check_handoff.tcl
+$(foreach m,$(HANDOFF_MODES),VIEW_NAME=$(1) VIEW_DIR=$(2) VIEW_MACROS="$(4)" VIEW_BLOCKS="$(5)" CHECK=sdc MODE=$(m) sta -no_splash -exit scripts/check_handoff.tcl
+)
 endef
 
 check-handoff: handoff
 	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE),$(SLICE)/final.def,$(SLICE_MACROS),)
 	$(call handoff_check,pacer,$(HANDOFF_TOP),$(TOP_BUILD)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
+
+# CONSTRAINTS CASE
+# Copies of the slice's mode SDCs, one with another clk period and one without its case
+# analysis, on which the constraints check must fail.
+.PHONY: case-handoff-sdc
+case-handoff-sdc: views-slice-handoff
+	@rm -rf $(HANDOFF)/cases/sdc && mkdir -p $(HANDOFF)/cases/sdc
+	cp $(HANDOFF_SLICE)/pacer_slice.v $(HANDOFF)/cases/sdc/
+	sed 's/-period 1250.0000/-period 1300.0000/' $(HANDOFF_SLICE)/pacer_slice_func.sdc > $(HANDOFF)/cases/sdc/pacer_slice_func.sdc
+	grep -v '^set_case_analysis' $(HANDOFF_SLICE)/pacer_slice_shift.sdc > $(HANDOFF)/cases/sdc/pacer_slice_shift.sdc
+	@for mode in $(HANDOFF_MODES); do \
+		if VIEW_NAME=pacer_slice VIEW_DIR=$(HANDOFF)/cases/sdc VIEW_MACROS="$(SLICE_MACROS)" VIEW_BLOCKS= CHECK=sdc MODE=$$mode \
+			sta -no_splash -exit scripts/check_handoff.tcl > $(HANDOFF)/cases/sdc/$$mode.log 2>&1; then \
+			echo "CASE FAIL: the constraints check passed on the broken $$mode SDC"; exit 1; \
+		else grep FAULT $(HANDOFF)/cases/sdc/$$mode.log; echo "CASE PASS: the constraints check failed on the broken $$mode SDC"; fi; \
+	done

@@ -59,25 +59,27 @@ if {$::env(CHECK) eq "lef"} {
 
 # TIMING VIEWS
 # Each view holds the cell with the netlist's ports, and its delays move with the corner.
-set corners {slow typical fast}
-set delays {}
-foreach corner $corners {
-  set lib $dir/${name}_$corner.lib
-  read_liberty $lib
-  set pins [lmap pin [get_lib_pins ${name}_$corner/$name/*] { get_name $pin }]
-  set bits [lsort [lmap pin $pins { if {$pin in $buses} { continue } else { set pin } }]]
-  puts "lib ${name}_$corner: [llength $bits] ports"
-  if {$bits ne $ports} { fault "${name}_$corner.lib ports differ from the netlist ports" }
-  set total 0.0
-  foreach {- value} [regexp -all -inline {cell_rise[^\{]*\{[^\}]*?values\s*\(\s*"\s*([0-9.eE+-]+)} [read_file $lib]] {
-    set total [expr {$total + $value}]
+if {$::env(CHECK) eq "timing"} {
+  set corners {slow typical fast}
+  set delays {}
+  foreach corner $corners {
+    set lib $dir/${name}_$corner.lib
+    read_liberty $lib
+    set pins [lmap pin [get_lib_pins ${name}_$corner/$name/*] { get_name $pin }]
+    set bits [lsort [lmap pin $pins { if {$pin in $buses} { continue } else { set pin } }]]
+    puts "lib ${name}_$corner: [llength $bits] ports"
+    if {$bits ne $ports} { fault "${name}_$corner.lib ports differ from the netlist ports" }
+    set total 0.0
+    foreach {- value} [regexp -all -inline {cell_rise[^\{]*\{[^\}]*?values\s*\(\s*"\s*([0-9.eE+-]+)} [read_file $lib]] {
+      set total [expr {$total + $value}]
+    }
+    puts [format "lib %s_%s: first cell_rise values add up to %.2f" $name $corner $total]
+    lappend delays $total
   }
-  puts [format "lib %s_%s: first cell_rise values add up to %.2f" $name $corner $total]
-  lappend delays $total
-}
-if {[llength [lsort -unique $delays]] != [llength $corners]} { fault "two corners give the same delays" }
-if {!([lindex $delays 0] > [lindex $delays 1] && [lindex $delays 1] > [lindex $delays 2])} {
-  fault "delays do not fall from slow to fast"
+  if {[llength [lsort -unique $delays]] != [llength $corners]} { fault "two corners give the same delays" }
+  if {!([lindex $delays 0] > [lindex $delays 1] && [lindex $delays 1] > [lindex $delays 2])} {
+    fault "delays do not fall from slow to fast"
+  }
 }
 
 # LINK
@@ -101,5 +103,24 @@ if {[llength $unbound]} { fault "no view for [lrange $unbound 0 9]" }
 foreach block $::env(VIEW_BLOCKS) {
   set copies [get_cells -filter "ref_name == [file tail $block]" *]
   puts "link $name: [llength $copies] copies of [file tail $block]"
+}
+
+# CONSTRAINTS BY MODE
+# The mode's SDC reads against the linked netlist, with its clk period and scan_en held.
+if {$::env(CHECK) eq "sdc"} {
+  set mode $::env(MODE)
+  set sdc $dir/${name}_$mode.sdc
+  if {[catch {read_sdc $sdc} message]} {
+    fault "${name}_$mode.sdc does not read: $message"
+    exit $faults
+  }
+  set period [get_property [get_clocks clk] period]
+  set expected [dict get {func 1250 shift 10000} $mode]
+  set held [regexp -line "^set_case_analysis [dict get {func 0 shift 1} $mode] \\\[get_ports \\{scan_en\\}\\\]" [read_file $sdc]]
+  set delays [regexp -all -line {^set_(input|output)_delay } [read_file $sdc]]
+  puts "sdc ${name}_$mode: clk period $period ps, scan_en held [expr {$held ? "as the mode needs" : "wrongly or not at all"}], $delays port delays"
+  if {abs($period - $expected) > 0.01} { fault "${name}_$mode.sdc gives clk a period of $period ps, not $expected" }
+  if {!$held} { fault "${name}_$mode.sdc does not hold scan_en for $mode" }
+  if {$delays == 0} { fault "${name}_$mode.sdc has no port delay" }
 }
 exit $faults

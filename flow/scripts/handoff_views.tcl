@@ -41,7 +41,9 @@ if {$view eq "parasitics"} {
 }
 
 # LIBRARIES
-set tag [dict get {slow SS typical TT fast FF} $view]
+# The constraints of a mode (views func and shift) are written at the typical corner.
+set corner [expr {$view in {func shift} ? "typical" : $view}]
+set tag [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {L R SL} {
   foreach group {AO INVBUF OA SIMPLE SEQ} {
     read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_2*.lib*]] 0]
@@ -51,13 +53,24 @@ foreach macro $::env(VIEW_MACROS) {
   read_liberty $lib_dir/$macro.lib
 }
 foreach block $::env(VIEW_BLOCKS) {
-  read_liberty ${block}_$view.lib
+  read_liberty ${block}_$corner.lib
 }
 
-# TIMING VIEW
+# DESIGN
 # The SPEF is read after the constraints, since a load set later would be timed without it.
 read_db $::env(ODB_FILE)
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 read_spef $::env(VIEW_SPEF)
+
+# CONSTRAINTS BY MODE
+# The project's SDC picks its mode from SIGNOFF_MODE and takes its port delays from a helper of
+# the sign-off installation. The copy written here holds the result, with each port delay
+# counted from the register clock pin that the helper chose, so it reads without either.
+if {$view in {func shift}} {
+  write_sdc -no_timestamp $dir/${name}_$view.sdc
+  exit
+}
+
+# TIMING VIEW
 write_timing_model -library_name ${name}_$view -cell_name $name $dir/${name}_$view.lib
