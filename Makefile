@@ -24,7 +24,7 @@ define stamp
 endef
 
 .PHONY: all FORCE synth floorplan place views ci-place \
-	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice views-slice ir-slice image-slice check-slice case-floorplan early-slice \
+	synth-slice vt-slice floorplan-slice place-slice cts-slice grt-slice route-slice final-slice views-slice ir-slice image-slice doc-routed-image-slice check-slice case-floorplan early-slice \
 	synth-top clean-slice
 all: place
 synth: synth-slice synth-top
@@ -157,6 +157,14 @@ $(SLICE)/placed.png: $(SLICE)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
 		QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/scripts/save_image.tcl > $(SLICE)/image.log 2>&1
 
+$(SLICE)/final.png: $(SLICE)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 SHOW_WIRES=1 MACRO_LEFS="$(foreach m,$(SLICE_MACROS),$(PLATFORM_DIR)/lef/$(m).lef)" \
+		QT_QPA_PLATFORM=offscreen $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(SLICE)/final_image.log 2>&1
+
+# The slice's picture in doc/ is the routed slice at 40%, in 32 colours.
+doc-routed-image-slice: $(SLICE)/final.png
+	convert $< -resize 40% -colors 32 doc/pacer_slice_routed.png
+
 check-slice: $(SLICE)/placed.def
 	python3 scripts/check_floorplan.py --def $< --config flow/pacer_slice/config.mk --lef-dir $(PLATFORM_DIR)/lef
 
@@ -182,11 +190,10 @@ synth-top: $(TOP_BUILD)/synth.v
 
 # CI
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
-# floorplan and constraint checks, the equivalence of that netlist with the RTL, and the
-# constraint checks of the top on its synthesized netlist, then the top placed and held to its
-# floorplan.
-CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice early-top-synth place-top check-top
-.PHONY: ci function-slice function-top early-top-synth
+# floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
+# its constraint and tap checks on that placement, and the top held to its floorplan.
+CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice place-top early-top check-top
+.PHONY: ci function-slice function-top early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -197,7 +204,7 @@ function-slice:
 function-top:
 	signoff run signoff/pacer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_function
 
-early-top-synth: $(TOP_BUILD)/synth.v
+early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
 
 # 2,048 FLOWS PER SLICE

@@ -11,7 +11,7 @@ TOP_CORES := 4
 TOP_PIN := taskset -c 11-14
 TOP_STAGE_SCRIPTS := $(addprefix flow/scripts/,top_pre_cts.tcl top_post_cts.tcl top_slice_clock.tcl top_timing.tcl)
 # The drop estimate and the pictures read the layout and change none of it.
-TOP_ANALYSIS_SCRIPTS := $(addprefix flow/scripts/,top_ir.tcl top_image.tcl top_report.tcl)
+TOP_ANALYSIS_SCRIPTS := $(addprefix flow/scripts/,top_ir.tcl top_report.tcl)
 TOP_FLOW_FILES := flow/pacer/config.mk flow/pacer/south_pins.txt $(filter-out $(TOP_STAGE_SCRIPTS) $(TOP_ANALYSIS_SCRIPTS),$(wildcard flow/scripts/top_*.tcl)) \
 	flow/scripts/scan_swap.tcl flow/scripts/write_def.tcl $(TOP_SDC) tools/tools.mk \
 	tools/top_layout.mk tools/top_layout.tcl
@@ -36,7 +36,7 @@ TOP_ORFS = $(TOP_PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS="$(DONT_USE)"
 TOP_DEF = cd $(TOP_RESULTS) && ODB_FILE=$(1) DEF_FILE=$(2) $(TOP_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/write_def.tcl >> $(TOP_BUILD)/def.log 2>&1
 
-.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top routed-image-top doc-routed-image-top doc-image-top ir-top early-top check-top case-top-floorplan
+.PHONY: slice-views-top floorplan-top grid-top place-top cts-top grt-top route-top final-top image-top routed-image-top doc-routed-image-top doc-image-top ir-top check-top case-top-floorplan
 slice-views-top: $(TOP_SLICE_TARGETS)
 floorplan-top: $(TOP_BUILD)/floorplan.def
 grid-top: $(TOP_BUILD)/grid.def
@@ -148,11 +148,11 @@ $(TOP_BUILD)/final.def: $(TOP_BUILD)/final.stamp
 
 $(TOP_BUILD)/placed.png: $(TOP_BUILD)/placed.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
-		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/image.log 2>&1
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(TOP_BUILD)/image.log 2>&1
 
 $(TOP_BUILD)/final.png: $(TOP_BUILD)/final.def
 	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
-		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/top_image.tcl > $(TOP_BUILD)/final_image.log 2>&1
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(TOP_BUILD)/final_image.log 2>&1
 
 # STATIC DROP ON THE TOP
 # An estimate of the static drop of the top's placed or final database, fed at sign-off's bump
@@ -174,9 +174,6 @@ doc-image-top: $(TOP_BUILD)/placed.png
 
 doc-routed-image-top: $(TOP_BUILD)/final.png
 	convert $< -resize 40% -colors 32 doc/pacer_routed.png
-
-early-top: $(TOP_BUILD)/placed.def
-	signoff run signoff/pacer.toml --early $<
 
 # FLOORPLAN CHECK
 # The placed top against the floorplan: outline, slice row, macros, pin order and layers.
