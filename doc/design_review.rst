@@ -6,7 +6,12 @@ each fault that could be shown is listed below with its failing case. R1 to
 R14 were found on the first plan. S1 to S5 were found when the fixed plan was
 worked through again. Every fix is in the specification and in *Pacer
 interface*. Bench runs are named by bench and plusarg, the slice bench being
-``tb/pacer_slice_tb.sv`` and the top bench ``tb/pacer_tb.sv``.
+``tb/pacer_slice_tb.sv`` and the top bench ``tb/pacer_tb.sv``. Each of these
+runs is one that sign-off's bench check takes from the level's design JSON.
+That check passed at both levels in ``bench_mutants_1`` and in
+``clean_signoff_1`` (commit 7c5c88d), on the same benches, and each row names
+the runs that cover it. Where a row is covered only in part, it says what is
+left.
 
 .. list-table::
    :header-rows: 1
@@ -26,7 +31,7 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
        until the ``op_done`` of the pick's own ``clear_if``.
      - top bench ``+test=workload``: a fifth of the commands go to the slice
        that just departed, and the scoreboard fails on any duplicate
-       departure
+       departure (``bench_mutants_1``, ``clean_signoff_1``)
    * - R2
      - With read and write parity counted from each command's start, a
        command after a one-cycle gap reads a flow-table macro on the edge
@@ -35,7 +40,8 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - A free-running phase bit puts every read on one parity and every
        write on the other, and a command waits at most one cycle.
      - top bench ``+test=hazards``: random gaps of 2 to 5 cycles between
-       commands to flows of one macro
+       commands to flows of one macro (``bench_mutants_1``,
+       ``clean_signoff_1``)
    * - R3
      - Only ``last`` is forwarded, so a ``schedule`` right after a ``config``
        on one flow uses the old interval, and the scrubber can write back a
@@ -47,21 +53,24 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - top bench ``+test=hazards``: back-to-back ``config``/``schedule``,
        ``schedule``/``config`` and ``schedule``/``cancel`` on one flow with
        gaps of 0 to 8 cycles, and schedules between scrubber slots
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - R4
      - Departure deletes take one slice slot in five and stall the command
        pipeline to 2.17 to 2.33 cycles per command.
      - serious
      - A queue of at least four ops per slice with deletes at its head, and a
        registered ``cmd_ready`` that needs room for every command in flight.
-     - top bench ``+test=workload`` (``cycles_per_command`` and
-       ``cycles_per_departure`` measured together)
+     - top bench ``+test=workload``, which measures ``cycles_per_command``
+       and ``cycles_per_departure`` together: 2 and 3.783 in
+       ``bench_mutants_1``, also run in ``clean_signoff_1``
    * - R5
      - A 28-bit pair result has no room for the winning child, so a flow
        alone in an odd slot is reported as its even neighbour.
      - minor
      - Pair results are 29 bits.
-     - slice bench ``+test=slots``: a single occupied flow at each of the
-       4,096 indices
+     - slice bench ``+test=slots``: a single occupied flow at each of the 4,096
+       indices, with the successor compared in every cycle
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - R6
      - Departures held for longer than half a wrap, or an unclamped
        ``set_time`` far ahead, make a due flow read as future and hide every
@@ -71,14 +80,17 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
        ``now`` with an ``age`` op.
      - top bench ``+test=hold``: departures held for half a wrap with the
        timebase stepped at 256 ticks a cycle, then released
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - R7
      - Line-rate traffic to flows of one flow-table macro leaves its scrubber
        no slot, and an idle flow there ages past half a wrap.
      - serious
      - The macro is selected by ``flow[4:2]``, and after 2^14 cycles without
        a free slot the scrubber takes one command slot.
-     - top bench ``+test=starve``: 10,000 commands to one macro with a stale
-       idle flow in it
+     - top bench ``+test=starve``: 17,000 commands to one macro over more than
+       2^14 cycles with a stale idle flow in it. The bench asks for forced
+       slots 2^14 cycles apart and a departure of the idle flow
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - R8
      - The APB side cannot see a main reset and waits for ever, an APB reset
        alone leaves the handshake toggles unequal, and a write just after
@@ -90,30 +102,37 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
        ``pclk`` reset release.
      - top bench ``+test=main_reset`` and ``+test=apb_reset``: each reset
        alone in mid-traffic and mid-access, and an access in the first cycle
-       after each reset
+       after each reset (``bench_mutants_1``, ``clean_signoff_1``)
    * - R9
      - At 2,048 flows per slice, flow 0x2001 lands on the leaf of 0x0001 and
        departs under the wrong ID.
      - minor
      - Widths and counts follow ``FLOWS_PER_SLICE``, and out-of-range IDs are
        rejected and counted.
-     - ``tb/pacer_range_tb.sv``, a directed simulation built at 2,048 flows
-       per slice: out-of-range commands of every opcode are counted and leave
-       the flows they alias alone
+     - ``make range-2048``, a step of ``make ci``, which builds
+       ``tb/pacer_range_tb.sv`` at 2,048 flows per slice: out-of-range
+       commands of every opcode are counted and leave the flows they alias
+       alone. Covered in part, because it is not one of sign-off's bench runs
+       and no run record holds a run of it.
    * - R10
      - A control register behind a clock gate enabled only by its write
        strobe gets no edge during synchronous reset and stays unknown.
      - minor
      - The enable of every such gate includes the domain's reset.
-     - ``make reset-x``: four-state simulation of both levels, no control
-       output unknown after reset
+     - ``make reset-x``: four-state simulation from an unknown start, no
+       control output unknown after reset. It passed on the RTL of both
+       levels in ``clean_signoff_1`` and on the slice's final netlist in
+       ``slice_signoff_3``. Covered in part, because the top's final netlist
+       has not been run and the check's bad input is an unreset flag, not a
+       clock gate whose enable lacks the reset.
    * - R11
      - A sweep value of ``last`` = 0 reads as the future when ``now`` is in
        the upper half of the wrap, so the first ``schedule`` saturates.
      - minor
      - The sweep writes ``last`` = ``now - AGE_LAG``.
      - top bench ``+test=sweep``: ``schedule`` before any ``config`` after
-       reset with ``now`` at 0x6123456
+       reset with ``now`` at 0x6123456 (``bench_mutants_1``,
+       ``clean_signoff_1``)
    * - R12
      - An outline taken from the slice row alone is 352 um tall, less than a
        slice above an upright flow-table strip with margins.
@@ -121,7 +140,11 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - The die is the smallest 1.5:1 rectangle that holds the slice row and
        is tall enough for slice, strip, margins and port halo, with extra
        width at the ends.
-     - ``make check-top``: floorplan check on the placed top
+     - ``make check-top``, the floorplan check on the placed top and a step
+       of ``make ci``. Covered in part, because no run record holds its
+       output. The top placed and routed in this die passed sign-off in
+       ``clean_signoff_1``, with every macro inside the die and the outline
+       held at 191,988 um2 by the goals check.
    * - R13
      - The sign-off ``cells`` limits of twice the estimates let a slice of up
        to 50,000 cells pass.
@@ -130,14 +153,19 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
        settings alone move a count by half. The count is recorded at every
        synthesis and placement, and ``FLOWS_PER_SLICE`` is set to come
        nearest 25,000 and 13,000.
-     - cell counts of each synthesis and placement in the runs table
+     - the cell counts of ``clean_signoff_1``: 10,060 and 12,927
+       synthesized cells (slice and top) in ``runs/signoff.csv``, the
+       baseline of sign-off's record check, which passed in that run, and
+       the routed top's 18,190 standard cells in the targets check of
+       ``runs/clean_signoff_1.rst``
    * - R14
      - A scan chain runs from a top pin straight to a slice port, and with
        4.0 ns at both levels the top wire between them is in neither budget.
      - minor
      - Slice scan ports get 5.0 ns in and out in ``shift``.
-     - ``shift`` mode timing at sign-off at both levels, and ``make
-       flat-timing``
+     - ``shift`` mode timing at sign-off at both levels and ``make
+       flat-timing``, both in ``clean_signoff_1``: shift setup at SS of
+       +4.75 ns in the slice, +0.77 ns in the top and +0.766 ns flat
    * - S1
      - An ``age`` op in flight changes a leaf's time after that flow is
        picked at its old time, so the ``clear_if`` misses and the flow
@@ -146,8 +174,9 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - Picks from a slice are blocked from the queueing of an ``age`` op for
        it until its ``op_done``, and no ``age`` op is queued for a slice
        between a pick and the dispatch of its ``clear_if``.
-     - top bench ``+test=sweep``: ``age`` against ``clear_if`` at 40
-       different gaps, scoreboard failing on any duplicate departure
+     - top bench ``+test=sweep``: ``age`` against ``clear_if`` at 40 different
+       gaps, scoreboard failing on any duplicate departure
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - S2
      - Software that keeps reconfiguring a waiting flow keeps ``last`` fresh,
        so the scrubber never ages its leaf and the leaf falls past half a
@@ -156,7 +185,7 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - ``config`` writes ``last`` = ``now - AGE_LAG`` and sends
        ``age(f, now - AGE_LAG)``.
      - top bench ``+test=sweep``: ``config`` of a waiting flow raises its
-       leaf
+       leaf (``bench_mutants_1``, ``clean_signoff_1``)
    * - S3
      - After a main reset alone the ``pclk`` ``CTRL`` keeps its value while
        the main copy is 0, so departures stay disabled with ``CTRL`` reading
@@ -164,16 +193,23 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - serious
      - After every main reset the ``pclk`` control values are sent again
        through the handshake before ``init_done`` is set.
-     - top bench ``+test=main_reset``: main reset alone with ``dep_enable``
-       set, departures resume without a new write
+     - top bench ``+test=main_reset``: main reset alone with ``CTRL`` at 1,
+       and a due flow departs after the release with no ``CTRL`` write after
+       it, although the bench writes ``CTRL`` once during the reset
+       (``bench_mutants_1``, ``clean_signoff_1``)
    * - S4
      - A cross-domain reset copy asserts asynchronously into running
        synchronous logic of the other domain, which can go metastable.
      - serious
      - Each cross-domain copy is followed by two ordinary flops in the
        receiving domain, and only their output feeds that domain's logic.
-     - clock-domain crossing check of the top at sign-off, and top bench
-       ``+test=main_reset`` and ``+test=apb_reset``
+     - sign-off's crossings check of the top in ``func``
+       (``clean_signoff_1``), which finds the raw resets reaching only
+       synchronizer chains, and top bench ``+test=main_reset`` and
+       ``+test=apb_reset`` (``bench_mutants_1``, ``clean_signoff_1``).
+       Covered in part, because sign-off does not judge reset-domain
+       crossings, so no check looks at the two flops after each cross-domain
+       copy, and a simulation cannot show metastability.
    * - S5
      - A ``set_time`` with a time far in the past has no lower bound and
        breaks the modulo order in its slice.
@@ -181,4 +217,4 @@ interface*. Bench runs are named by bench and plusarg, the slice bench being
      - The signed difference from ``now`` is clamped to no earlier than
        ``now - AGE_THRESHOLD`` and no later than ``now + QUARTER``.
      - top bench ``+test=hold`` and ``+test=sweep``: ``set_time`` at both
-       clamps
+       clamps (``bench_mutants_1``, ``clean_signoff_1``)
