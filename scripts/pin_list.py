@@ -97,12 +97,9 @@ def main():
             first = next(i for i, pair in enumerate(zip(placed + [None] * len(wanted), wanted)) if pair[0] != pair[1])
             faults.append(f"south edge differs from {args.south} at pin {first}: "
                           f"{placed[first] if first < len(placed) else 'none'} for {wanted[first]}")
-        lines.append(f"# south, west to east, as {args.south}")
+        lines.append(f"# south order, west to east, as {args.south}")
         lines += order
-        listed = ("north", "west", "east")
-    else:
-        listed = ("south", "north", "west", "east")
-    for edge in listed:
+    for edge in ("south", "north", "west", "east"):
         axis = "x" if edge in ("south", "north") else "y"
         lines.append(f"# {edge}, {'west to east' if axis == 'x' else 'south to north'}: pin layer {axis}_um")
         for name, (_, layer, x, y) in edges[edge]:
