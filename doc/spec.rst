@@ -5,8 +5,8 @@ The pacer is the transmit pacing scheduler of the 400G SmartNIC. It keeps the
 next departure time of each of 16,384 flows and hands the transmit scheduler
 the earliest flow whose time has come. We build it as four identical tree
 slices (``pacer_slice``, one hardened partition placed four times) and a top
-(``pacer``) on ASAP7 at 800 MHz, with 44 SRAM macros and about 113,000 placed
-cells in all.
+(``pacer``) on ASAP7 at 800 MHz, with 44 SRAM macros and about 77,000 placed
+standard cells in all (see Sizes and budgets).
 
 Software and the transmit scheduler talk to the top through commands. The top
 keeps each flow's interval code and last departure in the flow table, works
@@ -88,8 +88,10 @@ cycle  work                                                                 regi
 =====  ===================================================================  ==================================
 
 The ``age`` compare and the ``clear_if`` equality sit in cycle 1 with the bank
-select and merge. The macro timing of cycles 1 and 3 rests on the
-typical-only SRAM models and is an estimate until the first routed slice.
+select and merge. Cycle 1 holds the slice's worst setup path, from a leaf
+macro (lane 2, bank 0) to the pair results, which the routed slice meets
+with +107.9 ps at SS in clean_signoff_1. Every path through a macro rests on
+the typical-only SRAM models, so this slack is an estimate.
 
 After reset the slice writes zeros to every leaf and L1 word in 256 cycles,
 all nine macros in parallel, and clears the occupancy bits of L2 and the root.
@@ -100,12 +102,13 @@ Latency against the 13-cycle bound
 
 The requirements bound the time from an op registered at the slice input to
 the updated successor at its output at 13 cycles. The pipeline above takes 9,
-which leaves 4 spare cycles. They are kept for registers that the floorplan
-shows to be needed, such as one between the lane strips and the leaf minimum
-stage in the middle of the slice. A spare register may only go between levels.
-A register inside a level's read-modify-write loop would split its read and
-write onto non-adjacent edges and halve the op rate, so the macro wire of
-cycles 1 and 3 cannot be absorbed this way.
+as the slice bench measures in clean_signoff_1, which leaves 4 spare cycles.
+They are kept for registers that the floorplan shows to be needed, such as one
+between the lane strips and the leaf minimum stage in the middle of the slice.
+A spare register may only go between levels. A register inside a level's
+read-modify-write loop would split its read and write onto non-adjacent edges
+and halve the op rate, so the macro wire of cycles 1 and 3 cannot be absorbed
+this way.
 
 Top units
 ---------
@@ -311,23 +314,33 @@ Floorplan
 Slice
 ~~~~~
 
-==============================  ==================  ==============
-item                            size                area
-==============================  ==================  ==============
-leaf macros                     8 x 16.72 x 42 um   5,617.9 um2
-L1 macro                        33.25 x 46.8 um     1,556.1 um2
-standard cells, synthesized                         1,658 um2
-scan flops over plain flops                         236 um2
-tap cells                                           93 um2
-total at 52% utilization                            17,323 um2
-==============================  ==================  ==============
+===========================  ==================  ============  ============
+item                         size                sizing        routed
+===========================  ==================  ============  ============
+leaf macros                  8 x 16.72 x 42 um   5,503.8 um2   5,617.9 um2
+L1 macro                     33.25 x 46.8 um     1,517.4 um2   1,556.1 um2
+standard cells                                   1,658.1 um2   2,321.8 um2
+scan flops over plain flops                      236 um2
+tap and end cells                                93 um2        61.8 um2
+total                                            9,008 um2     9,557.6 um2
+utilization of the core                          52%           55.6%
+===========================  ==================  ============  ============
 
 The plan's first cut (122 x 176 um) took 4,000 um2 of standard cells from the
-estimate of 25,000 cells. The frozen slice netlist has 10,069 cells (3,230
-registers) in 1,658 um2, so the outline was recomputed from that figure. The
+estimate of 25,000 cells, which the synthesized slice does not come near (see
+Sizes and budgets). The outline was therefore recomputed from the synthesized
+netlist of 10,060 standard cells (3,230 registers), with the SRAMs at their
+Liberty area and the scan flops and taps added, for 52% utilization. The
 height is set by the four leaf macros stacked on each side edge (4 x 42 um,
 with a 1.08 um gap between macros) and the core margin of 1.08 um. The width
-then follows from 52% of the core area.
+then follows from 52% of the core area, and the frozen core of 17,202 um2
+holds the sized total at 52.4%.
+
+The routed column is the layout of clean_signoff_1, with the SRAMs at their
+outlines, the 14,647 placed cells (scan flops, repair and hold buffers
+included) and 2,120 tap and end cells. The cells that layout adds (428 um2)
+and the SRAM outlines (153 um2 over their Liberty area) raise the utilization
+to 55.6%.
 
 ==========  ======================  =========================  ==========
 level       die                     core                       core area
@@ -336,7 +349,8 @@ slice       101.088 x 176.04 um     98.928 x 173.88 um         17,202 um2
 ==========  ======================  =========================  ==========
 
 The outline is fixed at RTL freeze. ``FLOWS_PER_SLICE`` stays at 4,096, the
-setting that comes nearest the estimate of 25,000 cells.
+largest of the accepted settings (2,048 to 4,096), which gives the 16,384
+flows of the pacer.
 
 - Two lanes, each a bank 0 and a bank 1 macro stacked (16.72 x 84 um), stand
   on the west edge mirrored (MY) so their pins face east, and two stand on the
@@ -349,6 +363,11 @@ setting that comes nearest the estimate of 25,000 cells.
 - All slice pins are on the south edge.
 - Every SRAM is upright (R0 or MY) because its pins are on M4, a horizontal
   layer.
+
+The routed slice, with the lanes on the west and east edges, the L1 macro in
+the north of the centre and the pins on the south edge:
+
+.. image:: pacer_slice_routed.png
 
 Top
 ~~~
@@ -394,31 +413,66 @@ The slice grid has M1 and M2 rails and M5 and M6 straps, with its supply pins
 on M6. The top adds M7 straps over everything, and M8 and M9 straps for power,
 fed from M9.
 
-The static IR drop limit of 3% per rail is divided between the levels,
-because the drops of the two levels add. The slice gets 1.0% and the top
-2.0%. The top carries the
-current of all four slices and its own eight macros from M9 down, while a
-slice only spreads its own current from the M6 pins. For IR every SRAM counts
-3 mW, which gives 27 mW per slice, 24 mW for the flow table and 132 mW in
-all, about 190 mA at 0.7 V before the logic. The logic power will come from
-the activity of the bench's workload run, which has not been run yet.
+The static IR drop limit of 3% per rail is divided between the levels, because
+the drops of the two levels add. The slice gets 1.0% and the top 2.0%. The top
+carries the current of all four slices and its own eight macros from M9 down,
+while a slice only spreads its own current from the M6 pins. The plan counted
+every SRAM at 3 mW, which gives 27 mW per slice, 24 mW for the flow table and
+132 mW in all, about 190 mA at 0.7 V before the logic.
+
+Sign-off measures power at TT with the activity of the bench's workload run.
+In clean_signoff_1 a slice draws 50.8 mW, of which 47.7 mW is in its nine
+SRAMs and 3.1 mW in its logic (0.6 mW clock, 1.0 mW registers, 1.5 mW
+combinational). The top draws 248.38 mW including the four slices at 50.8 mW
+each, so its own cells and flow-table SRAMs take about 45.2 mW. Its split
+between SRAMs and logic was not read. The SRAM power is only what the
+typical-only Liberty models and the 3 mW per SRAM of the specification's
+limits give, so the power and drop figures are estimates. Glitch power is
+left out because the activity comes from a simulation without cell delays.
+
+The drop in clean_signoff_1 is 0.31% on VDD and 0.29% on VSS in the slice,
+and 1.82% and 1.58% at the top with each slice drawing its 50.8 mW. The worst
+rail of slice and top together is at 2.13% of the 3%.
 
 Sizes and budgets
 -----------------
 
+The requirements estimated 25,000 placed cells per slice and 13,000 at the
+top, about 113,000 in all. The built design is far smaller, and the plan now
+takes the measured size of clean_signoff_1, the sign-off run from a fresh
+clone at commit 7c5c88d. ``FLOWS_PER_SLICE`` stays at 4,096, and nothing was
+added to the design or taken from it to move the count.
+
+=====  ==================  ==================================  ==================================
+level  estimate, placed    plan                                measured, clean_signoff_1
+=====  ==================  ==================================  ==================================
+slice  25,000              10,060 synthesized, 14,647 routed   10,060 synthesized, 14,647 routed
+top    13,000              12,927 synthesized, 18,190 routed   12,927 synthesized, 18,190 routed
+all    113,000             53,167 synthesized, 76,778 routed   53,167 synthesized, 76,778 routed
+=====  ==================  ==================================  ==================================
+
+The row for all is four slices and the top. A synthesized count is every
+standard cell of the netlist, with the SRAMs and slices left out. A routed
+count is every instance of the final DEF except SRAMs, slices, tap and end
+cells, and fill and decap cells. It includes the scan flops and every cell
+that placement, clock tree synthesis and routing add.
+
 =============  ============================  ==================================
-item           estimate                      bound
+item           plan                          bound
 =============  ============================  ==================================
-slice cells    25,000 placed                 sign-off ``cells`` 50,000
-top cells      13,000 placed                 sign-off ``cells`` 26,000
+slice cells    10,060 synthesized            sign-off ``cells`` 50,000
+top cells      12,927 synthesized            sign-off ``cells`` 26,000
 macros         44 (9 per slice, 8 at top)
-SLVT share                                   28% of cells at most
+SLVT share     3.8% slice, 8.0% top routed   28% of cells at most
 channels       12 um                         12 um at most
 =============  ============================  ==================================
 
-The ``cells`` bounds are twice the estimates. The cell counts of every
-synthesis and placement are recorded against 25,000 and 13,000, and
-``FLOWS_PER_SLICE`` is set to come nearest them.
+The sign-off ``cells`` bounds of the specification's limits stay at 50,000
+and 26,000. They were set at twice the estimates and are not lowered with the
+plan. Sign-off compares them with the synthesized cells less buffers and
+ties, 10,055 in the slice and, by the same rule, 12,922 at the top. The SLVT
+shares are counted on the routed cells of clean_signoff_1 (550 of 14,647 and
+1,451 of 18,190).
 
 ===============  =====  ==============================  ==============================
 port group       mode   input                           output
@@ -445,9 +499,95 @@ split each cycle with the top and are set in the slice constraints.
 The throughput and latency goals are checked on the bench figures listed in
 *Pacer interface*.
 
-Status of the figures
----------------------
+Slice contents
+~~~~~~~~~~~~~~
 
-The outlines above are frozen with the RTL. Timing figures of paths through
-the SRAMs rest on their typical-only models and are estimates. Measured
-figures are in the runs records.
+The slice is small because its flows live in SRAM. The leaf and L1 levels,
+which hold all 4,096 flows, are the nine macros, so the flow count costs no
+flops there. The only tree levels in flops are L2 (eight words of 272 bits)
+and the root (296 bits). The logic carries one op at a time through one
+lane, one merge per level and four minimum trees, so its size is set by the
+entry widths rather than by the number of flows.
+
+We counted the synthesized netlist of clean_signoff_1 by unit. Registers go by
+their names. Every other cell goes to the unit whose registers or macros it
+feeds, and the 27 cells that feed more than one unit are counted as control.
+The first compare stage of each level is counted with the level, and the
+minimum trees hold the two stages behind it.
+
+============================================  =========  ===========  ======  ===========
+unit                                          registers  other cells  total   area
+============================================  =========  ===========  ======  ===========
+leaf lanes (bank select, op, pair compare)    0          1,760        1,760   179.7 um2
+L1 merge and first compare                    0          928          928     91.0 um2
+L2 words, select, merge, first compare        2,176      1,773        3,949   846.0 um2
+root slots, merge, first compare              296        713          1,009   171.0 um2
+pipeline registers (op, E2 to E8, successor)  737        0            737     214.9 um2
+minimum trees (leaf, L1, L2 and root nodes)   0          1,559        1,559   138.4 um2
+control (reset, init sweep, valid pipeline)   21         62           83      10.7 um2
+clock gates (18) and their enables            0          30           30      6.0 um2
+scan (``scan_out`` tie-off)                   0          5            5       0.3 um2
+total                                         3,230      6,830        10,060  1,658.1 um2
+============================================  =========  ===========  ======  ===========
+
+Scan costs no cells in synthesis. The flops are swapped for scan flops after
+the floorplan, which adds 236 um2 and no cells, and the tie-off of
+``scan_out`` gives way to the stitched chains.
+
+Three slice counts are in use. Synthesis reports 10,069 cells, the nine
+SRAMs included. The netlist holds 10,060 standard cells, which sign-off
+records as ``synth_cells``. Sign-off's ``cells`` item counts 10,055,
+without the tie and the four buffers of the ``scan_out`` tie-off. The 10,222
+cells of slice_synth_1 belong to an earlier RTL (7d89b97). The top has the
+same three counts, 12,939 with the eight SRAMs and four slices, 12,927
+standard cells and 12,922 without three buffers and two ties. The 12,843 of
+top_synth_1 and the 12,749 and 12,739 of the top placement runs came from
+earlier RTL and earlier slice timing views.
+
+Layout additions
+~~~~~~~~~~~~~~~~
+
+We counted the instances of each final DEF of clean_signoff_1 by name prefix
+and master. Cells of the synthesized netlist keep their names, and repair
+removes some of them.
+
+==============================  =============================  ==================================  ======
+kind                            name prefix                    masters                             cells
+==============================  =============================  ==================================  ======
+synthesized netlist                                                                                10,060
+removed in layout               synthesis names                41 inverters, ``scan_out`` tie-off  -46
+hold buffers                    ``hold``                       BUFx2 2,515, BUFx4 1,152            3,667
+timing repair                   ``rebuffer``                   BUFx2 to BUFx16f, INVx1 to INVx13   635
+slew repair                     ``load_slew``                  BUFx2                               1
+port buffers                    ``input``, ``output``          BUFx2 to BUFx4                      86
+scan port buffers               ``scan_in``, ``scan_out``      BUFx2                               8
+ties at the SRAM data inputs    SRAM instance name             TIELOx1                             72
+clock tree                      ``clkbuf``                     BUFx2 to BUFx24                     164
+routed slice                                                                                       14,647
+not counted: tap and end cells  ``TAP_TAPCELL``, ``PHY_EDGE``  TAPCELL                             2,120
+not counted: fill and decap     ``FILLER``                     FILLER, DECAP                       32,199
+==============================  =============================  ==================================  ======
+
+Hold buffers are a quarter of the routed slice, which the flow repairs to a
+hold margin of 25 ps. At the top, timing repair adds the most cells:
+
+==============================  =============================  ===============================  =======
+kind                            name prefix                    masters                          cells
+==============================  =============================  ===============================  =======
+synthesized netlist                                                                             12,927
+removed or remapped by repair   synthesis names                gates and inverters              -417
+remapped gates                  ``remap``                      AND, OR, AO, XOR and inverters   381
+timing repair                   ``rebuffer``                   BUFx2 to BUFx16f, inverters      2,520
+slew and fan-out repair         ``load_slew``                  BUFx2 to BUFx12                  365
+hold buffers                    ``hold``                       BUFx2 1,239, BUFx4 563           1,802
+port buffers                    ``input``, ``output``          BUFx2 to BUFx6f                  222
+clock tree                      ``clkbuf``                     BUFx2 to BUFx24, inverters       355
+clock balancing buffers         ``ram_clock``, ``*_delay``     BUFx4, BUFx6f, BUFx12f, BUFx16f  20
+ties                            register names                 TIEHIx1 11, TIELOx1 4            15
+routed top                                                                                      18,190
+not counted: tap and end cells  ``TAP_TAPCELL``, ``PHY_EDGE``  TAPCELL                          20,230
+not counted: fill and decap     ``FILLER``                     FILLER, DECAP                    293,391
+==============================  =============================  ===============================  =======
+
+The rows cover the whole south band, so the top has more tap cells than
+placed cells.
