@@ -1,15 +1,16 @@
 Pacer integration notes
 =======================
 
-The pacer top (``pacer``) is a rectangular hard block on ASAP7. It holds four
-copies of the hardened tree slice (``pacer_slice``), the eight
-``fakeram7_2048x39`` macros of the flow table and about 12,800 synthesized
-cells of its own logic. The chip integrator needs the outline, the pins, the
-supplies, the clocks and resets and the views below.
+The pacer top (``pacer``) is a rectangular hard block on ASAP7 at 800 MHz. It
+holds four copies of the hardened tree slice (``pacer_slice``), the eight
+``fakeram7_2048x39`` macros of the flow table and 12,927 synthesized cells of
+its own logic, 18,190 standard cells once routed. These notes give what the
+chip integrator needs to place, supply and time it.
 
-Figures here come from the routed top, read with the routed slice's own
-abstract and timing views. Figures marked as placed come from the placed top
-with early slice views.
+The figures come from the release run ``release_1_0`` (runs records), which
+rebuilt both levels from a clean checkout and signed them off. Paths through
+an SRAM, and the power of the SRAMs, rest on the kit's typical-only SRAM views
+and are estimates.
 
 Outline
 -------
@@ -65,8 +66,7 @@ Pins
 Signal pins are 0.024 x 0.192 um at the die edge. South and north pins are on
 M5, west and east pins on M4, all on routing tracks.
 
-South edge, west to east, 1.44 um apart. The order is kept in
-``flow/pacer/south_pins.txt``, and buses run from bit 0 at the west:
+South edge, west to east, 1.44 um apart, buses from bit 0 at the west:
 
 =============  =====  ======================
 port           bits   x (um)
@@ -81,6 +81,21 @@ port           bits   x (um)
 ``dep_ready``  1      302.892
 ``dep_data``   48     304.332 to 372.012
 =============  =====  ======================
+
+The south order is the transmit scheduler's. It was written from that
+block's port list, which sets the command, clock and reset, timebase and
+departure pins against it in this order, and it is kept in
+``flow/pacer/south_pins.txt``, one port or bus a line from west to east. The
+floorplan script places the south pins from that file, and three checks hold
+the layout to it: the floorplan check on the placed top (``make check-top``),
+the targets check on the routed top, and the pin list of the hand-off views,
+which fails when a listed port has no pin or the routed order differs.
+
+A change to the order starts with the transmit scheduler's port list. The
+file is edited to match, and ``make signoff`` then rebuilds the top from its
+floorplan, since the file is an input of that stage, and signs it off again.
+``make views`` writes the new pin list. The slices and the other edges are not
+touched.
 
 North edge, above the channel between slices 1 and 2, 0.096 um apart, west to
 east:
@@ -131,12 +146,27 @@ every 10.88 um over the whole die, and the standard M5 and M6 straps and M1 and
 M2 rails of the cell rows. The slices join through the M7 straps that cross
 their M6 supply pins, and the SRAMs through M5 straps over their M4 pins.
 
-The static drop of the placed top was estimated at 0.52% on VDD and 0.48%
-on VSS, fed from 16 um bumps on a 50 um grid over the M9 straps. Sign-off
-is fed from the same bumps, each over the nearest M9 strap of its net, with
-the VSS grid 25 um east of the VDD grid. Its share of
-the drop budget is given in *Pacer specification*, section *Power grid*. The
-estimate holds only for a feed at least that dense.
+Bumps are planned at 16 um on M9, 50 um apart in both directions for each
+rail, with the VSS bumps 25 um east of the VDD bumps. Each bump stands over
+the nearest M9 strap of its net. Sign-off feeds every strap along the 16 um
+that its bump covers, so the chip's bumps must stand at least that densely
+over the straps.
+
+The static drop limit is 3% per rail from the bump to the cells, shared out
+as 2.0% for the top and 1.0% for each slice, since the drops of the two levels
+add. The drop above the bumps, in the package and the chip's bump layer, is
+the chip's and is not part of it.
+
+======  ============  ============  ===========  =========================
+rail    top           slice         sum          left of the 3% limit
+======  ============  ============  ===========  =========================
+VDD     1.82%         0.31%         2.13%        0.87%
+VSS     1.58%         0.29%         1.87%        1.13%
+======  ============  ============  ===========  =========================
+
+The top draws 248.4 mW at TT in the workload run's activity, 203.2 mW of it in
+the four slices (50.8 mW each, from the slice's own sign-off) and most of the
+rest in the flow-table SRAMs. Every SRAM figure in it is an estimate.
 
 Clocks and resets
 -----------------
@@ -146,35 +176,88 @@ port           at the boundary
 =============  ======================================================================
 ``clk``        main clock, 1.25 ns (10 ns in scan shift). Clocks the slices, the flow
                table and the top logic.
-``pclk``       APB clock, 10 ns, asynchronous to ``clk``.
-``rst_n``      asserted low asynchronously, released through a synchronizer in each
-               clock domain, so its release needs no timing at the boundary.
-``presetn``    as ``rst_n``, for the APB side.
+``pclk``       APB clock, 10 ns, asynchronous to ``clk``. Clocks the APB registers
+               and their side of the handshake.
+``rst_n``      main reset, asserted low asynchronously and released through a
+               synchronizer in each clock domain, so its release needs no timing at
+               the boundary.
+``presetn``    APB reset, as ``rst_n``.
 ``scan_en``    held low in the function, high while the chains shift.
 =============  ======================================================================
 
-The ``clk`` tree is balanced against the slices' own insertion delay. Their
-timing views give it as the clock tree path of the slice ``clk`` pin, and nearly
-all of a slice's registers sit near the longest path (263 to 270 ps at SS, at
-the clock slew that the top delivers). After the tree is built, the branch to
-the top's registers is delayed, and each slice pin gets a delay cell, until the
-slice's registers are clocked with the top registers that exchange data with
-them. In flat timing at SS the slices come 4 to 7 ps before those registers.
-The flow-table SRAMs are not on a macro tree. Each facing pair has a branch of
-its own from the clock net of the nearest slice, with delay buffers between the
-pair's pins that bring its edge to the mean arrival at the top's registers.
-``scan_en`` reaches its loads through a buffer tree.
+The insertion delay is the mean arrival of the clock at the top's registers,
+measured from the pin:
 
-Input and output budgets are those of *Pacer specification*, section *Sizes
-and budgets*. They count from the mean arrival of ``clk`` or ``pclk`` at the
-top's registers, so the integrator balances the chip clock to that arrival.
+=========  ==========  ==========  ==========
+clock      SS          TT          FF
+=========  ==========  ==========  ==========
+``clk``    461 ps      333 ps      259 ps
+``pclk``   161 ps      113 ps      86 ps
+=========  ==========  ==========  ==========
+
+The port budgets below count from these arrivals, so the chip's clock tree
+must deliver the edge at the ``clk`` and ``pclk`` pins that much ahead of its
+own registers that talk to the pacer. A slice's registers are clocked 248 ps
+(SS) after its own ``clk`` pin in the slice's sign-off, and 263 to 270 ps
+after it at the clock slew that the top delivers. The top's tree is balanced
+against that: the branch to the top's registers is delayed, and each slice pin gets a
+delay cell, until the slice's registers are clocked with the top registers
+that exchange data with them. In flat timing at SS the registers across each
+slice boundary lie within 18.3 to 29.5 ps of each other. The flow-table SRAMs
+are not on a macro tree. Each facing pair has a branch of its own from the
+clock net of the nearest slice, with delay buffers between the pair's pins
+that bring its edge to the mean arrival at the top's registers. ``scan_en``
+reaches its loads through a buffer tree.
+
+Each reset can be asserted alone, in any traffic. *Pacer interface*, section
+Resets, gives the behaviour in full. In short:
+
+- Main reset alone. From the first ``clk`` edge after ``rst_n`` falls,
+  ``cmd_ready`` and ``dep_valid`` are low and commands in flight are lost.
+  After the release the flow table and the slices are swept, and with
+  ``presetn`` high ``cmd_ready`` rises within 2,200 ``clk`` cycles of the
+  synchronized release. The APB side keeps
+  running, shows the reset in ``STATUS.main_in_reset``, and keeps ``CTRL``,
+  which takes effect again after the sweep.
+- APB reset alone. ``CTRL`` returns to 0, so departures stop, and ``pready``
+  stays low until the release is synchronized. The main domain keeps
+  accepting commands and delivers the departures already queued.
+
+Port budgets
+------------
+
+Input and output delays outside the pacer, counted from the insertion delay
+above. Hold budgets are 0 ns. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and
+outputs see 4 fF. Uncertainty is 35 ps for setup and 8 ps for hold on every
+clock.
+
+==========================================  =====  ==============  ==============
+ports                                       clock  ``func``        ``shift``
+==========================================  =====  ==============  ==============
+``cmd_valid``, ``cmd_data``, ``cmd_ready``  clk    0.50 ns         4.0 ns
+``dep_ready``, ``dep_valid``, ``dep_data``  clk    0.56 ns         4.0 ns
+``timebase``                                clk    0.68 ns         4.0 ns
+APB inputs and outputs                      pclk   5.0 ns          5.0 ns
+``scan_en``, ``scan_in``/``scan_out`` 0-17  clk    0.50 ns         4.0 ns
+``scan_in[18]``, ``scan_out[18]``           pclk   4.0 ns          4.0 ns
+``rst_n``, ``presetn``                      none   1.25 ns wire    1.25 ns wire
+==========================================  =====  ==============  ==============
+
+The resets and the crossings between ``clk`` and ``pclk`` are bounded by
+their wire delay alone, one ``clk`` period, and have no hold check. The top
+meets these budgets at every corner in both modes: setup +48.6 ps at SS in
+``func`` and +0.77 ns in ``shift``, hold +10.5 ps at FF.
 
 Views
 -----
 
-``make views`` writes the hand-off views of both levels from the routed
-databases into ``build/handoff/pacer`` and ``build/handoff/pacer_slice``, and
-``make check-handoff`` reads them back.
+``make signoff`` rebuilds both levels from a clean checkout and signs them
+off, and ``make views`` then writes the hand-off views from the routed
+databases into ``build/handoff/pacer`` and ``build/handoff/pacer_slice``.
+``make check-handoff`` reads every view back: each LEF against the die and the
+netlist's ports, each Liberty's ports and its delays from slow to fast, each
+mode's SDC against the linked netlist, and the netlist linked with the cell,
+SRAM and slice views. It fails on a missing or unreadable view.
 
 =============================  =================================================
 file                           content
@@ -182,20 +265,36 @@ file                           content
 ``pacer.gds``                  full layout with the slices merged, the SRAMs as
                                empty cells of the kit's abstracts
 ``pacer.lef``                  outline, pins, M9 supply pins and blockages
-``pacer_slow.lib``,            boundary timing in ``func``, one corner a file,
-``pacer_typical.lib``,         written without the driving cell of the inputs
-``pacer_fast.lib``
+``pacer_slow.lib``,            boundary timing in ``func``, one corner a file and
+``pacer_typical.lib``,         one session a corner, written without the driving
+``pacer_fast.lib``             cell of the inputs
 ``pacer.v``                    final netlist with the scan chains, without fill
                                and tap cells
-``pacer_SS.spef`` (TT, FF)     extracted parasitics of the routed top (ASAP7
-                               has one set of extraction rules)
-``pacer.sdc``                  ``constraints/pacer.sdc``, modes ``func`` and
-                               ``shift`` by ``SIGNOFF_MODE``
-``pins.txt``                   the south-edge order of
-                               ``flow/pacer/south_pins.txt``, then the north,
-                               west and east pins with layer and position
+``pacer_SS.spef`` (TT, FF)     parasitics of the routed top, those of its
+                               sign-off run (ASAP7 has one set of extraction
+                               rules, so the three are equal)
+``pacer_func.sdc``,            the constraints of each mode as the timer reads
+``pacer_shift.sdc``            them on the routed top, with each port delay
+                               counted from a register clock pin near the mean
+                               arrival
+``pins.txt``                   the south order of ``flow/pacer/south_pins.txt``,
+                               then every pin by edge with layer and position
 =============================  =================================================
 
+``build/handoff/pacer_slice`` holds the same files for the slice. Its Liberty
+views are the ones that the top was built and signed off with.
+
 The timing views leave out the crossing bounds given with ``-to``, so they
-are tighter than sign-off on those paths. Paths through the SRAMs rest on
-their typical-only views and are estimates.
+are tighter than sign-off on those paths. The sizes of the files and the lines
+of the check are in the run record of ``release_1_0``.
+
+Estimates
+---------
+
+- Every arc through an SRAM, in sign-off and in the Liberty views of both
+  levels, rests on the kit's typical-only SRAM views. The constraints of
+  both levels derate the SRAM cells by 10%, twice the derate of the standard
+  cells, in place of real corner views.
+- The power of the SRAMs, and so the drop, rests on the same views and on
+  the 3 mW per active SRAM of the specification.
+- The GDS has no layout inside the SRAMs, which are the kit's abstracts.
