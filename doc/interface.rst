@@ -113,8 +113,8 @@ Reset
 An edge at which ``rst_n`` is low resets the slice. Ops accepted before that
 edge whose ``op_done`` has not been raised are lost. While ``rst_n`` is low,
 and during the init sweep after it, ``op_ready``, ``op_done`` and
-``succ_valid`` are low. The sweep takes 256 cycles, and ``op_ready`` is high
-no later than the 260th edge after the first edge at which ``rst_n`` is
+``succ_valid`` are low. The sweep takes 256 cycles, and ``op_ready`` is first
+sampled high at the 256th edge after the first edge at which ``rst_n`` is
 sampled high. Every leaf is then empty. An op offered in the first cycle in
 which ``op_ready`` is high is accepted normally.
 

@@ -80,6 +80,11 @@ after the bench changes for the four survivors, with the bench and coverage chec
 benches (``bench_mutants_1.rst``). No survivor was caught, and the catch rates stay at 96.7% and
 90% for the slice and 96.7% and 100% for the top.
 
+``bench_mutants_2`` runs no layout either. *Pacer interface* now fixes the edge at which the
+slice's ``op_ready`` first rises after reset, and the slice bench checks it in every sweep, which
+catches slice mutant 107 (control 90% to 95%). Slice mutant 109 is argued equivalent at the ports
+with ``scan_en`` low and stays listed, as do 26 and top mutant 9 (``bench_mutants_2.rst``).
+
 ``top_cts_2`` balances the slices' clocks against the top registers that exchange data with them
 (``top_cts_2.rst``, with its second build on held port nets). ``clean_signoff_1`` is ``make
 signoff`` from a fresh clone at commit 7c5c88d: SIGNOFF PASS at both levels and every own check

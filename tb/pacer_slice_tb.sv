@@ -6,8 +6,7 @@ module pacer_slice_tb;
   localparam int FLOWS = 4096;           // the design's default FLOWS_PER_SLICE
   localparam int IW = $clog2(FLOWS);
   localparam int OPW = IW + 29;
-  localparam int INIT_CYCLES = 256;
-  localparam int READY_EDGES = 260;      // op_ready high by this edge after the release
+  localparam int READY_EDGE = 256;       // op_ready first high at this edge after the release
   localparam int MAX_LATENCY = 13;
 
   // DUT
@@ -72,6 +71,7 @@ module pacer_slice_tb;
   bit     in_init;
   longint release_cycle;
   longint init_cycles;
+  int     sweeps_checked;
   longint accept_cycles[$];
   bit     record_accepts;
 
@@ -138,15 +138,18 @@ module pacer_slice_tb;
     else if (in_init) begin
       if (op_done !== 0 || succ_valid !== 0)
         fail($sformatf("in init: op_done %b succ_valid %b", op_done, succ_valid));
-      if (op_ready === 1) begin
-        in_init = 0;
-        init_cycles = cycle - release_cycle;
-        $display("cycle %0d: op_ready after %0d cycles of init", cycle, init_cycles);
-        if (init_cycles < INIT_CYCLES)
-          fail($sformatf("op_ready rose %0d cycles after reset, before the %0d-cycle sweep", init_cycles, INIT_CYCLES));
+      init_cycles = cycle - release_cycle;
+      if (init_cycles < READY_EDGE) begin
+        if (op_ready !== 0)
+          fail($sformatf("op_ready %b at edge %0d after the release, before edge %0d", op_ready, init_cycles, READY_EDGE));
       end
-      else if (cycle - release_cycle == READY_EDGES)
-        fail($sformatf("op_ready still low %0d edges after reset", READY_EDGES));
+      else begin
+        in_init = 0;
+        sweeps_checked++;
+        $display("cycle %0d: op_ready %b at edge %0d after the release", cycle, op_ready, init_cycles);
+        if (op_ready !== 1)
+          fail($sformatf("op_ready %b at edge %0d after the release, expected high", op_ready, READY_EDGE));
+      end
     end
     else begin
       if (op_done === 1) begin
@@ -406,8 +409,6 @@ module pacer_slice_tb;
     push(OP_SET, 1234, center);
     push(OP_SET, 1235, center - 1);
     wait_idle();
-    if (init_cycles < INIT_CYCLES)
-      fail("init too short");
     expect_successor(1, 1235, center - 1, "first ops after init");
 
     // reset at the accepting edge of an op
@@ -437,9 +438,17 @@ module pacer_slice_tb;
     do_reset(1);
     shadow.reset();
     pending.delete();
+
+    // reset again in the middle of the sweep, which restarts it
+    repeat (100) @(posedge clk);
+    do_reset(3);
     for (int i = 0; i < 500; i++)
       random_op(center, 1 << 20);
     wait_idle();
+
+    // four sweeps run to the end: power-up and three of the four resets
+    if (sweeps_checked != 4)
+      fail($sformatf("%0d sweeps checked, expected 4", sweeps_checked));
   endtask
 
   task automatic test_stall();
@@ -479,6 +488,7 @@ module pacer_slice_tb;
     in_init = 1;
     release_cycle = 0;
     init_cycles = 0;
+    sweeps_checked = 0;
     record_accepts = 0;
     model = new(FLOWS);
     shadow = new(FLOWS);
