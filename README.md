@@ -45,9 +45,11 @@ figures that include SRAMs are estimates.
 | op latency at a slice | <= 13 cycles | 9 | | slice bench, workload |
 | commands | one per 2 cycles | | 2.000 cycles a command | top bench, workload |
 | departures, with commands | one per 5 cycles | | 3.78 cycles a departure | top bench, workload |
-| cells, estimate 25,000 and 13,000 | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | clean_signoff_1 |
+| cells: requirements' estimate (placed) | | 25,000 | 13,000 | |
+| cells: plan, corrected to the measured size | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | `doc/spec.rst`, Sizes and budgets |
+| cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | clean_signoff_1 |
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 90% | 96.7%, 100% | sign-off mutants |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | bench_mutants_2 (slice), bench_mutants_1 (top) |
 
 ## Layout
 
@@ -68,10 +70,15 @@ specification:
 
 - During a burst of scrubber `age` ops, which block picks from their slice until done, a
   one-slice flood took over 20,000 cycles to drain its due flows (top bench, flood run).
-- Three slice mutants and one top mutant survive the benches (runs/bench_mutants_1.rst). Slice
-  mutant 26 is equivalent at the ports. Slice mutant 107 raises `op_ready` one edge later, inside
-  the interface's bound, slice mutant 109 only enables an SRAM when idle, and top mutant 9 shows
-  only in when the scrubber ages a word again, which the interface does not time.
+- Two slice mutants and one top mutant survive the benches (runs/bench_mutants_1.rst and
+  runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the ports. Slice mutant 109 adds
+  SRAM reads and writes of unchanged data, and is equivalent at the ports while `scan_en` is low.
+  Top mutant 9 shows only in when the scrubber ages a word again, which the interface does not
+  time. Slice mutant 107 is now caught, since the interface fixes the edge at which `op_ready`
+  rises after reset.
+- The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
+  removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
+  timing passes with it (+0.77 ns at SS), and the layout was not changed for it.
 - The cross-level skew is judged on the boundary registers in flat timing. The older bound from
   the two levels' figures reads 46.6 to 63.0 ps and is printed beside it (runs/top_cts_2.rst).
 
@@ -81,14 +88,16 @@ specification:
 
 `.ci/run` calls it. It runs the benches of both levels with their mutants and coverage, the
 directed bench at 2,048 flows per slice, the slice through global placement with its floorplan
-and constraint checks, the equivalence of that netlist with the RTL, the constraint checks of the
-top on its synthesized netlist, and the top placed and held to its floorplan. It ends with a line
-`N passed, N failed`.
+and constraint checks, the equivalence of that netlist with the RTL, and the top placed, with
+sign-off's early constraint and tap checks on that placement and the floorplan check. It ends
+with a line `N passed, N failed`.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
 chain, flat timing, and the targets above that the command does not measure). `make views` builds
-the hand-off views.
+the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a
+mode and the pin list) into `build/handoff`, and `make check-handoff` reads them back. The views
+are listed in `doc/integration.rst`.
 
 ## Tools
 
