@@ -124,6 +124,24 @@ top), and ``make checks`` then passed on those layouts.
 bad inputs. The record gives one printed figure, the late boundary register
 judged at 100.6 ps against 62.5 ps, and keeps no message of the other cases.
 
+The release run ``release_1_0`` repeated all of this from a fresh clone at
+commit d466c13, on layouts equal byte for byte to those of
+``clean_signoff_1``, with the same results. It also ran ``reset-x`` on the
+final netlists of both levels (``RESET_X_NETLIST=1``), which passed, and
+``make check-cases``, whose messages it keeps:
+
+========================  ===========================================================
+check                     message on the bad input
+========================  ===========================================================
+``reset-x``               RESET_X FAIL: 23 problems (init flag without reset)
+``scan-shift``            SCAN FAIL: 1 problems in the chain structure (SI nets
+                          swapped), and 23 problems in the simulation (clock gate
+                          with SE tied low)
+``flat-timing``           FLAT FAIL: 3 problems (2 pF on one flop output)
+``targets-check``         channel 18.000 um against 12, and boundary skew
+                          100.600 ps against 62.5
+========================  ===========================================================
+
 An earlier clean make at commit fc8469b had stopped in ``scan-shift-top``.
 Timing repair had put a clock inverter (CKINVDCx20) into the ``scan_en`` tree,
 and the tracer took 20 flops of chain 16 for flops with another scan enable.
@@ -137,10 +155,9 @@ judges those registers.
 
 Not run:
 
-- Reset X on the final netlists (``RESET_X_NETLIST=1``) was not part of
-  ``clean_signoff_1``. It was run on the slice's netlist alone in
-  ``slice_signoff_3``, with no control output unknown after reset. The top's
-  netlist has never been run.
+- Reset X on the final netlists (``RESET_X_NETLIST=1``) is not part of
+  ``make checks``. It was run on both levels' netlists in ``release_1_0``
+  only.
 - The scan cases break only the slice netlist, so the tracer's path from the
   top through the slices' chains has no bad input.
 - The flat timing case runs in ``func`` at SS only.

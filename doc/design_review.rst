@@ -112,8 +112,8 @@ left.
      - ``make range-2048``, a step of ``make ci``, which builds
        ``tb/pacer_range_tb.sv`` at 2,048 flows per slice: out-of-range
        commands of every opcode are counted and leave the flows they alias
-       alone. Covered in part, because it is not one of sign-off's bench runs
-       and no run record holds a run of it.
+       alone. It is not one of sign-off's bench runs. It passed in the CI run
+       of ``release_1_0`` (8 commands, 5 rejected, 3 departures).
    * - R10
      - A control register behind a clock gate enabled only by its write
        strobe gets no edge during synchronous reset and stays unknown.
@@ -121,10 +121,10 @@ left.
      - The enable of every such gate includes the domain's reset.
      - ``make reset-x``: four-state simulation from an unknown start, no
        control output unknown after reset. It passed on the RTL of both
-       levels in ``clean_signoff_1`` and on the slice's final netlist in
-       ``slice_signoff_3``. Covered in part, because the top's final netlist
-       has not been run and the check's bad input is an unreset flag, not a
-       clock gate whose enable lacks the reset.
+       levels in ``clean_signoff_1`` and ``release_1_0``, and on the final
+       netlists of both levels in ``release_1_0``. Covered in part, because
+       the check's bad input is an unreset flag, not a clock gate whose
+       enable lacks the reset.
    * - R11
      - A sweep value of ``last`` = 0 reads as the future when ``now`` is in
        the upper half of the wrap, so the first ``schedule`` saturates.
@@ -141,9 +141,9 @@ left.
        is tall enough for slice, strip, margins and port halo, with extra
        width at the ends.
      - ``make check-top``, the floorplan check on the placed top and a step
-       of ``make ci``. Covered in part, because no run record holds its
-       output. The top placed and routed in this die passed sign-off in
-       ``clean_signoff_1``, with every macro inside the die and the outline
+       of ``make ci``, which passed in the CI run of ``release_1_0``. The top
+       placed and routed in this die passed sign-off in ``clean_signoff_1``
+       and ``release_1_0``, with every macro inside the die and the outline
        held at 191,988 um2 by the goals check.
    * - R13
      - The sign-off ``cells`` limits of twice the estimates let a slice of up

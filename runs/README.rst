@@ -36,9 +36,11 @@ top_ir_2            drop only        n/a        n/a     n/a        n/a        n/
 top_signoff_4       whole sign-off   +75.3      0       +9.4       0          0      n/a          n/a
 slice_signoff_5     whole sign-off   +107.9     0       +16.4      0          0      9,558        14,647
 top_cts_2           sign-off timing  +52.9      0       +10.2      n/a        n/a    n/a          n/a
-clean_signoff_1     whole sign-off   +48.6      0       +10.5      0          0      n/a          n/a
+clean_signoff_1     whole sign-off   +48.6      0       +10.5      0          0      n/a          18,190
 bench_mutants_1     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 drc_draws_1         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
+bench_mutants_2     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+release_1_0         release          +48.6      0       +10.5      0          0      n/a          18,190
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -93,3 +95,8 @@ passing (``clean_signoff_1.rst``). Its slack row is the top's; the slice's figur
 then written again by a run with ``--record`` on the layout of ``clean_signoff_1`` (``bench``,
 ``size``, ``placement``, ``routing``, ``power`` and ``timing``), since its slack, area, power and
 wire length had moved within the record's 2%.
+
+``release_1_0`` is release 1.0: ``make signoff``, the own checks and their cases, the hand-off
+views and their check, and sign-off's release runs of both levels, from a fresh clone at commit
+d466c13 (tag ``v1.0``), with CI in another clone of that commit (``release_1_0.rst``). Its layouts
+equal those of ``clean_signoff_1`` byte for byte, and its slack row is the top's.

@@ -11,45 +11,50 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 
 ## Status
 
-The RTL is frozen at commit `252ad38` (the last change under `rtl/`), with the outlines below.
-The figures below come from one `make signoff` in a fresh clone with an empty build folder, at
-commit `7c5c88d` (runs/clean_signoff_1.rst).
+**Release 1.0** is commit `d466c13`, tagged `v1.0`. Its release run (runs/release_1_0.rst)
+rebuilt both levels from a fresh clone with an empty build folder, and every figure below comes
+from that run unless its row names another. The RTL is frozen at commit `252ad38` (the last change
+under `rtl/`), with the outlines below.
 
-- `pacer_slice` is **signed off**: its whole `signoff` run gives `SIGNOFF PASS` (29 passed).
-- `pacer` is **signed off**: its whole run gives `SIGNOFF PASS` (30 passed), after the slice's.
+- `pacer_slice` is **signed off**: `make signoff` and `signoff run --release` both give
+  `SIGNOFF PASS` (29 passed).
+- `pacer` is **signed off**: both give `SIGNOFF PASS` (30 passed), after the slice's.
 - `make checks` passes on those layouts: reset X at both levels, scan shift through every chain,
-  flat timing in `func` and `shift` at SS and FF, and the targets check. `signoff/pending` is
-  empty.
+  flat timing in `func` and `shift` at SS and FF, and the targets check. Reset X also passes on
+  the final netlists of both levels. `signoff/pending` is empty.
+- The hand-off views of both levels are built by `make views` and read back by
+  `make check-handoff` without a fault.
 - DRC with two more seeds on the top and one more on the slice passes too, with no marker beyond
-  the rules that stock blocks break (runs/drc_draws_1.rst).
+  the rules that stock blocks break (runs/drc_draws_1.rst, on the same layouts).
+- The layouts equal byte for byte those of the earlier clean run at commit `7c5c88d`
+  (runs/clean_signoff_1.rst).
 
 ## Targets and results
 
-Figures are from the sign-off command's runs named in the last column, on the commits of those
-records. Every path through an SRAM rests on the typical-only SRAM views, so slack and power
-figures that include SRAMs are estimates.
+Figures are from the runs named in the last column. Every path through an SRAM rests on the
+typical-only SRAM views, so slack and power figures that include SRAMs are estimates.
 
 | target | limit | `pacer_slice` | `pacer` | run |
 | --- | --- | --- | --- | --- |
-| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | clean_signoff_1 |
-| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | clean_signoff_1 |
-| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | clean_signoff_1 |
-| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` in clean_signoff_1 |
-| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.89% | clean_signoff_1 |
-| SLVT share of cells | <= 28% | 3.8% | 8.0% | `make targets-check` in clean_signoff_1 |
-| channels between slices | <= 12 um | | 12 um | `make targets-check` |
-| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | `make targets-check` in clean_signoff_1 |
-| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | `make check-top` |
+| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | release_1_0 |
+| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | release_1_0 |
+| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | release_1_0 |
+| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` in release_1_0 |
+| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | release_1_0 |
+| SLVT share of cells | <= 28% | 3.8% | 8.0% | `make targets-check` in release_1_0 |
+| channels between slices | <= 12 um | | 12 um | `make targets-check` in release_1_0 |
+| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | `make targets-check` in release_1_0 |
+| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | `make check-top` in the CI run of release_1_0 |
 | layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | `make check-slice`, `make check-top` |
-| ops per slice | one per 2 cycles | 2.000 cycles a op | | slice bench, workload |
-| op latency at a slice | <= 13 cycles | 9 | | slice bench, workload |
-| commands | one per 2 cycles | | 2.000 cycles a command | top bench, workload |
-| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | top bench, workload |
+| ops per slice | one per 2 cycles | 2.000 cycles a op | | slice bench workload run in release_1_0 |
+| op latency at a slice | <= 13 cycles | 9 | | slice bench workload run in release_1_0 |
+| commands | one per 2 cycles | | 2.000 cycles a command | top bench workload run in release_1_0 |
+| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | top bench workload run in release_1_0 |
 | cells: requirements' estimate (placed) | | 25,000 | 13,000 | |
 | cells: plan, corrected to the measured size | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | `doc/spec.rst`, Sizes and budgets |
-| cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | clean_signoff_1 |
-| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.5% | sign-off coverage |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | bench_mutants_2 (slice), bench_mutants_1 (top) |
+| cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | release_1_0 |
+| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
 
 ## Layout
 
@@ -69,7 +74,8 @@ Nothing in `signoff/pending`. These weaknesses were seen in testing and break no
 specification:
 
 - During a burst of scrubber `age` ops, which block picks from their slice until done, a
-  one-slice flood took over 20,000 cycles to drain its due flows (top bench, flood run).
+  one-slice flood took over 20,000 cycles to drain its due flows, so the top bench's flood run
+  allows it 60,000.
 - Two slice mutants and one top mutant survive the benches (runs/bench_mutants_1.rst and
   runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the ports. Slice mutant 109 adds
   SRAM reads and writes of unchanged data, and is equivalent at the ports while `scan_en` is low.
@@ -90,7 +96,7 @@ specification:
 directed bench at 2,048 flows per slice, the slice through global placement with its floorplan
 and constraint checks, the equivalence of that netlist with the RTL, and the top placed, with
 sign-off's early constraint and tap checks on that placement and the floorplan check. It ends
-with a line `N passed, N failed`.
+with a line `N passed, N failed`. In the CI run of release_1_0 it took 7 min 11 s.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
