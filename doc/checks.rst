@@ -24,9 +24,16 @@ a line of it can't be read or a tool stops.
        SRAM models and ``tb/reset_x_tb.sv``
      - no X or Z on ``op_ready``, ``op_done``, ``succ_valid`` (slice) or
        ``cmd_ready``, ``dep_valid``, ``pready``, ``pslverr`` (top) from the
-       fourth edge of reset on, through 300 idle cycles and a few commands
+       fourth edge of reset on, through 300 idle cycles and a few commands.
+       ``succ_time`` and ``succ_flow`` read 0 while ``succ_valid`` is low,
+       also after a reset while the slice holds a flow, and at the top
+       ``CMD_COUNT``, ``DEP_COUNT`` and ``REJECT_COUNT`` read 0 before the
+       first command
      - the slice RTL with the reset of its init flag removed
-       (``tests/cases/reset_x_slice_init_unreset.patch``)
+       (``tests/cases/reset_x_slice_init_unreset.patch``), and the RTL of
+       both levels with the reset left out of the enable of the clock gates of
+       their reset register banks
+       (``tests/cases/reset_x_gate_without_reset.patch``)
    * - ``scan-shift``
      - the stitched final netlists, traced by ``scripts/scan_chains.py``
        through the slices' own chains, and ``tb/scan_shift_tb.sv``
@@ -152,6 +159,15 @@ at slices 0 and 3 (71.6 and 69.2 ps). That run balanced the slice clocks. On
 its second build the bound would have missed slice 2 by 0.5 ps while the
 boundary registers lay within 18 to 30 ps of each other, so the item now
 judges those registers.
+
+After the release the reset X bench also checks the register banks that the
+reset clears through a clock gate (``reset_x_gate_1``). It had passed on RTL
+whose gates leave the reset out of their enable, the failing case of review
+finding R10, because no sampled output depended on those banks. It now reads
+the top's counters before the first command and holds ``succ_time`` and
+``succ_flow`` at 0 while ``succ_valid`` is low, across a reset of a slice that
+holds a flow. It fails on that RTL at both levels and passes on the RTL and
+on the release netlists.
 
 Not run:
 

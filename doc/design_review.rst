@@ -122,9 +122,10 @@ left.
      - ``make reset-x``: four-state simulation from an unknown start, no
        control output unknown after reset. It passed on the RTL of both
        levels in ``clean_signoff_1`` and ``release_1_0``, and on the final
-       netlists of both levels in ``release_1_0``. Covered in part, because
-       the check's bad input is an unreset flag, not a clock gate whose
-       enable lacks the reset.
+       netlists of both levels in ``release_1_0``. Since ``reset_x_gate_1``
+       it also reads the top's counters after reset and holds the slice's
+       successor at 0 across a reset, and it fails at both levels on RTL
+       whose reset register banks' clock gates ignore the reset.
    * - R11
      - A sweep value of ``last`` = 0 reads as the future when ``now`` is in
        the upper half of the wrap, so the first ``schedule`` saturates.

@@ -41,6 +41,7 @@ bench_mutants_1     mutant check     n/a        n/a     n/a        n/a        n/
 drc_draws_1         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 bench_mutants_2     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 release_1_0         release          +48.6      0       +10.5      0          0      n/a          18,190
+reset_x_gate_1      own check        n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -100,3 +101,8 @@ wire length had moved within the record's 2%.
 views and their check, and sign-off's release runs of both levels, from a fresh clone at commit
 d466c13 (tag ``v1.0``), with CI in another clone of that commit (``release_1_0.rst``). Its layouts
 equal those of ``clean_signoff_1`` byte for byte, and its slack row is the top's.
+
+``reset_x_gate_1`` runs no layout. The reset X check passed on RTL whose reset register banks'
+clock gates ignore the reset (review finding R10). Its bench now reads the top's counters after
+reset and holds the slice's successor at 0 while ``succ_valid`` is low, and it fails on that RTL
+at both levels (``reset_x_gate_1.rst``).

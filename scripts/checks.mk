@@ -6,9 +6,9 @@ CHECKS := $(BUILD)/checks
 KIT := $(FLOW_HOME)/platforms/asap7
 
 .PHONY: checks check-cases reset-x reset-x-slice reset-x-top scan-shift scan-shift-slice scan-shift-top \
-	flat-timing targets-check case-reset-x case-scan-shift case-flat-timing case-targets
+	flat-timing targets-check case-reset-x case-reset-x-gate case-scan-shift case-flat-timing case-targets
 checks: reset-x scan-shift flat-timing targets-check
-check-cases: case-reset-x case-scan-shift case-flat-timing case-targets
+check-cases: case-reset-x case-reset-x-gate case-scan-shift case-flat-timing case-targets
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
@@ -68,6 +68,20 @@ case-reset-x: $(CHECK_CELLS)
 	patch -p1 -d $(RESET_X_CASE) < tests/cases/reset_x_slice_init_unreset.patch
 	$(call run_check_sim,$(RESET_X_CASE)/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(RESET_X_CASE_FILES) $(RESET_X_BENCH))
 	$(call expect_fail,tclsh scripts/run_verdict.tcl $(RESET_X_CASE)/sim.log RESET_X,a slice whose init flag has no reset)
+
+# Both levels' RTL with the reset left out of the enable of the clock gates of their reset
+# register banks, in a scratch copy.
+RESET_X_GATE_CASE := $(CHECKS)/cases/reset_x_gate
+RESET_X_GATE_FILES = $(patsubst $(PROJECT)/%,$(RESET_X_GATE_CASE)/%,$(abspath $(filter-out rtl/models/%,$(call design_files,$(1)))))
+
+case-reset-x-gate: $(CHECK_CELLS)
+	rm -rf $(RESET_X_GATE_CASE) && mkdir -p $(RESET_X_GATE_CASE)
+	cp -r rtl $(RESET_X_GATE_CASE)/
+	patch -p1 -d $(RESET_X_GATE_CASE) < tests/cases/reset_x_gate_without_reset.patch
+	$(call run_check_sim,$(RESET_X_GATE_CASE)/slice/sim.log,reset_x_tb,,$(CHECK_CELLS) $(MACRO_MODELS) $(call RESET_X_GATE_FILES,$(SLICE_DESIGN)) $(RESET_X_BENCH))
+	$(call expect_fail,tclsh scripts/run_verdict.tcl $(RESET_X_GATE_CASE)/slice/sim.log RESET_X,a slice whose successor bank's clock gate ignores the reset)
+	$(call run_check_sim,$(RESET_X_GATE_CASE)/top/sim.log,reset_x_tb,LEVEL_TOP,$(CHECK_CELLS) $(MACRO_MODELS) $(call RESET_X_GATE_FILES,$(TOP_DESIGN)) $(RESET_X_BENCH))
+	$(call expect_fail,tclsh scripts/run_verdict.tcl $(RESET_X_GATE_CASE)/top/sim.log RESET_X,a top whose counters' clock gates ignore the reset)
 
 # SCAN SHIFT
 # The chains are traced in the stitched netlists, and their lengths and polarities go into an

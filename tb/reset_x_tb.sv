@@ -72,6 +72,8 @@ module reset_x_tb;
   end
 
   // APB ACCESS
+  logic [31:0] read_data;
+
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     int waits = 0;
     @(posedge pclk);
@@ -89,9 +91,19 @@ module reset_x_tb;
       errors++;
       $error("RESET_X APB access to 0x%03h not completed", address);
     end
+    read_data = prdata;
     psel <= 0;
     penable <= 0;
     pwrite <= 0;
+  endtask
+
+  // The counters reset to 0 behind clock gates that the reset must open.
+  task automatic expect_reset_value(input logic [11:0] address, input string name);
+    apb_access(0, address, 32'd0);
+    if (read_data !== 32'd0) begin
+      errors++;
+      $error("RESET_X %s reads %h after reset, expected 0", name, read_data);
+    end
   endtask
 
   // COMMANDS
@@ -139,6 +151,9 @@ module reset_x_tb;
       $error("RESET_X cmd_ready not high 3000 cycles after reset");
     end
 
+    expect_reset_value(12'h008, "CMD_COUNT");
+    expect_reset_value(12'h00C, "DEP_COUNT");
+    expect_reset_value(12'h010, "REJECT_COUNT");
     apb_access(1, 12'h000, 32'd1);
     apb_access(0, 12'h004, 32'd0);
     repeat (IDLE_CYCLES) @(posedge clk);
@@ -188,6 +203,13 @@ module reset_x_tb;
       if ($isunknown(op_ready)) report_unknown("op_ready", op_ready);
       if ($isunknown(op_done)) report_unknown("op_done", op_done);
       if ($isunknown(succ_valid)) report_unknown("succ_valid", succ_valid);
+      // The successor bank sits behind a clock gate that the reset must open, and reads 0 while
+      // succ_valid is low.
+      if (succ_valid === 1'b0 && (succ_time !== '0 || succ_flow !== '0)) begin
+        errors++;
+        if (errors <= 20)
+          $error("RESET_X succ_time %h succ_flow %h with succ_valid low at %0t", succ_time, succ_flow, $realtime);
+      end
     end
   end
 
@@ -238,6 +260,18 @@ module reset_x_tb;
       errors++;
       $error("RESET_X %0d op_done pulses for 2 ops", done_count);
     end
+    repeat (IDLE_CYCLES) @(posedge clk);
+
+    // reset while the slice holds a flow, then the sweep
+    send_op(2'd0, 12'd7, 27'd200);
+    repeat (40) @(posedge clk);
+    if (succ_valid !== 1'b1) begin
+      errors++;
+      $error("RESET_X succ_valid %b with flow 7 stored", succ_valid);
+    end
+    rst_n <= 0;
+    repeat (4) @(posedge clk);
+    rst_n <= 1;
     repeat (IDLE_CYCLES) @(posedge clk);
 
     if (errors == 0)

@@ -28,6 +28,9 @@ under `rtl/`), with the outlines below.
   the rules that stock blocks break (runs/drc_draws_1.rst, on the same layouts).
 - The layouts equal byte for byte those of the earlier clean run at commit `7c5c88d`
   (runs/clean_signoff_1.rst).
+- After the release the reset X check was made to catch register banks whose clock gates ignore
+  the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
+  on the release's RTL and netlists.
 
 ## Targets and results
 
