@@ -9,29 +9,6 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 
 ![routed top](doc/pacer_routed.png)
 
-## Status
-
-**Release 1.0** is commit `d466c13`, tagged `v1.0`. Its release run (runs/release_1_0.rst)
-rebuilt both levels from a fresh clone with an empty build folder, and every figure below comes
-from that run unless its row names another. The RTL is frozen at commit `252ad38` (the last change
-under `rtl/`), with the outlines below.
-
-- `pacer_slice` is **signed off**: `make signoff` and `signoff run --release` both give
-  `SIGNOFF PASS` (29 passed).
-- `pacer` is **signed off**: both give `SIGNOFF PASS` (30 passed), after the slice's.
-- `make checks` passes on those layouts: reset X at both levels, scan shift through every chain,
-  flat timing in `func` and `shift` at SS and FF, and the targets check. Reset X also passes on
-  the final netlists of both levels. `signoff/pending` is empty.
-- The hand-off views of both levels are built by `make views` and read back by
-  `make check-handoff` without a fault.
-- DRC with two more seeds on the top and one more on the slice passes too, with no marker beyond
-  the rules that stock blocks break (runs/drc_draws_1.rst, on the same layouts).
-- The layouts equal byte for byte those of the earlier clean run at commit `7c5c88d`
-  (runs/clean_signoff_1.rst).
-- After the release the reset X check was made to catch register banks whose clock gates ignore
-  the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
-  on the release's RTL and netlists.
-
 ## Targets and results
 
 Figures are from the runs named in the last column. Every path through an SRAM rests on the
@@ -58,6 +35,29 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 | cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | release_1_0 |
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
+
+## Status
+
+**Release 1.0** is commit `d466c13`, tagged `v1.0`. Its release run (runs/release_1_0.rst)
+rebuilt both levels from a fresh clone with an empty build folder, and every figure in the table
+above comes from that run unless its row names another. The RTL is frozen at commit `252ad38` (the last change
+under `rtl/`), with the outlines below.
+
+- `pacer_slice` is **signed off**: `make signoff` and `signoff run --release` both give
+  `SIGNOFF PASS` (29 passed).
+- `pacer` is **signed off**: both give `SIGNOFF PASS` (30 passed), after the slice's.
+- `make checks` passes on those layouts: reset X at both levels, scan shift through every chain,
+  flat timing in `func` and `shift` at SS and FF, and the targets check. Reset X also passes on
+  the final netlists of both levels. `signoff/pending` is empty.
+- The hand-off views of both levels are built by `make views` and read back by
+  `make check-handoff` without a fault.
+- DRC with two more seeds on the top and one more on the slice passes too, with no marker beyond
+  the rules that stock blocks break (runs/drc_draws_1.rst, on the same layouts).
+- The layouts equal byte for byte those of the earlier clean run at commit `7c5c88d`
+  (runs/clean_signoff_1.rst).
+- After the release the reset X check was made to catch register banks whose clock gates ignore
+  the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
+  on the release's RTL and netlists.
 
 ## Layout
 
