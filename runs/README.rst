@@ -42,6 +42,7 @@ drc_draws_1         DRC draws        n/a        n/a     n/a        n/a        0 
 bench_mutants_2     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 release_1_0         release          +48.6      0       +10.5      0          0      n/a          18,190
 reset_x_gate_1      own check        n/a        n/a     n/a        n/a        n/a    n/a          n/a
+drc_draws_2         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -106,3 +107,7 @@ equal those of ``clean_signoff_1`` byte for byte, and its slack row is the top's
 clock gates ignore the reset (review finding R10). Its bench now reads the top's counters after
 reset and holds the slice's successor at 0 while ``succ_valid`` is low, and it fails on that RTL
 at both levels (``reset_x_gate_1.rst``).
+
+``drc_draws_2`` adds three DRC draws on each level's release layout and counts the windows that
+all draws cover with ``scripts/drc_windows.py``: 1,212 of the top's 1,944 windows in six draws and
+74 of the slice's 198 in five, with no marker beyond the stock blocks' rules (``drc_draws_2.rst``).
