@@ -111,3 +111,8 @@ at both levels (``reset_x_gate_1.rst``).
 ``drc_draws_2`` adds three DRC draws on each level's release layout and counts the windows that
 all draws cover with ``scripts/drc_windows.py``: 1,212 of the top's 1,944 windows in six draws and
 74 of the slice's 198 in five, with no marker beyond the stock blocks' rules (``drc_draws_2.rst``).
+
+``bench_mutants_3.rst`` is no run and has no row. It reads top mutant 9 against the interface
+once more, route by route, and finds that its only effect at the ports is when picks from one
+slice are blocked by an ``age`` op on an empty leaf, which the interface leaves free. The mutant
+stays a survivor that is not equivalent.
