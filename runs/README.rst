@@ -43,6 +43,7 @@ bench_mutants_2     mutant check     n/a        n/a     n/a        n/a        n/
 release_1_0         release          +48.6      0       +10.5      0          0      n/a          18,190
 reset_x_gate_1      own check        n/a        n/a     n/a        n/a        n/a    n/a          n/a
 drc_draws_2         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
+top_scan_enable_1   trial, not kept  +55.7      0       +8.0       0          0      n/a          17,873
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -116,3 +117,8 @@ all draws cover with ``scripts/drc_windows.py``: 1,212 of the top's 1,944 window
 once more, route by route, and finds that its only effect at the ports is when picks from one
 slice are blocked by an ``age`` op on an empty leaf, which the interface leaves free. The mutant
 stays a survivor that is not equivalent.
+
+``top_scan_enable_1`` tried two ways of keeping the slices' ``scan_en`` buffer through global
+placement. Both met timing, and its row is trial 1's whole sign-off run. Each re-drew the top's
+clock tree and moved the ``clk`` insertion at SS from 461 ps to 508 or 479 ps, so the released
+layout was kept (``top_scan_enable_1.rst``).

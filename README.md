@@ -85,11 +85,13 @@ specification:
   runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the ports. Slice mutant 109 adds
   SRAM reads and writes of unchanged data, and is equivalent at the ports while `scan_en` is low.
   Top mutant 9 shows only in when the scrubber ages a word again, which the interface does not
-  time. Slice mutant 107 is now caught, since the interface fixes the edge at which `op_ready`
+  time, and no bench written from the interface can catch it (runs/bench_mutants_3.rst). Slice mutant 107 is now caught, since the interface fixes the edge at which `op_ready`
   rises after reset.
 - The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
   removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
-  timing passes with it (+0.77 ns at SS), and the layout was not changed for it.
+  timing passes with it (+0.77 ns at SS). Two trial builds that kept the buffer met timing but
+  re-drew the clock tree and moved the `clk` insertion by 18 to 47 ps, so the released layout was
+  kept (runs/top_scan_enable_1.rst).
 - The cross-level skew is judged on the boundary registers in flat timing. The older bound from
   the two levels' figures reads 46.6 to 63.0 ps and is printed beside it (runs/top_cts_2.rst).
 
