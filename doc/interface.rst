@@ -387,7 +387,10 @@ A departure against a command for the same flow
    free: if the ``set`` reached the slice before the ``clear_if`` the flow
    departs once, otherwise twice. A ``cancel`` whose ``clear`` has not reached
    ``op_done`` does not stop a pick of that flow. The departure is delivered
-   and the leaf ends empty.
+   and the leaf ends empty. A flow picked while a ``config`` for it is in
+   flight departs exactly once, at the picked time when the pick comes first,
+   or at the time of the ``config``'s ``age`` op when that op reached the leaf
+   first.
 
 The scrubber against commands
    The scrubber never writes a word with a command for it in flight, so its
