@@ -7,6 +7,7 @@ package pacer_model_pkg;
   localparam int unsigned QUARTER       = 32'h0200_0000;
   localparam int unsigned AGE_THRESHOLD = 32'h0100_0000;
   localparam int unsigned AGE_LAG       = 32'h0080_0000;
+  localparam int unsigned WALK_LIMIT    = 32'h0100_0000;   // ticks between two visits of a word, at most
   localparam int          SHIFT         = 8;
 
   localparam bit [1:0] OP_SET      = 2'd0;
@@ -243,6 +244,11 @@ package pacer_model_pkg;
     int unsigned interval[int];
     time_range_t last[int];
     time_range_t sweep_last;
+    longint last_abs[int];                                  // latest unwrapped time of each last
+    longint written_abs[int];                               // unwrapped now when it was written
+    longint sweep_abs;
+    longint sweep_written_abs;
+    longint jump_abs;                                       // unwrapped time of the last timebase jump
     booking_t bookings[int][$];
     bit occupied[int];
     int next_lineage;
@@ -255,6 +261,7 @@ package pacer_model_pkg;
     function new(int flows_per_slice = 4096);
       this.flows_per_slice = flows_per_slice;
       flow_count = 4 * flows_per_slice;
+      jump_abs = 0;
       main_reset(0, 0);
     endfunction
 
@@ -273,6 +280,10 @@ package pacer_model_pkg;
     function void main_reset(int unsigned now_lo, int unsigned now_hi);
       interval.delete();
       last.delete();
+      last_abs.delete();
+      written_abs.delete();
+      sweep_abs = 0;
+      sweep_written_abs = 0;
       bookings.delete();
       occupied.delete();
       sweep_last.lo = config_last(now_lo);
@@ -332,6 +343,8 @@ package pacer_model_pkg;
       int unsigned code;
       booking_t current;
       longint abs_now_hi;
+      longint last_at;
+      longint written_at;
       longint abs_lo;
       longint abs_hi;
 
@@ -346,6 +359,15 @@ package pacer_model_pkg;
       abs_now_hi = abs_now + sub(now.hi, now.lo);
       case (cmd[63:62])
         CMD_SCHEDULE: begin
+          // A last left idle past the aging point and a whole walk has been aged behind now,
+          // even when its unaged value would by now read as ahead. A timebase jump, which only
+          // the bench makes, ends the count.
+          last_at = last_abs.exists(flow) ? last_abs[flow] : sweep_abs;
+          written_at = written_abs.exists(flow) ? written_abs[flow] : sweep_written_abs;
+          if (written_at > jump_abs && abs_now - last_at > longint'(AGE_THRESHOLD + WALK_LIMIT)) begin
+            old_last.lo = sub(now.lo, AGE_LAG);
+            old_last.hi = sub(now.hi, AGE_LAG);
+          end
           code = flow_interval(flow);
           r.lo = schedule_next(old_last.lo, code, cmd[47:32], now.lo);
           r.hi = schedule_next(old_last.hi, code, cmd[47:32], now.hi);
@@ -354,6 +376,8 @@ package pacer_model_pkg;
           next_lineage = next_lineage + 1;
           abs_lo = abs_now + signed_diff(r.lo, now.lo);
           abs_hi = abs_now_hi + signed_diff(r.hi, now.hi);
+          last_abs[flow] = abs_hi;
+          written_abs[flow] = abs_now;
           book(flow, r, abs_lo, abs_hi, abs_lo, cycle, next_lineage);
         end
         CMD_CANCEL: begin
@@ -365,6 +389,8 @@ package pacer_model_pkg;
           r.lo = config_last(now.lo);
           r.hi = config_last(now.hi);
           last[flow] = r;
+          last_abs[flow] = abs_now_hi - longint'(AGE_LAG);
+          written_abs[flow] = abs_now;
           if (flow_occupied(flow)) begin
             current = bookings[flow][$];
             supersede(flow, cycle, stall);
@@ -383,6 +409,8 @@ package pacer_model_pkg;
           next_lineage = next_lineage + 1;
           abs_lo = abs_now + signed_diff(r.lo, now.lo);
           abs_hi = abs_now_hi + signed_diff(r.hi, now.hi);
+          last_abs[flow] = abs_hi;
+          written_abs[flow] = abs_now;
           book(flow, r, abs_lo, abs_hi, abs_lo, cycle, next_lineage);
         end
       endcase

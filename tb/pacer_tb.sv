@@ -207,6 +207,8 @@ module pacer_tb;
       EVENT_SWEEP: begin
         model.sweep_last.lo = config_last(e.now_lo);
         model.sweep_last.hi = config_last(e.now_hi);
+        model.sweep_abs = abs_at(e.cycle) - longint'(AGE_LAG);
+        model.sweep_written_abs = abs_at(e.cycle);
       end
     endcase
   endfunction
@@ -229,6 +231,8 @@ module pacer_tb;
 
     cycle++;
     abs_now += sub(timebase, history[(cycle - 1) % HISTORY]);
+    if (cycle > 1 && sub(timebase, history[(cycle - 1) % HISTORY]) > 256)
+      model.jump_abs = abs_now;
     history[cycle % HISTORY] = timebase;
     abs_history[cycle % HISTORY] = abs_now;
 
@@ -750,11 +754,17 @@ module pacer_tb;
   task automatic test_hold();
     int unsigned t;
     longint      hold_start;
+    longint      idle_start;
 
     // book flows in every slice, then fill the departure queue and hold it
     apb_write(CTRL, 1);
     run_time(256, 0);
     ready_mode = 1;
+    for (int m = 0; m < 8; m++)
+      for (int a = 0; a < 4; a++)
+        commands.push_back(configure(macro_flow(m, 1800 + 37 * a), 200));
+    wait_commands();
+    idle_start = cycle;
     for (int i = 0; i < 256; i++)
       commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), $urandom_range(1 << 20))));
     for (int i = 0; i < 64; i++)
@@ -794,6 +804,17 @@ module pacer_tb;
     for (int k = 0; k < 4; k++)
       if (!flow_departures.exists(flow_in(3 - k, k + 1)))
         fail($sformatf("clamped set_time on flow %0d never departed", flow_in(3 - k, k + 1)));
+
+    // Words left idle for three quarters of a wrap must still read as behind now, so a schedule
+    // on them takes base = now in every flow-table macro. An unaged last would by then read as
+    // less than a quarter wrap ahead.
+    while (cycle - idle_start < 100000000 / 256)
+      cycles(64);
+    for (int m = 0; m < 8; m++)
+      for (int a = 0; a < 4; a++)
+        commands.push_back(schedule(macro_flow(m, 1800 + 37 * a), 64));
+    wait_commands();
+    expect_drained(2000, 0, "idle words scheduled after half a wrap");
     expect_counters("after the hold");
   endtask
 
@@ -1049,31 +1070,36 @@ module pacer_tb;
     run_time(8, 0);
     expect_drained(20000, 0, "interval bits");
 
-    // scrubber against commands in macro 2: each word is made stale by a clamped set_time,
+    // scrubber against commands in every macro: each word is made stale by a clamped set_time,
     // then configured some periods later. Two of the four read slots of a period are free,
-    // so the walker gains one word a period on the commands and meets every offset.
-    apb_write(CTRL, 0);
-    run_time(1, 0);
+    // so the walker gains one word a period on the commands and meets every offset. Each word
+    // is then scheduled twice with now frozen, so the second schedule must see the first's
+    // last and not the word that the scrubber aged.
     lead = 4;
-    for (int a = 0; a < lead; a++)
-      commands.push_back(set_time(macro_flow(2, a), sub(current_time(), QUARTER)));
-    wait_commands();
-    for (int k = 0; k < 2048 + 64; k++) begin
-      commands.push_back(set_time(macro_flow(2, (k + lead) % 2048), sub(current_time(), QUARTER)));
-      commands.push_back(configure(macro_flow(2, k % 2048), 1 + k % 2000));
-      cycles(8);
+    for (int m = 0; m < 8; m++) begin
+      apb_write(CTRL, 0);
+      run_time(1, 0);
+      for (int a = 0; a < lead; a++)
+        commands.push_back(set_time(macro_flow(m, a), sub(current_time(), QUARTER)));
+      wait_commands();
+      for (int k = 0; k < 2048 + 64; k++) begin
+        commands.push_back(set_time(macro_flow(m, (k + lead) % 2048), sub(current_time(), QUARTER)));
+        commands.push_back(configure(macro_flow(m, k % 2048), 1 + k % 2000));
+        cycles(8);
+      end
+      wait_commands();
+      settle();
+      t = time_value;
+      freeze_time(t);
+      for (int pass = 0; pass < 2; pass++)
+        for (int a = 0; a < 2048; a++)
+          commands.push_back(schedule(macro_flow(m, a), 256));
+      wait_commands();
+      settle();
+      apb_write(CTRL, 1);
+      run_time(4, 0);
+      expect_drained(40000, 0, $sformatf("scrubber against commands in macro %0d", m));
     end
-    wait_commands();
-    settle();
-    t = time_value;
-    freeze_time(t);
-    for (int a = 0; a < 2048; a++)
-      commands.push_back(schedule(macro_flow(2, a), 256));
-    wait_commands();
-    settle();
-    apb_write(CTRL, 1);
-    run_time(4, 0);
-    expect_drained(40000, 0, "scrubber against commands");
 
     // schedule and cancel against the aging write: the same walk on macro 2, whose words keep
     // the codes configured above, and on macro 1. A word that a cancel reaches before the walker
