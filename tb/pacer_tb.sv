@@ -12,6 +12,8 @@ module pacer_tb;
   localparam int SWEEP_CYCLES = 2048;
   localparam int INIT_LIMIT = 2400;
   localparam int APB_LIMIT = 64;
+  localparam int QUEUE_DEPTH = 8;
+  localparam int PICKS_IN_FLIGHT = 4;    // one a slice, which is blocked until its clear_if is done
 
   localparam bit [11:0] CTRL = 12'h000;
   localparam bit [11:0] STATUS = 12'h004;
@@ -112,7 +114,8 @@ module pacer_tb;
   int unsigned time_value;               // next timebase value
   int          time_step;                // ticks per cycle
   int          time_jitter;              // extra random ticks per cycle, at most
-  int          ready_mode;               // 0 high, 1 low, 2 random
+  int          ready_mode;               // 0 high, 1 low, 2 random, 3 pulses
+  int          ready_pulses;             // cycles of dep_ready high still to give in mode 3
   bit          hold_commands;
   longint      stall_count;
   longint      ready_run;
@@ -326,6 +329,11 @@ module pacer_tb;
     case (ready_mode)
       0: dep_ready <= 1;
       1: dep_ready <= 0;
+      3: begin
+        dep_ready <= ready_pulses > 0;
+        if (ready_pulses > 0)
+          ready_pulses--;
+      end
       default: dep_ready <= $urandom_range(3) != 0;
     endcase
     timebase <= time_value[26:0];
@@ -403,6 +411,47 @@ module pacer_tb;
     apb(write, address, 32'hffff_ffff, data, error, waits);
     if (!error || data !== 0 || waits != 0)
       fail($sformatf("%s: pslverr %b prdata %08h after %0d wait states", label, error, data, waits));
+  endtask
+
+  // Reads of the main-domain registers back to back, with psel held between them. pwdata
+  // cycles through 0, a value with bit 0 clear and values with bit 0 set, so that a read
+  // taken for a CTRL write would show either way.
+  task automatic read_burst(int count);
+    bit [11:0] address;
+    int        waits;
+    @(posedge pclk);
+    for (int i = 0; i < count; i++) begin
+      case (i % 4)
+        0: address = CMD_COUNT;
+        1: address = DEP_COUNT;
+        2: address = REJECT_COUNT;
+        default: address = NOW;
+      endcase
+      psel <= 1;
+      penable <= 0;
+      pwrite <= 0;
+      paddr <= address;
+      case (i % 3)
+        0: pwdata <= 0;
+        1: pwdata <= 32'hffff_fffe;
+        default: pwdata <= $urandom | 1;
+      endcase
+      @(posedge pclk);
+      penable <= 1;
+      waits = 0;
+      @(posedge pclk);
+      while (pready !== 1 && waits < APB_LIMIT) begin
+        waits++;
+        @(posedge pclk);
+      end
+      if (pready !== 1)
+        fail($sformatf("read of %03h in a burst not answered", address));
+      else if (pslverr)
+        fail($sformatf("read of %03h in a burst answered pslverr", address));
+    end
+    psel <= 0;
+    penable <= 0;
+    pwdata <= 0;
   endtask
 
   // HELPERS
@@ -638,11 +687,21 @@ module pacer_tb;
   endtask
 
   // Reset order, R11, selection, lateness, config against waiting leaves,
-  // age against clear_if, rejected commands and register rules
+  // age against clear_if, rejected commands, register rules and config against a pick
   task automatic test_sweep();
     int unsigned t;
     int          flow;
     bit [31:0]   data;
+    int unsigned value;
+    int unsigned aged_lo;
+    int unsigned aged_hi;
+    longint      config_cycle;
+    bit [47:0]   d;
+    int          picked_first;
+    int          aged_first;
+    int          spacing;
+    int          closest;
+    int          widest;
 
     // R11: now in the upper half since reset, schedule before any config
     t = time_value;
@@ -745,6 +804,64 @@ module pacer_tb;
     expect_error(0, 12'hffc, "read of 0xffc");
     expect_register(CTRL, 32'h1, "CTRL after rejected writes");
     expect_counters("after register rules");
+
+    // config against a pick of the same flow: the age op lands at every offset around the
+    // pick, in each slice, with now frozen, slow and fast. With now moving, the set_time
+    // goes 5000 ticks behind now - AGE_LAG instead of to the clamp, so that the scrubber
+    // finds the word fresh and the only aged time is the config's.
+    picked_first = 0;
+    aged_first = 0;
+    closest = 1000;
+    widest = 0;
+    record = 1;
+    logging = 1;
+    for (int step = 0; step < 3; step++) begin
+      case (step)
+        0: run_time(0, 0);
+        1: run_time(2, 2);
+        default: run_time(256, 0);
+      endcase
+      for (int s = 0; s < 4; s++)
+        for (int gap = 0; gap <= 38; gap++) begin
+          flow = flow_in(s, 1600 + 40 * step + gap);
+          value = step == 0 ? sub(current_time(), AGE_THRESHOLD) : sub(current_time(), AGE_LAG + 5000);
+          accept_cycles.delete();
+          dep_log.delete();
+          commands.push_back(set_time(flow, step == 0 ? sub(value, 1000) : value));
+          wait_commands();
+          cycles(gap);
+          commands.push_back(configure(flow, gap));
+          wait_commands();
+          cycles(READ_WINDOW + PICK_WINDOW + 24);
+          config_cycle = accept_cycles[$];
+          spacing = config_cycle - accept_cycles[0];
+          closest = spacing < closest ? spacing : closest;
+          widest = spacing > widest ? spacing : widest;
+          aged_lo = sub(time_at(config_cycle - 1), AGE_LAG);
+          aged_hi = sub(time_at(config_cycle + READ_WINDOW), AGE_LAG);
+          if (dep_log.size() != 1) begin
+            fail($sformatf("config %0d cycles after set_time on flow %0d: %0d departures, expected one",
+                           spacing, flow, dep_log.size()));
+            continue;
+          end
+          d = dep_log[0];
+          if (d[47:34] == flow && d[33:7] == value && d[6:0] == 127)
+            picked_first++;
+          else if (d[47:34] == flow && sub(d[33:7], aged_lo) <= sub(aged_hi, aged_lo) && d[6:0] == 127)
+            aged_first++;
+          else
+            fail($sformatf("config %0d cycles after set_time on flow %0d: departure %012h, expected time %07h or %07h..%07h with lateness 127",
+                           spacing, flow, d, value, aged_lo, aged_hi));
+        end
+    end
+    cycles(200);
+    if (dep_log.size() > 1)
+      fail($sformatf("config against a pick: %0d departures after the last flow", dep_log.size() - 1));
+    record = 0;
+    logging = 0;
+    $display("config against a pick, %0d to %0d cycles apart: %0d departed at the set_time value, %0d at the aged time",
+             closest, widest, picked_first, aged_first);
+    expect_counters("after config against a pick");
   endtask
 
   // R6 and both set_time clamps: departures held past half a wrap at 256 ticks a cycle.
@@ -1006,6 +1123,105 @@ module pacer_tb;
     run_time(4, 0);
     expect_drained(4000, 0, "order");
     expect_counters("after the order rounds");
+    test_queue_full();
+  endtask
+
+  // Departure queue full. It is filled one pick at a time with dep_ready low, so its order
+  // is the booking order, and emptied with gaps, with dep_ready held high, or with one-cycle
+  // pulses while three more due flows wait. now is stopped just past a multiple of 2^26, where
+  // B - 1 and B between them flip every time bit, and every lateness is exact. Eleven pushes a
+  // round move the queue's slots by three, so over eight rounds every slot holds every entry.
+  task automatic test_queue_full();
+    int unsigned boundary;
+    int unsigned n;
+    int unsigned times[8];
+    int          flows[8] = '{14'h3fff, 14'h0000, 14'h2aaa, 14'h1555, 14'h0f0f, 14'h30f0, 14'h0ff0, 14'h3c3c};
+    bit [47:0]   expected[QUEUE_DEPTH];
+    bit [47:0]   extras[$];
+    int          entry;
+    int          flow;
+    int          found;
+    int          limit;
+
+    // run to the next multiple of 2^26 and stop there
+    apb_write(CTRL, 1);
+    ready_mode = 0;
+    boundary = (((time_value >> 26) + 1) << 26) & TIME_MASK;
+    run_time(256, 0);
+    while (earlier(time_value, add(boundary, 128)))
+      cycles(sub(boundary, time_value) > 64 * 256 && sub(boundary, time_value) <= (1 << 26) ? 64 : 1);
+    n = time_value;
+    freeze_time(n);
+    // every word went stale on the way, so the scrubber walks the table once before picks are timed
+    cycles(5000);
+
+    times[0] = sub(boundary, 1);
+    times[1] = boundary;
+    times[2] = n;
+    times[3] = sub(n, 43);
+    times[4] = sub(n, 84);
+    times[5] = sub(boundary, 32'h55_5556);
+    times[6] = sub(boundary, 32'h2a_aaab);
+    times[7] = sub(n, 127);
+
+    for (int round = 0; round < 8; round++) begin
+      // fill
+      ready_mode = 1;
+      for (int k = 0; k < QUEUE_DEPTH; k++) begin
+        entry = (k + round) % 8;
+        flow = flows[entry] & (FLOWS - 1);
+        expected[k] = {14'(flow), 27'(times[entry]), 7'(lateness(n, times[entry]))};
+        commands.push_back(set_time(flow, times[entry]));
+        wait_commands();
+        cycles(200);
+      end
+      extras.delete();
+      for (int s = 0; s < 3; s++) begin
+        flow = flow_in((round + s) % 4, 512 + 4 * round + s);
+        extras.push_back({14'(flow), 27'(sub(n, 5 + s)), 7'(5 + s)});
+        commands.push_back(set_time(flow, sub(n, 5 + s)));
+      end
+      wait_commands();
+      cycles(400);
+      if (dep_valid !== 1)
+        fail($sformatf("full queue, round %0d: dep_valid low with eight departures queued", round));
+
+      // empty
+      logging = 1;
+      dep_log.delete();
+      ready_mode = round % 3 == 1 ? 0 : 3;
+      limit = 0;
+      while (dep_log.size() < QUEUE_DEPTH + 3 && limit < 200) begin
+        ready_pulses = 1;
+        cycles(round % 3 == 0 ? 1 + $urandom_range(2, 40) : 2);
+        limit++;
+      end
+      ready_mode = 0;
+      ready_pulses = 0;
+      settle();
+      logging = 0;
+
+      if (dep_log.size() != QUEUE_DEPTH + 3)
+        fail($sformatf("full queue, round %0d: %0d departures, expected %0d", round, dep_log.size(), QUEUE_DEPTH + 3));
+      else begin
+        for (int k = 0; k < QUEUE_DEPTH; k++)
+          if (dep_log[k] !== expected[k])
+            fail($sformatf("full queue, round %0d: departure %0d is %012h, expected %012h",
+                           round, k, dep_log[k], expected[k]));
+        foreach (extras[i]) begin
+          found = 0;
+          for (int k = QUEUE_DEPTH; k < dep_log.size(); k++)
+            if (dep_log[k] === extras[i])
+              found++;
+          if (found != 1)
+            fail($sformatf("full queue, round %0d: %012h, waiting behind the full queue, departed %0d times",
+                           round, extras[i], found));
+        end
+      end
+    end
+    run_time(4, 0);
+    expect_drained(4000, 0, "after the full queue");
+    expect_counters("after the full queue");
   endtask
 
   // Every command to one slice, with its departures and a burst of age ops, until its queue is full.
@@ -1141,6 +1357,12 @@ module pacer_tb;
     bit [31:0] data;
     bit        error;
     int        waits;
+    int        eighth;
+    int        index;
+    int        flow;
+    int        fresh[$];
+    int        offsets[4] = '{2, 1, -2, 0};
+    int        count;
 
     run_time(2, 2);
     apb_write(CTRL, 1);
@@ -1223,14 +1445,76 @@ module pacer_tb;
       fail($sformatf("after the second main reset: %0d departures, expected 2", dep_log.size()));
     logging = 0;
     expect_counters("after the second main reset");
+
+    // a third reset in mid-traffic with leaves waiting in all eight eighths of every slice
+    eighth = FLOWS_PER_SLICE / 8;
+    run_time(2, 2);
+    for (int s = 0; s < 4; s++)
+      for (int e = 0; e < 8; e++)
+        for (int k = -1; k <= 1; k++) begin
+          index = (e * eighth + k + FLOWS_PER_SLICE) % FLOWS_PER_SLICE;
+          commands.push_back(set_time(flow_in(s, index), add(current_time(), 20000 + $urandom_range(4000))));
+        end
+    start_traffic(1500);
+    cycles(1200);
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    cycles(20);
+    commands.delete();
+    logging = 1;
+    dep_log.delete();
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    wait_init();
+    run_time(8, 0);
+    cycles(6000);
+    if (dep_log.size() != 0)
+      fail($sformatf("%0d departures after the third main reset with nothing booked since, first %012h",
+                     dep_log.size(), dep_log[0]));
+
+    // the trees work after it: new flows beside the old leaves and on some of the same ones
+    for (int s = 0; s < 4; s++)
+      for (int e = 0; e < 8; e += 2) begin
+        flow = flow_in(s, (e * eighth + offsets[e / 2] + FLOWS_PER_SLICE) % FLOWS_PER_SLICE);
+        fresh.push_back(flow);
+        commands.push_back(set_time(flow, sub(current_time(), 100 + 10 * e + s)));
+      end
+    wait_commands();
+    settle();
+    cycles(200);
+    if (dep_log.size() != fresh.size())
+      fail($sformatf("after the third main reset: %0d departures, expected %0d", dep_log.size(), fresh.size()));
+    foreach (fresh[i]) begin
+      count = 0;
+      foreach (dep_log[k])
+        if (dep_log[k][47:34] == fresh[i])
+          count++;
+      if (count != 1)
+        fail($sformatf("after the third main reset: flow %0d departed %0d times, expected once", fresh[i], count));
+    end
+    logging = 0;
+    expect_drained(20000, 0, "after the third main reset");
+    expect_counters("after the third main reset");
   endtask
 
-  // R8 APB reset alone
+  task automatic book_due(int count);
+    for (int i = 0; i < count; i++)
+      commands.push_back(set_time($urandom_range(FLOWS - 1), sub(current_time(), 1000 + $urandom_range(1 << 16))));
+  endtask
+
+  // R8 APB reset alone, main-domain reads and CTRL writes against running departures
   task automatic test_apb_reset();
     bit [31:0] data;
     bit        error;
     int        waits;
     longint    delivered;
+    longint    accepted;
+    int        reads;
+    int        waiting;
+    string     report;
+    string     reads_ahead;
 
     run_time(2, 2);
     apb_write(CTRL, 1);
@@ -1285,6 +1569,94 @@ module pacer_tb;
     run_time(8, 0);
     expect_drained(20000, 0, "after the APB reset");
     expect_counters("after the APB reset");
+
+    // reads alone while due flows depart
+    apb_write(CTRL, 0);
+    book_due(400);
+    wait_commands();
+    settle();
+    apb_write(CTRL, 1);
+    delivered = delivered_count;
+    reads = 0;
+    while (reads < 240 && (model.missing(abs_at(cycle), report) > 0 || events.size() > 0)) begin
+      read_burst(12);
+      reads += 12;
+    end
+    waiting = model.missing(abs_at(cycle), report);
+    if (waiting > 0)
+      fail($sformatf("%0d due flows still waiting after %0d main-domain reads with CTRL at 1, %0d departed during them:%s",
+                     waiting, reads, delivered_count - delivered, report));
+
+    // CTRL writes take effect when they complete, with and without reads ahead of them
+    for (int variant = 0; variant < 2; variant++) begin
+      reads_ahead = variant ? "after" : "without";
+      book_due(500);
+      wait_commands();
+      if (variant == 1)
+        read_burst(6);
+      apb_write(CTRL, 0);
+      delivered = delivered_count;
+      cycles(200);
+      if (delivered_count - delivered > QUEUE_DEPTH + PICKS_IN_FLIGHT)
+        fail($sformatf("%0d departures after a write of CTRL = 0 completed (%s reads), at most %0d were picked before it",
+                       delivered_count - delivered, reads_ahead, QUEUE_DEPTH + PICKS_IN_FLIGHT));
+      delivered = delivered_count;
+      cycles(4000);
+      waiting = model.missing(abs_at(cycle), report);
+      if (waiting == 0)
+        fail("no due flow left waiting with CTRL at 0");
+      if (delivered_count != delivered)
+        fail($sformatf("%0d departures with CTRL written to 0 (%s reads) and no APB access since",
+                       delivered_count - delivered, reads_ahead));
+      if (variant == 1)
+        read_burst(6);
+      apb_write(CTRL, 1);
+      expect_drained(20000, 0, $sformatf("CTRL written to 1 %s reads", reads_ahead));
+    end
+
+    // APB reset held for 200 pclk cycles with a full queue, due flows and commands.
+    // dep_ready stays low until the reset has reached the main copy of CTRL at the
+    // second clk edge, so no pick can be made in between, and the queue alone departs.
+    book_due(600);
+    start_traffic(2000);
+    cycles(400);
+    ready_mode = 1;
+    cycles(200);
+    if (dep_valid !== 1)
+      fail("dep_valid low with due flows waiting and dep_ready held low");
+    @(posedge pclk);
+    #1.3;
+    presetn = 0;
+    delivered = delivered_count;
+    cycles(4);
+    ready_mode = 0;
+    cycles(100);
+    if (delivered_count - delivered != QUEUE_DEPTH)
+      fail($sformatf("%0d departures in the first 100 cycles of an APB reset that met a full queue, expected the %0d queued",
+                     delivered_count - delivered, QUEUE_DEPTH));
+    if (dep_valid !== 0)
+      fail("departure queue not empty 100 cycles into the APB reset");
+    delivered = delivered_count;
+    accepted = accepted_count;
+    repeat (200) @(posedge pclk);
+    if (accepted_count - accepted < 100)
+      fail($sformatf("%0d commands accepted in 200 pclk cycles of APB reset", accepted_count - accepted));
+    if (delivered_count != delivered)
+      fail($sformatf("%0d departures while presetn was held low", delivered_count - delivered));
+    @(posedge pclk);
+    #0.9;
+    presetn = 1;
+    cycles(3000);
+    if (delivered_count != delivered)
+      fail($sformatf("%0d departures after the long APB reset, before CTRL was written", delivered_count - delivered));
+    waiting = model.missing(abs_at(cycle), report);
+    if (waiting == 0)
+      fail("no due flow left waiting after the long APB reset");
+    expect_register(CTRL, 0, "CTRL after the long APB reset");
+    apb_write(CTRL, 1);
+    wait_commands();
+    expect_drained(20000, 0, "after the long APB reset");
+    expect_counters("after the long APB reset");
   endtask
 
   // SEQUENCE
@@ -1310,6 +1682,7 @@ module pacer_tb;
     time_step = 0;
     time_jitter = 0;
     ready_mode = 0;
+    ready_pulses = 0;
     hold_commands = 0;
     stall_count = 0;
     ready_run = 0;
