@@ -44,6 +44,7 @@ release_1_0         release          +48.6      0       +10.5      0          0 
 reset_x_gate_1      own check        n/a        n/a     n/a        n/a        n/a    n/a          n/a
 drc_draws_2         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 top_scan_enable_1   trial, not kept  +55.7      0       +8.0       0          0      n/a          17,873
+bench_mutants_4     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -122,3 +123,9 @@ stays a survivor that is not equivalent.
 placement. Both met timing, and its row is trial 1's whole sign-off run. Each re-drew the top's
 clock tree and moved the ``clk`` insertion at SS from 461 ps to 508 or 479 ps, so the released
 layout was kept (``top_scan_enable_1.rst``).
+
+``bench_mutants_4`` runs no layout. A second mutant draw (``--seed 2``) caught 83.3% of the top's
+mutants, under the 85% bar, while the draw that sign-off judges caught 96.7%. Eight directed
+cases were added to the top bench from the interface, and the reference model now ages a
+``last`` left idle for most of a wrap. The second draw then caught 90% and 85%, and the default
+draw is unchanged (``bench_mutants_4.rst``).

@@ -931,7 +931,7 @@ module pacer_tb;
       for (int a = 0; a < 4; a++)
         commands.push_back(schedule(macro_flow(m, 1800 + 37 * a), 64));
     wait_commands();
-    expect_drained(2000, 0, "idle words scheduled after half a wrap");
+    expect_drained(2000, 0, "idle words scheduled after three quarters of a wrap");
     expect_counters("after the hold");
   endtask
 

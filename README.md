@@ -35,6 +35,7 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 | cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | release_1_0 |
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
+| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 90%, 85% | bench_mutants_4, bench newer than the release |
 
 ## Status
 
@@ -60,6 +61,9 @@ under `rtl/`), with the outlines below.
 - After the release the reset X check was made to catch register banks whose clock gates ignore
   the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
   on the release's RTL and netlists.
+- Also after the release, the top bench gained eight directed cases and the reference model ages
+  long-idle words (runs/bench_mutants_4.rst). The new bench passes on the RTL and, in sign-off's
+  gate-level check, on the release netlists.
 
 ## Layout
 
@@ -81,12 +85,16 @@ specification:
 - During a burst of scrubber `age` ops, which block picks from their slice until done, a
   one-slice flood took over 20,000 cycles to drain its due flows, so the top bench's flood run
   allows it 60,000.
-- Two slice mutants and one top mutant survive the benches (runs/bench_mutants_1.rst and
-  runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the ports. Slice mutant 109 adds
-  SRAM reads and writes of unchanged data, and is equivalent at the ports while `scan_en` is low.
-  Top mutant 9 shows only in when the scrubber ages a word again, which the interface does not
-  time, and no bench written from the interface can catch it (runs/bench_mutants_3.rst). Slice mutant 107 is now caught, since the interface fixes the edge at which `op_ready`
-  rises after reset.
+- Two slice mutants and one top mutant survive the benches in the draw that sign-off judges
+  (runs/bench_mutants_1.rst and runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the
+  ports. Slice mutant 109 adds SRAM reads and writes of unchanged data, and is equivalent at the
+  ports while `scan_en` is low. Top mutant 9 shows only in when the scrubber ages a word again,
+  which the interface does not time, and no bench written from the interface can catch it
+  (runs/bench_mutants_3.rst).
+- A second draw (`--seed 2`) found the top bench under the 85% bar (83.3%). Eight directed cases
+  were added to it after the release, and that draw now gives 90% and 85%, with the default draw
+  unchanged (runs/bench_mutants_4.rst). Of its six top survivors, two are equivalent, one only
+  moves a cycle that the interface leaves free, and three (1, 7 and 95) are not decided.
 - The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
   removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
   timing passes with it (+0.77 ns at SS). Two trial builds that kept the buffer met timing but
