@@ -45,6 +45,7 @@ reset_x_gate_1      own check        n/a        n/a     n/a        n/a        n/
 drc_draws_2         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 top_scan_enable_1   trial, not kept  +55.7      0       +8.0       0          0      n/a          17,873
 bench_mutants_4     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+drc_draws_3         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -129,3 +130,7 @@ mutants, under the 85% bar, while the draw that sign-off judges caught 96.7%. Ei
 cases were added to the top bench from the interface, and the reference model now ages a
 ``last`` left idle for most of a wrap. The second draw then caught 90% and 85%, and the default
 draw is unchanged (``bench_mutants_4.rst``).
+
+``drc_draws_3`` adds three DRC draws of the top's release layout (seeds 7 to 9) and repeats seeds
+2 and 3, whose window files had been deleted. The nine draws cover 1,463 of the 1,944 windows, with
+no marker beyond the stock blocks' rules (``drc_draws_3.rst``).

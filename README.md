@@ -52,10 +52,10 @@ under `rtl/`), with the outlines below.
   the final netlists of both levels. `signoff/pending` is empty.
 - The hand-off views of both levels are built by `make views` and read back by
   `make check-handoff` without a fault.
-- DRC with five more seeds on the top and four more on the slice passes too, with no marker
-  beyond the rules that stock blocks break. The six draws of the top cover 1,212 of its 1,944
-  windows and the five of the slice 74 of its 198 (runs/drc_draws_1.rst and
-  runs/drc_draws_2.rst, on the same layouts). No run covered a whole die.
+- DRC with eight more seeds on the top and four more on the slice passes too, with no marker
+  beyond the rules that stock blocks break. The nine draws of the top cover 1,463 of its 1,944
+  windows and the five of the slice 74 of its 198 (runs/drc_draws_1.rst to runs/drc_draws_3.rst,
+  on the same layouts). No run covered a whole die.
 - The layouts equal byte for byte those of the earlier clean run at commit `7c5c88d`
   (runs/clean_signoff_1.rst).
 - After the release the reset X check was made to catch register banks whose clock gates ignore
