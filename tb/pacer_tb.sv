@@ -349,8 +349,8 @@ module pacer_tb;
     if (pclk_edges >= 3) begin
       if (!presetn && pready !== 0)
         fail("pready high while presetn is low");
-      if (pready !== 1 && (pslverr !== 0 || prdata !== 0) && presetn)
-        fail($sformatf("pslverr %b prdata %08h while pready is low", pslverr, prdata));
+      if (pready !== 1 && (pslverr !== 0 || prdata !== 0))
+        fail($sformatf("pslverr %b prdata %08h while pready is low, presetn %b", pslverr, prdata, presetn));
     end
   end
 
@@ -452,6 +452,71 @@ module pacer_tb;
     psel <= 0;
     penable <= 0;
     pwdata <= 0;
+  endtask
+
+  // Accesses in a row, with idle cycles (psel low) between them and setup cycles (penable low)
+  // ahead of each access phase. With no idle cycle psel stays high from one access to the next.
+  typedef struct {
+    bit        write;
+    bit [11:0] address;
+    bit [31:0] value;
+    bit [31:0] expected;
+    bit        error;
+    bit        at_once;
+  } access_t;
+
+  function automatic access_t access(bit write, bit [11:0] address, bit [31:0] value, bit [31:0] expected,
+                                     bit error, bit at_once);
+    access_t a;
+    a.write = write;
+    a.address = address;
+    a.value = value;
+    a.expected = expected;
+    a.error = error;
+    a.at_once = at_once;
+    return a;
+  endfunction
+
+  task automatic apb_chain(access_t accesses[$], int idle, int setup, string label);
+    access_t a;
+    int      waits;
+    string   kind;
+    string   rule;
+    @(posedge pclk);
+    foreach (accesses[i]) begin
+      a = accesses[i];
+      kind = "read";
+      if (a.write)
+        kind = "write";
+      rule = "";
+      if (a.at_once)
+        rule = " with none";
+      psel <= 1;
+      penable <= 0;
+      pwrite <= a.write;
+      paddr <= a.address;
+      pwdata <= a.value;
+      repeat (setup) @(posedge pclk);
+      penable <= 1;
+      waits = 0;
+      @(posedge pclk);
+      while (pready !== 1 && waits < APB_LIMIT) begin
+        waits++;
+        @(posedge pclk);
+      end
+      if (pready !== 1)
+        fail($sformatf("%s, access %0d: %s of %03h not answered", label, i, kind, a.address));
+      else if (pslverr !== a.error || ((!a.write || a.error) && prdata !== a.expected) || (a.at_once && waits != 0))
+        fail($sformatf("%s, access %0d: %s of %03h answered pslverr %b prdata %08h after %0d wait states, expected %b %08h%s",
+                       label, i, kind, a.address, pslverr, prdata, waits, a.error, a.expected, rule));
+      if (idle > 0 || i == accesses.size() - 1) begin
+        psel <= 0;
+        penable <= 0;
+        pwrite <= 0;
+        pwdata <= 0;
+        repeat (idle) @(posedge pclk);
+      end
+    end
   endtask
 
   // HELPERS
@@ -684,6 +749,122 @@ module pacer_tb;
     run_time(16, 0);
     expect_drained(20000, 0, "schedules among scrubber slots");
     expect_counters("after hazards");
+    same_time_twice();
+    expect_counters("after one time booked twice");
+  endtask
+
+  // One time booked twice on a leaf, and set_time against cancel. Sixteen neighbouring flows
+  // in three places of every slice take both ops in every lane of two leaf words. The two
+  // commands of a flow go back to back, a whole pass apart, or interleaved with a neighbour's.
+  function automatic bit [63:0] twice_command(int variant, int step, int flow, int unsigned t);
+    case (variant)
+      1: return step == 0 ? set_time(flow, t) : schedule(flow, 1 + flow % 1000);
+      2: return schedule(flow, 1 + flow % 1000);
+      4: return step == 0 ? set_time(flow, t) : cancel(flow);
+      5: return step == 0 ? cancel(flow) : set_time(flow, t);
+      default: return set_time(flow, t);
+    endcase
+  endfunction
+
+  task automatic same_time_twice();
+    string       labels[6] = '{"set_time twice", "set_time then a schedule to now", "two schedules to now",
+                               "set_time twice ahead of now", "set_time then cancel", "cancel then set_time"};
+    int          starts[3] = '{320, FLOWS_PER_SLICE / 2 - 8, FLOWS_PER_SLICE - 16};
+    int          flows[$];
+    int unsigned booked[int];
+    int          count[int];
+    int          flow;
+    int          limit;
+    int unsigned n;
+    int unsigned t;
+    bit [47:0]   d;
+
+    apb_write(CTRL, 0);
+    n = time_value;
+    freeze_time(n);
+    for (int s = 0; s < 4; s++)
+      foreach (starts[b])
+        for (int k = 0; k < 16; k++)
+          flows.push_back(flow_in(s, starts[b] + k));
+    // interval 0, so that a schedule lands on now
+    foreach (flows[i])
+      commands.push_back(configure(flows[i], 0));
+    wait_commands();
+    settle();
+
+    for (int variant = 0; variant < 6; variant++) begin
+      booked.delete();
+      foreach (flows[i]) begin
+        case (variant)
+          1, 2: t = n;
+          3: t = add(n, 64 + 3 * i);
+          default: t = sub(n, 1 + 7 * i);
+        endcase
+        booked[flows[i]] = t;
+      end
+      if (variant == 3)
+        apb_write(CTRL, 1);
+      logging = 1;
+      dep_log.delete();
+      for (int i = 0; i < flows.size(); i += 16)
+        case ((i / 16) % 3)
+          0: for (int k = 0; k < 16; k++)
+               for (int step = 0; step < 2; step++)
+                 commands.push_back(twice_command(variant, step, flows[i + k], booked[flows[i + k]]));
+          1: for (int step = 0; step < 2; step++)
+               for (int k = 0; k < 16; k++)
+                 commands.push_back(twice_command(variant, step, flows[i + k], booked[flows[i + k]]));
+          default: for (int k = 0; k < 16; k += 2)
+                     for (int step = 0; step < 2; step++) begin
+                       commands.push_back(twice_command(variant, step, flows[i + k], booked[flows[i + k]]));
+                       commands.push_back(twice_command(variant, step, flows[i + k + 1], booked[flows[i + k + 1]]));
+                     end
+        endcase
+      wait_commands();
+      settle();
+
+      if (variant == 3) begin
+        if (dep_log.size() != 0)
+          fail($sformatf("%s: %0d departures before the time was due", labels[variant], dep_log.size()));
+        run_time(4, 0);
+        cycles(200);
+        n = time_value;
+        freeze_time(n);
+      end
+      else
+        apb_write(CTRL, 1);
+      limit = 0;
+      while (variant != 4 && dep_log.size() < flows.size() && limit < 100) begin
+        cycles(64);
+        limit++;
+      end
+      settle();
+      cycles(200);
+      logging = 0;
+
+      count.delete();
+      foreach (dep_log[k]) begin
+        d = dep_log[k];
+        flow = d[47:34];
+        if (!booked.exists(flow))
+          continue;
+        count[flow] = count.exists(flow) ? count[flow] + 1 : 1;
+        if (d[33:7] != booked[flow])
+          fail($sformatf("%s: flow %0d departed at %07h, booked at %07h", labels[variant], flow, d[33:7], booked[flow]));
+      end
+      foreach (flows[i]) begin
+        flow = flows[i];
+        if (variant == 4 && count.exists(flow))
+          fail($sformatf("%s: flow %0d departed %0d times, expected never", labels[variant], flow, count[flow]));
+        else if (variant != 4 && (!count.exists(flow) || count[flow] != 1))
+          fail($sformatf("%s: flow %0d departed %0d times at %07h, expected once", labels[variant], flow,
+                         count.exists(flow) ? count[flow] : 0, booked[flow]));
+      end
+      apb_write(CTRL, 0);
+    end
+    apb_write(CTRL, 1);
+    run_time(4, 0);
+    expect_drained(4000, 0, "one time booked twice");
   endtask
 
   // Reset order, R11, selection, lateness, config against waiting leaves,
@@ -1123,7 +1304,10 @@ module pacer_tb;
     run_time(4, 0);
     expect_drained(4000, 0, "order");
     expect_counters("after the order rounds");
+    slice_order(0);
     test_queue_full();
+    slice_order(1);
+    expect_counters("after the slice order rounds");
   endtask
 
   // Departure queue full. It is filled one pick at a time with dep_ready low, so its order
@@ -1222,6 +1406,181 @@ module pacer_tb;
     run_time(4, 0);
     expect_drained(4000, 0, "after the full queue");
     expect_counters("after the full queue");
+  endtask
+
+  // Departures of one slice, or of two at once, in time order. The booked times lie within
+  // AGE_THRESHOLD behind the frozen now, so neither the set_time clamp nor the scrubber moves them.
+  function automatic void order_indices(ref int indices[$], input int count);
+    int starts[5] = '{0, 61, FLOWS_PER_SLICE / 2 - 4, FLOWS_PER_SLICE - 8, 0};
+    int lengths[5] = '{10, 8, 8, 8, 16};
+    bit used[int];
+    int index;
+    starts[4] = 8 * $urandom_range(1, FLOWS_PER_SLICE / 8 - 2);
+    indices.delete();
+    foreach (starts[r])
+      for (int k = 0; k < lengths[r]; k++) begin
+        index = (starts[r] + k) % FLOWS_PER_SLICE;
+        if (!used.exists(index)) begin
+          used[index] = 1;
+          indices.push_back(index);
+        end
+      end
+    while (indices.size() < count) begin
+      index = $urandom_range(FLOWS_PER_SLICE - 1);
+      if (!used.exists(index)) begin
+        used[index] = 1;
+        indices.push_back(index);
+      end
+    end
+  endfunction
+
+  // Offsets from the oldest time: both ends, one value against each of its single-bit
+  // neighbours, every power of two rising and the span less each falling, then random.
+  function automatic void order_offsets(ref int unsigned offsets[$], input int count, int unsigned span);
+    bit          used[int unsigned];
+    int unsigned pattern[$];
+    int unsigned centre;
+    centre = $urandom_range((1 << 22) - 1);
+    pattern.push_back(0);
+    pattern.push_back(centre);
+    for (int k = 0; k < 23; k++)
+      pattern.push_back(centre ^ (1 << k));
+    for (int k = 0; k < 24; k++)
+      pattern.push_back(1 << k);
+    for (int k = 0; k < 24; k++)
+      pattern.push_back(span - (1 << k));
+    pattern.push_back(span);
+    offsets.delete();
+    foreach (pattern[i])
+      if (!used.exists(pattern[i])) begin
+        used[pattern[i]] = 1;
+        offsets.push_back(pattern[i]);
+      end
+    while (offsets.size() < count) begin
+      centre = $urandom_range(span);
+      if (!used.exists(centre)) begin
+        used[centre] = 1;
+        offsets.push_back(centre);
+      end
+    end
+  endfunction
+
+  task automatic slice_order_round(int slices[$], int count, bit wrap);
+    int unsigned n;
+    int unsigned oldest;
+    int unsigned span;
+    int unsigned booked[int];
+    int unsigned offsets[$];
+    int          indices[$];
+    int          seen[int];
+    int unsigned previous[4];
+    bit          started[4];
+    int          flow;
+    int          slice;
+    int          found;
+    int          limit;
+    int          first_flow;
+    int          earliest[2];
+    bit [47:0]   d;
+    string       label;
+
+    label = $sformatf("slice order, slice %0d", slices[0]);
+    if (slices.size() > 1)
+      label = $sformatf("slice order, slices %0d and %0d", slices[0], slices[1]);
+    if (wrap)
+      label = {label, " across the wrap"};
+    apb_write(CTRL, 0);
+    n = time_value;
+    freeze_time(n);
+    span = AGE_THRESHOLD - (1 << 16);
+    oldest = sub(n, span + 1);
+    if (wrap && oldest < n)
+      fail($sformatf("%s: now %07h, the booked times do not cross the wrap", label, n));
+
+    // book, with the index order unrelated to the time order
+    foreach (slices[s]) begin
+      order_indices(indices, count);
+      order_offsets(offsets, count, span);
+      if (s == 1)
+        indices.reverse();
+      for (int k = 0; k < count; k++) begin
+        flow = flow_in(slices[s], indices[k]);
+        booked[flow] = add(oldest, offsets[k]);
+        if (offsets[k] == 0)
+          earliest[s] = flow;
+        commands.push_back(set_time(flow, booked[flow]));
+      end
+    end
+    first_flow = slices[0] < slices[$] ? earliest[0] : earliest[slices.size() - 1];
+    wait_commands();
+    settle();
+    // a whole scrubber walk first, so that no age op blocks a slice at the first pick
+    if (slices.size() > 1)
+      cycles(4096 + 64);
+
+    logging = 1;
+    dep_log.delete();
+    apb_write(CTRL, 1);
+    limit = 0;
+    do begin
+      cycles(64);
+      found = 0;
+      foreach (dep_log[k])
+        if (booked.exists(dep_log[k][47:34]))
+          found++;
+      limit++;
+    end while (found < booked.num() && limit < count);
+    settle();
+    logging = 0;
+
+    // earliest first in each slice, each flow once at its own time
+    foreach (started[s])
+      started[s] = 0;
+    found = 0;
+    foreach (dep_log[k]) begin
+      d = dep_log[k];
+      flow = d[47:34];
+      if (!booked.exists(flow))
+        continue;
+      slice = flow & 3;
+      if (found == 0 && slices.size() > 1 && flow != first_flow)
+        fail($sformatf("%s: first departure %012h, expected flow %0d at %07h, earliest and tied, from the lower slice",
+                       label, d, first_flow, oldest));
+      found++;
+      if (seen.exists(flow))
+        fail($sformatf("%s: flow %0d departed again, %012h", label, flow, d));
+      else if (d[33:7] != booked[flow])
+        fail($sformatf("%s: flow %0d departed at %07h, booked at %07h", label, flow, d[33:7], booked[flow]));
+      else if (started[slice] && !earlier(previous[slice], d[33:7]))
+        fail($sformatf("%s: flow %0d at %07h departed after a flow at %07h", label, flow, d[33:7], previous[slice]));
+      seen[flow] = 1;
+      previous[slice] = d[33:7];
+      started[slice] = 1;
+    end
+    foreach (booked[f])
+      if (!seen.exists(f))
+        fail($sformatf("%s: flow %0d booked at %07h never departed", label, f, booked[f]));
+  endtask
+
+  task automatic slice_order(bit wrap);
+    int    slices[$];
+    string label;
+    for (int s = 0; s < 4; s++) begin
+      slices.delete();
+      slices.push_back(s);
+      slice_order_round(slices, 160, wrap);
+    end
+    if (wrap) begin
+      slices.delete();
+      slices.push_back(3);
+      slices.push_back(1);
+      slice_order_round(slices, 100, wrap);
+    end
+    label = "slice order";
+    if (wrap)
+      label = {label, " across the wrap"};
+    run_time(4, 0);
+    expect_drained(4000, 0, label);
   endtask
 
   // Every command to one slice, with its departures and a burst of age ops, until its queue is full.
@@ -1515,6 +1874,7 @@ module pacer_tb;
     int        waiting;
     string     report;
     string     reads_ahead;
+    access_t   accesses[$];
 
     run_time(2, 2);
     apb_write(CTRL, 1);
@@ -1657,6 +2017,48 @@ module pacer_tb;
     wait_commands();
     expect_drained(20000, 0, "after the long APB reset");
     expect_counters("after the long APB reset");
+
+    // every register kind back to back, with idle cycles and with a long setup phase. now is
+    // frozen and nothing is due, so the counters hold still.
+    freeze_time(time_value);
+    expect_drained(4000, 0, "before the access phases");
+    apb_write(CTRL, 0);
+    for (int i = 0; i < 20; i++)
+      commands.push_back(rejected_command($urandom_range(FLOWS - 1)));
+    expect_counters("before the access phases");
+    for (int idle = 0; idle < 3; idle++)
+      for (int setup = 1; setup < 5; setup += 3) begin
+        accesses.delete();
+        accesses.push_back(access(0, CTRL, 32'hffff_ffff, 0, 0, 1));
+        accesses.push_back(access(0, STATUS, 0, 1, 0, 1));
+        accesses.push_back(access(0, CMD_COUNT, 32'hffff_ffff, model.accepted_commands, 0, 0));
+        accesses.push_back(access(1, CTRL, 1, 0, 0, 0));
+        accesses.push_back(access(0, CTRL, 0, 1, 0, 1));
+        accesses.push_back(access(0, NOW, 1, time_value, 0, 0));
+        accesses.push_back(access(0, 12'h018, 0, 0, 1, 1));
+        accesses.push_back(access(0, DEP_COUNT, 0, delivered_since_reset, 0, 0));
+        accesses.push_back(access(1, CTRL, 32'hffff_fffe, 0, 0, 0));
+        accesses.push_back(access(0, CTRL, 1, 0, 0, 1));
+        accesses.push_back(access(1, STATUS, 32'hffff_ffff, 0, 1, 1));
+        accesses.push_back(access(0, REJECT_COUNT, 32'hffff_ffff, model.rejected_commands, 0, 0));
+        accesses.push_back(access(1, 12'hffc, 1, 0, 1, 1));
+        accesses.push_back(access(0, STATUS, 32'hffff_ffff, 1, 0, 1));
+        accesses.push_back(access(1, CTRL, 32'hffff_ffff, 0, 0, 0));
+        accesses.push_back(access(0, CMD_COUNT, 0, model.accepted_commands, 0, 0));
+        accesses.push_back(access(0, CTRL, 0, 1, 0, 1));
+        accesses.push_back(access(1, CTRL, 0, 0, 0, 0));
+        accesses.push_back(access(0, 12'h018, 32'hffff_ffff, 0, 1, 1));
+        accesses.push_back(access(0, NOW, 0, time_value, 0, 0));
+        accesses.push_back(access(0, CTRL, 32'hffff_ffff, 0, 0, 1));
+        apb_chain(accesses, idle, setup, $sformatf("%0d idle and %0d setup cycles", idle, setup));
+      end
+    expect_register(CMD_COUNT, model.accepted_commands, "after the access phases");
+    expect_register(REJECT_COUNT, model.rejected_commands, "after the access phases");
+    expect_register(DEP_COUNT, delivered_since_reset, "after the access phases");
+    expect_register(CTRL, 0, "after the access phases");
+    apb_write(CTRL, 1);
+    run_time(2, 2);
+    expect_counters("after the access phases");
   endtask
 
   // SEQUENCE
@@ -1714,6 +2116,11 @@ module pacer_tb;
       seed = 1;
     void'($urandom(seed));
     time_value = (test == "sweep") ? 27'h612_3456 : $urandom & TIME_MASK;
+    // The order run starts in the upper half and at least 2^20 ticks short of the wrap, so that
+    // the full-queue rounds stop just past the wrap and the slice order rounds after them book
+    // across it.
+    if (test == "order")
+      time_value = (1 << 26) + time_value % ((1 << 26) - (1 << 20));
     timebase = time_value[26:0];
 
     #25;
