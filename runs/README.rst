@@ -46,6 +46,7 @@ drc_draws_2         DRC draws        n/a        n/a     n/a        n/a        0 
 top_scan_enable_1   trial, not kept  +55.7      0       +8.0       0          0      n/a          17,873
 bench_mutants_4     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 drc_draws_3         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
+bench_mutants_5     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -134,3 +135,7 @@ draw is unchanged (``bench_mutants_4.rst``).
 ``drc_draws_3`` adds three DRC draws of the top's release layout (seeds 7 to 9) and repeats seeds
 2 and 3, whose window files had been deleted. The nine draws cover 1,463 of the 1,944 windows, with
 no marker beyond the stock blocks' rules (``drc_draws_3.rst``).
+
+``bench_mutants_5`` runs no layout. A third mutant draw (``--seed 3``) caught 83.3% of the top's
+mutants. Four more directed cases went into the top bench, and that draw then caught 90% and 80%,
+with the first two draws at 96.7% and 100% and at 90% and 85% (``bench_mutants_5.rst``).

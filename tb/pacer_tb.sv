@@ -1043,6 +1043,43 @@ module pacer_tb;
     $display("config against a pick, %0d to %0d cycles apart: %0d departed at the set_time value, %0d at the aged time",
              closest, widest, picked_first, aged_first);
     expect_counters("after config against a pick");
+
+    // config whose age op carries the leaf's own time, on every lane of two leaf words in
+    // each slice: the leaf is neither raised nor cleared, and departs once at that time
+    apb_write(CTRL, 0);
+    t = time_value;
+    freeze_time(t);
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 16; i++)
+        commands.push_back(set_time(flow_in(s, 2200 + i), sub(t, AGE_LAG)));
+    wait_commands();
+    settle();
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 16; i++)
+        commands.push_back(configure(flow_in(s, 2200 + i), 1 + i));
+    wait_commands();
+    settle();
+    dep_log.delete();
+    logging = 1;
+    apb_write(CTRL, 1);
+    settle();
+    cycles(400);
+    logging = 0;
+    for (int s = 0; s < 4; s++)
+      for (int i = 0; i < 16; i++) begin
+        flow = flow_in(s, 2200 + i);
+        picked_first = 0;
+        foreach (dep_log[k])
+          if (dep_log[k][47:34] == flow) begin
+            picked_first++;
+            if (dep_log[k][33:7] != sub(t, AGE_LAG) || dep_log[k][6:0] != 127)
+              fail($sformatf("config at the leaf's own time: flow %0d departed %012h, expected time %07h with lateness 127",
+                             flow, dep_log[k], sub(t, AGE_LAG)));
+          end
+        if (picked_first != 1)
+          fail($sformatf("config at the leaf's own time: flow %0d departed %0d times, expected once", flow, picked_first));
+      end
+    expect_counters("after config at the leaf's own time");
   endtask
 
   // R6 and both set_time clamps: departures held past half a wrap at 256 ticks a cycle.
@@ -2018,8 +2055,9 @@ module pacer_tb;
     expect_drained(20000, 0, "after the long APB reset");
     expect_counters("after the long APB reset");
 
-    // every register kind back to back, with idle cycles and with a long setup phase. now is
-    // frozen and nothing is due, so the counters hold still.
+    // every register kind back to back and with idle cycles between accesses. now is frozen
+    // and nothing is due, so the counters hold still. The setup phase is one cycle, as the
+    // protocol has it.
     freeze_time(time_value);
     expect_drained(4000, 0, "before the access phases");
     apb_write(CTRL, 0);
@@ -2027,7 +2065,7 @@ module pacer_tb;
       commands.push_back(rejected_command($urandom_range(FLOWS - 1)));
     expect_counters("before the access phases");
     for (int idle = 0; idle < 3; idle++)
-      for (int setup = 1; setup < 5; setup += 3) begin
+      begin
         accesses.delete();
         accesses.push_back(access(0, CTRL, 32'hffff_ffff, 0, 0, 1));
         accesses.push_back(access(0, STATUS, 0, 1, 0, 1));
@@ -2050,7 +2088,7 @@ module pacer_tb;
         accesses.push_back(access(0, 12'h018, 32'hffff_ffff, 0, 1, 1));
         accesses.push_back(access(0, NOW, 0, time_value, 0, 0));
         accesses.push_back(access(0, CTRL, 32'hffff_ffff, 0, 0, 1));
-        apb_chain(accesses, idle, setup, $sformatf("%0d idle and %0d setup cycles", idle, setup));
+        apb_chain(accesses, idle, 1, $sformatf("%0d idle cycles", idle));
       end
     expect_register(CMD_COUNT, model.accepted_commands, "after the access phases");
     expect_register(REJECT_COUNT, model.rejected_commands, "after the access phases");

@@ -36,6 +36,7 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
 | mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 90%, 85% | bench_mutants_4, bench newer than the release |
+| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 90%, 80% | bench_mutants_5, bench newer than the release |
 
 ## Status
 
@@ -61,8 +62,8 @@ under `rtl/`), with the outlines below.
 - After the release the reset X check was made to catch register banks whose clock gates ignore
   the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
   on the release's RTL and netlists.
-- Also after the release, the top bench gained eight directed cases and the reference model ages
-  long-idle words (runs/bench_mutants_4.rst). The new bench passes on the RTL and, in sign-off's
+- Also after the release, the top bench gained twelve directed cases and the reference model ages
+  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). The new bench passes on the RTL and, in sign-off's
   gate-level check, on the release netlists.
 
 ## Layout
@@ -91,10 +92,13 @@ specification:
   ports while `scan_en` is low. Top mutant 9 shows only in when the scrubber ages a word again,
   which the interface does not time, and no bench written from the interface can catch it
   (runs/bench_mutants_3.rst).
-- A second draw (`--seed 2`) found the top bench under the 85% bar (83.3%). Eight directed cases
-  were added to it after the release, and that draw now gives 90% and 85%, with the default draw
-  unchanged (runs/bench_mutants_4.rst). Of its six top survivors, two are equivalent, one only
-  moves a cycle that the interface leaves free, and three (1, 7 and 95) are not decided.
+- Second and third draws (`--seed 2`, `--seed 3`) found the top bench under the 85% bar (83.3%
+  each). Twelve directed cases were added to it after the release, and those draws now give 90%
+  and 85%, and 90% and 80%, with the default draw unchanged (runs/bench_mutants_4.rst and
+  runs/bench_mutants_5.rst). Of their thirteen top survivors, three are argued equivalent, one
+  differs only outside the APB protocol, four seem to change only timing that the interface
+  leaves free, with no proof, and five (1, 7 and 95 of the second draw, 9 and 108 of the third)
+  are not decided.
 - The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
   removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
   timing passes with it (+0.77 ns at SS). Two trial builds that kept the buffer met timing but
