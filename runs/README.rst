@@ -137,5 +137,5 @@ draw is unchanged (``bench_mutants_4.rst``).
 no marker beyond the stock blocks' rules (``drc_draws_3.rst``).
 
 ``bench_mutants_5`` runs no layout. A third mutant draw (``--seed 3``) caught 83.3% of the top's
-mutants. Four more directed cases went into the top bench, and that draw then caught 90% and 80%,
-with the first two draws at 96.7% and 100% and at 90% and 85% (``bench_mutants_5.rst``).
+mutants. Five more changes went into the top bench, and that draw then caught 90% and 80%, with
+the first two draws at 96.7% and 100% and at 93.3% and 85% (``bench_mutants_5.rst``).

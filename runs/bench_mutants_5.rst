@@ -11,7 +11,8 @@ mutants:
             fail all: 83.333 % (at least 85), 25 of 30 caught (0 others proved equivalent, 1 set aside)
 
 Survivors 2, 9, 17, 20 and 29 (all) and 92, 94, 105 and 108 (control) were read, and four more
-cases were written from *Pacer interface* into the top bench.
+cases were written from *Pacer interface* into the top bench. A fifth change reaches mutant 1 of
+the second draw.
 
 =====================  ===========  =====================================================  =======
 case                   run          what must hold                                         mutants
@@ -31,7 +32,17 @@ APB in a row           apb_reset    every register kind accessed back to back wi
 config at own time     sweep        a ``config`` whose ``age`` op carries the leaf's own   29
                                     time, on every lane of two leaf words in each slice,
                                     leaves the leaf as it is, and it departs once
+walk spacing           table        in the odd macros the walk against commands has a      1 (s2)
+                                    command pair every six read slots instead of four
 =====================  ===========  =====================================================  =======
+
+Mutant 1 of the second draw lets a lane's walker read a word while a command for it is three
+read slots past its own read and has not yet written. With a command pair every four read
+slots, that slot always belonged to the next pair's first command, so the walker never met the
+command there. With six slots it does, and the mutant's aged write then replaces the
+``config``::
+
+    mutant 1, table: departure at cycle 141662: flow 12044 time 4828dd9 not scheduled in the model
 
 Each case was seen to fail once in scratch copies with the stimulus or the expectation broken,
 and on the mutants it catches::
@@ -54,18 +65,18 @@ Results
 All from the same bench, each check run alone, the gate-level check on the release layout's
 netlists::
 
-    PASS  bench        14 of 14 items passed, 49 s
-    PASS  coverage     3 of 3 items passed, 62 s
-    PASS  gatesim      20 of 20 items passed, 430 s
-    PASS  mutants      2 of 2 items passed, 386 s      (default draw)
-    PASS  mutants      2 of 2 items passed, 419 s      (--seed 2)
-    PASS  mutants      2 of 2 items passed, 418 s      (--seed 3)
+    PASS  bench        14 of 14 items passed, 50 s
+    PASS  coverage     3 of 3 items passed, 67 s
+    PASS  gatesim      20 of 20 items passed, 400 s
+    PASS  mutants      2 of 2 items passed, 350 s      (default draw)
+    PASS  mutants      2 of 2 items passed, 385 s      (--seed 2)
+    PASS  mutants      2 of 2 items passed, 382 s      (--seed 3)
 
 =========================  ==================  ==================  ==================
 top, caught (all, ctrl)    release bench       bench_mutants_4     this bench
 =========================  ==================  ==================  ==================
 default draw               96.7%, 100%         96.7%, 100%         96.7%, 100%
-``--seed 2``               83.3%, 75%          90.0%, 85.0%        90.0%, 85.0%
+``--seed 2``               83.3%, 75%          90.0%, 85.0%        93.3%, 85.0%
 ``--seed 3``               not run             83.3%, 80%          90.0%, 80%
 =========================  ==================  ==================  ==================
 
@@ -90,7 +101,8 @@ Survivors of the third draw
   every command in the cycle after it arrives. It may differ when a starved macro's forced slot
   delays the take, which the starve run did not show. Not decided.
 
-The survivors of the second draw are those of bench_mutants_4. Slice benches were not changed.
+The survivors of the second draw are those of bench_mutants_4 less mutant 1. Slice benches were
+not changed.
 
 Not run
 -------

@@ -1684,9 +1684,11 @@ module pacer_tb;
 
     // scrubber against commands in every macro: each word is made stale by a clamped set_time,
     // then configured some periods later. Two of the four read slots of a period are free,
-    // so the walker gains one word a period on the commands and meets every offset. Each word
-    // is then scheduled twice with now frozen, so the second schedule must see the first's
-    // last and not the word that the scrubber aged.
+    // so the walker gains one word a period on the commands and meets every offset. In odd
+    // macros the period is six read slots, so that the slot three after a configure, where the
+    // configure has not yet written its word, is free for the walker too. Each word is then
+    // scheduled twice with now frozen, so the second schedule must see the first's last and
+    // not the word that the scrubber aged.
     lead = 4;
     for (int m = 0; m < 8; m++) begin
       apb_write(CTRL, 0);
@@ -1697,7 +1699,7 @@ module pacer_tb;
       for (int k = 0; k < 2048 + 64; k++) begin
         commands.push_back(set_time(macro_flow(m, (k + lead) % 2048), sub(current_time(), QUARTER)));
         commands.push_back(configure(macro_flow(m, k % 2048), 1 + k % 2000));
-        cycles(8);
+        cycles(m % 2 == 0 ? 8 : 12);
       end
       wait_commands();
       settle();

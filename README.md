@@ -35,7 +35,7 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 | cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | release_1_0 |
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
-| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 90%, 85% | bench_mutants_4, bench newer than the release |
+| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% | bench_mutants_5, bench newer than the release |
 | mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 90%, 80% | bench_mutants_5, bench newer than the release |
 
 ## Status
@@ -62,9 +62,9 @@ under `rtl/`), with the outlines below.
 - After the release the reset X check was made to catch register banks whose clock gates ignore
   the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
   on the release's RTL and netlists.
-- Also after the release, the top bench gained twelve directed cases and the reference model ages
-  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). The new bench passes on the RTL and, in sign-off's
-  gate-level check, on the release netlists.
+- Also after the release, the top bench gained thirteen directed cases and the reference model ages
+  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). The new bench passes on
+  the RTL and, in sign-off's gate-level check, on the release netlists.
 
 ## Layout
 
@@ -93,11 +93,11 @@ specification:
   which the interface does not time, and no bench written from the interface can catch it
   (runs/bench_mutants_3.rst).
 - Second and third draws (`--seed 2`, `--seed 3`) found the top bench under the 85% bar (83.3%
-  each). Twelve directed cases were added to it after the release, and those draws now give 90%
+  each). Thirteen directed cases were added to it after the release, and those draws now give 93.3%
   and 85%, and 90% and 80%, with the default draw unchanged (runs/bench_mutants_4.rst and
-  runs/bench_mutants_5.rst). Of their thirteen top survivors, three are argued equivalent, one
+  runs/bench_mutants_5.rst). Of their twelve top survivors, three are argued equivalent, one
   differs only outside the APB protocol, four seem to change only timing that the interface
-  leaves free, with no proof, and five (1, 7 and 95 of the second draw, 9 and 108 of the third)
+  leaves free, with no proof, and four (7 and 95 of the second draw, 9 and 108 of the third)
   are not decided.
 - The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
   removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
