@@ -109,4 +109,8 @@ Not run
 
 - Further draws, and the slice draws with the new top bench (the slice's own benches are
   unchanged).
-- A whole sign-off run or ``make signoff`` with this bench.
+- ``make signoff`` with this bench, and a whole sign-off run of the slice.
+
+A whole sign-off run of the top at commit 0e66c11, on the release layout and with this bench,
+gave ``SIGNOFF PASS pacer: 30 passed`` in 28 minutes, with the release's figures (setup
++48.6 ps, 248.38 mW).

@@ -63,8 +63,8 @@ under `rtl/`), with the outlines below.
   the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
   on the release's RTL and netlists.
 - Also after the release, the top bench gained thirteen directed cases and the reference model ages
-  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). The new bench passes on
-  the RTL and, in sign-off's gate-level check, on the release netlists.
+  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). With it, a whole sign-off
+  run of the top at commit `0e66c11` on the release layout gives `SIGNOFF PASS` (30 passed).
 
 ## Layout
 
