@@ -1207,6 +1207,72 @@ module pacer_tb;
     if (!flow_departures.exists(idle) || flow_departures[idle] != 2)
       fail("the idle flow's next schedule did not depart once");
     expect_counters("after one-macro traffic");
+    starve_chains();
+  endtask
+
+  // Schedule chains on one macro at full rate for more than 2^14 cycles, with now frozen. The
+  // forced slot keeps one command waiting in the command stage, and every chain ends at an
+  // exact time, so a command lost there leaves its flow one gap short.
+  task automatic starve_chains();
+    int unsigned t;
+    int unsigned expected[int];
+    int          count[int];
+    int          forced;
+    int          flow;
+    int          limit;
+    bit [47:0]   d;
+
+    apb_write(CTRL, 0);
+    t = time_value;
+    freeze_time(t);
+    for (int a = 0; a < 2048; a++) begin
+      flow = macro_flow(6, a);
+      expected[flow] = add(t, 4 * (1 + a % 100));
+      commands.push_back(configure(flow, 1 + a % 100));
+    end
+    for (int round = 0; round < 4; round++)
+      for (int a = 0; a < 2048; a++)
+        commands.push_back(schedule(macro_flow(6, a), 256));
+    accept_cycles.delete();
+    record = 1;
+    wait_commands();
+    record = 0;
+    forced = 0;
+    for (int i = 1; i < accept_cycles.size(); i++)
+      if (accept_cycles[i] - accept_cycles[i - 1] > 2)
+        forced++;
+    if (forced == 0)
+      fail("schedule chains: no forced slot in the one-macro traffic");
+    settle();
+
+    // release
+    dep_log.delete();
+    logging = 1;
+    apb_write(CTRL, 1);
+    run_time(1, 0);
+    limit = 0;
+    while (dep_log.size() < expected.size() && limit < 400) begin
+      cycles(64);
+      limit++;
+    end
+    settle();
+    logging = 0;
+
+    foreach (dep_log[k]) begin
+      d = dep_log[k];
+      flow = d[47:34];
+      if (!expected.exists(flow))
+        continue;
+      count[flow] = count.exists(flow) ? count[flow] + 1 : 1;
+      if (d[33:7] != expected[flow])
+        fail($sformatf("schedule chains: flow %0d departed at %07h, expected %07h", flow, d[33:7], expected[flow]));
+    end
+    foreach (expected[f])
+      if (!count.exists(f) || count[f] != 1)
+        fail($sformatf("schedule chains: flow %0d departed %0d times, expected once", f, count.exists(f) ? count[f] : 0));
+    run_time(4, 0);
+    expect_drained(4000, 0, "schedule chains");
+    expect_counters("after schedule chains");
   endtask
 
   // Slice order at the pick, an empty tree after power-up, and aging in every slice
@@ -1742,6 +1808,93 @@ module pacer_tb;
     run_time(4, 0);
     expect_drained(40000, 0, "schedule and cancel against the scrubber");
     expect_counters("after the table");
+    scrubber_visits();
+  endtask
+
+  // Scrubber visits. After a main reset with now frozen every word is fresh for 2^23 ticks.
+  // In each macro 256 words, eight addresses apart, are then set to go stale, one macro every
+  // SPACING cycles, while departures are held. No command takes a slot and every age op can be
+  // queued, so each word must be aged at its first visit, within one walk of 4,096 cycles.
+  task automatic scrubber_visits();
+    localparam int STEP = 128;
+    localparam int SPACING = 4608;
+    localparam int MARGIN = 64;           // cycles of slack for the now register and the aging read
+    int unsigned n;
+    int unsigned booked[int];
+    int          count[int];
+    int          flow;
+    int          limit;
+    int unsigned offset;
+    int unsigned earliest;
+    int unsigned latest;
+    bit [47:0]   d;
+
+    apb_write(CTRL, 0);
+    wait_commands();
+    settle();
+    n = time_value;
+    freeze_time(n);
+    @(posedge clk);
+    #0.3;
+    rst_n = 0;
+    cycles(20);
+    @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    wait_init();
+
+    for (int m = 0; m < 8; m++)
+      for (int j = 0; j < 256; j++) begin
+        flow = macro_flow(m, 8 * j + m);
+        booked[flow] = add(sub(n, AGE_THRESHOLD), m * SPACING * STEP);
+        commands.push_back(set_time(flow, booked[flow]));
+      end
+    wait_commands();
+    settle();
+
+    // stale one macro after another
+    dep_log.delete();
+    logging = 1;
+    run_time(STEP, 0);
+    cycles(7 * SPACING + 4096 + 2 * MARGIN);
+    freeze_time(time_value);
+    if (dep_log.size() != 0)
+      fail($sformatf("scrubber visits: %0d departures while CTRL was 0", dep_log.size()));
+
+    // release
+    apb_write(CTRL, 1);
+    limit = 0;
+    while (dep_log.size() < booked.size() && limit < 400) begin
+      cycles(64);
+      limit++;
+    end
+    settle();
+    logging = 0;
+
+    // aged time = now at the visit - AGE_LAG, at most one walk after the word went stale
+    earliest = '1;
+    latest = 0;
+    foreach (dep_log[k]) begin
+      d = dep_log[k];
+      flow = d[47:34];
+      if (!booked.exists(flow))
+        continue;
+      count[flow] = count.exists(flow) ? count[flow] + 1 : 1;
+      offset = sub(sub(d[33:7], booked[flow]), AGE_LAG);
+      earliest = offset < earliest ? offset : earliest;
+      latest = offset > latest ? offset : latest;
+      if (offset == 0 || offset > STEP * (4096 + MARGIN))
+        fail($sformatf("scrubber visits: flow %0d of macro %0d departed at %07h, booked %07h, aged %0d cycles after it went stale, expected 1 to %0d",
+                       flow, (flow >> 2) & 7, d[33:7], booked[flow], int'(offset) / STEP, 4096 + MARGIN));
+    end
+    $display("scrubber visits: %0d words aged %0d to %0d cycles after they went stale", count.size(),
+             earliest / STEP, latest / STEP);
+    foreach (booked[f])
+      if (!count.exists(f) || count[f] != 1)
+        fail($sformatf("scrubber visits: flow %0d departed %0d times, expected once", f, count.exists(f) ? count[f] : 0));
+    run_time(4, 0);
+    expect_drained(4000, 0, "scrubber visits");
+    expect_counters("after scrubber visits");
   endtask
 
   // traffic for the reset runs
