@@ -104,7 +104,7 @@ wire length had moved within the record's 2%.
 
 ``release_1_0`` is release 1.0: ``make signoff``, the own checks and their cases, the hand-off
 views and their check, and sign-off's release runs of both levels, from a fresh clone at commit
-d466c13 (tag ``v1.0``), with CI in another clone of that commit (``release_1_0.rst``). Its layouts
+d466c13, with CI in another clone of that commit (``release_1_0.rst``). Its layouts
 equal those of ``clean_signoff_1`` byte for byte, and its slack row is the top's.
 
 ``reset_x_gate_1`` runs no layout. The reset X check passed on RTL whose reset register banks'

@@ -1,7 +1,7 @@
 release_1_0: release run from a fresh clone
 ===========================================
 
-Release 1.0 is commit d466c13, tagged ``v1.0``. We cloned it into an empty folder with an empty
+Release 1.0 is commit d466c13. We cloned it into an empty folder with an empty
 build folder and ran, one after the other:
 
 ========================================================================  ======  ===========

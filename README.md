@@ -40,7 +40,7 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 
 ## Status
 
-**Release 1.0** is commit `d466c13`, tagged `v1.0`. Its release run (runs/release_1_0.rst)
+**Release 1.0** is commit `d466c13`. Its release run (runs/release_1_0.rst)
 rebuilt both levels from a fresh clone with an empty build folder, and every figure in the table
 above comes from that run unless its row names another. The RTL is frozen at commit `252ad38` (the last change
 under `rtl/`), with the outlines below.
