@@ -13,6 +13,7 @@ parser.add_argument("--reset-cycles", type=int, default=4)
 parser.add_argument("--const", action="append", default=[], help="NAME=LEVEL")
 parser.add_argument("--ignore-cell", action="append", default=[])
 parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
+parser.add_argument("--golden-netlist", help="a netlist in in/ as the golden, in place of in/ref.v")
 parser.add_argument("--budget", type=int, required=True)
 parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args()
@@ -27,22 +28,32 @@ def levels(pairs):
 
 
 # INPUTS
-inputs = ["in/ref.v", "in/ref.v.boxes", "in/net.v", "in/stages"] + args.lib
+# A netlist golden holds library cells and boxes from the Liberty files, so it needs no boxes file
+# and no hints from synthesis.
+if args.golden_netlist:
+    inputs = [args.golden_netlist, "in/net.v"] + args.lib
+else:
+    inputs = ["in/ref.v", "in/ref.v.boxes", "in/net.v", "in/stages"] + args.lib
 missing = [path for path in inputs if not os.path.exists(path)]
 if missing:
     sys.exit("job.py: missing input " + " ".join(missing))
 
 # JOB
-lines = [
-    "input_paths:",
-    "  - ['in/ref.v', 'in/ref.v.boxes']",
-    "  - ['in/net.v', 'in/ref.v.boxes']",
+if args.golden_netlist:
+    lines = [f"input_paths: ['{args.golden_netlist}', 'in/net.v']"]
+else:
+    lines = [
+        "input_paths:",
+        "  - ['in/ref.v', 'in/ref.v.boxes']",
+        "  - ['in/net.v', 'in/ref.v.boxes']",
+    ]
+lines += [
     f"verilog_design1_top: '{args.top}'",
     f"verilog_design2_top: '{args.top}'",
     f"liberty_files: {quoted(args.lib)}",
     "mode: replace",
     f"golden_x: {args.golden_x}",
-    "coarse_cells: true",
+    f"coarse_cells: {'false' if args.golden_netlist else 'true'}",
     f"clock: {quoted(args.clock)}",
 ]
 # Several clocks need the control rule off, so glitches and crossings between them go unchecked.
@@ -55,8 +66,9 @@ if args.const:
     lines.append(f"constants: {levels(args.const)}")
 if args.ignore_cell:
     lines.append(f"ignored_cells: {quoted(args.ignore_cell)}")
+if not args.golden_netlist:
+    lines.append("hints: ['in/stages']")
 lines += [
-    "hints: ['in/stages']",
     f"threads: {args.threads}",
     f"budget_wall_s: {args.budget}",
     "report_json: 'report.json'",
