@@ -181,6 +181,11 @@ clean-slice:
 # The top's flow stands in its own include, beside the slice's views that it reads.
 -include flow/pacer/pacer.mk
 
+# RELEASE 1.1
+# The ECO of release 1.1 on the top's routed database, with its patches in eco/.
+-include flow/pacer/eco1.mk
+include tools/eco.mk
+
 # HAND-OFF
 -include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
@@ -192,8 +197,8 @@ synth-top: $(TOP_BUILD)/synth.v
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
 # its constraint and tap checks on that placement, and the top held to its floorplan.
-CI_STEPS ?= function-slice function-top range-2048 ci-place equiv-slice place-top early-top check-top
-.PHONY: ci function-slice function-top early-top
+CI_STEPS ?= function-slice function-top function-eco1 range-2048 ci-place equiv-slice place-top early-top check-top
+.PHONY: ci function-slice function-top function-eco1 early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -203,6 +208,10 @@ function-slice:
 
 function-top:
 	signoff run signoff/pacer.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/top_function
+
+# Release 1.1's patched RTL against its bench, with the aging runs
+function-eco1: eco1-src
+	signoff run signoff/pacer_eco1.toml --only lock,design,bench --out $(BUILD)/ci/eco1_function
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
@@ -223,13 +232,22 @@ range-2048:
 	@grep -B1 -x "BENCH PASS" $(RANGE)/run.log && ! grep -q "BENCH FAIL" $(RANGE)/run.log
 
 # SIGN-OFF
-# Every level from the RTL to GDS, the slice first since the top reads its views, then the
-# sign-off command on each level and the project's own checks. Outside CI.
-.PHONY: signoff signoff-slice signoff-top
-signoff: signoff-slice signoff-top checks
+# Every level from the RTL to GDS, the slice first since the top reads its views, then release
+# 1.0's top, the ECO of release 1.1 on it, the sign-off command on each and the project's own
+# checks on both tops. Outside CI.
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1
+signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1
 
 signoff-slice: final-slice views-slice
 	signoff run signoff/pacer_slice.toml --out $(BUILD)/signoff/pacer_slice
 
 signoff-top: signoff-slice final-top
 	signoff run signoff/pacer.toml --out $(BUILD)/signoff/pacer
+
+signoff-eco1: signoff-top eco
+	signoff run signoff/pacer_eco1.toml --out $(BUILD)/signoff/pacer_eco1
+
+# The own checks again, on the ECO's layout, netlist and patched RTL
+checks-eco1: eco1-src
+	$(MAKE) --no-print-directory checks CHECKS=$(BUILD)/checks_eco1 TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco1 \
+		TARGETS_TOP_DEF=$(ECO1)/final.def TOP_DESIGN=$(patsubst $(PROJECT)/%,%,$(ECO1_SRC))/design.json
