@@ -130,7 +130,10 @@ foreach entry [patch_entries $patch remove] {
 # ADDED CELLS
 set added {}
 foreach entry [patch_entries $patch add] {
+  # The database keeps the brackets of flattened names escaped, as the netlist reader wrote
+  # them, and a new name must follow suit or later readers of the DEF take it for a bus bit.
   set name [lindex $entry 0]
+  if {![string match {*\\*} $name]} { set name [string map {[ \\[ ] \\]} $name] }
   set master [$db findMaster [lindex $entry 1]]
   if {$master eq "NULL"} { error "eco_apply.tcl: no master [lindex $entry 1] for $name" }
   if {[$block findInst $name] ne "NULL"} { error "eco_apply.tcl: instance $name exists already" }
