@@ -219,3 +219,116 @@ left.
        ``now - AGE_THRESHOLD`` and no later than ``now + QUARTER``.
      - top bench ``+test=hold`` and ``+test=sweep``: ``set_time`` at both
        clamps (``bench_mutants_1``, ``clean_signoff_1``)
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's pick blocking and the scrubber's ``age``
+arbitration, as an ECO of release 1.0's routed top, so that departures keep
+their rate through the scrubber's aging round. The change's text was worked
+through against the released design before the work began (E1 to E4). The
+change itself was then worked through by a reviewer with no part in it, given
+the requirements, the specification, the interface and the RTL change, with
+the cases listed in *Pacer specification*, Successor select and Aging round
+(C1 and C2), and once more after the check was registered and the claim added
+(C3). The pick of a flow whose ``age`` is queued, issuing in the pick
+cycle or in flight, a ``config``'s ``age`` pushed before, in and after the pick
+cycle, a main reset in mid-round, the in-flight table and the removal of the
+``config`` block and of the delete register's refusal held in the reviewer's
+own simulations. The forced slot of a starved macro was worked by reading only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The stall was first estimated at one ``age`` per cycle. An ``age`` can
+       be offered only in a read slot, so a round of 16,384 ages lasts at
+       least 32,768 cycles, and whether a slice opens at all depends on how
+       the walkers' addresses fall on the slices.
+     - serious
+     - The round's figures are derived in *Pacer specification*, Aging
+       round, and measured on release 1.0 before any change.
+     - top bench ``+test=aging`` on release 1.0 and 1.1 (``aging_1``)
+   * - E2
+     - At 256 ticks a cycle the scrubber has no idle time. With picks running,
+       each pick's delete refuses its slice's ``age``, the lowest trying lane
+       always wins, and losing about 6% of the slots stretches the last
+       macro's walk to 2^24 ticks.
+     - serious
+     - Release 1.1 drops the delete register's refusal and takes the lanes
+       in turn, so every lane keeps one grant in eight read slots. The
+       derivation is in *Pacer specification*, Aging round.
+     - top bench ``+test=aging_fast`` at 256 ticks a cycle with picks at
+       full rate (``aging_1``)
+   * - E3
+     - A block check taken one cycle early from the queue's state misses a
+       ``config``'s ``age`` pushed into an empty queue in the cycle before the
+       pick. The ``age`` issues in the pick cycle, raises the leaf, the
+       ``clear_if`` misses and the flow departs again with lateness 127.
+     - serious
+     - The check is made one cycle ahead on the successor index that the top
+       registers next, against every ``age`` that can be in flight or at the
+       head in the pick cycle: those in flight, the head, the entry behind
+       it, a pushed op and the scrubber's offer.
+     - top bench ``+test=sweep``: a ``config`` of the due flow at every
+       offset around its pick, with ``now`` frozen and slow, with the queue
+       kept busy and with an earlier flow picked first, and the scoreboard
+       fails on a second departure (``aging_1``). The bench cannot see when
+       an ``age`` issues, so the case rests on the sweep's offsets
+   * - E4
+     - The first and last ``age`` of a round are not seen at the ports, and
+       commands to random flows refresh about 40% of the words before the
+       walker reaches them, so a window timed on ages cannot be measured.
+     - serious
+     - The aging run takes its window from the cycle at which the idle words
+       cross ``AGE_THRESHOLD``, known from the sweep, and the derived round
+       length, judges gaps against the model's due flows, and sends its
+       commands to a small hot set.
+     - top bench ``+test=aging`` on both releases (``aging_1``)
+   * - C1
+     - Commands at full rate all on one slice keep its queue full, so every
+       ``age`` for that slice is refused for room. The lanes then all wait on
+       words of that slice and the port grants almost nothing (21 grants in
+       420,000 cycles at 256 ticks a cycle). Idle words fall past half a
+       wrap, and a ``schedule`` of such a flow departed 67,425 cycles late.
+       Release 1.0 has the same fault.
+     - serious
+     - An ``age`` refused for room (twice, after C3) gives its lane a claim
+       on the port, and ``cmd_ready`` is held low while the claim stands, at
+       most 32 cycles.
+     - top bench ``+test=aging_fast``: every command on one slice at full
+       rate for over half a wrap at 256 ticks a cycle, then a ``schedule`` of
+       an idle flow in every macro must depart at once; it fails with the
+       claim cut out (``aging_1``)
+   * - C2
+     - The gap bound first stated (21 cycles) assumed one ``age`` per due
+       flow. Eight late leaves on one address of the eight macros, aged in
+       turn, raise one successor after the other while the next one's
+       ``age`` is in flight, and 42 cycles passed without a departure.
+     - minor
+     - The bound is restated for the case without late leaves (11 cycles),
+       and the blocking of a slice whose leaves are more than
+       ``AGE_THRESHOLD`` late is described in *Pacer specification*, Aging
+       round, as a limit of the rule.
+     - top bench ``+test=aging`` checks the 11-cycle bound (9 measured,
+       ``aging_1``); the late-leaf case is not in the bench
+   * - C3
+     - The first claim came on every refusal. A queue that holds four ops
+       behind the commands in flight refuses now and then under spread
+       traffic, and at 256 ticks a cycle, where rounds never stop, commands
+       fell to 2.006 cycles each (2.03 with almost half of them on one
+       slice), against the 2.0 of the requirements.
+     - minor
+     - A lane claims the port only after its second refusal in a row. With
+       that, 2.002 cycles per command were measured with spread traffic, and
+       words were aged within 0.6 x 2^24 ticks of crossing with every command
+       on one slice.
+     - top bench ``+test=aging`` and ``+test=workload`` (2.0 cycles per
+       command, ``aging_1``); the rate at 256 ticks a cycle is not measured
+       by the bench

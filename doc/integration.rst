@@ -298,3 +298,18 @@ Estimates
 - The power of the SRAMs, and so the drop, rests on the same views and on
   the 3 mW per active SRAM of the specification.
 - The GDS has no layout inside the SRAMs, which are the kit's abstracts.
+
+Release 1.1
+-----------
+
+Release 1.1 changes the top's logic as an ECO of release 1.0's routed top, to keep departures at
+their rate through the scrubber's aging round (*Pacer specification*, Aging round). It is not
+released yet, and the views above are release 1.0's. For the integrator:
+
+- Unchanged: the module name, the ports, their pins, their order and the outline, so the LEF, the
+  pin list, the floorplan and the SDC of each mode stay as they are. The slices are not touched.
+- Changed: the top's netlist (about 5,200 cells added and 1,400 removed, 464 new scan flops on
+  the two ``clk`` chains, whose lengths change) and therefore its Liberty views, SPEF and GDS.
+- At the ports, ``cmd_ready`` may be held low for up to 32 cycles while a scrubber ``age`` op
+  waits for a full slice queue (*Pacer interface*, Throughput and latency), and departures keep
+  their rate through aging rounds.

@@ -231,15 +231,27 @@ and the departure queue has room for it. The pick pushes the departure into
 the queue and sends ``clear_if(index, time)`` to that slice ahead of any
 command ops queued for it.
 
-A slice is blocked from picks:
+A slice is blocked from picks from a pick until the ``op_done`` of that
+pick's ``clear_if``. The second rule differs between the releases:
 
-- from a pick until the ``op_done`` of that pick's ``clear_if``,
-- from the moment an ``age`` op for it is queued until that op's ``op_done``.
+- Release 1.0: a slice is also blocked from the moment an ``age`` op for it is
+  queued until that op's ``op_done``, and no ``age`` op is queued for a slice
+  between a pick from that slice and the dispatch of the pick's ``clear_if``.
+- Release 1.1: a pick is also blocked while the flow of that slice's successor
+  has an ``age`` op issuing to the slice in the pick cycle, or issued and not
+  yet at its ``op_done``. An ``age`` op that is only queued does not block, and
+  may be queued behind a pick's ``clear_if``.
 
-An ``age`` op is not queued for a slice between a pick from that slice and
-the dispatch of the pick's ``clear_if``. These rules keep a flow from departing
-twice on one leaf time, and they are invisible at the ports except through
-the departure rate.
+These rules keep a flow from departing twice on one leaf time, and they are
+invisible at the ports except through the departure rate. In release 1.1, while
+no due flow is more than ``AGE_THRESHOLD`` behind ``now`` and no ``config`` of a
+due flow is in flight, ``age`` ops never block a pick: with flows due in every
+slice departures keep one per five cycles, and with a flow due and picks
+allowed no more than 11 cycles pass without a departure. Due flows that are
+more than ``AGE_THRESHOLD`` late, after departures were held back that long,
+can leave their slice blocked until the next scrubber round has passed them,
+at most one round. In release 1.0 departures fall far below one per five cycles
+while the scrubber ages the idle words (see Scrubber).
 
 The departure queue holds 8 entries, first in first out. ``dep_valid`` is high
 while it is not empty, and the head leaves on an edge with ``dep_valid`` and
@@ -251,7 +263,10 @@ Throughput and latency
 
 ``cmd_ready`` is high only when init is done, the main domain is out of reset
 and every slice queue has room for every command in flight plus one. It may
-be low in the cycle after an accepted command. The top sustains one command
+be low in the cycle after an accepted command. In release 1.1 it is also held
+low for up to 32 cycles after the scrubber's ``age`` op for a slice was
+refused twice because that slice's queue was full, until the ``age`` op is
+queued. The top sustains one command
 every two cycles and, over four slices, one departure every five cycles, both
 at once. The top bench reports ``FIGURE cycles_per_command`` (at most 2.0) and
 ``FIGURE cycles_per_departure`` (at most 5.0) in the steady state of its
@@ -267,11 +282,35 @@ departures are held back. It visits every flow-table word in turn, in slots
 that commands leave free, and passes over a word while a command for that
 flow is in flight. When ``now - last``, read as a signed 27-bit number, is
 greater than ``AGE_THRESHOLD``, it writes ``last`` := ``now`` - ``AGE_LAG``
-and sends ``age(f, now - AGE_LAG)``. A word whose ``age`` op cannot be queued
-is left as it is and visited again. A flow-table macro visits each word at
-least once every 4,096 cycles when commands leave it free slots, and at least
-once every 2^25 cycles when they use every slot (one command slot is taken
-after 2^14 cycles without a free one, and the command waits one slot).
+and sends ``age(f, now - AGE_LAG)``, whether or not the leaf holds a time. A
+word whose ``age`` op cannot be queued is left as it is and visited again. The
+eight flow-table macros share one path for ``age`` ops, which takes at most one
+every two cycles.
+
+A macro visits each word at least once every 4,096 cycles when commands leave
+it free slots and no word is aged, and at least once every 2^25 cycles when
+they use every slot (one command slot is taken after 2^14 cycles without a
+free one, and the command waits one slot). Aged words slow the walk:
+
+- Words that no command touches are aged together, about once every
+  ``AGE_LAG`` (33.5 ms at the NIC's 0.3125 ticks a cycle), in a round of
+  16,384 ``age`` ops that lasts at least 32,768 cycles.
+- Release 1.1 takes the macros in turn, so each macro walks its 2,048 words in
+  about 32,768 cycles during a round. At 256 ticks a cycle, where rounds
+  follow each other without a gap, every word is aged at most 2^23 ticks after
+  ``now - last`` passes ``AGE_THRESHOLD`` while commands are spread over the
+  slices. An ``age`` op refused twice because its slice queue is full holds
+  ``cmd_ready`` low until it is queued, so the scrubber keeps going however
+  the commands fall on the slices. With every command on one slice, words
+  were aged up to 0.6 x 2^24 ticks after crossing (finding C3 of *Pacer
+  design review*), within the walk bound. A macro that commands starve of
+  read slots keeps the slower walk of its forced slots.
+- Release 1.0 serves the lowest macro first, so the last macro's walk takes
+  the whole round, about 37,000 cycles. At 256 ticks a cycle with departures
+  at the four slices' full rate its words are aged close to 2^24 ticks after
+  they pass ``AGE_THRESHOLD``. When commands at full rate all go to one
+  slice, that slice's queue refuses every ``age`` for it and the scrubber
+  all but stops, so idle words can fall behind by more than half a wrap.
 
 A visible effect of aging is that a due flow can depart with a later time
 than its command gave it, with lateness 127. A ``schedule`` after aging gives

@@ -149,6 +149,35 @@ and the walker stays on it. A macro that has had no free read slot for 2^14
 cycles gives the next command slot to its scrubber, which can only happen when
 all traffic goes to that one macro.
 
+Each macro has its own walker (a lane), and the lanes share one ``age`` port
+into the slice queues. A lane offers an ``age`` op two cycles after the read
+of an aged word, so offers come only in read slots, at most one age every two
+cycles. The port refuses an offer when the slice queue lacks room for it and
+for every command in flight, or when a command op enters the same queue in
+that cycle (command ops are pushed in write slots, so this never happens in
+practice). A refused lane replays its word and offers it again two read slots
+later. A granted lane's next aged word waits one read slot more, for the
+pending write. The releases differ in the choice between lanes:
+
+- Release 1.0 grants the lowest trying lane, and also refuses an ``age`` to a
+  slice while its delete register holds a pick's ``clear_if``.
+- Release 1.1 takes the lanes in turn. A pointer names the lane that comes
+  first, and after each grant it moves to the lane after the granted one. The
+  delete register no longer refuses an ``age``, because it goes ahead of every
+  queued op anyway (see Successor select).
+- In release 1.0 a slice queue that commands keep full refuses every
+  ``age`` for its slice. With every command on one slice at full rate the
+  port then grants almost nothing, because the lanes wait on words of that
+  slice, and idle words fall past half a wrap. Release 1.1 gives a lane
+  whose ``age`` was refused twice in a row a claim on the port. While the
+  claim stands, ``cmd_ready`` is held low and the lane wins the port whenever
+  it tries. A single refusal makes no claim, because a queue that holds a few
+  ops behind the commands in flight refuses now and then under normal traffic,
+  and a claim each time cost about 0.2% of the command rate during rounds. The slice drains one op every two cycles, so the lane's next try,
+  two or three read slots later, finds room. The claim ends with the grant,
+  or after 31 cycles if the lane has left the word (a command for it came
+  in).
+
 After a main reset the init sweep writes every word to ``{0, now - AGE_LAG}``.
 It uses every cycle of every macro, since no command reads during the sweep,
 and takes 2,048 cycles.
@@ -175,17 +204,50 @@ and enters ``clear_if`` at the head of that slice's queue. The four-way
 compare is one of the top's known timing risks, and the successor select
 sits under slices 1 and 2 to keep the four ``succ_*`` buses short.
 
-A slice is blocked from picks in two cases:
+The top counts ops in flight per slice and keeps the slice blocked from a
+pick until the ``op_done`` of that pick's own ``clear_if``. Until then the
+successor registers can still show the departed flow, and an earlier op's
+``op_done`` must not unblock it. Both releases do this.
 
-- The top counts ops in flight per slice and keeps the slice blocked from a
-  pick until the ``op_done`` of that pick's own ``clear_if``. Until then the
-  successor registers can still show the departed flow, and an earlier op's
-  ``op_done`` must not unblock it.
-- From the moment an ``age`` op is queued for the slice until its
-  ``op_done`` the slice is also blocked, and no ``age`` op is queued between a
-  pick and the dispatch of its ``clear_if``. An ``age`` that lands between a pick
-  and its ``clear_if`` would change the stored time, the ``clear_if`` would
-  then miss, and the flow would depart twice.
+The second case guards ``age`` ops. An ``age`` that reaches the picked flow's
+leaf between the pick and its ``clear_if`` raises the stored time, the
+``clear_if`` then misses, and the flow departs a second time. The releases
+guard this differently:
+
+- Release 1.0 blocks the whole slice from the moment an ``age`` op is queued
+  for it until that op's ``op_done``, and while a ``config`` for one of its
+  flows is between S4 and S7, and queues no ``age`` op between a pick and the
+  dispatch of its ``clear_if``. During an aging round every slice receives an
+  ``age`` about every eight cycles, each blocks it for at least eleven, and
+  picks nearly stop for the whole round.
+- Release 1.1 blocks a pick only while the flow of the slice's successor has
+  an ``age`` op that can issue to the slice in the pick cycle (it is at the
+  head of the queue, with no ``clear_if`` waiting) or has issued and not yet
+  reached its ``op_done``. The pick's ``clear_if`` enters the delete
+  register, which goes ahead of every queued op, so an ``age`` still queued
+  at the pick reaches the slice after it, finds the leaf empty and does
+  nothing. An ``age`` changes only its own leaf, so one for another flow
+  cannot make the ``clear_if`` miss.
+
+In release 1.1 each slice queue keeps a table of the ops in flight, eight
+entries filled at dispatch and freed in ``op_done`` order, holding the index of
+each ``age`` among them. At most 7 ops are in flight at the bound latency of 13
+cycles, one every two cycles.
+
+The pick is one of the top's known timing risks, so the check is registered
+and the pick reads one flop per slice, as it read the barrier in release 1.0.
+It is therefore made one cycle ahead, on ``succ_flow``, which the top
+registers as the next cycle's successor index. An ``age`` that can issue or be
+in flight in the pick cycle is, one cycle earlier, in flight, at the head of
+the queue, in the entry behind the head (when the head leaves), pushed into
+the queue (when it was empty or its last entry leaves), or offered by the
+scrubber in that cycle. The check compares the index with all of these, so it
+covers a ``config``'s ``age`` pushed into an empty queue in the cycle before
+the pick, which issues in the pick cycle. A check made from the queue's state
+alone, without the push and the offer, would miss that ``age``, and it could
+raise the leaf under the pick. The check blocks more than needed (an ``age``
+behind the head, an offer that is refused, an entry freed in that cycle), at
+most for a few cycles of one flow.
 
 APB
 ~~~
@@ -233,16 +295,86 @@ walk period        < 2^24      ticks between visits of one word, keeps due leave
   leaf itself fell behind unseen. The ``age`` op that ``config`` sends
   refreshes the leaf as well.
 - The walk of one macro is 2,048 words on one read slot every two cycles, so
-  4,096 cycles when commands leave free slots. At the largest timebase step
-  of 256 ticks a cycle that is 2^20 ticks. When a macro is starved, one
-  forced slot per 2^14 cycles gives a walk of 2^25 cycles. At the NIC's real
-  rate of 0.3125 ticks a cycle that is about 1.05 x 10^7 ticks (2^23.3), still
-  under 2^24. The forced slot costs a command one slot in 2^14 cycles.
+  4,096 cycles when commands leave free slots and none of its words is aged.
+  At the largest timebase step of 256 ticks a cycle that is 2^20 ticks. When
+  a macro is starved, one forced slot per 2^14 cycles gives a walk of 2^25
+  cycles. At the NIC's real rate of 0.3125 ticks a cycle that is about
+  1.05 x 10^7 ticks (2^23.3), still under 2^24. The forced slot costs a
+  command one slot in 2^14 cycles. Aged words slow the walk, because each one
+  waits for the ``age`` port (see Aging round below).
 - With ``S`` = 8 the gap is (length x code) / 256 ticks, so code c paces a
   flow at 512/c Gbit/s, from 512 Gbit/s at code 1 to 125 Mbit/s at code 4095,
   with steps of 1% or finer at 5.12 Gbit/s and below. The product is 28 bits and the
   shifted gap at most 2^20 ticks (4.2 ms), far inside ``QUARTER``. The
   fraction of a tick is dropped on every packet.
+
+Aging round
+-----------
+
+The init sweep writes every word with ``last`` = ``now - AGE_LAG``, and every
+aged word gets the same lag again, so words that no command touches cross
+``AGE_THRESHOLD`` within one sweep of each other and are all aged in one
+round, whether or not their leaves hold a time. With a few hot flows that is
+16,384 ages, at most one per read slot.
+
+- A round lasts at least 32,768 cycles in both releases. The bench's aging
+  run measures departures over that window, from the cycle at which the idle
+  words cross ``AGE_THRESHOLD``. The cycle is known at the ports, since the
+  sweep ends 2,048 cycles after the reset and each word then lies
+  ``AGE_LAG`` behind the ``now`` of its sweep write.
+- In release 1.0 the lowest trying lane wins, and a granted lane offers its
+  next aged word only three read slots later, so lanes 0 to 2 fill the port
+  and the last lane ages its words only after the lanes below it are done.
+  The round then lasts about 37,000 cycles, and the last macro's walk lasts
+  the whole round. Picks refuse the ``age`` of their slice while the delete
+  register is full, which stretches it further.
+- In release 1.1 every lane has an aged word at every visit during the round
+  and offers it at least every third read slot. The port takes one age per
+  read slot, and the pointer passes each granted lane, so every lane receives
+  about one grant in eight and walks its 2,048 words in about 32,768 cycles,
+  the whole round. Picks refuse no age.
+
+At the largest timebase step, 256 ticks a cycle, ``AGE_LAG`` passes in 32,768
+cycles, so a word aged in one round crosses the threshold again as the round
+ends, and the scrubber has no idle time. In release 1.1 each lane then keeps
+its share of one grant in eight read slots, each word is visited every 32,768
+cycles (2^23 ticks), and a word is aged at most 2^23 ticks after it crosses
+``AGE_THRESHOLD``, half the walk bound of Thresholds. Picks do not change
+this, since they refuse no age, and a room refusal costs the lane only its
+claim's wait. In release 1.0 the last lane receives only the read slots that
+the seven lanes below it leave, one in eight with none lost, so any refused
+slot lengthens its walk, and with picks at the four slices' full rate its
+words are aged close to 2^24 ticks after they cross.
+
+Departures during a round:
+
+- In release 1.0 each slice receives an ``age`` about every eight cycles and
+  is blocked for at least eleven cycles by each one, so it is blocked through
+  most of the round, and departures fall far below one per five cycles.
+- In release 1.1 an ``age`` blocks only the successor's own flow. A due flow
+  has an ``age`` only when a ``config`` for it is in flight or its word is
+  aged, and a word is aged only when its ``last`` lies more than
+  ``AGE_THRESHOLD`` behind ``now``. For a flow that was scheduled and not
+  configured since, the leaf time equals ``last``, so the leaf would then be
+  more than ``AGE_THRESHOLD`` late. While no due flow is that late and no
+  ``config`` of a due flow is in flight, a slice is blocked only by its own
+  picks, and with due flows in every slice departures keep one per three
+  cycles.
+- In that case the longest run of cycles without a departure, while a flow
+  is due and picks are allowed, is L + 2 = 11 cycles, with L = 9 the slice's
+  op latency. A pick's ``clear_if`` waits at most one cycle for ``op_ready``,
+  the barrier ends in the cycle after its ``op_done``, and the next pick from
+  that slice comes 12 cycles after the one before. A departure leaves the
+  queue one cycle after its pick.
+- Leaves more than ``AGE_THRESHOLD`` late arise only when departures are
+  held back for that long. The scrubber raises them round by round, so their
+  times follow the walk order, and the next round's ages reach them in that
+  same order. Each ``age`` then blocks the successor that it raises, and the
+  next successor's ``age`` is often already in flight, so the slice can stay
+  blocked until the walk has passed all its late leaves, at most one round.
+  With eight such leaves on one address of the eight macros, 42 cycles
+  passed without a departure (finding C2 of *Pacer design review*). Release
+  1.0 blocks every slice through the round, late leaves or not.
 
 Clocks and resets
 -----------------

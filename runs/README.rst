@@ -47,6 +47,9 @@ top_scan_enable_1   trial, not kept  +55.7      0       +8.0       0          0 
 bench_mutants_4     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 drc_draws_3         DRC draws        n/a        n/a     n/a        n/a        0      n/a          n/a
 bench_mutants_5     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+bench_mutants_6     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+aging_1             bench, 1.0/1.1   n/a        n/a     n/a        n/a        n/a    n/a          n/a
+eco1_round_1        ECO, final GDS   +27.1      0       +9.3       n/a        n/a    n/a          22,039
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -139,3 +142,8 @@ no marker beyond the stock blocks' rules (``drc_draws_3.rst``).
 ``bench_mutants_5`` runs no layout. A third mutant draw (``--seed 3``) caught 83.3% of the top's
 mutants. Five more changes went into the top bench, and that draw then caught 90% and 80%, with
 the first two draws at 96.7% and 100% and at 93.3% and 85% (``bench_mutants_5.rst``).
+
+``aging_1`` measures departures through the scrubber's aging round on release 1.0 and on release
+1.1's patched RTL, and ``eco1_round_1`` is the ECO of release 1.1 on release 1.0's routed top.
+Its slack and hold are the flow's own timer on the extracted ECO layout, not sign-off's, and its
+DRC column is empty because no DRC deck ran on it.

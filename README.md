@@ -38,7 +38,41 @@ typical-only SRAM views, so slack and power figures that include SRAMs are estim
 | mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% | bench_mutants_5, bench newer than the release |
 | mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 90%, 80% | bench_mutants_5, bench newer than the release |
 
-## Status
+## Release 1.1 (in progress, not released)
+
+Release 1.0 stalls departures once every round of the scrubber, in which every idle flow-table
+word is aged (about 41 us every 33.5 ms at the NIC's rate): an `age` op blocks picks from its whole
+slice, and each slice gets one every eight cycles. Release 1.1 changes the top alone, as an ECO of
+release 1.0's routed database. A pick is blocked only while an `age` for the successor's own flow
+issues or is in flight, the scrubber's macros take turns at the age port, a pick no longer refuses
+an age, and an age refused twice for room holds commands off until it is queued. The RTL and bench
+change stand as patches in `eco/`, and `make` applies them to a copy of the released sources. The
+design review of the change is in `doc/design_review.rst` (E1 to E4, C1 to C3); C1 found that
+release 1.0's scrubber all but stops when every command goes to one slice.
+
+| aging figure (top bench, runs/aging_1.rst) | limit | release 1.0 | release 1.1 |
+| --- | --- | --- | --- |
+| cycles per departure through a round | <= 5.0 | 9.849 (miss) | 3.087 |
+| longest run without a departure, flow due | <= 11 cycles | 111 (miss) | 9 |
+| held leaf behind `now` at release, 256 ticks a cycle | <= 2^24 + 2^23 ticks | 1.565 x 2^24 (miss) | 1.023 x 2^24 |
+| idle words after every command on one slice | depart at once | not aged (miss, seen with the 1.1 claim cut out) | pass |
+| commands (workload run) | 2.0 cycles | 2.000 | 2.000 |
+| departures with commands (workload run) | 5.0 cycles | 3.78 | 3.00 |
+
+Status of release 1.1 at the commit of this README:
+
+- The ECO stage runs from release 1.0's routed top to a final DEF and GDS (runs/eco1_round_1.rst):
+  5,243 cells added, 1,394 removed, no release cell moved, ports and outline unchanged. The
+  flow's own timer gives func setup +27.1 ps at SS and hold +9.3 ps at FF on it.
+- The patched netlist is proved equal to the resynthesized RTL, and sign-off's own checks passed
+  on the ECO layout for lock, size, structure, crossings, placement and equivalence in a partial
+  run. Its timing, frozen and layout checks, DRC, LVS, gate-level simulation, coverage, mutants,
+  `make signoff` from a clean checkout, `make checks-eco1`, the hand-off views of 1.1 and the
+  release run were **not run**. Release 1.1 is **not signed off** and is not released.
+- The pick's slack fell from +38.5 to +27.1 ps by the flow's timer. The patch copies the pick
+  logic whole, since it is reached through the four `blocked` nets, and is larger than needed.
+
+## Status of release 1.0
 
 **Release 1.0** is commit `d466c13`. Its release run (runs/release_1_0.rst)
 rebuilt both levels from a fresh clone with an empty build folder, and every figure in the table
@@ -83,22 +117,26 @@ integrator.
 Nothing in `signoff/pending`. These weaknesses were seen in testing and break no target of the
 specification:
 
-- During a burst of scrubber `age` ops, which block picks from their slice until done, a
-  one-slice flood took over 20,000 cycles to drain its due flows, so the top bench's flood run
-  allows it 60,000.
+- Release 1.0 stalls departures through every aging round of the scrubber (9.85 cycles per
+  departure and gaps of 111 cycles in the aging run, runs/aging_1.rst), and its scrubber all but
+  stops when every command at full rate goes to one slice (finding C1). These are misses against
+  release 1.0; release 1.1 fixes them and is not yet signed off (above).
+- In release 1.1, a slice whose due leaves are more than `AGE_THRESHOLD` late (after departures
+  were held that long) can stay blocked while the next round's ages pass its leaves, at most one
+  round (finding C2 and *Pacer specification*, Aging round). The bench does not cover it.
 - Two slice mutants and one top mutant survive the benches in the draw that sign-off judges
   (runs/bench_mutants_1.rst and runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the
   ports. Slice mutant 109 adds SRAM reads and writes of unchanged data, and is equivalent at the
   ports while `scan_en` is low. Top mutant 9 shows only in when the scrubber ages a word again,
   which the interface does not time, and no bench written from the interface can catch it
-  (runs/bench_mutants_3.rst).
+  (runs/bench_mutants_3.rst). Against the 1.1 rule its one effect on picks is gone, and it
+  changes only timing (runs/bench_mutants_6.rst).
 - Second and third draws (`--seed 2`, `--seed 3`) found the top bench under the 85% bar (83.3%
-  each). Thirteen directed cases were added to it after the release, and those draws now give 93.3%
-  and 85%, and 90% and 80%, with the default draw unchanged (runs/bench_mutants_4.rst and
-  runs/bench_mutants_5.rst). Of their twelve top survivors, three are argued equivalent, one
-  differs only outside the APB protocol, four seem to change only timing that the interface
-  leaves free, with no proof, and four (7 and 95 of the second draw, 9 and 108 of the third)
-  are not decided.
+  each). With the directed cases added since, they give 93.3% and 85%, and 93.3% and 85%
+  (runs/bench_mutants_6.rst). Mutants 9 and 108 of the third draw are now caught, and 7 and 95
+  of the second are argued: 95 is equivalent at the ports and 7 changes only pick timing that
+  the interface leaves free. Four survivors of the earlier records seem to change only such
+  timing, with no proof.
 - The buffer that the floorplan script puts between the `scan_en` pin and the four slices is
   removed again by global placement, so the slices' `scan_en` hangs on the top's buffer tree. Shift
   timing passes with it (+0.77 ns at SS). Two trial builds that kept the buffer met timing but
@@ -114,15 +152,18 @@ specification:
 `.ci/run` calls it. It runs the benches of both levels with their mutants and coverage, the
 directed bench at 2,048 flows per slice, the slice through global placement with its floorplan
 and constraint checks, the equivalence of that netlist with the RTL, and the top placed, with
-sign-off's early constraint and tap checks on that placement and the floorplan check. It ends
-with a line `N passed, N failed`. In the CI run of release_1_0 it took 7 min 11 s.
+sign-off's early constraint and tap checks on that placement and the floorplan check, and the
+bench of release 1.1's patched RTL with its aging runs. It ends with a line `N passed, N failed`.
+In the CI run of release_1_0 it took 7 min 11 s.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
 chain, flat timing, and the targets above that the command does not measure). `make views` builds
 the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a
 mode and the pin list) into `build/handoff`, and `make check-handoff` reads them back. The views
-are listed in `doc/integration.rst`.
+are listed in `doc/integration.rst`. `make signoff` also builds release 1.1's ECO (`make eco`),
+signs it off (`signoff/pacer_eco1.toml`) and runs the own checks on it (`make checks-eco1`); that
+part has not yet run from a clean checkout.
 
 ## Tools
 
@@ -140,6 +181,7 @@ Everything that names those tools is kept in `tools/`.
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | flow configuration and the floorplan, grid, scan, clock tree and repair scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
+| `eco/` | release 1.1's RTL and bench change as patches on the released sources |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes, checks |
 | `runs/` | the table of runs and a record of each run that decided something |
