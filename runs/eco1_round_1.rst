@@ -63,6 +63,8 @@ wall time of the stage                          about 80 s
 The die, the ports and their shapes are unchanged. In the flow's own mode (``scan_en`` free,
 which no sign-off mode times) setup reads -24.2 ps, against -15.3 ps for release 1.0.
 
-Not run on this layout: sign-off's whole run of ``pacer_eco1`` (DRC and LVS above all), the
-own checks of ``make checks-eco1``, the hand-off views and the release run. A partial sign-off
-run (logic, timing and layout groups) was started on it; its outcome is in the README.
+Sign-off's whole run of ``pacer_eco1`` on the fourth layout gave SIGNOFF FAIL, 29 passed, with setup
++34.4 ps and hold +9.1 ps, and failed only ``frozen``, whose list named fill cells; with the list
+corrected ``--only frozen`` passes. Not run on this layout: a second whole run, the
+own checks of ``make checks-eco1``, ``make signoff`` from a clean checkout, the hand-off views
+and the release run.

@@ -3,19 +3,17 @@ import json
 import sys
 
 # The [frozen] exceptions of the ECO's sign-off configuration, from the netlist patch: the cells
-# that the patch removes, and the fill that makes room for new cells.
+# that the patch removes. Fill that gives way to new cells counts as no change.
 patch = json.load(open(sys.argv[1]))
 names = sorted(patch["remove_instances"])
 lines = [
     "# Written by scripts/eco_frozen.py from the ECO's netlist patch (build/pacer_eco1/patch.json).",
     "[frozen]",
     "except = [",
-    '  "FILLER_*",',
 ]
 lines += [f'  "{name}",' for name in names]
 lines += [
     "]",
-    'reason = "the patch removes the gates and flops whose function changed or that lost their loads, '
-    'and fill cells give way where new cells are placed"',
+    'reason = "the patch removes the gates and flops whose function changed or that lost their loads"',
 ]
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")

@@ -1,7 +1,6 @@
 # Written by scripts/eco_frozen.py from the ECO's netlist patch (build/pacer_eco1/patch.json).
 [frozen]
 except = [
-  "FILLER_*",
   "_16382_",
   "_16383_",
   "_16384_",
@@ -1397,4 +1396,4 @@ except = [
   "u_issue.g_slice[3].u_queue.ages_queued[2]$_SDFF_PP0_",
   "u_issue.g_slice[3].u_queue.ages_queued[3]$_SDFF_PP0_",
 ]
-reason = "the patch removes the gates and flops whose function changed or that lost their loads, and fill cells give way where new cells are placed"
+reason = "the patch removes the gates and flops whose function changed or that lost their loads"

@@ -64,12 +64,15 @@ Status of release 1.1 at the commit of this README:
 - The ECO stage runs from release 1.0's routed top to a final DEF and GDS (runs/eco1_round_1.rst):
   5,243 cells added, 1,394 removed, no release cell moved, ports and outline unchanged. The
   flow's own timer gives func setup +27.1 ps at SS and hold +9.3 ps at FF on it.
-- The patched netlist is proved equal to the resynthesized RTL, and sign-off's own checks passed
-  on the ECO layout for lock, size, structure, crossings, placement and equivalence in a partial
-  run. Its timing, frozen and layout checks, DRC, LVS, gate-level simulation, coverage, mutants,
-  `make signoff` from a clean checkout, `make checks-eco1`, the hand-off views of 1.1 and the
-  release run were **not run**. Release 1.1 is **not signed off** and is not released.
-- The pick's slack fell from +38.5 to +27.1 ps by the flow's timer. The patch copies the pick
+- A whole sign-off run of `pacer_eco1` on that layout, from the build of this machine (not a
+  clean checkout), gave `SIGNOFF FAIL` with 29 passed, setup +34.4 ps at SS, hold +9.1 ps at FF,
+  249.3 mW, DRC, LVS, routing, gate-level simulation, coverage and mutants passing, and only
+  `frozen` failing: its exception list named fill cells, which the check does not count. With
+  the list corrected (`signoff/pacer_eco1_frozen.toml`), `--only frozen` passes (6 of 6). The
+  whole run was not repeated after that fix, and `make signoff` from a clean checkout,
+  `make checks-eco1`, the hand-off views of 1.1 and the release run were **not run**. Release
+  1.1 is **not signed off** and is not released.
+- The top's slack fell from +48.6 to +34.4 ps at sign-off (+38.5 to +27.1 ps by the flow's timer). The patch copies the pick
   logic whole, since it is reached through the four `blocked` nets, and is larger than needed.
 
 ## Status of release 1.0
