@@ -273,10 +273,12 @@ foreach inst [concat $new_flops $plain_flops] {
 
 # LEAF BUFFERS OF THE NEW FLOPS
 # Hung on an old leaf net, the new flops would load its buffer and delay every old flop on it.
-# Each group of at most 12 new flops near one leaf gets a copy of that leaf's buffer, fed from
-# the same net as the leaf's own, so that they are clocked one buffer below the same branch.
+# Each group of at most 12 new flops near one leaf gets a copy of that leaf's buffer, so that
+# they are clocked at the depth of that leaf. The copies are not hung on the leaf's own branch
+# net, whose load they would treble (below).
 set leaf_group 12
 set leaf_count 0
+set branch_leaves [dict create]
 dict for {leaf flops} $leaf_flops {
   set driver ""
   foreach candidate [$leaf getITerms] {
@@ -293,7 +295,7 @@ dict for {leaf flops} $leaf_flops {
     $net setSigType CLOCK
     touch $net
     set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] eco1_clkbuf_$leaf_count]
-    attach [$buffer findITerm A] $branch
+    dict lappend branch_leaves [$branch getName] $buffer
     attach [$buffer findITerm Y] $net
     set xs {}
     set ys {}
@@ -307,7 +309,83 @@ dict for {leaf flops} $leaf_flops {
       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
     $buffer setPlacementStatus PLACED
     lappend added $buffer
-    puts "eco_apply: eco1_clkbuf_$leaf_count [[$leaf_buffer getMaster] getName] on [$branch getName] for [llength $group] new flops"
+    puts "eco_apply: eco1_clkbuf_$leaf_count [[$leaf_buffer getMaster] getName] below [$branch getName] for [llength $group] new flops"
+  }
+}
+
+# BRANCH BUFFERS OF THE NEW LEAVES
+# The new leaf buffers of one branch would load that branch's buffer up to four times over and
+# clock every old flop below it later (by up to 50 ps at SS, which broke the skew across the
+# slice boundaries). Each branch's new leaves get copies of the branch buffer instead, fed from
+# the branch buffer's own input net, each driving no more leaves than the branch had, so that
+# the new flops sit as deep in the tree as the old ones and no release branch gains a load.
+set branch_count 0
+dict for {name leaves} $branch_leaves {
+  set branch [$block findNet $name]
+  set driver ""
+  set fanout 0
+  foreach iterm [$branch getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm } else { incr fanout }
+  }
+  if {$driver eq "" || ![is_repeater [$driver getInst]] || $fanout < 1} {
+    error "eco_apply.tcl: branch $name has no buffer to copy"
+  }
+  set branch_buffer [$driver getInst]
+  set trunk [[$branch_buffer findITerm A] getNet]
+  # A branch buffer fed by a chain of single buffers is copied with its chain, since a weak
+  # buffer of the chain would be loaded by each copy (a BUFx3 with four BUFx6f loads clocked a
+  # whole branch 38 ps later). The copies then hang on the first net with other loads.
+  set chain {}
+  while {1} {
+    set loads 0
+    set upper ""
+    foreach iterm [$trunk getITerms] {
+      if {[$iterm isOutputSignal]} { set upper [$iterm getInst] } else { incr loads }
+    }
+    if {$loads != 1 || $upper eq "" || ![is_repeater $upper]} { break }
+    set chain [linsert $chain 0 $upper]
+    set trunk [[$upper findITerm A] getNet]
+  }
+  set leaves [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $leaves]
+  for {set first 0} {$first < [llength $leaves]} {incr first $fanout} {
+    set group [lrange $leaves $first [expr {$first + $fanout - 1}]]
+    incr branch_count
+    set feed $trunk
+    set level 0
+    foreach upper $chain {
+      incr level
+      set net [odb::dbNet_create $block eco1_clkt_${branch_count}_$level]
+      $net setSigType CLOCK
+      touch $net
+      set buffer [odb::dbInst_create $block [$upper getMaster] eco1_clktrunk_${branch_count}_$level]
+      attach [$buffer findITerm A] $feed
+      attach [$buffer findITerm Y] $net
+      lassign [$upper getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      lappend added $buffer
+      puts "eco_apply: eco1_clktrunk_${branch_count}_$level [[$upper getMaster] getName] on [$feed getName] beside [$upper getName]"
+      set feed $net
+    }
+    set net [odb::dbNet_create $block eco1_clkb_$branch_count]
+    $net setSigType CLOCK
+    touch $net
+    set buffer [odb::dbInst_create $block [$branch_buffer getMaster] eco1_clkbranch_$branch_count]
+    attach [$buffer findITerm A] $feed
+    attach [$buffer findITerm Y] $net
+    set xs {}
+    set ys {}
+    foreach leaf $group {
+      attach [$leaf findITerm A] $net
+      lassign [$leaf getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $buffer setPlacementStatus PLACED
+    lappend added $buffer
+    puts "eco_apply: eco1_clkbranch_$branch_count [[$branch_buffer getMaster] getName] on [$feed getName] beside $name for [llength $group] new leaves"
   }
 }
 

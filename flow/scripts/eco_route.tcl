@@ -133,6 +133,106 @@ proc eco_slack {block base changed} {
   return [list $setup $hold]
 }
 
+# CLOCK OF THE NEW FLOPS
+# The new flops hang on copies of the tree's buffers, placed where the new flops are, which can
+# be far from the buffers that were copied. The copies are sized up, one step at a time and
+# from the trunk down, on the clock path of the latest new flop, until no new flop is clocked
+# later than the latest release flop at the slow corner, so that the ECO widens no clock
+# spread of the top (the skew across each slice boundary is judged on these arrivals).
+# Arrivals are in the libraries' unit, ps.
+proc clock_arrival {inst} {
+  set pin [sta::find_pin "[$inst getName]/CLK"]
+  if {$pin eq "NULL" || $pin eq ""} { error "eco_route.tcl: no clock pin on [$inst getName]" }
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e20} { error "eco_route.tcl: [$inst getName] is not clocked" }
+  return $arrival
+}
+
+proc latest {insts} {
+  set worst ""
+  set worst_arrival -1e30
+  foreach inst $insts {
+    set arrival [clock_arrival $inst]
+    if {$arrival > $worst_arrival} {
+      set worst $inst
+      set worst_arrival $arrival
+    }
+  }
+  return [list $worst $worst_arrival]
+}
+
+proc set_masters {buffers masters} {
+  foreach buffer $buffers master $masters { replace_cell [$buffer getName] $master }
+}
+
+proc balance_eco_clock {block base} {
+  set sizes {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f}
+  set old_flops {}
+  set new_flops {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^S?DF} [[$inst getMaster] getName]]} { continue }
+    if {[dict exists $base [$inst getName]]} { lappend old_flops $inst } else { lappend new_flops $inst }
+  }
+  if {[llength $new_flops] == 0} { return }
+  set target [lindex [latest $old_flops] 1]
+  lassign [latest $new_flops] worst arrival
+  puts [format "eco_route: clock of the new flops: latest %.1f ps at %s, latest release flop %.1f ps" \
+    $arrival [$worst getName] $target]
+  set steps 0
+  while {$arrival > $target && $steps < 40} {
+    # The new buffers on the latest flop's clock path
+    set path {}
+    set net [[$worst findITerm CLK] getNet]
+    while {1} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+      }
+      if {$driver eq "" || [dict exists $base [$driver getName]] || ![regexp {^BUFx} [[$driver getMaster] getName]]} { break }
+      lappend path $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    # Each buffer of the path, alone or with the new buffers that share its input net, is tried
+    # at every larger size, and the move that makes the latest new flop earliest is kept. A
+    # larger buffer loads its input net more, so neither one step nor one buffer alone always helps.
+    set best ""
+    set best_arrival $arrival
+    foreach buffer $path {
+      set siblings {}
+      foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        set other [$iterm getInst]
+        if {![$iterm isOutputSignal] && ![dict exists $base [$other getName]] && [regexp {^BUFx} [[$other getMaster] getName]]} {
+          lappend siblings $other
+        }
+      }
+      foreach group [lsort -unique [list [list $buffer] $siblings]] {
+        set masters [lmap cell $group {[$cell getMaster] getName}]
+        regexp {^(BUFx[0-9]+f?)_(.*)$} [[$buffer getMaster] getName] -> size suffix
+        set index [lsearch -exact $sizes $size]
+        if {$index < 0} { continue }
+        foreach larger [lrange $sizes [expr {$index + 1}] end] {
+          set_masters $group [lrepeat [llength $group] ${larger}_$suffix]
+          set trial [lindex [latest $new_flops] 1]
+          if {$trial < $best_arrival - 0.5} {
+            set best [list $group ${larger}_$suffix]
+            set best_arrival $trial
+          }
+          set_masters $group $masters
+        }
+      }
+    }
+    if {$best eq ""} { break }
+    lassign $best group master
+    set_masters $group [lrepeat [llength $group] $master]
+    lassign [latest $new_flops] worst arrival
+    incr steps
+    puts [format "eco_route: %s to %s, latest new flop %.1f ps" [join [lmap cell $group {$cell getName}] ", "] $master $arrival]
+  }
+  puts [format "eco_route: clock of the new flops after %d steps: latest %.1f ps, target %.1f ps" \
+    $steps $arrival $target]
+}
+
+balance_eco_clock $block $base
 repair_eco $block $base $changed
 estimate_parasitics -global_routing
 report_slack "eco_route: after repair"
