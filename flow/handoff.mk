@@ -1,7 +1,7 @@
 # HAND-OFF VIEWS
 # What the chip integrator gets of each level, in build/handoff/LEVEL. The routed databases and
 # final files are the flow's to rebuild, so they are read by content alone and never asked for
-# as targets: make final-slice, views-slice and final-top first.
+# as targets: make final-slice, views-slice and final-top first, and eco for release 1.1.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/pacer
 HANDOFF_SLICE := $(HANDOFF)/pacer_slice
@@ -35,37 +35,41 @@ else \
 fi
 endef
 
-.PHONY: handoff views-top views-slice-handoff case-pin-list
-handoff: views-top views-slice-handoff
+.PHONY: handoff views-top views-slice-handoff views-eco1 case-pin-list
+handoff: views-top views-slice-handoff views-eco1
 
 # TOP
+# Release 1.0's routed top by default. Release 1.1's views come from the same rules, run again
+# on the ECO's results (views-eco1 below).
+HANDOFF_TOP_RESULTS ?= $(TOP_RESULTS)
+HANDOFF_TOP_BUILD ?= $(TOP_BUILD)
 HANDOFF_MODES := func shift
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,pacer.gds pacer.lef pacer.v pins.txt $(foreach m,$(HANDOFF_MODES),pacer_$(m).sdc) \
 	$(foreach c,$(HANDOFF_CORNERS),pacer_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_$(c).spef))
-HANDOFF_TOP_ODB := $(TOP_RESULTS)/6_final.odb
+HANDOFF_TOP_ODB := $(HANDOFF_TOP_RESULTS)/6_final.odb
 HANDOFF_SLICE_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(SLICE)/pacer_slice_$(c).lib)
 views-top: $(HANDOFF_TOP_FILES)
 
 $(HANDOFF_TOP)/layout.stamp: FORCE
-	$(call handoff_inputs,$(HANDOFF_TOP_ODB) $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds)
+	$(call handoff_inputs,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.gds)
 	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_SCRIPT),layout)
 
 $(HANDOFF_TOP)/pacer.gds: $(HANDOFF_TOP)/layout.stamp
-	cp $(TOP_BUILD)/final.gds $@
+	cp $(HANDOFF_TOP_BUILD)/final.gds $@
 
 $(HANDOFF_TOP)/pacer.lef: $(HANDOFF_TOP)/layout.stamp
-	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),abstract)
+	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),abstract)
 
 $(HANDOFF_TOP)/pacer.v: $(HANDOFF_TOP)/layout.stamp
-	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),netlist)
+	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),netlist)
 
 # The sign-off run's report and SPEFs count, since they decide where the SPEFs come from.
 $(HANDOFF_TOP)/parasitics.stamp: $(HANDOFF_TOP)/layout.stamp FORCE
-	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(TOP_BUILD)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
+	$(call stamp,$@,$(HANDOFF_TOP_ODB) $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
 		$(wildcard $(TOP_SIGNOFF)/report.json $(TOP_SIGNOFF)/parasitics/*.spef),parasitics)
 
 $(HANDOFF_TOP)/pacer_SS.spef $(HANDOFF_TOP)/pacer_TT.spef $(HANDOFF_TOP)/pacer_FF.spef &: $(HANDOFF_TOP)/parasitics.stamp
-	$(call handoff_spef,$(TOP_SIGNOFF),$(TOP_BUILD)/final.def,pacer,$(HANDOFF_TOP),$(TOP_RESULTS))
+	$(call handoff_spef,$(TOP_SIGNOFF),$(HANDOFF_TOP_BUILD)/final.def,pacer,$(HANDOFF_TOP),$(HANDOFF_TOP_RESULTS))
 	@cat $(HANDOFF_TOP)/parasitics.log | grep -E "SPEF copied|RCX-0045"
 
 # The top is timed in its main mode, func, with scan_en held low.
@@ -75,22 +79,31 @@ $(HANDOFF_TOP)/timing.stamp: $(HANDOFF_TOP)/pacer_TT.spef FORCE
 
 # One SDC a mode, as the timer resolves the project's SDC on the routed top
 $(HANDOFF_TOP)/pacer_%.sdc: $(HANDOFF_TOP)/timing.stamp
-	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(TOP_SDC) \
+	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(TOP_SDC) \
 		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
 
 $(HANDOFF_TOP)/view.sdc: $(HANDOFF_TOP)/timing.stamp
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 $(HANDOFF_TOP)/pacer_%.lib: $(HANDOFF_TOP)/timing.stamp $(HANDOFF_TOP)/view.sdc
-	$(call handoff_view,$(TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=func VIEW_SDC=$(HANDOFF_TOP)/view.sdc \
+	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=func VIEW_SDC=$(HANDOFF_TOP)/view.sdc \
 		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
 
 $(HANDOFF_TOP)/pins.stamp: $(HANDOFF_TOP)/pacer.v FORCE
-	$(call stamp,$@,$(TOP_BUILD)/final.def $(HANDOFF_TOP)/pacer.v flow/pacer/south_pins.txt scripts/pin_list.py,pins)
+	$(call stamp,$@,$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP)/pacer.v flow/pacer/south_pins.txt scripts/pin_list.py,pins)
 
 $(HANDOFF_TOP)/pins.txt: $(HANDOFF_TOP)/pins.stamp
-	python3 scripts/pin_list.py --def $(TOP_BUILD)/final.def --netlist $(HANDOFF_TOP)/pacer.v \
+	python3 scripts/pin_list.py --def $(HANDOFF_TOP_BUILD)/final.def --netlist $(HANDOFF_TOP)/pacer.v \
 		--south flow/pacer/south_pins.txt -o $@
+
+# RELEASE 1.1
+# The top of release 1.1 is release 1.0's routed top after the ECO: the same module, ports, pins
+# and outline, so its views are written by the same rules from the ECO's final database and
+# judged against its own sign-off run. The slice is unchanged and shares its views.
+HANDOFF_ECO1 := $(HANDOFF)/pacer_eco1
+views-eco1:
+	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO1) HANDOFF_TOP_RESULTS=$(ECO_RESULTS) \
+		HANDOFF_TOP_BUILD=$(ECO1) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco1
 
 # SLICE
 # The abstract and timing views are the slice flow's own (make views-slice), copied as they are.
@@ -163,6 +176,7 @@ endef
 check-handoff: handoff
 	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE),$(SLICE)/final.def,$(SLICE_MACROS),)
 	$(call handoff_check,pacer,$(HANDOFF_TOP),$(TOP_BUILD)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
+	$(call handoff_check,pacer,$(HANDOFF_ECO1),$(ECO1)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
 
 # CONSTRAINTS CASE
 # Copies of the slice's mode SDCs, one with another clk period and one without its case

@@ -135,10 +135,11 @@ proc eco_slack {block base changed} {
 
 # CLOCK OF THE NEW FLOPS
 # The new flops hang on copies of the tree's buffers, placed where the new flops are, which can
-# be far from the buffers that were copied. The copies are sized up, one step at a time and
-# from the trunk down, on the clock path of the latest new flop, until no new flop is clocked
-# later than the latest release flop at the slow corner, so that the ECO widens no clock
-# spread of the top (the skew across each slice boundary is judged on these arrivals).
+# be far from the buffers that were copied. The copies on the clock path of the latest new flop
+# are sized up, one move at a time, until no new flop is clocked later than the latest release
+# flop at the slow corner or no move makes the latest new flop earlier. The aim is that the ECO
+# widens no clock spread of the top (the skew across each slice boundary is judged on these
+# arrivals). The stop is not a check: the targets check judges the result on sign-off's netlist.
 # Arrivals are in the libraries' unit, ps.
 proc clock_arrival {inst} {
   set pin [sta::find_pin "[$inst getName]/CLK"]
