@@ -50,6 +50,7 @@ bench_mutants_5     mutant check     n/a        n/a     n/a        n/a        n/
 bench_mutants_6     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 aging_1             bench, 1.0/1.1   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco1_round_1        ECO, final GDS   +27.1      0       +9.3       n/a        n/a    n/a          22,039
+eco1_round_2        whole sign-off   +32.6      0       +9.1       n/a        0      n/a          21,981
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -147,3 +148,11 @@ the first two draws at 96.7% and 100% and at 93.3% and 85% (``bench_mutants_5.rs
 1.1's patched RTL, and ``eco1_round_1`` is the ECO of release 1.1 on release 1.0's routed top.
 Its slack and hold are the flow's own timer on the extracted ECO layout, not sign-off's, and its
 DRC column is empty because no DRC deck ran on it.
+
+``eco1_round_2`` follows the targets check that failed on the first ECO layout: the new flops'
+leaf buffers had loaded two branches of the release tree, and the skew across the slice
+boundaries read 63 to 93 ps. The new leaves now hang on copies of the branch buffers (and of a
+chain of single buffers above one of them), sized on the latest new flop's clock path. Its rounds
+were judged by sign-off's parasitics and slack checks and the flat timing of the checks, not by
+whole runs. Its row is the whole sign-off run of the last round's layout (``SIGNOFF PASS``, 30
+passed, with ``--record``), and ``make checks-eco1`` passed on it (``eco1_round_2.rst``).

@@ -157,3 +157,15 @@ $(ECO)/report.txt: $(ECO)/timing.stamp
 	python3 scripts/eco_report.py --base-def $(ECO_BASE)/6_final.def --eco-def $(ECO)/final.def \
 		--base-timing $(ECO_BASE_TIMING) --eco-dir $(ECO) --results $(ECO_RESULTS) > $@
 	@cat $@
+
+# PICTURE
+# The routed top of release 1.1, drawn as release 1.0's, for doc/.
+.PHONY: routed-image-eco1 doc-routed-image-eco1
+routed-image-eco1: $(ECO)/final.png
+
+$(ECO)/final.png: $(ECO)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_VIEWS)/pacer_slice.lef" \
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(ECO)/final_image.log 2>&1
+
+doc-routed-image-eco1: $(ECO)/final.png
+	convert $< -resize 40% -colors 32 doc/pacer_eco1_routed.png
