@@ -36,8 +36,8 @@ scrubber visits     table    after a main reset with ``now`` frozen, 256 words  
 ==================  =======  ====================================================  ===============
 
 Both cases are tasks of their own (``starve_chains`` and ``scrubber_visits``), called at the end
-of ``test_starve`` and ``test_table``, so no run was added. The diff against ``tb/pacer_tb.sv``
-at 519b68e is in ``/var/cache/salina-pse/mut11_tb.diff``, to be merged with the ``aging`` runs.
+of ``test_starve`` and ``test_table``, so no run was added. They stand in ``tb/pacer_tb.sv``, and
+the bench patch of release 1.1 in ``eco/`` applies on top of them.
 
 Mutant 108 keeps a command in the port register for one cycle only. The flow table takes every
 command in that cycle except at a forced slot, when a macro has had no free read slot for 2^14

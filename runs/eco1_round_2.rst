@@ -93,9 +93,15 @@ The whole sign-off run of round 9's layout, from this machine's working build wi
     TARGETS PASS: 15 items
 
 The mutant check passed with two survivors in its draw of the patched RTL: top mutant 9, as in
-release 1.0, and mutant 30, which makes slice 1's queue count a ``clear`` op as an ``age`` in its
-in-flight table (bit 39 of the head's op code held at 1 in ``head_age``). Mutant 30 blocks picks
-of a flow while a ``cancel`` of that flow is in flight. *Pacer interface* says that such a
-``cancel`` does not stop a pick, but gives no time from a ``cancel``'s acceptance to its
-``op_done``, so a bench that reads only the ports cannot place a pick inside that window for
-sure. No test was written and no proof made: mutant 30 stays an open survivor.
+release 1.0, and mutant 30, which holds ``head[39]`` at 1 where slice 1's queue compares the op
+code of its head with ``age`` in ``head_age`` (the check names it bit 0 of the 2-bit code). The
+codes are ``set`` 00, ``clear`` 01, ``clear_if`` 10 and ``age`` 11, so the stuck bit changes the
+compare only for a ``clear_if``. The queue's entries are loaded only from the slice's push data:
+the command op, whose kind the flow table's S7 stage sets to ``set``, ``clear`` or ``age``, or the
+scrubber's op, whose kind is always ``age``. A pick's ``clear_if`` goes to the delete register,
+which is not an entry, and ``head`` is an entry or 0. So no state of the RTL puts the code 10 at
+the head, ``head_age`` has the same value in every cycle, and no port sequence tells mutant 30
+apart from the design. This is an argument from reading the RTL (``pacer_slice_queue``,
+``pacer_issue``, ``pacer_flow_table`` and ``pacer_scrubber`` of the patched copy), not a proof by a
+tool. An earlier text of this record took the bit for the code's upper one, under which a
+``clear`` would count as an ``age``, and left the mutant open.
