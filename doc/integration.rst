@@ -303,13 +303,40 @@ Release 1.1
 -----------
 
 Release 1.1 changes the top's logic as an ECO of release 1.0's routed top, to keep departures at
-their rate through the scrubber's aging round (*Pacer specification*, Aging round). It is not
-released yet, and the views above are release 1.0's. For the integrator:
+their rate through the scrubber's aging round (*Pacer specification*, Aging round). Its figures
+come from the release run ``release_1_1``. ``make views`` writes its views into
+``build/handoff/pacer_eco1`` by the same rules as release 1.0's, from the ECO's final database
+and its sign-off run, and ``make check-handoff`` reads them back as it reads the others. The
+slice's views are shared. Against release 1.0's views, in that run:
 
-- Unchanged: the module name, the ports, their pins, their order and the outline, so the LEF, the
-  pin list, the floorplan and the SDC of each mode stay as they are. The slices are not touched.
-- Changed: the top's netlist (about 5,200 cells added and 1,400 removed, 464 new scan flops on
-  the two ``clk`` chains, whose lengths change) and therefore its Liberty views, SPEF and GDS.
+=============================  =================================================
+file                           release 1.1 against release 1.0
+=============================  =================================================
+``pacer.lef``                  equal, byte for byte
+``pins.txt``                   equal, byte for byte
+``pacer_func.sdc``,            the same constraints and delays; the delays of
+``pacer_shift.sdc``            180 ports, which count from a register clock
+                               pin, name another register
+                               (``u_issue.g_slice[2].u_queue.barrier[2]`` in
+                               place of ``u_flow_table.u_s3.q[39]``), since
+                               sign-off's helper picks the pin nearest the mean
+                               clock arrival, and the ECO's clock changes moved it
+``pacer_slow.lib`` (typical,   the same 267 ports and 470 arcs, with new values:
+fast)                          the first ``cell_rise`` values add up to 1.1%
+                               more at each corner
+``pacer.v``                    changed: 5,185 cells added and 1,394 removed
+                               against release 1.0, 448 more scan flops on the
+                               two ``clk`` chains (2,141 and 2,046 flops, from
+                               1,909 and 1,830)
+``pacer_SS.spef`` (TT, FF)     changed with the netlist
+``pacer.gds``                  changed inside the outline; the slices and SRAMs
+                               are the same
+=============================  =================================================
+
+- Unchanged: the module name, the ports, their pins, their order and the outline, so the floorplan
+  and the pin list stay as they are. The slices are not touched.
+- Timing budgets at the ports are unchanged. Setup at SS in ``func`` is +32.6 ps (from +48.6 ps),
+  hold at FF +9.1 ps (from +10.5 ps), and power at TT 249.4 mW (estimate, from 248.4 mW).
 - At the ports, ``cmd_ready`` may be held low for up to 32 cycles while a scrubber ``age`` op
   waits for a full slice queue (*Pacer interface*, Throughput and latency), and departures keep
   their rate through aging rounds.

@@ -51,6 +51,7 @@ bench_mutants_6     mutant check     n/a        n/a     n/a        n/a        n/
 aging_1             bench, 1.0/1.1   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco1_round_1        ECO, final GDS   +27.1      0       +9.3       n/a        n/a    n/a          22,039
 eco1_round_2        whole sign-off   +32.6      0       +9.1       n/a        0      n/a          21,981
+release_1_1         release          +32.6      0       +9.1       n/a        0      n/a          21,981
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -156,3 +157,9 @@ chain of single buffers above one of them), sized on the latest new flop's clock
 were judged by sign-off's parasitics and slack checks and the flat timing of the checks, not by
 whole runs. Its row is the whole sign-off run of the last round's layout (``SIGNOFF PASS``, 30
 passed, with ``--record``), and ``make checks-eco1`` passed on it (``eco1_round_2.rst``).
+
+``release_1_1`` is release 1.1: ``make signoff`` of all three levels with the own checks on both
+tops, their cases, reset X on the final netlists, the hand-off views of both releases and their
+checks, and the release runs of the slice and the ECO, from a fresh clone of commit 36d93f0 on a
+machine that had built nothing, with CI in another clone (``release_1_1.rst``). Its slack row is
+the ECO's.

@@ -7,38 +7,61 @@ times) and a top (`pacer`) with the flow table, the successor select, the depart
 APB registers. Each slice holds a radix tree of departure times in nine SRAMs and flops, and the
 top holds the flow table in eight SRAMs, 44 macros in all.
 
-![routed top](doc/pacer_routed.png)
+![routed top of release 1.1](doc/pacer_eco1_routed.png)
+
+## Releases
+
+| release | commit | what it is | status | record |
+| --- | --- | --- | --- | --- |
+| 1.0 | `d466c13` | both levels from the RTL to GDS | signed off at both levels | runs/release_1_0.rst |
+| 1.1 | `36d93f0` | release 1.0 with a functional ECO of the top, which keeps departures at their rate through the scrubber's aging round | signed off: `pacer_slice`, `pacer` and `pacer_eco1` | runs/release_1_1.rst |
+
+No tag names either release, so each is named by its commit. The commits after `36d93f0` change
+documents and run records only. Release 1.1 keeps the slice partition, its layout and its views
+as released, and keeps the top's module name, ports, pins, pin order and outline, so the LEF and
+the pin list are byte for byte those of release 1.0. Its netlist, timing views, SPEF and GDS
+change (*Pacer integration notes*, Release 1.1).
 
 ## Targets and results
 
-Figures are from the runs named in the last column. Every path through an SRAM rests on the
-typical-only SRAM views, so slack and power figures that include SRAMs are estimates.
+The `pacer_slice` and release 1.0 columns are from the release run of release 1.0
+(runs/release_1_0.rst) and the release 1.1 column from that of release 1.1
+(runs/release_1_1.rst), unless a row names another run. The slice was rebuilt in release_1_1
+with the same figures. Every path through an SRAM rests on the typical-only SRAM views, so slack
+and power figures that include SRAMs are estimates.
 
-| target | limit | `pacer_slice` | `pacer` | run |
+| target | limit | `pacer_slice` | `pacer` 1.0 | `pacer` 1.1 |
 | --- | --- | --- | --- | --- |
-| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | release_1_0 |
-| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | release_1_0 |
-| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | release_1_0 |
-| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes | `make flat-timing` in release_1_0 |
-| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | release_1_0 |
-| SLVT share of cells | <= 28% | 3.8% | 8.0% | `make targets-check` in release_1_0 |
-| channels between slices | <= 12 um | | 12 um | `make targets-check` in release_1_0 |
-| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | `make targets-check` in release_1_0 |
-| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | `make check-top` in the CI run of release_1_0 |
-| layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | `make check-slice`, `make check-top` |
-| ops per slice | one per 2 cycles | 2.000 cycles a op | | slice bench workload run in release_1_0 |
-| op latency at a slice | <= 13 cycles | 9 | | slice bench workload run in release_1_0 |
-| commands | one per 2 cycles | | 2.000 cycles a command | top bench workload run in release_1_0 |
-| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | top bench workload run in release_1_0 |
+| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | +32.6 ps |
+| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | +9.1 ps |
+| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | +0.77 ns |
+| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes (`make checks`) | passes (`make checks-eco1`) |
+| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% |
+| SLVT share of cells | <= 28% | 3.8% | 8.0% | 10.3% |
+| channels between slices | <= 12 um | | 12 um | 12 um |
+| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | 36.2 to 61.2 ps |
+| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | the same |
+| layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | M7, power on M9 |
+| ops per slice | one per 2 cycles | 2.000 cycles a op | | |
+| op latency at a slice | <= 13 cycles | 9 | | |
+| commands | one per 2 cycles | | 2.000 cycles a command | 2.000 cycles a command |
+| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | 3.00 cycles a departure |
+| departures through an aging round | one per 5 cycles | | 9.85 (miss, runs/aging_1.rst) | 3.09 cycles a departure |
+| power at TT (estimate) | | 50.8 mW | 248.4 mW | 249.4 mW |
 | cells: requirements' estimate (placed) | | 25,000 | 13,000 | |
-| cells: plan, corrected to the measured size | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | `doc/spec.rst`, Sizes and budgets |
-| cells: measured | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | release_1_0 |
-| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | release_1_0 |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | release_1_0 |
-| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% | bench_mutants_5, bench newer than the release |
-| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 90%, 80% | bench_mutants_5, bench newer than the release |
+| cells: plan, corrected to the measured size | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | |
+| cells: measured | sign-off bound 50,000 and 26,000 (39,000 for the ECO) | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | 15,574 synthesized, 21,981 routed |
+| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | 100%, 99.6% |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | 93.3%, 100% |
+| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% (bench_mutants_6) | not drawn |
+| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 93.3%, 85% (bench_mutants_6) | not drawn |
 
-## Release 1.1 (in progress, not released)
+The flat-timing and targets rows are the project's own checks (`make checks`, `make checks-eco1`)
+in the `make signoff` of each release run. The outline and layer rows of release 1.0 come from
+`make check-top` and `make check-slice`; for release 1.1 the frozen check of sign-off holds the
+outline and pins to release 1.0's, and its routing check found no net above M7.
+
+## Release 1.1
 
 Release 1.0 stalls departures once every round of the scrubber, in which every idle flow-table
 word is aged (about 41 us every 33.5 ms at the NIC's rate): an `age` op blocks picks from its whole
@@ -46,41 +69,44 @@ slice, and each slice gets one every eight cycles. Release 1.1 changes the top a
 release 1.0's routed database. A pick is blocked only while an `age` for the successor's own flow
 issues or is in flight, the scrubber's macros take turns at the age port, a pick no longer refuses
 an age, and an age refused twice for room holds commands off until it is queued. The RTL and bench
-change stand as patches in `eco/`, and `make` applies them to a copy of the released sources. The
-design review of the change is in `doc/design_review.rst` (E1 to E4, C1 to C3); C1 found that
-release 1.0's scrubber all but stops when every command goes to one slice.
+change stand as patches in `eco/`, and `make` applies them to a copy of the released sources, so
+`make` still rebuilds release 1.0 exactly. The design review of the change is in
+`doc/design_review.rst` (E1 to E4, C1 to C3); C1 found that release 1.0's scrubber all but stops
+when every command goes to one slice.
 
-| aging figure (top bench, runs/aging_1.rst) | limit | release 1.0 | release 1.1 |
+| aging figure (top bench, runs/aging_1.rst and release_1_1) | limit | release 1.0 | release 1.1 |
 | --- | --- | --- | --- |
 | cycles per departure through a round | <= 5.0 | 9.849 (miss) | 3.087 |
 | longest run without a departure, flow due | <= 11 cycles | 111 (miss) | 9 |
+| longest run without a departure at 256 ticks a cycle | none | 93 | 11 |
 | held leaf behind `now` at release, 256 ticks a cycle | <= 2^24 + 2^23 ticks | 1.565 x 2^24 (miss) | 1.023 x 2^24 |
 | idle words after every command on one slice | depart at once | not aged (miss, seen with the 1.1 claim cut out) | pass |
 | commands (workload run) | 2.0 cycles | 2.000 | 2.000 |
 | departures with commands (workload run) | 5.0 cycles | 3.78 | 3.00 |
 
-Status of release 1.1 at the commit of this README:
+The release 1.0 figures are from aging_1, which ran the patched bench on release 1.0's RTL; the
+release 1.1 figures are sign-off's bench figures of `pacer_eco1` in release_1_1, and equal those of
+aging_1.
 
-- The ECO stage runs from release 1.0's routed top to a final DEF and GDS (runs/eco1_round_1.rst):
-  5,243 cells added, 1,394 removed, no release cell moved, ports and outline unchanged. The
-  flow's own timer gives func setup +27.1 ps at SS and hold +9.3 ps at FF on it.
-- A whole sign-off run of `pacer_eco1` on that layout, from the build of this machine (not a
-  clean checkout), gave `SIGNOFF FAIL` with 29 passed, setup +34.4 ps at SS, hold +9.1 ps at FF,
-  249.3 mW, DRC, LVS, routing, gate-level simulation, coverage and mutants passing, and only
-  `frozen` failing: its exception list named fill cells, which the check does not count. With
-  the list corrected (`signoff/pacer_eco1_frozen.toml`), `--only frozen` passes (6 of 6). The
-  whole run was not repeated after that fix, and `make signoff` from a clean checkout,
-  `make checks-eco1`, the hand-off views of 1.1 and the release run were **not run**. Release
-  1.1 is **not signed off** and is not released.
-- The top's slack fell from +48.6 to +34.4 ps at sign-off (+38.5 to +27.1 ps by the flow's timer). The patch copies the pick
-  logic whole, since it is reached through the four `blocked` nets, and is larger than needed.
+The ECO (runs/eco1_round_1.rst, runs/eco1_round_2.rst) added 5,185 cells and removed 1,394, moved
+and resized no release cell, and rerouted 9,004 nets. Its new flops hang on copies of the clock
+branch buffers, so that no branch of release 1.0's tree gained a load.
+
+- `make signoff` from a clean clone of `36d93f0` gave `SIGNOFF PASS` for `pacer_slice` (28
+  passed), `pacer` (29 passed) and `pacer_eco1` (31 passed), and `make checks` and
+  `make checks-eco1` passed. The first two runs found no lock to compare, since the clone's
+  folder had none when they started; `signoff run --only lock` then passed on both.
+- `signoff run signoff/pacer_eco1.toml --release` gave `SIGNOFF PASS` (31 passed), and the
+  slice's release run passed too.
+- `make views` wrote the views of release 1.1 into `build/handoff/pacer_eco1`, and
+  `make check-handoff` read them back without a fault. Reset X also passes on the ECO's final
+  netlist.
 
 ## Status of release 1.0
 
 **Release 1.0** is commit `d466c13`. Its release run (runs/release_1_0.rst)
-rebuilt both levels from a fresh clone with an empty build folder, and every figure in the table
-above comes from that run unless its row names another. The RTL is frozen at commit `252ad38` (the last change
-under `rtl/`), with the outlines below.
+rebuilt both levels from a fresh clone with an empty build folder. The RTL is frozen at commit
+`252ad38` (the last change under `rtl/`), with the outlines below.
 
 - `pacer_slice` is **signed off**: `make signoff` and `signoff run --release` both give
   `SIGNOFF PASS` (29 passed).
@@ -99,16 +125,18 @@ under `rtl/`), with the outlines below.
 - After the release the reset X check was made to catch register banks whose clock gates ignore
   the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
   on the release's RTL and netlists.
-- Also after the release, the top bench gained thirteen directed cases and the reference model ages
-  long-idle words (runs/bench_mutants_4.rst, runs/bench_mutants_5.rst). With it, a whole sign-off
-  run of the top at commit `0e66c11` on the release layout gives `SIGNOFF PASS` (30 passed).
+- Also after the release, the top bench gained directed cases and the reference model ages
+  long-idle words (runs/bench_mutants_4.rst to runs/bench_mutants_6.rst). With it, a whole
+  sign-off run of the top at commit `0e66c11` on the release layout gives `SIGNOFF PASS` (30
+  passed), and the top's run in release_1_1 passes too.
 
 ## Layout
 
 | level | die (um) | core (um) | SRAMs | utilization |
 | --- | --- | --- | --- | --- |
 | `pacer_slice` | 101.088 x 176.04 (17,796 um2) | 98.928 x 173.88 | 8 x `fakeram_256x64`, 1 x `fakeram7_64x256` | 52% at the floorplan, 55.6% routed |
-| `pacer` | 536.652 x 357.75 (191,987 um2) | 534.492 x 355.59 | 8 x `fakeram7_2048x39` and 4 slices | 53.5% routed |
+| `pacer`, release 1.0 | 536.652 x 357.75 (191,987 um2) | 534.492 x 355.59 | 8 x `fakeram7_2048x39` and 4 slices | 53.5% routed |
+| `pacer`, release 1.1 | the same | the same | the same | 53.7% routed |
 
 The slice outline is 52% utilization of its frozen netlist, and the top is the smallest 1.5:1
 rectangle that holds the slice row and a slice above an upright flow-table strip. Both derivations
@@ -123,10 +151,22 @@ specification:
 - Release 1.0 stalls departures through every aging round of the scrubber (9.85 cycles per
   departure and gaps of 111 cycles in the aging run, runs/aging_1.rst), and its scrubber all but
   stops when every command at full rate goes to one slice (finding C1). These are misses against
-  release 1.0; release 1.1 fixes them and is not yet signed off (above).
+  release 1.0, which release 1.1 fixes (above).
 - In release 1.1, a slice whose due leaves are more than `AGE_THRESHOLD` late (after departures
   were held that long) can stay blocked while the next round's ages pass its leaves, at most one
   round (finding C2 and *Pacer specification*, Aging round). The bench does not cover it.
+- Release 1.1's setup slack at SS is +32.6 ps, down from +48.6 ps, on a path from `now` into a
+  departure-queue entry. The patch copies the pick logic
+  whole, since it is reached through the four `blocked` nets, and is larger than the change needs
+  (runs/eco1_round_1.rst).
+- In release 1.1 the clock skew across slice 3's boundary is 61.2 ps against the 62.5 ps bound, a
+  margin of 1.3 ps. Its latest new flop, an `age_index` register of slice 3's queue, lies 70 to
+  90 um from the nearest branch of the release tree (runs/eco1_round_2.rst).
+- In the draw that sign-off judges on `pacer_eco1`, top mutant 9 survives as in release 1.0, and
+  mutant 30 survives too. Mutant 30 holds the low bit of the queue head's op code at 1 in the
+  `age` compare, which changes only a `clear_if` code that the queue's entries never hold; it is
+  argued to be equivalent at the ports from the RTL, with no proof by a tool
+  (runs/eco1_round_2.rst). The second and third draws were not run on `pacer_eco1`.
 - Two slice mutants and one top mutant survive the benches in the draw that sign-off judges
   (runs/bench_mutants_1.rst and runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the
   ports. Slice mutant 109 adds SRAM reads and writes of unchanged data, and is equivalent at the
@@ -157,7 +197,7 @@ directed bench at 2,048 flows per slice, the slice through global placement with
 and constraint checks, the equivalence of that netlist with the RTL, and the top placed, with
 sign-off's early constraint and tap checks on that placement and the floorplan check, and the
 bench of release 1.1's patched RTL with its aging runs. It ends with a line `N passed, N failed`.
-In the CI run of release_1_0 it took 7 min 11 s.
+In the CI run of release_1_1 it took 8 min 52 s.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
@@ -165,8 +205,9 @@ chain, flat timing, and the targets above that the command does not measure). `m
 the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, one SDC a
 mode and the pin list) into `build/handoff`, and `make check-handoff` reads them back. The views
 are listed in `doc/integration.rst`. `make signoff` also builds release 1.1's ECO (`make eco`),
-signs it off (`signoff/pacer_eco1.toml`) and runs the own checks on it (`make checks-eco1`); that
-part has not yet run from a clean checkout.
+signs it off (`signoff/pacer_eco1.toml`) and runs the own checks on it (`make checks-eco1`), and
+`make views` writes its views into `build/handoff/pacer_eco1`. From a clean clone `make signoff`
+took 61 min 53 s in release_1_1.
 
 ## Tools
 
