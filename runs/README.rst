@@ -52,6 +52,7 @@ aging_1             bench, 1.0/1.1   n/a        n/a     n/a        n/a        n/
 eco1_round_1        ECO, final GDS   +27.1      0       +9.3       n/a        n/a    n/a          22,039
 eco1_round_2        whole sign-off   +32.6      0       +9.1       n/a        0      n/a          21,981
 release_1_1         release          +32.6      0       +9.1       n/a        0      n/a          21,981
+bench_mutants_7     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -163,3 +164,6 @@ tops, their cases, reset X on the final netlists, the hand-off views of both rel
 checks, and the release runs of the slice and the ECO, from a fresh clone of commit 36d93f0 on a
 machine that had built nothing, with CI in another clone (``release_1_1.rst``). Its slack row is
 the ECO's.
+
+``bench_mutants_7`` draws the second and third mutant sets on release 1.1's patched RTL, in the
+build of ``release_1_1``. Both pass their bars, and its seven survivors are argued there.

@@ -191,6 +191,6 @@ Not run
 
 - DRC on every window of the ECO's die. The release run took its default draw of 389 of 1,944
   windows.
-- The second and third mutant draws on the ECO's patched RTL.
+- The second and third mutant draws on the ECO's patched RTL (run afterwards, ``bench_mutants_7``).
 - A release run of ``pacer`` (release 1.0's top); its ``make signoff`` run above passed.
 - The hand-off views were not read by any tool outside this project's checks.

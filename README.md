@@ -53,8 +53,8 @@ and power figures that include SRAMs are estimates.
 | cells: measured | sign-off bound 50,000 and 26,000 (39,000 for the ECO) | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | 15,574 synthesized, 21,981 routed |
 | bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | 100%, 99.6% |
 | mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | 93.3%, 100% |
-| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% (bench_mutants_6) | not drawn |
-| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 93.3%, 85% (bench_mutants_6) | not drawn |
+| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% (bench_mutants_6) | 96.7%, 90% (bench_mutants_7) |
+| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 93.3%, 85% (bench_mutants_6) | 93.3%, 90% (bench_mutants_7) |
 
 The flat-timing and targets rows are the project's own checks (`make checks`, `make checks-eco1`)
 in the `make signoff` of each release run. The outline and layer rows of release 1.0 come from
@@ -166,7 +166,12 @@ specification:
   mutant 30 survives too. Mutant 30 holds the low bit of the queue head's op code at 1 in the
   `age` compare, which changes only a `clear_if` code that the queue's entries never hold; it is
   argued to be equivalent at the ports from the RTL, with no proof by a tool
-  (runs/eco1_round_2.rst). The second and third draws were not run on `pacer_eco1`.
+  (runs/eco1_round_2.rst). The second and third draws on `pacer_eco1`, run after the release,
+  pass their bars with seven survivors (12, 97 and 104; 17, 20, 94 and 100). Four are argued to be
+  equivalent at the ports and three to change only timing that the interface leaves free, with
+  no new test and no proof by a tool (runs/bench_mutants_7.rst). The flow table's assertion
+  against an aged write meeting a command write stops a hand-made copy of mutant 94, yet mutant
+  94 survived the mutant check with that assertion in place.
 - Two slice mutants and one top mutant survive the benches in the draw that sign-off judges
   (runs/bench_mutants_1.rst and runs/bench_mutants_2.rst). Slice mutant 26 is equivalent at the
   ports. Slice mutant 109 adds SRAM reads and writes of unchanged data, and is equivalent at the
