@@ -328,11 +328,13 @@ model = ["rtl/models/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["rtl/models/fakeram7_64x256.sv"]
 
+# The slice views and the slice run that the levels check reads are [vars] of each top configuration.
 [[macro]]
 name = "pacer_slice"
-lef = "build/pacer_slice/pacer_slice.lef"
-gds = "build/pacer_slice/final.gds"
-lib = { slow = "build/pacer_slice/pacer_slice_slow.lib", typical = "build/pacer_slice/pacer_slice_typical.lib", fast = "build/pacer_slice/pacer_slice_fast.lib" }
+lef = "$slice_views/pacer_slice.lef"
+gds = "$slice_views/final.gds"
+lib = { slow = "$slice_views/pacer_slice_slow.lib", typical = "$slice_views/pacer_slice_typical.lib", fast = "$slice_views/pacer_slice_fast.lib" }
+report = "$slice_signoff/report.json"
 
 # SCAN
 [[inserted]]
