@@ -538,6 +538,231 @@ the slice. *Pacer integration notes* gives the placement of every block.
 
 Slices route on M1 to M6 and the top on M1 to M7.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.2 adds groups of spare cells to the slice and to the top as one
+base-layer change on the released databases, release 1.0's routed slice and
+release 1.1's routed top. A later fix can then be made in metal and vias alone
+(see Metal-only changes). Both levels use the same group of 14 spares, except
+for the clock buffer, which is of the level's own tree type.
+
+==========  ========================  ===  ===============================================
+spare       master                    Vt   used for
+==========  ========================  ===  ===============================================
+``inv1``    ``INVx1_ASAP7_75t_L``     LVT  inversion
+``inv4``    ``INVx4_ASAP7_75t_L``     LVT  inversion onto a long or heavy net
+``buf2``    ``BUFx2_ASAP7_75t_L``     LVT  hold and repair buffer
+``buf4``    ``BUFx4_ASAP7_75t_L``     LVT  hold and repair buffer with more drive
+``nand2``   ``NAND2x1_ASAP7_75t_L``   LVT  any small function
+``nor2``    ``NOR2x1_ASAP7_75t_L``    LVT  any small function
+``and2``    ``AND2x2_ASAP7_75t_L``    LVT  AND terms, wider ones as a chain
+``or2``     ``OR2x2_ASAP7_75t_L``     LVT  OR terms, wider ones as a chain
+``aoi21``   ``AOI21x1_ASAP7_75t_L``   LVT  inverting AND-OR
+``oai21``   ``OAI21x1_ASAP7_75t_L``   LVT  inverting OR-AND, and OR-AND with ``inv1``
+``xor2``    ``XOR2x1_ASAP7_75t_L``    LVT  compares and sums
+``ao222``   ``AO222x2_ASAP7_75t_L``   LVT  AND-OR and selects, the carry of a full adder
+``flop``    ``SDFHx1_ASAP7_75t_R``    RVT  a register, which can join a scan chain
+``clkbuf``  ``BUFx16f_ASAP7_75t_R``   RVT  a clock branch in the slice
+``clkbuf``  ``BUFx10_ASAP7_75t_R``    RVT  a clock branch at the top
+==========  ========================  ===  ===============================================
+
+We derived the mix from release 1.1's functional patch. Its netlist patch
+added 4,139 cells, which we counted by function in the patch itself, before
+layout.
+
+==================================  ===========  ======================================
+function                            patch cells  spares that cover it
+==================================  ===========  ======================================
+AND-OR (AO21 to AO332)              1,534        ``ao222``, ``and2``, ``or2``
+inverters                           808          ``inv1``, ``inv4``
+OR-AND (OA21 to OA332)              502          ``oai21`` with ``inv1``, ``or2``
+flops                               464          ``flop``
+AND (AND2 to AND5)                  350          ``and2``
+OR (OR2 to OR5)                     185          ``or2``
+AOI21, AOI211, OAI21, OAI22         120          ``aoi21``, ``oai21``
+XOR and XNOR                        88           ``xor2``
+NAND2 and NOR2                      77           ``nand2``, ``nor2``
+full adders                         11           ``xor2``, ``ao222``
+total                               4,139
+==================================  ===========  ======================================
+
+A late fix is a few gates, so a group holds one cell of each function that the
+patch used rather than its proportions, and the wide forms (AO32, OA332, AND5)
+are built from two or three spares. AO222x2 stands for the largest class. With
+one pair left on its tie it is an AO22, with two inputs joined an AO221, and
+wired as AB + BC + CA it is the carry of a full adder. The patch held no
+buffers and no clock cells, which a timing or clock fix needs. The layout of
+release 1.1 added 218 hold buffers (163 BUFx2 and 55 BUFx4) and 58 clock
+buffers for the new flops, so a group has both buffers and one clock buffer of
+the tree's type.
+
+The logic spares are LVT because a late fix pays for the spare's own delay and
+its wire out of the slack of the path it changes. At the budget derived in
+Spare distance an LVT NAND2x1 reaches 18 um and an RVT one 14 um. SLVT would
+reach further but would count against the SLVT share. The flop is the chains'
+SDFHx1 in RVT, the master of 3,017 of the slice's 3,230 flops and of 3,807 of
+the 4,252 at release 1.1's top. A used spare flop then has the clock-to-output
+and hold time of the flops around it, where the top's hold margin is +9.1 ps
+at FF. It is a scan flop because scan is full. The clock buffer is RVT like
+the trees, whose commonest buffers are BUFx16f in the slice and BUFx10 at the
+top, so a branch built from it tracks the tree's delay across the corners.
+
+Spares add no SLVT, so they only lower the share. For a level with G groups
+of 18 cells (14 spares and 4 ties):
+
+=====================  ==========  ============  =====  ==========================
+level                  SLVT cells  routed cells  share  share with the spares
+=====================  ==========  ============  =====  ==========================
+slice                  550         14,647        3.8%   550 / (14,647 + 18 G)
+top, release 1.1       2,269       21,981        10.3%  2,269 / (21,981 + 18 G)
+=====================  ==========  ============  =====  ==========================
+
+Both stay far inside the specification's 28%.
+
+Every input of a spare is tied low through ``TIELOx1_ASAP7_75t_R``, with at
+most 8 loads on a tie and the ties placed beside their group. A group has 31
+inputs, so it has 4 ties (8, 8, 8 and 7 loads). The flop's ``CLK``, ``D``,
+``SI`` and ``SE`` are tied like the rest, so it never clocks. Outputs are left
+unconnected. Spares and their ties are dont_touch, so that repair in the
+layout and every later ECO round keep them as placed.
+
+A spare is named ``spare_g<NNN>_<name>``, with its group's number in three
+digits and the name from the table above, and a tie ``spare_g<NNN>_tie<k>``.
+Every spare instance name starts with ``spare_``, which keeps spares and ties
+out of the cell counts (see Sizes and budgets).
+
+Spare distance
+~~~~~~~~~~~~~~
+
+A fix at distance d from its group adds about 2d of wire, out to the spare
+and back, and the spare's own delay. We timed this at SS with
+``scripts/spare_reach.tcl``, which builds a small netlist for each d and
+reads it into the timer. A ``BUFx2_ASAP7_75t_R`` drives the spare and another
+one takes its output. BUFx2 is the commonest repair buffer of both levels
+(2,515 of the slice's 3,667 hold buffers and 1,382 of the 1,990 at release
+1.1's top), and both levels use it in RVT. Each leg is a ladder of 1 um
+sections of the platform's signal wire (0.173323 fF and 0.0323151 kOhm a um),
+read as parasitics, so that the timer takes the wire's load and its own delay.
+The 5% late derate of the levels' constraints is applied. The added delay is
+the arrival at the load's output against a path in which the driver feeds the
+load directly, so the slower edge at the load counts too.
+
+======  ============  ==================  ==========
+d (um)  NAND2x1 (ps)  of which wire (ps)  INVx1 (ps)
+======  ============  ==================  ==========
+0       15.8          0                   7.5
+5       28.8          13.0                20.6
+10      42.1          26.4                34.0
+15      55.1          39.3                47.3
+20      67.9          52.1                59.9
+25      80.7          64.9                72.8
+30      93.5          77.7                85.5
+35      105.9         90.1                98.1
+40      118.5         102.7               110.5
+======  ============  ==================  ==========
+
+The cost grows by about 2.6 ps for each um of d. Nearly all of it is the
+wire's load on the driver and the spare and the slower edge that follows. The
+wire's own RC delay is under 2 ps a leg at 25 um.
+
+A late fix spends the slack of the paths it touches. We take 5% of the period,
+62.5 ps, as the budget and checked it against the released timing. The flow's
+timer read the worst setup slack of every endpoint at SS in ``func``, with
+extracted parasitics, on the routed databases of release 1.0's slice and
+release 1.1's top, the layouts of ``release_1_0`` and ``release_1_1``. Its
+worst endpoints read +99.4 ps and +23.7 ps where sign-off read +107.9 ps and
++32.6 ps, so the shares below are on the safe side.
+
+=====================================  =========  ===============  ==============
+endpoints                              count      62.5 ps or more  100 ps or more
+=====================================  =========  ===============  ==============
+slice                                  7,308      100%             99.99%
+top, release 1.1                       9,264      99.9%            99.4%
+top, those changed by the 1.1 patch    447        98.9%            94.2%
+=====================================  =========  ===============  ==============
+
+The endpoints that release 1.1's patch changed are the closest to what a late
+fix touches, and they are tighter than the rest (a median of 203 ps against
+886 ps over the top). The budget covers 98.9% of them, while 100 ps would
+leave out 5.8%, so we keep 5%. A level's worst endpoint is not a budget. At
+the top's +32.6 ps it would let a NAND2x1 reach only about 6 um.
+
+The bound d_max is the distance at which the spare's delay and the wire's use
+up the budget. A NAND2x1 reaches it at 17.9 um (62.5 = 15.8 + 46.7 ps, between
+the rows for 15 and 20 um) and an INVx1 at 21.0 um. We take d_max = 18 um, the
+NAND2x1's, because most fixes need a gate rather than an inverter. The larger
+spares (AO222x2, XOR2x1) have more delay of their own, so a fix that needs one
+goes on a path with more slack or to a group nearer than the bound.
+
+Two floors stay whatever the derivation gives. Spares are at least 1% of the
+level's routed cells (147 in the slice and 220 at release 1.1's top, so 11 and
+16 groups), and no standard cell is more than 30 um (Manhattan) from its
+nearest group. The derived 18 um is the tighter distance and is the one the
+layout must meet.
+
+The groups stand on a staggered lattice. A lattice of pitch p puts every point
+of the core within p/2 (Manhattan) of a lattice point. A group's 18 cells take
+7.8 um of row, and set over three rows with their 1 um halo they reach about
+3 um from the point. Points that fall on a macro move to the nearest free
+rows. The pitch that meets the bound is therefore 2 x (18 - 3) = 30 um, and a
+pitch of 40 um would leave cells up to about 23 um from a group. At 30 um the
+lattice, not the 1% floor, sets the number of groups at both levels.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A later fix on the spares changes metal and via layers only, so every
+base-layer mask of release 1.2 is used again. Such a change is not part of
+release 1.2, which only adds the spares.
+
+The base layers are the front-end layers and the cells' own layers up to and
+including M1. In the platform's GDS layer map they are:
+
+==========================================  =========================  ===========================
+layers                                      GDS layers                 in a metal-only change
+==========================================  =========================  ===========================
+well, fin, gate, gate cut, active           1, 2, 7, 10, 11            kept
+N and P select, SDT, LVT and SLVT implants  12, 13, 88, 98, 97         kept
+local interconnect (LIG, LISD)              16, 17                     kept
+V0 and M1                                   18, 19                     kept
+V1 to V5 and M2 to M6                       21, 25, 35, 45, 55 and     redrawn at both levels
+                                            20, 30, 40, 50, 60
+V6 and M7                                   65, 70                     redrawn at the top
+V7, V8, M8 and M9                           75, 85, 80, 90             kept (the top's power straps)
+==========================================  =========================  ===========================
+
+Signal routing starts at M2, so M1 holds only the cells and the rails. A new
+V1 must sit on a spare's M1 pin with its M1 enclosure inside the pin shape, so
+that M1 stays as drawn. The flops and XOR2x1 draw some M2 and V1 inside the
+cell, and those shapes stay as they are. A change of Vt alters the implant
+masks, so it is never a metal-only change.
+
+The ECO stage starts from the routed database of release 1.2:
+
+- The fix is written as a netlist patch and mapped onto spare cells by name.
+- The used inputs of each used spare are taken off their ties and connected,
+  and its output is connected. Its unused inputs stay on their ties.
+- A used flop takes its clock from the nearest leaf net of the tree, and can
+  join a chain through ``SI`` and ``SE``.
+- No cell is added, moved, resized or removed, and every other cell is held.
+  Fill and decap cells stay, because they are base-layer cells too.
+- The router works on the changed nets only (incremental global route, the
+  changed nets' wires destroyed, detailed route). If the detailed router stops
+  on a pin without access on a net that was not changed, that net is routed
+  again too, which still touches only metal and vias.
+
+Sign-off of such a change keeps this ``[frozen]`` configuration, with release
+1.2's routed database as its start::
+
+    [frozen]
+    keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+    layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+
+The top adds ``M7`` and ``V6`` to ``layers``. ``logic`` is not kept, since the
+function changes. A used spare flop or clock buffer becomes a new sink or
+branch of the tree, so its name stands under ``except`` with the reason.
+
 Power grid
 ----------
 
@@ -586,8 +811,11 @@ all    113,000             53,167 synthesized, 76,778 routed   53,167 synthesize
 The row for all is four slices and the top. A synthesized count is every
 standard cell of the netlist, with the SRAMs and slices left out. A routed
 count is every instance of the final DEF except SRAMs, slices, tap and end
-cells, and fill and decap cells. It includes the scan flops and every cell
-that placement, clock tree synthesis and routing add.
+cells, fill and decap cells, and spare cells. It includes the scan flops and
+every cell that placement, clock tree synthesis and routing add. Spare cells
+and their ties, whose names all start with ``spare_``, come with release 1.2
+(see Spare cells). They are outside every synthesized and routed count, and
+wherever cells are counted they are named as spares.
 
 =============  ============================  ==================================
 item           plan                          bound
@@ -683,9 +911,9 @@ We counted the instances of each final DEF of clean_signoff_1 by name prefix
 and master. Cells of the synthesized netlist keep their names, and repair
 removes some of them.
 
-==============================  =============================  ==================================  ======
+==============================  =============================  ==================================  ==========
 kind                            name prefix                    masters                             cells
-==============================  =============================  ==================================  ======
+==============================  =============================  ==================================  ==========
 synthesized netlist                                                                                10,060
 removed in layout               synthesis names                41 inverters, ``scan_out`` tie-off  -46
 hold buffers                    ``hold``                       BUFx2 2,515, BUFx4 1,152            3,667
@@ -698,14 +926,18 @@ clock tree                      ``clkbuf``                     BUFx2 to BUFx24  
 routed slice                                                                                       14,647
 not counted: tap and end cells  ``TAP_TAPCELL``, ``PHY_EDGE``  TAPCELL                             2,120
 not counted: fill and decap     ``FILLER``                     FILLER, DECAP                       32,199
-==============================  =============================  ==================================  ======
+not counted: spare cells        ``spare_g``                    12 LVT gates, SDFHx1, BUFx16f       14 a group
+not counted: spare ties         ``spare_g``                    TIELOx1                             4 a group
+==============================  =============================  ==================================  ==========
 
 Hold buffers are a quarter of the routed slice, which the flow repairs to a
-hold margin of 25 ps. At the top, timing repair adds the most cells:
+hold margin of 25 ps. The spare rows belong to release 1.2, which adds G
+groups to each level, so 14 G spares and 4 G ties. The release 1.2 record
+gives G for each level. At the top, timing repair adds the most cells:
 
-==============================  =============================  ===============================  =======
+==============================  =============================  ===============================  ==========
 kind                            name prefix                    masters                          cells
-==============================  =============================  ===============================  =======
+==============================  =============================  ===============================  ==========
 synthesized netlist                                                                             12,927
 removed or remapped by repair   synthesis names                gates and inverters              -417
 remapped gates                  ``remap``                      AND, OR, AO, XOR and inverters   381
@@ -719,7 +951,9 @@ ties                            register names                 TIEHIx1 11, TIELO
 routed top                                                                                      18,190
 not counted: tap and end cells  ``TAP_TAPCELL``, ``PHY_EDGE``  TAPCELL                          20,230
 not counted: fill and decap     ``FILLER``                     FILLER, DECAP                    293,391
-==============================  =============================  ===============================  =======
+not counted: spare cells        ``spare_g``                    12 LVT gates, SDFHx1, BUFx10     14 a group
+not counted: spare ties         ``spare_g``                    TIELOx1                          4 a group
+==============================  =============================  ===============================  ==========
 
 The rows cover the whole south band, so the top has more tap cells than
 placed cells.
