@@ -3,7 +3,8 @@ Project checks
 
 Sign-off judges most of the pacer. These checks cover what it leaves out: the
 reset X simulation, the scan shift through every chain, timing of the top with
-its slices flattened, and the targets that no sign-off figure measures. They
+its slices flattened, the targets that no sign-off figure measures and, from
+release 1.2 on, the spare cells against their plan. They
 run with ``make checks``, which ``make signoff`` runs last, because they read
 what sign-off wrote for each level (final netlists, parasitics and reports).
 ``make check-cases`` runs each of them on a bad input that it must fail on.
@@ -40,10 +41,14 @@ a line of it can't be read or a tool stops.
      - every scan flop on exactly one chain from ``scan_in[k]`` to
        ``scan_out[k]``, one clock a chain, SE from ``scan_en`` through buffers
        and inverters, and every shifted bit equal to the input delayed by the
-       chain length and inverted once per flop
+       chain length and inverted once per flop. A spare flop (``spare_*``)
+       whose CLK, D, SI and SE are all on tie nets is left off the chains and
+       counted for each module
      - two neighbouring SI nets swapped, which leaves a flop off its chain,
        and a clock gate with SE tied low, both in copies of the slice netlist
-       made by ``tests/cases/scan_break.py``
+       made by ``tests/cases/scan_break.py``. A spare flop whose SE is on
+       ``scan_en``, in copies of both levels' netlists made by
+       ``tests/cases/scan_spare.py`` (``make case-scan-spare``)
    * - ``flat-timing``
      - both final netlists, sign-off's top SPEF and the slice SPEF on each of
        the four instances, and the top SDC, in ``func`` and ``shift`` at SS
@@ -60,11 +65,29 @@ a line of it can't be read or a tool stops.
        clock insertion within 62.5 ps (5% of the ``clk`` period) of the
        top's, the registers across each slice boundary clocked within
        62.5 ps of each other, and IR drop of slice and top together 3% per
-       rail
+       rail. With ``TARGETS_SKEW_BOUND`` (``--skew-bound``) that skew must
+       also stay within the given bound
      - a top DEF with the easternmost slice moved 6 um east
        (``tests/cases/def_move_slice.py``), and a boundary file with the
        latest register of the first slice clocked 80 ps later
-       (``tests/cases/boundary_late_register.py``)
+       (``tests/cases/boundary_late_register.py``). For the bound, the same
+       register moved to 56 ps after the top's earliest (``--skew 56``), which
+       passes the limit and misses 52.5 ps (``make case-targets-bound``)
+   * - ``spares-check``
+     - each level's final DEF, the spare plan in ``flow/spare_plan.json``,
+       and the LEFs of the kit's cells, of the SRAMs and, at the top, of the
+       slice, read by ``scripts/check_spares.py``
+     - every group holds exactly the plan's cells by master, with the plan's
+       tie master. Spare cells make at least ``min_share`` of the routed
+       cells, and no routed cell lies further than ``bound_um`` (Manhattan)
+       from the nearest group. Every spare input is on a spare tie's net,
+       with at most ``tie_max_loads`` loads and spare cells alone on it. No
+       spare output is connected, every spare and tie is placed, and the
+       spares hold no more SLVT than the plan
+     - one whole group taken out (cells, ties and tie nets), and the output
+       of one spare inverter joined to a net of other cells, in copies of
+       each level's DEF made by ``tests/cases/def_spare_break.py``
+       (``make case-spares``)
 
 Notes
 -----
@@ -94,6 +117,55 @@ Notes
   the scan bench holds no chain length.
 - The netlist runs use the kit's RVT cell models, copied at run time under
   their LVT and SLVT names as well, without timing.
+- A tie net counts for a spare flop when a TIELO or TIEHI cell drives it or
+  the netlist gives the pin a constant (``1'b0``, ``1'b1``). Sign-off's final
+  netlist keeps the tie cells and their nets.
+- The spare plan check counts as routed cells every instance of the DEF but
+  macros (LEF class BLOCK), tap and end cells (``TAPCELL*``, ``PHY_EDGE*``),
+  fill and decap (``FILLER*``, ``DECAP*``), and the spares and their ties. A
+  group's centre is the centre of the box around its spare cells, its ties
+  left out. The check prints the worst cell, its distance and its group.
+- A spare input may hang on another group's tie. The check counts such pins
+  and passes them.
+- A tie net must not take its tie cell's name (``spare_g001_tie2`` drives
+  ``spare_g001_tie2_net``), because the final netlist holds both in one
+  module, and Icarus and Verilator refuse an instance and a net of the same
+  name. The simulator only warns.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels, with no function change, and its
+top's clock fix holds the skew across each slice boundary to 52.5 ps, 10 ps
+inside the specification's limit. ``make checks-eco2`` runs the checks on
+those layouts into ``build/checks_eco2``:
+
+- flat timing of the top with its 1.2 slices, ``func`` and ``shift`` at SS
+  and FF,
+- the scan shift through every chain at both levels,
+- reset X on both final netlists (``RESET_X_NETLIST=1``),
+- the targets check with the skew bound of 52.5 ps,
+- the spare plan check on both final DEFs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - input
+     - release 1.2
+   * - sign-off runs
+     - ``build/signoff/pacer_slice_eco2`` and ``build/signoff/pacer_eco2``
+   * - final DEFs
+     - ``build/pacer_slice_eco2/final.def`` and ``build/pacer_eco2/final.def``
+   * - the slice abstract for the top's spare check
+     - ``build/pacer_slice_eco2/pacer_slice.lef``
+   * - the top's RTL
+     - release 1.1's patched design (``make eco1-src``)
+
+``make check-cases-eco2`` then runs ``case-scan-spare``, ``case-spares`` for
+both levels and ``case-targets-bound`` on the same inputs. It reads the
+boundary file of the flat run, so it comes after ``make checks-eco2``. Neither
+is a step of ``make ci``.
 
 What has been run
 -----------------
@@ -177,3 +249,66 @@ Not run:
 - The scan cases break only the slice netlist, so the tracer's path from the
   top through the slices' chains has no bad input.
 - The flat timing case runs in ``func`` at SS only.
+
+Release 1.2 so far
+~~~~~~~~~~~~~~~~~~
+
+The checks of release 1.2 have run on its first layouts, before either level
+had a whole sign-off run. The netlists and parasitics came from partial
+sign-off runs (``--only`` with the parasitics), so the targets check read
+stand-in reports, and only its DEF items and its skew lines are real.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - slice
+     - top
+   * - ``spares-check``
+     - SPARES PASS, 33 groups, 462 spares and 132 ties, 3.15% of 14,647
+       routed cells, 16.4 um at most from a group
+     - SPARES PASS, 314 groups, 4,396 spares and 1,256 ties, 20.00% of
+       21,979 routed cells, 17.8 um at most from a group
+   * - ``scan-shift``
+     - SCAN PASS, 33 spare flops tied off
+     - SCAN PASS, 314 spare flops tied off at the top and 33 in the slice
+   * - ``reset-x`` (netlists)
+     - RESET_X PASS
+     - RESET_X PASS
+   * - ``flat-timing``
+     -
+     - FLAT PASS in all four runs, worst setup +0.033 ns (``func``, SS),
+       worst hold +0.009 ns (FF)
+   * - ``targets-check``
+     -
+     - boundary skew 45.8, 39.5, 36.3 and 38.7 ps against the bound of
+       52.5 ps
+
+Each case failed as it should:
+
+========================  ===========================================================
+case                      line printed
+========================  ===========================================================
+slice, group taken out    FAIL distance to the nearest group 29.3 um at most,
+                          bound 18 um (``spare_g013`` taken out)
+top, group taken out      FAIL distance to the nearest group 29.4 um at most,
+                          bound 18 um (``spare_g167`` taken out)
+output on a net           FAIL spare outputs unconnected, 1 connected
+                          (``spare_g001_buf2/Y``, at both levels)
+SE on ``scan_en``         spare flop spare_g001_flop is on no chain, and its SE
+                          not on a tie net (both levels)
+skew bound                FAIL clk skew g_slice[0].u_slice across the boundary
+                          ps 56.000 limit 62.5 bound 52.5
+========================  ===========================================================
+
+Without ``--skew-bound`` the targets check printed the same lines as before
+on the same inputs.
+
+Not run:
+
+- ``make checks-eco2`` and ``make check-cases-eco2`` as such, since the
+  sign-off runs of release 1.2 (``build/signoff/pacer_slice_eco2`` and
+  ``build/signoff/pacer_eco2``) did not exist yet. Without them
+  ``make checks-eco2`` stops at the flat timing, which finds no top netlist.
+- The targets check on the 1.2 sign-off reports.

@@ -90,8 +90,14 @@ def figure(figures, path, names):
 results = []
 
 
-def judge(name, value, limit, passed, note=""):
-    results.append((name, value, limit, passed, note))
+def judge(name, value, limit, passed, note="", bound=None):
+    results.append((name, value, limit, passed, note, bound))
+
+
+def show():
+    for name, value, limit, passed, note, bound in results:
+        limits = f"limit {limit:g}" if bound is None else f"limit {limit:g}  bound {bound:g}"
+        print(f"{'pass' if passed else 'FAIL'}  {name:42} {value:9.3f}  {limits}  {note}")
 
 
 def slvt_share(layout):
@@ -139,6 +145,8 @@ def main():
     parser.add_argument("--clock-pins", required=True, help="clock arrival at each slice, from the flat timing run")
     parser.add_argument("--boundary", required=True,
                         help="clock arrivals at the registers across each slice boundary, from the flat timing run")
+    parser.add_argument("--skew-bound", type=float, default=None, metavar="PS",
+                        help="a tighter bound on the skew across each slice boundary, judged beside the limit")
     arguments = parser.parse_args()
 
     try:
@@ -240,8 +248,9 @@ def main():
             top_mean, top_early, top_late = pair["top"]
             slice_mean, slice_early, slice_late = pair["slice"]
             worst_ps = 1000.0 * max(top_late - slice_early, slice_late - top_early)
-            judge(f"clk skew {name} across the boundary ps", worst_ps, limit_ps, worst_ps <= limit_ps,
-                  f"means {1000.0 * top_mean:.1f} top, {1000.0 * slice_mean:.1f} slice at {corner}")
+            passed = worst_ps <= limit_ps and (arguments.skew_bound is None or worst_ps <= arguments.skew_bound)
+            judge(f"clk skew {name} across the boundary ps", worst_ps, limit_ps, passed,
+                  f"means {1000.0 * top_mean:.1f} top, {1000.0 * slice_mean:.1f} slice at {corner}", arguments.skew_bound)
 
         # STATIC IR DROP
         rails = {}
@@ -259,13 +268,11 @@ def main():
             judge(f"IR drop {rail}, slice plus top %", total, IR_DROP_PCT, total <= IR_DROP_PCT,
                   f"{levels['slice']:.2f} + {levels['top']:.2f}")
     except InputError as error:
-        for name, value, limit, passed, note in results:
-            print(f"{'pass' if passed else 'FAIL'}  {name:42} {value:9.3f}  limit {limit:g}  {note}")
+        show()
         print(f"TARGETS FAIL: {error}")
         return 1
 
-    for name, value, limit, passed, note in results:
-        print(f"{'pass' if passed else 'FAIL'}  {name:42} {value:9.3f}  limit {limit:g}  {note}")
+    show()
     misses = sum(1 for result in results if not result[3])
     if misses:
         print(f"TARGETS FAIL: {misses} of {len(results)} items missed")

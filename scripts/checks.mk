@@ -166,8 +166,11 @@ TARGETS_ARGUMENTS = --slice-def $(TARGETS_SLICE_DEF) --slice-report $(SLICE_SIGN
 	--top-report $(TOP_SIGNOFF)/report.json --south-pins $(SOUTH_PINS) --clock-pins $(CLOCK_PINS) \
 	--boundary $(BOUNDARY)
 
+# TARGETS_SKEW_BOUND, in ps, holds the skew across the slice boundaries to a bound inside the limit.
+TARGETS_SKEW_BOUND ?=
+
 targets-check:
-	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_TOP_DEF)
+	python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_TOP_DEF)$(if $(TARGETS_SKEW_BOUND), --skew-bound $(TARGETS_SKEW_BOUND))
 
 # The top with its easternmost slice 6 um further east, and a boundary register clocked late.
 TARGETS_CASE := $(CHECKS)/cases/targets
@@ -178,3 +181,5 @@ case-targets:
 	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --top-def $(TARGETS_CASE)/top.def,a top whose last channel is 18 um)
 	python3 tests/cases/boundary_late_register.py $(BOUNDARY) $(TARGETS_CASE)/boundary.txt
 	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --boundary $(TARGETS_CASE)/boundary.txt --top-def $(TARGETS_TOP_DEF),a slice whose latest boundary register is clocked 80 ps later)
+
+include scripts/checks_eco2.mk

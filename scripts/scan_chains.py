@@ -9,6 +9,9 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_(R|L|SL)$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(R|L|SL)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
+TIE = re.compile(r"^TIE(LO|HI)\w*_ASAP7_75t_(R|L|SL)$")
+CONSTANT = re.compile(r"^1'[bh][01]$")
+SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
 
 
 class NetlistError(Exception):
@@ -146,6 +149,17 @@ class Level:
     def port_net(self, port):
         return self.canonical(port)
 
+    def is_tied(self, net):
+        if net is None:
+            return False
+        net = self.canonical(net)
+        if CONSTANT.match(net):
+            return True
+        if net not in self.driver:
+            return False
+        instance, _ = self.driver[net]
+        return bool(TIE.match(self.module.instances[instance][0]))
+
     # Successors of a chain net through buffers and inverters: SI pins, slice scan inputs, scan outputs.
     def successors(self, net, outputs):
         found = []
@@ -242,10 +256,19 @@ class Level:
             if None in clocks or len(clocks) > 1:
                 problems.append(f"chain {bit}: clocked from {sorted(str(clock) for clock in clocks)}")
             chains[bit] = (length, inversions % 2, sorted(str(clock) for clock in clocks))
+        # Spare flops stay off the chains with every input tied. Any other flop off a chain is a fault.
+        skipped = 0
         for instance, (cell, pins) in self.module.instances.items():
-            if SCAN_FLOP.match(cell) and instance not in on_chain:
+            if not SCAN_FLOP.match(cell) or instance in on_chain:
+                continue
+            loose = [pin for pin in SPARE_TIED_PINS if not self.is_tied(pins.get(pin))]
+            if instance.startswith("spare_") and not loose:
+                skipped += 1
+            elif instance.startswith("spare_"):
+                problems.append(f"spare flop {instance} is on no chain, and its {' '.join(loose)} not on a tie net")
+            else:
                 problems.append(f"flop {instance} is on no chain")
-        return chains, problems
+        return chains, problems, skipped
 
 
 def main():
@@ -260,13 +283,15 @@ def main():
         modules = read_netlist(arguments.netlists)
         chains_below = {}
         problems = []
+        spares = []
         if arguments.block:
             if arguments.block not in modules:
                 raise NetlistError(f"no module {arguments.block}")
             block = Level(modules, arguments.block, {})
             bits = sorted(int(p[8:-1]) for p in block.module.inputs if p.startswith("scan_in["))
-            block_chains, block_problems = block.trace(bits)
+            block_chains, block_problems, skipped = block.trace(bits)
             problems += [f"{arguments.block} {problem}" for problem in block_problems]
+            spares.append((arguments.block, skipped))
             chains_below[arguments.block] = {
                 "chains": {bit: (length, inversions, clocks) for bit, (length, inversions, clocks) in block_chains.items()},
                 "outputs": set(block.module.outputs),
@@ -277,12 +302,15 @@ def main():
         bits = sorted(int(p[8:-1]) for p in level.module.inputs if p.startswith("scan_in["))
         if not bits:
             raise NetlistError(f"{arguments.top} has no scan_in bits")
-        chains, top_problems = level.trace(bits)
+        chains, top_problems, skipped = level.trace(bits)
         problems += top_problems
+        spares.append((arguments.top, skipped))
     except (OSError, NetlistError, KeyError, ValueError, AttributeError) as error:
         print(f"SCAN FAIL: {error}")
         return 1
 
+    for module, skipped in spares:
+        print(f"{module}: {skipped} spare flops tied off, left out of the chains")
     for bit, (length, inversions, clocks) in sorted(chains.items()):
         print(f"chain {bit}: {length} flops, {'inverting' if inversions else 'not inverting'}, clock {' '.join(clocks)}")
     if problems:
