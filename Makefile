@@ -186,6 +186,12 @@ clean-slice:
 -include flow/pacer/eco1.mk
 include tools/eco.mk
 
+# RELEASE 1.2
+# Spare cells on both levels, and the clock of the top's new flops, as base-layer changes on release
+# 1.0's routed slice and release 1.1's routed top.
+-include flow/pacer_slice/eco2.mk
+-include flow/pacer/eco2.mk
+
 # HAND-OFF
 -include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
@@ -233,10 +239,10 @@ range-2048:
 
 # SIGN-OFF
 # Every level from the RTL to GDS, the slice first since the top reads its views, then release
-# 1.0's top, the ECO of release 1.1 on it, the sign-off command on each and the project's own
-# checks on both tops. Outside CI.
-.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1
-signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1
+# 1.0's top, the ECO of release 1.1 on it, the spare cells and clock fix of release 1.2 on both
+# levels, the sign-off command on each and the project's own checks on each top. Outside CI.
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2
+signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 checks-eco2
 
 signoff-slice: final-slice views-slice
 	signoff run signoff/pacer_slice.toml --out $(BUILD)/signoff/pacer_slice
@@ -246,6 +252,12 @@ signoff-top: signoff-slice final-top
 
 signoff-eco1: signoff-top eco
 	signoff run signoff/pacer_eco1.toml --out $(BUILD)/signoff/pacer_eco1
+
+signoff-slice-eco2: signoff-slice eco2-slice views-slice-eco2
+	signoff run signoff/pacer_slice_eco2.toml --out $(BUILD)/signoff/pacer_slice_eco2
+
+signoff-eco2: signoff-eco1 signoff-slice-eco2 eco2
+	signoff run signoff/pacer_eco2.toml --out $(BUILD)/signoff/pacer_eco2
 
 # The own checks again, on the ECO's layout, netlist and patched RTL
 checks-eco1: eco1-src
