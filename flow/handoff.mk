@@ -1,7 +1,8 @@
 # HAND-OFF VIEWS
 # What the chip integrator gets of each level, in build/handoff/LEVEL. The routed databases and
 # final files are the flow's to rebuild, so they are read by content alone and never asked for
-# as targets: make final-slice, views-slice and final-top first, and eco for release 1.1.
+# as targets: make final-slice, views-slice and final-top first, eco for release 1.1, and
+# eco2-slice, views-slice-eco2 and eco2 for release 1.2.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/pacer
 HANDOFF_SLICE := $(HANDOFF)/pacer_slice
@@ -36,7 +37,7 @@ fi
 endef
 
 .PHONY: handoff views-top views-slice-handoff views-eco1 case-pin-list
-handoff: views-top views-slice-handoff views-eco1
+handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2
 
 # TOP
 # Release 1.0's routed top by default. Release 1.1's views come from the same rules, run again
@@ -47,7 +48,8 @@ HANDOFF_MODES := func shift
 HANDOFF_TOP_FILES := $(addprefix $(HANDOFF_TOP)/,pacer.gds pacer.lef pacer.v pins.txt $(foreach m,$(HANDOFF_MODES),pacer_$(m).sdc) \
 	$(foreach c,$(HANDOFF_CORNERS),pacer_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_$(c).spef))
 HANDOFF_TOP_ODB := $(HANDOFF_TOP_RESULTS)/6_final.odb
-HANDOFF_SLICE_LIBS := $(foreach c,$(HANDOFF_CORNERS),$(SLICE)/pacer_slice_$(c).lib)
+HANDOFF_BLOCK_VIEWS ?= $(SLICE)
+HANDOFF_SLICE_LIBS = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_BLOCK_VIEWS)/pacer_slice_$(c).lib)
 views-top: $(HANDOFF_TOP_FILES)
 
 $(HANDOFF_TOP)/layout.stamp: FORCE
@@ -80,14 +82,14 @@ $(HANDOFF_TOP)/timing.stamp: $(HANDOFF_TOP)/pacer_TT.spef FORCE
 # One SDC a mode, as the timer resolves the project's SDC on the routed top
 $(HANDOFF_TOP)/pacer_%.sdc: $(HANDOFF_TOP)/timing.stamp
 	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(TOP_SDC) \
-		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
+		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(HANDOFF_BLOCK_VIEWS)/pacer_slice)
 
 $(HANDOFF_TOP)/view.sdc: $(HANDOFF_TOP)/timing.stamp
 	grep -v '^set_driving_cell' $(TOP_SDC) > $@
 
 $(HANDOFF_TOP)/pacer_%.lib: $(HANDOFF_TOP)/timing.stamp $(HANDOFF_TOP)/view.sdc
 	$(call handoff_view,$(HANDOFF_TOP_RESULTS),pacer,$(HANDOFF_TOP),$*,SIGNOFF_MODE=func VIEW_SDC=$(HANDOFF_TOP)/view.sdc \
-		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(SLICE)/pacer_slice)
+		VIEW_SPEF=$(HANDOFF_TOP)/pacer_TT.spef VIEW_MACROS="$(TOP_MACROS)" VIEW_BLOCKS=$(HANDOFF_BLOCK_VIEWS)/pacer_slice)
 
 $(HANDOFF_TOP)/pins.stamp: $(HANDOFF_TOP)/pacer.v FORCE
 	$(call stamp,$@,$(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP)/pacer.v flow/pacer/south_pins.txt scripts/pin_list.py,pins)
@@ -110,46 +112,65 @@ views-eco1:
 HANDOFF_SLICE_FILES := $(addprefix $(HANDOFF_SLICE)/,pacer_slice.gds pacer_slice.lef pacer_slice.v pins.txt \
 	$(foreach m,$(HANDOFF_MODES),pacer_slice_$(m).sdc) \
 	$(foreach c,$(HANDOFF_CORNERS),pacer_slice_$(c).lib) $(foreach c,$(HANDOFF_SPEF_CORNERS),pacer_slice_$(c).spef))
-HANDOFF_SLICE_ODB := $(SLICE_RESULTS)/6_final.odb
+HANDOFF_SLICE_RESULTS ?= $(SLICE_RESULTS)
+HANDOFF_SLICE_BUILD ?= $(SLICE)
+HANDOFF_SLICE_ODB := $(HANDOFF_SLICE_RESULTS)/6_final.odb
+HANDOFF_SLICE_VIEW_LIBS = $(foreach c,$(HANDOFF_CORNERS),$(HANDOFF_SLICE_BUILD)/pacer_slice_$(c).lib)
 views-slice-handoff: $(HANDOFF_SLICE_FILES)
 
 $(HANDOFF_SLICE)/layout.stamp: FORCE
-	$(call handoff_inputs,$(HANDOFF_SLICE_ODB) $(SLICE)/final.def $(SLICE)/final.gds)
+	$(call handoff_inputs,$(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_BUILD)/final.def $(HANDOFF_SLICE_BUILD)/final.gds)
 	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(HANDOFF_SCRIPT),layout)
 
 $(HANDOFF_SLICE)/pacer_slice.gds: $(HANDOFF_SLICE)/layout.stamp
-	cp $(SLICE)/final.gds $@
+	cp $(HANDOFF_SLICE_BUILD)/final.gds $@
 
 $(HANDOFF_SLICE)/pacer_slice.v: $(HANDOFF_SLICE)/layout.stamp
-	$(call handoff_view,$(SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),netlist)
+	$(call handoff_view,$(HANDOFF_SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),netlist)
 
 $(HANDOFF_SLICE)/views.stamp: FORCE
-	$(call handoff_inputs,$(SLICE)/pacer_slice.lef $(HANDOFF_SLICE_LIBS))
-	$(call stamp,$@,$(SLICE)/pacer_slice.lef $(HANDOFF_SLICE_LIBS) $(SLICE_SDC),views)
+	$(call handoff_inputs,$(HANDOFF_SLICE_BUILD)/pacer_slice.lef $(HANDOFF_SLICE_VIEW_LIBS))
+	$(call stamp,$@,$(HANDOFF_SLICE_BUILD)/pacer_slice.lef $(HANDOFF_SLICE_VIEW_LIBS) $(SLICE_SDC),views)
 
 $(HANDOFF_SLICE)/pacer_slice.lef: $(HANDOFF_SLICE)/views.stamp
-	cp $(SLICE)/pacer_slice.lef $@
+	cp $(HANDOFF_SLICE_BUILD)/pacer_slice.lef $@
 
 $(HANDOFF_SLICE)/pacer_slice_%.lib: $(HANDOFF_SLICE)/views.stamp
-	cp $(SLICE)/pacer_slice_$*.lib $@
+	cp $(HANDOFF_SLICE_BUILD)/pacer_slice_$*.lib $@
 
 $(HANDOFF_SLICE)/pacer_slice_%.sdc: $(HANDOFF_SLICE)/views.stamp $(HANDOFF_SLICE)/pacer_slice_TT.spef
-	$(call handoff_view,$(SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(SLICE_SDC) \
+	$(call handoff_view,$(HANDOFF_SLICE_RESULTS),pacer_slice,$(HANDOFF_SLICE),$*,SIGNOFF_MODE=$* VIEW_SDC=$(PROJECT)/$(SLICE_SDC) \
 		VIEW_SPEF=$(HANDOFF_SLICE)/pacer_slice_TT.spef VIEW_MACROS="$(SLICE_MACROS)" VIEW_BLOCKS=)
 
 $(HANDOFF_SLICE)/parasitics.stamp: $(HANDOFF_SLICE)/layout.stamp FORCE
-	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(SLICE)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
+	$(call stamp,$@,$(HANDOFF_SLICE_ODB) $(HANDOFF_SLICE_BUILD)/final.def $(HANDOFF_SCRIPT) scripts/signoff_parasitics.py \
 		$(wildcard $(SLICE_SIGNOFF)/report.json $(SLICE_SIGNOFF)/parasitics/*.spef),parasitics)
 
 $(HANDOFF_SLICE)/pacer_slice_SS.spef $(HANDOFF_SLICE)/pacer_slice_TT.spef $(HANDOFF_SLICE)/pacer_slice_FF.spef &: $(HANDOFF_SLICE)/parasitics.stamp
-	$(call handoff_spef,$(SLICE_SIGNOFF),$(SLICE)/final.def,pacer_slice,$(HANDOFF_SLICE),$(SLICE_RESULTS))
+	$(call handoff_spef,$(SLICE_SIGNOFF),$(HANDOFF_SLICE_BUILD)/final.def,pacer_slice,$(HANDOFF_SLICE),$(HANDOFF_SLICE_RESULTS))
 	@cat $(HANDOFF_SLICE)/parasitics.log | grep -E "SPEF copied|RCX-0045"
 
 $(HANDOFF_SLICE)/pins.stamp: $(HANDOFF_SLICE)/pacer_slice.v FORCE
-	$(call stamp,$@,$(SLICE)/final.def $(HANDOFF_SLICE)/pacer_slice.v scripts/pin_list.py,pins)
+	$(call stamp,$@,$(HANDOFF_SLICE_BUILD)/final.def $(HANDOFF_SLICE)/pacer_slice.v scripts/pin_list.py,pins)
 
 $(HANDOFF_SLICE)/pins.txt: $(HANDOFF_SLICE)/pins.stamp
-	python3 scripts/pin_list.py --def $(SLICE)/final.def --netlist $(HANDOFF_SLICE)/pacer_slice.v -o $@
+	python3 scripts/pin_list.py --def $(HANDOFF_SLICE_BUILD)/final.def --netlist $(HANDOFF_SLICE)/pacer_slice.v -o $@
+
+# RELEASE 1.2
+# Both levels of release 1.2 are released layouts with spare cells added, and the top also has the
+# clock fix, with the same modules, ports, pins and outlines. Their views come from the same rules,
+# run on the results of the 1.2 stages and judged against their own sign-off runs, and the top is
+# timed with the 1.2 slice.
+HANDOFF_SLICE_ECO2 := $(HANDOFF)/pacer_slice_eco2
+HANDOFF_ECO2 := $(HANDOFF)/pacer_eco2
+.PHONY: views-slice-eco2-handoff views-eco2
+views-slice-eco2-handoff:
+	$(MAKE) --no-print-directory views-slice-handoff HANDOFF_SLICE=$(HANDOFF_SLICE_ECO2) HANDOFF_SLICE_RESULTS=$(SLICE_ECO2_RESULTS) \
+		HANDOFF_SLICE_BUILD=$(SLICE_ECO2) SLICE_SIGNOFF=$(BUILD)/signoff/pacer_slice_eco2
+
+views-eco2: views-slice-eco2-handoff
+	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO2) HANDOFF_TOP_RESULTS=$(ECO2_RESULTS) \
+		HANDOFF_TOP_BUILD=$(ECO2) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco2 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
 
 # PIN LIST CASE
 # A copy of the top's final DEF without one pin, on which the pin list must fail.
@@ -177,6 +198,8 @@ check-handoff: handoff
 	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE),$(SLICE)/final.def,$(SLICE_MACROS),)
 	$(call handoff_check,pacer,$(HANDOFF_TOP),$(TOP_BUILD)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
 	$(call handoff_check,pacer,$(HANDOFF_ECO1),$(ECO1)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
+	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE_ECO2),$(SLICE_ECO2)/final.def,$(SLICE_MACROS),)
+	$(call handoff_check,pacer,$(HANDOFF_ECO2),$(ECO2)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
 
 # CONSTRAINTS CASE
 # Copies of the slice's mode SDCs, one with another clk period and one without its case

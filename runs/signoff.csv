@@ -47,3 +47,17 @@ pacer_slice,setup_slack_ns,0.107852
 pacer_slice,synth_cells,10060
 pacer_slice,timed_endpoints,14616
 pacer_slice,wire_length_um,112348
+pacer_slice_eco2,bench_cycles_per_op,2
+pacer_slice_eco2,bench_op_latency_cycles,9
+pacer_slice_eco2,cell_area_um2,2391.06
+pacer_slice_eco2,core_area_um2,17201.6
+pacer_slice_eco2,die_area_um2,17795.5
+pacer_slice_eco2,excepted_endpoints,0
+pacer_slice_eco2,exceptions,2
+pacer_slice_eco2,hold_slack_ns,0.017002
+pacer_slice_eco2,period_ns,1.25
+pacer_slice_eco2,power_mw,50.7988
+pacer_slice_eco2,setup_slack_ns,0.107812
+pacer_slice_eco2,synth_cells,10060
+pacer_slice_eco2,timed_endpoints,14616
+pacer_slice_eco2,wire_length_um,112691
