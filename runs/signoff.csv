@@ -33,6 +33,25 @@ pacer_eco1,setup_slack_ns,0.032586
 pacer_eco1,synth_cells,15574
 pacer_eco1,timed_endpoints,18528
 pacer_eco1,wire_length_um,510796
+pacer_eco2,bench_cycles_per_command,2
+pacer_eco2,bench_cycles_per_departure,3
+pacer_eco2,bench_cycles_per_departure_aging,3.087
+pacer_eco2,bench_largest_lag_aging_fast,1.71594e+07
+pacer_eco2,bench_longest_departure_gap_aging,9
+pacer_eco2,bench_longest_departure_gap_aging_fast,11
+pacer_eco2,cell_area_um2,3910.37
+pacer_eco2,core_area_um2,190060
+pacer_eco2,die_area_um2,191987
+pacer_eco2,excepted_endpoints,316
+pacer_eco2,exceptions,8
+pacer_eco2,hold_slack_ns,0.009142
+pacer_eco2,max_delays_ns,1.25
+pacer_eco2,period_ns,1.25
+pacer_eco2,power_mw,249.37
+pacer_eco2,setup_slack_ns,0.032589
+pacer_eco2,synth_cells,15574
+pacer_eco2,timed_endpoints,18528
+pacer_eco2,wire_length_um,513550
 pacer_slice,bench_cycles_per_op,2
 pacer_slice,bench_op_latency_cycles,9
 pacer_slice,cell_area_um2,2321.78

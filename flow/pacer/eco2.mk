@@ -160,3 +160,15 @@ case-eco2: $(ECO2_RESULTS)/eco2_3_routed.odb
 eco2_case = (. $(ECO2)/flow_vars.sh && cd $(ECO2_CASES) && ECO_INPUT=$(ECO2_CASES)/$(2).odb ECO_RESULTS=$(ECO2_CASES) \
 	ECO_SDC=$(PROJECT)/$(TOP_SDC) SLICE_VIEWS=$(SLICE_ECO2_VIEWS) ECO2_SPARES=$(ECO2_SPARES) NUM_CORES=$(ECO2_CORES) \
 	$(ECO_PIN) $(PNR_EXE) -exit $(PROJECT)/flow/scripts/$(3) > $(ECO2_CASES)/$(1)_$(2).log 2>&1)
+
+# PICTURE
+# The routed top of release 1.2, drawn as release 1.1's, for doc/.
+.PHONY: routed-image-eco2 doc-routed-image-eco2
+routed-image-eco2: $(ECO2)/final.png
+
+$(ECO2)/final.png: $(ECO2)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_ECO2_VIEWS)/pacer_slice.lef" \
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(ECO2)/final_image.log 2>&1
+
+doc-routed-image-eco2: $(ECO2)/final.png
+	convert $< -resize 40% -colors 32 doc/pacer_eco2_routed.png
