@@ -332,3 +332,75 @@ own simulations. The forced slot of a starved macro was worked by reading only.
      - top bench ``+test=aging`` and ``+test=workload`` (2.0 cycles per
        command, ``aging_1``); the rate at 256 ticks a cycle is not measured
        by the bench
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and moves the clock of release 1.1's new flops nearer
+to them, as base-layer changes on the released databases, with no change of function. The
+change's text was worked through once against the released design and the sign-off command's
+documented checks before the work began. Its findings keep the ids of that reading, S1 to S4, and
+are not the plan's S1 to S5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - Sign-off's frozen check counts every cell with a clock pin as a clock
+       sink, whatever drives that pin, and every flop as a logic end point.
+       A spare scan flop with its clock tied off is then reported as added
+       under ``clock_tree`` and ``logic``, so both levels fail once a group.
+       The clock fix also moves flops to other clock drivers, which the
+       check reports under each flop's name.
+     - serious
+     - Both 1.2 configurations list ``spare_*`` under ``except`` with its
+       reason, and the slice keeps ``logic``. The top's exception list is
+       written by ``scripts/eco2_frozen.py`` from the clock fix's list of
+       changes. It names the 19 clock buffers that the fix moved, resized,
+       regrouped or removed, and would name a flop whose clock driver
+       changed, of which there is none.
+     - the frozen check in the whole sign-off runs of ``pacer_slice_eco2``
+       and ``pacer_eco2`` (``release_1_2``)
+   * - S2
+     - The project's chain trace reported every SDFH flop that no
+       ``scan_in`` reaches as off a chain and failed. With one spare scan
+       flop a group, the slice's and the top's scan shift checks both
+       failed.
+     - serious
+     - The trace skips a ``spare_*`` flop only when its clock, data, scan
+       input and scan enable are all on tie nets, prints how many it
+       skipped, and fails on any other flop off a chain.
+     - ``make case-scan-spare`` (a spare flop with its scan enable on
+       ``scan_en`` fails the trace) and scan shift through every chain of
+       both 1.2 layouts in ``make checks-eco2`` (``release_1_2``)
+   * - S3
+     - The spare distance was to be derived against the level's worst
+       endpoint. At the top's +32.6 ps that allows about 7 um with the
+       spare's own delay, and many times the groups of the 30 um floor.
+     - minor
+     - The distance is derived against 5% of the period, which covers
+       98.9% of the endpoints that release 1.1's patch changed, with a
+       BUFx2 driver and a NAND2x1 spare, and comes to 18 um (*Pacer
+       specification*, Spare distance). The 1% and 30 um floors stay.
+     - the spare plan check's largest distance against 18 um on both 1.2
+       layouts in ``make checks-eco2`` (``release_1_2``)
+   * - S4
+     - The slice's configuration held release 1.0's ``[files]`` beside its
+       modes and budgets, so a 1.2 configuration that included it stopped
+       on a file set twice. The top's shared file pointed the slice macro
+       at release 1.0's views, and macro entries add up, so a 1.2 top could
+       have been timed against the old slice with no error.
+     - minor
+     - The slice's shared settings moved to ``signoff/pacer_slice_settings.toml``
+       without ``[files]``, and the slice views' folder and the slice run
+       that the levels check reads are ``[vars]`` of each top
+       configuration.
+     - the whole sign-off runs of ``release_1_2``: ``pacer_eco2``'s report names
+       ``pacer_slice_eco2``'s Liberty, and ``pacer`` and ``pacer_eco1`` pass
+       on release 1.0's slice

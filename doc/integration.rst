@@ -340,3 +340,53 @@ fast)                          the first ``cell_rise`` values add up to 1.1%
 - At the ports, ``cmd_ready`` may be held low for up to 32 cycles while a scrubber ``age`` op
   waits for a full slice queue (*Pacer interface*, Throughput and latency), and departures keep
   their rate through aging rounds.
+
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and moves the clock of release 1.1's new flops at the
+top, as base-layer changes on the released layouts, with no change of function (*Pacer
+specification*, Spare cells). ``make views`` writes its views into ``build/handoff/pacer_slice_eco2``
+and ``build/handoff/pacer_eco2`` by the same rules as the earlier releases, each from its own
+final database and sign-off run, and the top's views are timed with the 1.2 slice. ``make
+check-handoff`` reads them back. Against release 1.0's slice and release 1.1's top, in the
+working build of the release commit:
+
+==================================  ======================================================
+file                                release 1.2 against the release before
+==================================  ======================================================
+``pacer_slice.lef``, ``pins.txt``   equal, byte for byte
+``pacer_slice_func.sdc``,           equal, byte for byte
+``pacer_slice_shift.sdc``
+``pacer_slice_slow.lib`` (typical,  the same cell, pins and 192 arcs; delays and
+fast)                               transitions within 0.33%, and pin capacitances within
+                                    1.6% (``succ_time[21]``, 0.065 fF more, by coupling
+                                    to a tie net)
+``pacer_slice.v``                   462 spare cells and 132 tie cells added, in 33
+                                    groups; no other cell or connection changed
+``pacer.lef``, ``pins.txt``         equal, byte for byte
+``pacer_func.sdc``,                 the same constraints and delays; the 180 port delays
+``pacer_shift.sdc``                 that count from a register clock pin name
+                                    ``u_flow_table.u_ram.g_macro[0].u_macro/clk`` in place
+                                    of ``u_issue.g_slice[2].u_queue.barrier[2]``, since
+                                    the clock fix moved the mean clock arrival
+``pacer_slow.lib`` (typical, fast)  the same 269 pins and 470 arcs; the longest clock
+                                    tree path is up to 18 ps shorter (3.4%), some setup
+                                    constraints of a few ps and the minimum pulse width
+                                    of ``clk`` change by up to 1.7%
+``pacer.v``                         4,396 spare cells and 1,256 tie cells added, in 314
+                                    groups; 19 clock buffers of release 1.1's new flops
+                                    resized, moved, regrouped or removed
+``*_SS.spef`` (TT, FF)              changed with the netlists
+``pacer_slice.gds``, ``pacer.gds``  changed inside the outlines; the SRAMs are the same
+==================================  ======================================================
+
+- Unchanged: the module names, the ports, their pins, their order and the outlines, so the
+  floorplan, the pin lists and every timing budget at the ports stay as they are.
+- Every spare's name starts with ``spare_``. Spares have their inputs tied low through
+  ``TIELOx1`` cells and their outputs open, and a spare flop is on no scan chain. They do not
+  count as logic of the design, and a check that counts cells or flops must leave them out.
+- Setup at SS in ``func`` is +32.6 ps and hold at FF +9.1 ps at the top, as in release 1.1, and
+  +107.8 ps and +17.0 ps in the slice. The skew across the slice boundaries is 36.3 to 45.8 ps.
+- A later fix on the spares is a metal-only change. *Pacer specification*, Metal-only changes,
+  lists the masks that it keeps and the layers that it may redraw.

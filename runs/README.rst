@@ -53,6 +53,9 @@ eco1_round_1        ECO, final GDS   +27.1      0       +9.3       n/a        n/
 eco1_round_2        whole sign-off   +32.6      0       +9.1       n/a        0      n/a          21,981
 release_1_1         release          +32.6      0       +9.1       n/a        0      n/a          21,981
 bench_mutants_7     mutant check     n/a        n/a     n/a        n/a        n/a    n/a          n/a
+slice_eco2_round_1  whole sign-off   +107.8     0       +17.0      n/a        0      n/a          14,647
+eco2_round_1        whole sign-off   +32.6      0       +9.1       n/a        0      n/a          21,979
+release_1_2         release          +32.6      0       +9.1       n/a        0      n/a          21,979
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -167,3 +170,14 @@ the ECO's.
 
 ``bench_mutants_7`` draws the second and third mutant sets on release 1.1's patched RTL, in the
 build of ``release_1_1``. Both pass their bars, and its seven survivors are argued there.
+
+``slice_eco2_round_1`` and ``eco2_round_1`` are release 1.2's base-layer stages on release 1.0's
+routed slice and release 1.1's routed top: spare groups on both levels, and at the top the clock of
+release 1.1's new flops moved nearer to them. Their cell counts leave the spares and ties out
+(462 and 132 in the slice, 4,396 and 1,256 at the top). Their rows are the whole sign-off runs of
+the final layouts with ``--record``, from this machine's working build.
+
+``release_1_2`` is release 1.2: ``make signoff`` of all five levels with the own checks on each
+top, their cases, the hand-off views of all three releases and their checks, and the release
+runs of both 1.2 levels, from a fresh clone of commit e40bebb (``release_1_2.rst``). Its slack
+row is the 1.2 top's.

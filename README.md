@@ -7,7 +7,7 @@ times) and a top (`pacer`) with the flow table, the successor select, the depart
 APB registers. Each slice holds a radix tree of departure times in nine SRAMs and flops, and the
 top holds the flow table in eight SRAMs, 44 macros in all.
 
-![routed top of release 1.1](doc/pacer_eco1_routed.png)
+![routed top of release 1.2](doc/pacer_eco2_routed.png)
 
 ## Releases
 
@@ -15,51 +15,94 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 | --- | --- | --- | --- | --- |
 | 1.0 | `d466c13` | both levels from the RTL to GDS | signed off at both levels | runs/release_1_0.rst |
 | 1.1 | `36d93f0` | release 1.0 with a functional ECO of the top, which keeps departures at their rate through the scrubber's aging round | signed off: `pacer_slice`, `pacer` and `pacer_eco1` | runs/release_1_1.rst |
+| 1.2 | `e40bebb` | releases 1.0's slice and 1.1's top with spare cells at both levels, and the top's boundary clock margin restored, as base-layer changes with no change of function | signed off: all five levels, with the release runs of `pacer_slice_eco2` and `pacer_eco2` | runs/release_1_2.rst |
 
-No tag names either release, so each is named by its commit. The commits after `36d93f0` change
+No tag names a release, so each is named by its commit. The commits after `e40bebb` change
 documents and run records only. Release 1.1 keeps the slice partition, its layout and its views
 as released, and keeps the top's module name, ports, pins, pin order and outline, so the LEF and
-the pin list are byte for byte those of release 1.0. Its netlist, timing views, SPEF and GDS
-change (*Pacer integration notes*, Release 1.1).
+the pin list are byte for byte those of release 1.0. Release 1.2 keeps every port, pin and outline
+of both levels, and both LEFs, both pin lists and the slice's SDCs are byte for byte those of the
+release before. The netlists, timing views, SPEF and GDS change (*Pacer integration notes*,
+Release 1.1 and Release 1.2).
 
 ## Targets and results
 
 The `pacer_slice` and release 1.0 columns are from the release run of release 1.0
-(runs/release_1_0.rst) and the release 1.1 column from that of release 1.1
-(runs/release_1_1.rst), unless a row names another run. The slice was rebuilt in release_1_1
+(runs/release_1_0.rst), the release 1.1 column from that of release 1.1 (runs/release_1_1.rst)
+and the two 1.2 columns from that of release 1.2 (runs/release_1_2.rst), unless a row names
+another run. The slice was rebuilt in release_1_1
 with the same figures. Every path through an SRAM rests on the typical-only SRAM views, so slack
 and power figures that include SRAMs are estimates.
 
-| target | limit | `pacer_slice` | `pacer` 1.0 | `pacer` 1.1 |
-| --- | --- | --- | --- | --- |
-| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | +32.6 ps |
-| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | +9.1 ps |
-| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | +0.77 ns |
-| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes (`make checks`) | passes (`make checks-eco1`) |
-| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% |
-| SLVT share of cells | <= 28% | 3.8% | 8.0% | 10.3% |
-| channels between slices | <= 12 um | | 12 um | 12 um |
-| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | 36.2 to 61.2 ps |
-| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | the same |
-| layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | M7, power on M9 |
-| ops per slice | one per 2 cycles | 2.000 cycles a op | | |
-| op latency at a slice | <= 13 cycles | 9 | | |
-| commands | one per 2 cycles | | 2.000 cycles a command | 2.000 cycles a command |
-| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | 3.00 cycles a departure |
-| departures through an aging round | one per 5 cycles | | 9.85 (miss, runs/aging_1.rst) | 3.09 cycles a departure |
-| power at TT (estimate) | | 50.8 mW | 248.4 mW | 249.4 mW |
-| cells: requirements' estimate (placed) | | 25,000 | 13,000 | |
-| cells: plan, corrected to the measured size | sign-off bound 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | |
-| cells: measured | sign-off bound 50,000 and 26,000 (39,000 for the ECO) | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | 15,574 synthesized, 21,981 routed |
-| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | 100%, 99.6% |
-| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | 93.3%, 100% |
-| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% (bench_mutants_6) | 96.7%, 90% (bench_mutants_7) |
-| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 93.3%, 85% (bench_mutants_6) | 93.3%, 90% (bench_mutants_7) |
+| target | limit | `pacer_slice` | `pacer` 1.0 | `pacer` 1.1 | `pacer_slice` 1.2 | `pacer` 1.2 |
+| --- | --- | --- | --- | --- | --- | --- |
+| setup at SS, func, 1.25 ns, 5% OCV, 35 ps | >= 0 | +107.9 ps | +48.6 ps | +32.6 ps | +107.8 ps | +32.6 ps |
+| hold at FF (and every corner), 8 ps | >= 0 | +16.4 ps | +10.5 ps | +9.1 ps | +17.0 ps | +9.1 ps |
+| scan shift at 100 MHz, setup at SS | >= 0 | +4.75 ns | +0.77 ns | +0.77 ns | +4.75 ns | +0.77 ns |
+| flat timing of the top with its slices, func and shift, SS and FF | >= 0 | | passes (`make checks`) | passes (`make checks-eco1`) | | passes (`make checks-eco2`) |
+| static IR drop per rail | slice 1.0%, top 2.0%, sum 3% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% | 0.31% (VDD), 0.29% (VSS) | 1.82% (VDD), 1.58% (VSS); sums 2.13% and 1.87% |
+| SLVT share of cells | <= 28% | 3.8% | 8.0% | 10.3% | 3.8% (3.6% with the spares and ties) | 10.3% (8.2% with the spares and ties) |
+| channels between slices | <= 12 um | | 12 um | 12 um | | 12 um |
+| clock skew across each slice boundary, registers that exchange data, SS | <= 62.5 ps | | 18.3 to 29.5 ps | 36.2 to 61.2 ps | | 36.3 to 45.8 ps (1.2 bound 52.5 ps) |
+| outline 1.5:1, long edge south | | | 536.652 x 357.75 um | the same | the same | the same |
+| layers: slice M1-M6, top M1-M7, M8-M9 power | | M6 | M7, power on M9 | M7, power on M9 | M6 | M7, power on M9 |
+| ops per slice | one per 2 cycles | 2.000 cycles a op | | | 2.000 cycles a op | |
+| op latency at a slice | <= 13 cycles | 9 | | | 9 | |
+| commands | one per 2 cycles | | 2.000 cycles a command | 2.000 cycles a command | | 2.000 cycles a command |
+| departures, with commands | one per 5 cycles | | 3.78 cycles a departure | 3.00 cycles a departure | | 3.00 cycles a departure |
+| departures through an aging round | one per 5 cycles | | 9.85 (miss, runs/aging_1.rst) | 3.09 cycles a departure | | 3.09 cycles a departure |
+| power at TT (estimate) | | 50.8 mW | 248.4 mW | 249.4 mW | 50.8 mW | 249.4 mW |
+| cells: requirements' estimate (placed) | | 25,000 | 13,000 | | | |
+| cells: plan, corrected to the measured size | `cells` 50,000 and 26,000 | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | | | |
+| cells: measured, spares aside | sign-off allows 1.5 x `cells`: 75,000 (slice), 39,000 (top and its ECOs) | 10,060 synthesized, 14,647 routed | 12,927 synthesized, 18,190 routed | 15,574 synthesized, 21,981 routed | 10,060 synthesized, 14,647 routed | 15,574 synthesized, 21,979 routed |
+| spare cells and their ties, outside every cell count | at least 1% of routed cells, none over 18 um from a group | | | | 462 spares and 132 ties in 33 groups, 16.4 um at most | 4,396 spares and 1,256 ties in 314 groups, 17.8 um at most |
+| bench coverage, lines and branches | >= 90% | 100%, 100% | 100%, 99.6% | 100%, 99.6% | 100%, 100% | 100%, 99.6% |
+| mutants caught, all and control | >= 85%, >= 70% | 96.7%, 95% | 96.7%, 100% | 93.3%, 100% | 96.7%, 95% | 93.3%, 100% |
+| mutants caught, second draw (`--seed 2`) | >= 85%, >= 70% | 100%, 95% | 93.3%, 85% (bench_mutants_6) | 96.7%, 90% (bench_mutants_7) | not drawn (release 1.0's RTL) | not drawn (release 1.1's RTL) |
+| mutants caught, third draw (`--seed 3`) | >= 85%, >= 70% | 93.3%, 85% | 93.3%, 85% (bench_mutants_6) | 93.3%, 90% (bench_mutants_7) | not drawn (release 1.0's RTL) | not drawn (release 1.1's RTL) |
 
-The flat-timing and targets rows are the project's own checks (`make checks`, `make checks-eco1`)
-in the `make signoff` of each release run. The outline and layer rows of release 1.0 come from
+The flat-timing, targets and spare rows are the project's own checks (`make checks`,
+`make checks-eco1`, `make checks-eco2`) in the `make signoff` of each release run. The cell rows
+count no spare cell. The outline and layer rows of release 1.0 come from
 `make check-top` and `make check-slice`; for release 1.1 the frozen check of sign-off holds the
 outline and pins to release 1.0's, and its routing check found no net above M7.
+
+## Release 1.2
+
+Release 1.2 readies the released layouts for tape-out. Neither level had a spare cell, so any later
+fix would have needed new base layers, and release 1.1 had left 1.3 ps of the 62.5 ps skew limit
+at slice 3's boundary. Release 1.2 adds spare groups to release 1.0's routed slice
+(`pacer_slice_eco2`) and to release 1.1's routed top (`pacer_eco2`), and moves the clock buffers
+of release 1.1's new flops nearer to them, as scripted base-layer stages on those databases. The
+RTL, benches, constraints, ports, pins and outlines are those of releases 1.0 and 1.1, and `make`
+still rebuilds both earlier releases exactly.
+
+- The plan is in *Pacer specification*, Spare cells and Spare distance. A group holds 14 spares
+  (inverters and buffers in two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, AO222, a
+  scan flop and a clock buffer of the level's tree) and 4 tie cells. Groups stand on a staggered
+  30 um lattice, so that no standard cell is more than 18 um from a group, the distance at which a
+  spare gate and its wire use up 5% of the period at SS. *Pacer specification*, Metal-only
+  changes, says how a later fix uses them.
+- The clock fix (runs/eco2_round_1.rst) hands the leaves of a branch copy that spread over 84 um
+  to its neighbours, moves the two changed branch copies to the centre of their leaves and sizes
+  the copies on slice 3's path. The skew across the slice boundaries went from 36.2 to 61.2 ps to
+  36.3 to 45.8 ps, against a bound of 52.5 ps for this release. Setup and hold are those of
+  release 1.1.
+- Spare cells are the one kind of cell that does not serve the function. Every one is named
+  `spare_`, and no cell count of this README or the specification includes them. At the top they
+  are 20% as many as the routed cells, because the lattice covers the narrow strips between the
+  macros as well as the logic.
+
+- `make signoff` from a clean clone of `e40bebb` gave `SIGNOFF PASS` for `pacer_slice` (29
+  passed), `pacer` (30), `pacer_eco1` (31), `pacer_slice_eco2` (30) and `pacer_eco2` (31), and
+  `make checks`, `make checks-eco1` and `make checks-eco2` passed, with the spare plan check on
+  both 1.2 layouts and the skew judged against 52.5 ps (runs/release_1_2.rst).
+- `signoff run --release` gave `SIGNOFF PASS` on `pacer_slice_eco2` (30 passed) and
+  `pacer_eco2` (31 passed). Both frozen checks passed with only the spares and the clock fix's
+  buffers excepted, and the top's report names the 1.2 slice's Liberty.
+- `make views` wrote the views of release 1.2 into `build/handoff/pacer_slice_eco2` and
+  `build/handoff/pacer_eco2`, and `make check-handoff` read them back without a fault. Both LEFs
+  and both pin lists equal those of the release before.
 
 ## Release 1.1
 
@@ -160,8 +203,17 @@ specification:
   whole, since it is reached through the four `blocked` nets, and is larger than the change needs
   (runs/eco1_round_1.rst).
 - In release 1.1 the clock skew across slice 3's boundary is 61.2 ps against the 62.5 ps bound, a
-  margin of 1.3 ps. Its latest new flop, an `age_index` register of slice 3's queue, lies 70 to
-  90 um from the nearest branch of the release tree (runs/eco1_round_2.rst).
+  margin of 1.3 ps (runs/eco1_round_2.rst). Release 1.2 brings it to 38.7 ps. Slice 0's 45.8 ps is
+  now the largest, and is set by release 1.0's flops, which the fix leaves alone.
+- In the flow's own `flow` mode, where `scan_en` is free and which sign-off does not time, release
+  1.2's top reads -23.3 ps of setup (TNS -110 ps) against -21.3 ps (TNS -83.1 ps) in release 1.1.
+  Sign-off's modes hold `scan_en` by case analysis and pass.
+- The targets check's SLVT lines for release 1.2 count the spares and ties among their cells
+  (3.6% and 8.2%). No spare is SLVT, so the shares without them are release 1.0's and 1.1's
+  3.8% and 10.3%.
+- The spare plan's mix and distance rest on release 1.1's patch and on a timed estimate
+  (`scripts/spare_reach.tcl`). AO222x2 and XOR2x1 were not timed, the hold side of a fix on a spare
+  was not analysed, and no metal-only change has yet been made on the spares.
 - In the draw that sign-off judges on `pacer_eco1`, top mutant 9 survives as in release 1.0, and
   mutant 30 survives too. Mutant 30 holds the low bit of the queue head's op code at 1 in the
   `age` compare, which changes only a `clear_if` code that the queue's entries never hold; it is
@@ -211,8 +263,12 @@ the hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, 
 mode and the pin list) into `build/handoff`, and `make check-handoff` reads them back. The views
 are listed in `doc/integration.rst`. `make signoff` also builds release 1.1's ECO (`make eco`),
 signs it off (`signoff/pacer_eco1.toml`) and runs the own checks on it (`make checks-eco1`), and
-`make views` writes its views into `build/handoff/pacer_eco1`. From a clean clone `make signoff`
-took 61 min 53 s in release_1_1.
+`make views` writes its views into `build/handoff/pacer_eco1`. In the same way it builds release
+1.2's stages (`make eco2-slice`, `make eco2`), signs off both 1.2 levels
+(`signoff/pacer_slice_eco2.toml`, `signoff/pacer_eco2.toml`) and runs the own checks on them with
+the spare plan check (`make checks-eco2`), and `make views` writes their views into
+`build/handoff/pacer_slice_eco2` and `build/handoff/pacer_eco2`. From a clean clone
+`make signoff` took 95 min 24 s in release_1_2.
 
 ## Tools
 
@@ -231,6 +287,7 @@ Everything that names those tools is kept in `tools/`.
 | `flow/` | flow configuration and the floorplan, grid, scan, clock tree and repair scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `eco/` | release 1.1's RTL and bench change as patches on the released sources |
+| `flow/spare_plan.json` | the spare groups, lattice and distance bound of release 1.2 |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes, checks |
 | `runs/` | the table of runs and a record of each run that decided something |
