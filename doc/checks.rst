@@ -167,6 +167,67 @@ both levels and ``case-targets-bound`` on the same inputs. It reads the
 boundary file of the flat run, so it comes after ``make checks-eco2``. Neither
 is a step of ``make ci``.
 
+Release 1.3
+-----------
+
+Release 1.3 is a metal-only change on the top's spare cells of release 1.2.
+Three checks cover what such a change must keep. The list of used spares that
+the ECO stage writes (``spares_used.txt``, one line a spare with its instance,
+master and patch cell) is given to them as ``SPARES_USED``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - check
+     - reads
+     - limit
+     - bad input
+   * - ``gds-compare``
+     - release 1.2's top GDS (``GDS_BASE``) and that of release 1.3
+       (``GDS_ECO``), both flattened from ``pacer`` and XORed layer by layer
+       in 20 um tiles on 4 threads by ``scripts/gds_compare.py``. Labels are
+       compared by string and position
+     - no shape or label differs on a base layer of the specification's
+       metal-only changes (GDS layers 1, 2, 7, 10 to 13, 16 to 19, 88, 97 and
+       98) or on the top's power layers (75, 80, 85 and 90), in any datatype.
+       Every layer that differs is listed with its polygons and area, also as
+       an RST table for the integration notes
+     - a copy of the base GDS with one M1 shape of the top moved 4 nm east
+       (``tests/cases/gds_move_shape.py``, ``make case-gds-compare``)
+   * - ``spares-top`` with ``SPARES_USED``
+     - the top's final DEF, the plan, the LEFs and the list, read by
+       ``scripts/check_spares.py --used``
+     - every listed spare has the listed master, at least one input off the
+       ties and its output on a net with a load (a cell input or an output
+       port). Every other spare stays on its ties with its output open, and
+       the other items hold as in release 1.2
+     - a copy of release 1.2's top DEF with two spare nand2 connected
+       (``tests/cases/def_spare_use.py``), with a list that leaves one of them
+       out and with one that adds a spare still on its ties. The same DEF
+       passes with its own list (``make case-spares-used``)
+   * - ``scan-shift-top-used``
+     - the top's stitched netlist and the list, traced by
+       ``scripts/scan_chains.py --used``, then the scan bench
+     - as ``scan-shift``. A spare flop that the list names, or whose CLK or D
+       is off the ties, must also be on a chain, and the used spare flops on
+       the chains are counted
+     - a copy of the top netlist whose first spare flop takes the clock and
+       data of a chain flop with SI and SE left tied, traced with the list and
+       without it, and release 1.2's netlist with a list that names its tied
+       spare flop (``tests/cases/scan_spare.py used``). The same flop put onto
+       the chain passes (``chained``, ``make case-scan-used``)
+
+With the list the spare check also prints how many spares of each type are
+left, and for each type the largest distance from a standard cell to a group
+that still holds one. These figures are not judged. Without ``SPARES_USED``
+the spare check and the chain trace print the same lines as in release 1.2.
+
+Release 1.2's top GDS holds 158 million polygons and 4.9 million labels once
+flattened. Its comparison with itself took 5 min 14 s to 5 min 42 s in three
+runs, in at most 1.3 GB. The XOR takes 4 to 5 minutes of that and the labels
+about one.
+
 What has been run
 -----------------
 

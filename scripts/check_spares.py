@@ -88,6 +88,13 @@ def read_def(path):
             location = (int(placed.group(2)) / scale, int(placed.group(3)) / scale, placed.group(4))
         components.append((name.replace("\\", ""), master, location))
 
+    ports = {}
+    for statement in section(text, path, "PINS"):
+        match = re.match(r"^-\s+(\S+).*?\+\s+DIRECTION\s+(\w+)", statement, re.S)
+        if not match:
+            raise InputError(f"{path}: pin not understood: {statement[:80]}")
+        ports[match.group(1).replace("\\", "")] = match.group(2)
+
     # Only nets that reach a spare cell are kept, with their connections.
     nets = {}
     for statement in section(text, path, "NETS"):
@@ -98,7 +105,26 @@ def read_def(path):
         if "spare_" not in head:
             continue
         nets[match.group(1).replace("\\", "")] = [(instance.replace("\\", ""), pin) for instance, pin in CONNECTION.findall(head[match.end():])]
-    return components, nets
+    return components, nets, ports
+
+
+# USED SPARES
+# One line a spare: instance, master and the patch cell that it stands for.
+def read_used(path):
+    used = {}
+    for number, line in enumerate(read_text(path).splitlines(), 1):
+        fields = line.split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            raise InputError(f"{path}:{number}: not 'instance master patch_cell': {line.strip()[:80]}")
+        name = fields[0].replace("\\", "")
+        if name in used:
+            raise InputError(f"{path}:{number}: {name} listed twice")
+        used[name] = (fields[1], fields[2])
+    if not used:
+        raise InputError(f"{path}: no spare listed")
+    return used
 
 
 # RESULTS
@@ -122,6 +148,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--level", required=True, help="key of the level under levels in the plan")
     parser.add_argument("--lef", action="append", required=True, help="cell and macro LEFs, once a file")
+    parser.add_argument("--used", default=None, help="spares that a metal-only change has connected")
     arguments = parser.parse_args()
 
     try:
@@ -144,7 +171,8 @@ def main():
             raise InputError(f"{arguments.plan}: level {arguments.level} has an empty group")
 
         masters = read_lefs(arguments.lef)
-        components, nets = read_def(arguments.def_file)
+        components, nets, ports = read_def(arguments.def_file)
+        used = read_used(arguments.used) if arguments.used else {}
 
         # CELLS BY KIND
         groups = {}
@@ -210,10 +238,12 @@ def main():
         if unplaced:
             raise InputError(f"{arguments.def_file}: {len(unplaced)} cells not placed, the first {unplaced[0]}")
         worst = (-1.0, None, None)
+        nearest = []
         for name, master, location in routed:
             left, bottom, right, top = outline(masters, master, location)
             x, y = (left + right) / 2, (bottom + top) / 2
             distance, group = min((abs(x - gx) + abs(y - gy), group) for gx, gy, group in centres)
+            nearest.append((name, x, y, distance, group))
             if distance > worst[0]:
                 worst = (distance, name, group)
         judge("distance to the nearest group", worst[0] <= bound_um,
@@ -229,10 +259,13 @@ def main():
                 faults.append(f"net {net} has {len(tied)} tie outputs")
             for instance, pin in tied:
                 drivers[net] = instance
+        # A spare that the used list names is judged under USED SPARES, all others here.
+        free = {name: cell for name, cell in spares.items() if name not in used}
+        left_out = f", {len(spares) - len(free)} used {'spare' if len(spares) - len(free) == 1 else 'spares'} left out" if used else ""
         inputs = 0
         foreign = 0
         pin_nets = {(instance, pin): net for net, connections in nets.items() for instance, pin in connections}
-        for name, (master, _, number) in sorted(spares.items()):
+        for name, (master, _, number) in sorted(free.items()):
             for pin in masters[master]["inputs"]:
                 inputs += 1
                 net = pin_nets.get((name, pin))
@@ -243,7 +276,7 @@ def main():
                 elif ties[drivers[net]][2] != number:
                     foreign += 1
         judge("spare inputs on tie nets", not faults,
-              f"{inputs - len(faults)} of {inputs} input pins, {foreign} of them on another group's tie", faults)
+              f"{inputs - len(faults)} of {inputs} input pins, {foreign} of them on another group's tie{left_out}", faults)
         faults = []
         loads = []
         idle = len(set(ties) - set(drivers.values()))
@@ -259,8 +292,47 @@ def main():
 
         # OUTPUTS
         faults = [f"{instance}/{pin} is on {net}" for net, connections in sorted(nets.items()) for instance, pin in connections
-                  if instance in spares and pin in masters[spares[instance][0]]["outputs"]]
-        judge("spare outputs unconnected", not faults, f"{len(faults)} connected", faults)
+                  if instance in free and pin in masters[free[instance][0]]["outputs"]]
+        judge("spare outputs unconnected", not faults, f"{len(faults)} connected{left_out}", faults)
+
+        # USED SPARES
+        # A used spare has at least one input off the ties and drives a net with a load. Its other
+        # inputs may stay on their ties.
+        if used:
+            master_of = {name: master for name, master, _ in components}
+            faults = []
+            faulty = set()
+            for name, (master, patch_cell) in sorted(used.items()):
+                before = len(faults)
+                if name not in spares:
+                    faults.append(f"{name} ({patch_cell}) is {'a tie' if name in ties else 'no spare of the plan'}")
+                    faulty.add(name)
+                    continue
+                if spares[name][0] != master:
+                    faults.append(f"{name} is {spares[name][0]}, the list gives {master}")
+                macro = masters[spares[name][0]]
+                loose = []
+                for pin in macro["inputs"]:
+                    net = pin_nets.get((name, pin))
+                    if net is None:
+                        faults.append(f"{name}/{pin} is on no net")
+                    elif net not in drivers:
+                        loose.append(pin)
+                if not loose:
+                    faults.append(f"{name} ({patch_cell}) has every input on a spare tie")
+                for pin in macro["outputs"]:
+                    net = pin_nets.get((name, pin))
+                    sinks = [(instance, other) for instance, other in nets.get(net, []) if instance != name and
+                             (ports.get(other) == "OUTPUT" if instance == "PIN" else
+                              other in masters.get(master_of.get(instance), {}).get("inputs", ()))]
+                    if net is None:
+                        faults.append(f"{name}/{pin} ({patch_cell}) is open")
+                    elif not sinks:
+                        faults.append(f"{name}/{pin} is on {net}, which has no load")
+                if len(faults) > before:
+                    faulty.add(name)
+            judge("used spares connected", not faults,
+                  f"{len(used) - len(faulty)} of {len(used)} listed with an input off the ties and a loaded output", faults)
 
         # VT MIX
         mix = {}
@@ -271,18 +343,42 @@ def main():
         allowed = len(groups) * sum(1 for master in planned.values() if master.endswith("_ASAP7_75t_SL"))
         judge("spare Vt mix", mix.get("SL", 0) <= allowed,
               ", ".join(f"{flavour} {count}" for flavour, count in sorted(mix.items())) + f", SLVT at most {allowed} by the plan")
+        if used:
+            left = spares_left(planned, groups, used, centres, nearest)
     except InputError as error:
         show()
         print(f"SPARES FAIL: {error}")
         return 1
 
     show()
+    if used:
+        print("spares left by type, and the largest distance from a standard cell to a group that still holds one")
+        for cell, master, count, total, distance, name, group in left:
+            print(f"      {cell:8} {master:22} {count:4d} of {total:4d}  "
+                  + (f"{distance:5.1f} um, from {name} to {group}" if group else "none left"))
     misses = sum(1 for result in results if not result[1])
     if misses:
         print(f"SPARES FAIL: {misses} of {len(results)} items missed")
         return 1
     print(f"SPARES PASS: {len(results)} items")
     return 0
+
+
+# Only cells whose nearest group has used its spare of a type look further for that type.
+def spares_left(planned, groups, used, centres, nearest):
+    rows = []
+    for cell, master in planned.items():
+        holders = {f"spare_g{number}" for number, cells in groups.items() if cell in cells}
+        spent = {f"spare_g{number}" for number, cells in groups.items() if cell in cells and cells[cell][0] in used}
+        free = [centre for centre in centres if centre[2] in holders - spent]
+        worst = (-1.0, None, None)
+        for name, x, y, distance, group in nearest:
+            if group in spent:
+                distance, group = min(((abs(x - gx) + abs(y - gy), other) for gx, gy, other in free), default=(-1.0, None))
+            if distance > worst[0]:
+                worst = (distance, name, group)
+        rows.append((cell, master, len(holders - spent), len(holders)) + worst)
+    return rows
 
 
 def show():

@@ -183,3 +183,4 @@ case-targets:
 	$(call expect_fail,python3 scripts/check_targets.py $(TARGETS_ARGUMENTS) --boundary $(TARGETS_CASE)/boundary.txt --top-def $(TARGETS_TOP_DEF),a slice whose latest boundary register is clocked 80 ps later)
 
 include scripts/checks_eco2.mk
+-include scripts/checks_eco3.mk

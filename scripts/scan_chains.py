@@ -12,6 +12,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_(R|L|SL)$")
 TIE = re.compile(r"^TIE(LO|HI)\w*_ASAP7_75t_(R|L|SL)$")
 CONSTANT = re.compile(r"^1'[bh][01]$")
 SPARE_TIED_PINS = ("CLK", "D", "SI", "SE")
+SPARE_USED_PINS = ("CLK", "D")
 
 
 class NetlistError(Exception):
@@ -204,7 +205,7 @@ class Level:
                 return None
         return None
 
-    def trace(self, chain_bits):
+    def trace(self, chain_bits, used=()):
         problems = []
         chains = {}
         on_chain = {}
@@ -256,19 +257,41 @@ class Level:
             if None in clocks or len(clocks) > 1:
                 problems.append(f"chain {bit}: clocked from {sorted(str(clock) for clock in clocks)}")
             chains[bit] = (length, inversions % 2, sorted(str(clock) for clock in clocks))
-        # Spare flops stay off the chains with every input tied. Any other flop off a chain is a fault.
+        # Spare flops stay off the chains with every input tied. A spare flop that is listed as used,
+        # or whose CLK or D is off the ties, must be on a chain, as must every other flop.
         skipped = 0
         for instance, (cell, pins) in self.module.instances.items():
             if not SCAN_FLOP.match(cell) or instance in on_chain:
                 continue
             loose = [pin for pin in SPARE_TIED_PINS if not self.is_tied(pins.get(pin))]
-            if instance.startswith("spare_") and not loose:
+            if instance in used:
+                problems.append(f"used spare flop {instance} is on no chain")
+            elif instance.startswith("spare_") and any(pin in SPARE_USED_PINS for pin in loose):
+                problems.append(f"used spare flop {instance} is on no chain, its {' '.join(loose)} off the ties")
+            elif instance.startswith("spare_") and not loose:
                 skipped += 1
             elif instance.startswith("spare_"):
                 problems.append(f"spare flop {instance} is on no chain, and its {' '.join(loose)} not on a tie net")
             else:
                 problems.append(f"flop {instance} is on no chain")
-        return chains, problems, skipped
+        in_use = sorted(instance for instance in on_chain if instance.startswith("spare_"))
+        return chains, problems, skipped, in_use
+
+
+# USED SPARES
+# One line a spare: instance, master and the patch cell that it stands for.
+def read_used(path):
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if fields and len(fields) != 3:
+                raise NetlistError(f"{path}:{number}: not 'instance master patch_cell': {line.strip()[:80]}")
+            if fields:
+                used.add(net_name(fields[0]))
+    if not used:
+        raise NetlistError(f"{path}: no spare listed")
+    return used
 
 
 def main():
@@ -276,6 +299,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--block", default=None, help="module of a hardened block whose chains pass through")
     parser.add_argument("--include", required=True, help="SystemVerilog include written for the bench")
+    parser.add_argument("--used", default=None, help="spares of the top module that a metal-only change has connected")
     parser.add_argument("netlists", nargs="+")
     arguments = parser.parse_args()
 
@@ -289,9 +313,9 @@ def main():
                 raise NetlistError(f"no module {arguments.block}")
             block = Level(modules, arguments.block, {})
             bits = sorted(int(p[8:-1]) for p in block.module.inputs if p.startswith("scan_in["))
-            block_chains, block_problems, skipped = block.trace(bits)
+            block_chains, block_problems, skipped, in_use = block.trace(bits)
             problems += [f"{arguments.block} {problem}" for problem in block_problems]
-            spares.append((arguments.block, skipped))
+            spares.append((arguments.block, skipped, in_use))
             chains_below[arguments.block] = {
                 "chains": {bit: (length, inversions, clocks) for bit, (length, inversions, clocks) in block_chains.items()},
                 "outputs": set(block.module.outputs),
@@ -302,15 +326,19 @@ def main():
         bits = sorted(int(p[8:-1]) for p in level.module.inputs if p.startswith("scan_in["))
         if not bits:
             raise NetlistError(f"{arguments.top} has no scan_in bits")
-        chains, top_problems, skipped = level.trace(bits)
+        used = read_used(arguments.used) if arguments.used else set()
+        problems += [f"listed spare {name} is no instance of {arguments.top}" for name in sorted(used - set(level.module.instances))]
+        chains, top_problems, skipped, in_use = level.trace(bits, used)
         problems += top_problems
-        spares.append((arguments.top, skipped))
+        spares.append((arguments.top, skipped, in_use))
     except (OSError, NetlistError, KeyError, ValueError, AttributeError) as error:
         print(f"SCAN FAIL: {error}")
         return 1
 
-    for module, skipped in spares:
+    for module, skipped, in_use in spares:
         print(f"{module}: {skipped} spare flops tied off, left out of the chains")
+        if in_use or (arguments.used and module == arguments.top):
+            print(f"{module}: {len(in_use)} used spare flops on the chains" + (f" ({' '.join(in_use)})" if in_use else ""))
     for bit, (length, inversions, clocks) in sorted(chains.items()):
         print(f"chain {bit}: {length} flops, {'inverting' if inversions else 'not inverting'}, clock {' '.join(clocks)}")
     if problems:
