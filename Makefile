@@ -192,6 +192,13 @@ include tools/eco.mk
 -include flow/pacer_slice/eco2.mk
 -include flow/pacer/eco2.mk
 
+# RELEASE 1.3
+# The late-leaf fix as a metal-only change on release 1.2's spare cells at the top, with its
+# patches in eco/.
+-include flow/pacer/eco3_rtl.mk
+-include tools/eco3.mk
+-include flow/pacer/eco3.mk
+
 # HAND-OFF
 -include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
@@ -203,8 +210,8 @@ synth-top: $(TOP_BUILD)/synth.v
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
 # its constraint and tap checks on that placement, and the top held to its floorplan.
-CI_STEPS ?= function-slice function-top function-eco1 range-2048 ci-place equiv-slice place-top early-top check-top
-.PHONY: ci function-slice function-top function-eco1 early-top
+CI_STEPS ?= function-slice function-top function-eco1 function-eco3 range-2048 ci-place equiv-slice place-top early-top check-top
+.PHONY: ci function-slice function-top function-eco1 function-eco3 early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -218,6 +225,11 @@ function-top:
 # Release 1.1's patched RTL against its bench, with the aging runs
 function-eco1: eco1-src
 	signoff run signoff/pacer_eco1.toml --only lock,design,bench --out $(BUILD)/ci/eco1_function
+
+# Release 1.3's patched RTL against its bench, with the late-leaf cases in the aging runs, its
+# mutants and coverage
+function-eco3: eco3-src
+	signoff run signoff/pacer_eco3.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/eco3_function
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
@@ -241,7 +253,9 @@ range-2048:
 # Every level from the RTL to GDS, the slice first since the top reads its views, then release
 # 1.0's top, the ECO of release 1.1 on it, the spare cells and clock fix of release 1.2 on both
 # levels, the sign-off command on each and the project's own checks on each top. Outside CI.
-.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2
+# Release 1.3's metal-only change (signoff-eco3, checks-eco3) is not part of it until its patch
+# maps onto the spares (runs/eco3_round_1.rst).
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3
 signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 checks-eco2
 
 signoff-slice: final-slice views-slice
@@ -258,6 +272,9 @@ signoff-slice-eco2: signoff-slice eco2-slice views-slice-eco2
 
 signoff-eco2: signoff-eco1 signoff-slice-eco2 eco2
 	signoff run signoff/pacer_eco2.toml --out $(BUILD)/signoff/pacer_eco2
+
+signoff-eco3: signoff-eco2 eco3
+	signoff run signoff/pacer_eco3.toml --out $(BUILD)/signoff/pacer_eco3
 
 # The own checks again, on the ECO's layout, netlist and patched RTL
 checks-eco1: eco1-src

@@ -172,6 +172,14 @@ views-eco2: views-slice-eco2-handoff
 	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO2) HANDOFF_TOP_RESULTS=$(ECO2_RESULTS) \
 		HANDOFF_TOP_BUILD=$(ECO2) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco2 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
 
+# Release 1.3 is a metal-only change of release 1.2's top, timed with release 1.2's slice. Its
+# views join the hand-off once its layout is signed off.
+HANDOFF_ECO3 := $(HANDOFF)/pacer_eco3
+.PHONY: views-eco3
+views-eco3: views-slice-eco2-handoff
+	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO3) HANDOFF_TOP_RESULTS=$(ECO3_RESULTS) \
+		HANDOFF_TOP_BUILD=$(ECO3) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco3 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
+
 # PIN LIST CASE
 # A copy of the top's final DEF without one pin, on which the pin list must fail.
 case-pin-list: $(HANDOFF_TOP)/pacer.v
