@@ -1,0 +1,408 @@
+--- a/model/pacer_model_pkg.sv
++++ b/model/pacer_model_pkg.sv
+@@ -383,7 +383,7 @@
+         end
+         CMD_CANCEL: begin
+           supersede(flow, cycle, stall);
+-          occupied[flow] = 0;
++          occupied.delete(flow);
+         end
+         CMD_CONFIG: begin
+           interval[flow] = cmd[11:0];
+@@ -502,7 +502,7 @@
+           bookings[flow][i].absorbable = 1;
+       end
+       if (bookings[flow][$].consumed)
+-        occupied[flow] = 0;
++        occupied.delete(flow);
+       return 1;
+     endfunction
+ 
+--- a/tb/pacer_tb.sv
++++ b/tb/pacer_tb.sv
+@@ -20,6 +20,17 @@
+   localparam real DEPARTURE_LIMIT = 5.0;
+   localparam int unsigned AGED_DELAY_LIMIT = 1 << 23;   // ticks from crossing AGE_THRESHOLD to the age
+   localparam int SLOW_STEP = 16;         // ticks a cycle through the aging round
++  localparam int LATE_HOLD = 98304;      // AGE_THRESHOLD and one round at 256 ticks a cycle
++  localparam int LATE_MAP = 8192;        // cycles of the walk mapped after the shortest hold
++  localparam int LATE_START = 5120;      // cycles from init done to the start of a late hold
++  localparam int LATE_COMMANDS = 264;    // commands to every macro ahead of every late hold
++  localparam int LATE_SLICE = 1;         // slice of the one-slice cases and of the queue fillers
++  localparam int LATE_FILLER = 2045;     // address of the fillers, in LATE_SLICE
++  localparam int LATE_PAD = 2046;        // address of the cancels that even out the commands
++  localparam int LATE_SPREAD = 192;      // addresses of the every-slice case
++  localparam int LATE_ONE_SLICE = 256;   // addresses spanned by the one-slice case
++  localparam int LATE_DRAIN = 60000;     // cycles for a release to empty its hold, at most
++  localparam int LATE_LEAD = 8;          // cycles from the first departure to the walk's first visit
+ 
+   localparam bit [11:0] CTRL = 12'h000;
+   localparam bit [11:0] STATUS = 12'h004;
+@@ -164,6 +175,15 @@
+   int          lag_errors;
+   int          hot_next;                 // next of the hot flows to command
+ 
++  // late leaves
++  bit          late_limits;
++  bit          late_window;              // the next departure opens the gap window
++  int          lag_skip;                 // departures that waited in the queue through a hold
++  int          late_visit[int];          // cycle of the hold at which the walk last raised a mapped word
++  int          late_rise;                // cycles from the start of a CTRL write to its first departure
++  real         late_rate;                // worst over the every-slice cases
++  int          late_gap;                 // worst over every case
++
+   function automatic void fail(string message);
+     errors++;
+     if (errors <= 40)
+@@ -377,9 +397,15 @@
+         end
+         if (record)
+           delivery_cycles.push_back(cycle);
++        if (late_window) begin
++          window_from = cycle;
++          late_window = 0;
++        end
+         if (cycle >= window_from && cycle < window_to)
+           window_departures++;
+-        if (lag_watch)
++        if (lag_watch && lag_skip > 0)
++          lag_skip--;
++        else if (lag_watch)
+           watch_lag(dep_data);
+         departed_history[cycle % HISTORY] = 1;
+         held = 0;
+@@ -2191,6 +2217,7 @@
+     run_time(8, 0);
+     expect_drained(200000, 0, "after the aging round");
+     expect_counters("after the aging round");
++    late_leaves();
+   endtask
+ 
+   // Picks and commands at full rate at 256 ticks a cycle. The walk bound shows at the ports in
+@@ -2359,6 +2386,303 @@
+     expect_counters("after every command on one slice");
+   endtask
+ 
++  // LATE LEAVES
++  // Due flows held for AGE_THRESHOLD and one round at 256 ticks a cycle have been raised at every
++  // visit of the scrubber, so after the release their times follow the walk order and the walk
++  // reaches them again in that order. A slice stalls only where the walk meets late leaves that
++  // are still waiting, so the bench has to know where the walk is. Every late hold starts from
++  // the same state: a main reset with now frozen, so that the sweep gives every word the same
++  // last, leaves booked at that last, and the same number of commands to every macro before now
++  // moves. The walk then takes the same course in every hold, whichever leaves are booked. A
++  // first hold, with leaves on four addresses in every 32 of all eight macros, maps the course.
++  // Each of its leaves departs at now - AGE_LAG of its last raise, which dates the walk's last
++  // visit to that word before the release. Each case then books the addresses that the walk
++  // reaches first after the shortest hold and is released just before the walk gets there. A
++  // departure later than the mapped visit shows a leaf that the walk met while it was waiting.
++  task automatic late_hold(bit by_ready, ref int leaves[$], output longint start, output int unsigned start_time);
++    int unsigned n;
++    int          count[8];
++    longint      init_cycle;
++
++    // main reset with now frozen
++    apb_write(CTRL, by_ready);
++    ready_mode = 0;
++    wait_commands();
++    settle();
++    n = time_value;
++    freeze_time(n);
++    @(posedge clk);
++    #0.3;
++    rst_n = 0;
++    cycles(20);
++    @(posedge clk);
++    #0.3;
++    rst_n = 1;
++    wait_init();
++    init_cycle = cycle;
++    if (by_ready)
++      ready_mode = 1;
++
++    // queue fillers, earlier than every leaf
++    foreach (count[m]) begin
++      commands.push_back(set_time(macro_flow(m, LATE_FILLER), sub(n, AGE_LAG + 1 + m)));
++      count[m] = 1;
++    end
++    wait_commands();
++    cycles(200);
++    if (by_ready && dep_valid !== 1)
++      fail("late hold: the fillers did not reach the departure queue");
++    if (!by_ready)
++      foreach (count[m]) begin
++        commands.push_back(cancel(macro_flow(m, LATE_FILLER)));
++        count[m]++;
++      end
++
++    // leaves at the swept last, then cancels of an empty leaf up to the same count in every macro
++    foreach (leaves[i]) begin
++      commands.push_back(set_time(leaves[i], sub(n, AGE_LAG)));
++      count[(leaves[i] >> 2) & 7]++;
++    end
++    foreach (count[m]) begin
++      if (count[m] > LATE_COMMANDS)
++        fail($sformatf("late hold: %0d commands to macro %0d", count[m], m));
++      for (int k = count[m]; k < LATE_COMMANDS; k++)
++        commands.push_back(cancel(macro_flow(m, LATE_PAD)));
++    end
++    wait_commands();
++    if (cycle - init_cycle >= LATE_START)
++      fail("late hold: the bookings took longer than LATE_START");
++    while (cycle - init_cycle < LATE_START)
++      @(posedge clk);
++    start = cycle;
++    start_time = n;
++    run_time(256, 0);
++  endtask
++
++  // Release at a cycle of the hold, wait for every held flow and check each one. The rise of
++  // dep_enable is bounded by the start of the CTRL write. The bench cannot see the main copy of
++  // CTRL, so the gap window of such a release opens with its first departure.
++  task automatic late_release(string label, bit by_ready, ref int leaves[$], input longint start,
++                              int unsigned start_time, int release_at, output real per_departure, output int gap);
++    int unsigned booked[int];
++    bit          filler[int];
++    int          count[int];
++    longint      rise;
++    longint      last;
++    int          departed;
++    int          flow;
++    int          met;
++    int          raised;
++    int          mapped;
++    int          visit;
++    bit [47:0]   d;
++
++    foreach (leaves[i])
++      booked[leaves[i]] = sub(start_time, AGE_LAG);
++    if (by_ready)
++      for (int m = 0; m < 8; m++) begin
++        booked[macro_flow(m, LATE_FILLER)] = sub(start_time, AGE_LAG + 1 + m);
++        filler[macro_flow(m, LATE_FILLER)] = 1;
++      end
++    if (release_at < LATE_HOLD)
++      fail($sformatf("late %s: released %0d cycles into the hold, before %0d", label, release_at, LATE_HOLD));
++    while (cycle - start < release_at)
++      @(posedge clk);
++
++    // release
++    dep_log.delete();
++    delivery_cycles.delete();
++    logging = 1;
++    record = 1;
++    gap_run = 0;
++    gap_longest = 0;
++    window_to = cycle + LATE_DRAIN;
++    gap_watch = 1;
++    rise = cycle;
++    if (by_ready) begin
++      lag_skip = QUEUE_DEPTH;
++      ready_mode = 0;
++      rise = cycle + 1;
++      window_from = rise;
++    end
++    else begin
++      window_from = window_to;
++      late_window = 1;
++      apb_write(CTRL, 1);
++    end
++
++    // every held flow, then the gap watch catches up
++    departed = 0;
++    last = rise;
++    while (departed < booked.size() && cycle - rise < LATE_DRAIN) begin
++      @(posedge clk);
++      for (int k = departed; k < dep_log.size(); k++)
++        if (booked.exists(dep_log[k][47:34])) begin
++          departed++;
++          last = delivery_cycles[k];
++        end
++    end
++    window_to = last + 1;
++    cycles(READ_WINDOW + 4);
++    gap_watch = 0;
++    logging = 0;
++    record = 0;
++    gap = gap_longest;
++    per_departure = departed > 0 ? real'(last - rise + 1) / real'(departed) : 1.0e9;
++    if (label == "map")
++      late_rise = delivery_cycles.size() > 0 ? delivery_cycles[0] - rise : 0;
++
++    // once each, fillers as queued, leaves aged
++    met = 0;
++    raised = 0;
++    mapped = 0;
++    foreach (dep_log[k]) begin
++      d = dep_log[k];
++      flow = d[47:34];
++      if (!booked.exists(flow))
++        continue;
++      count[flow] = count.exists(flow) ? count[flow] + 1 : 1;
++      if (filler.exists(flow)) begin
++        if (d[33:7] != booked[flow])
++          fail($sformatf("late %s: filler %0d queued at %07h departed %012h", label, flow, booked[flow], d));
++        continue;
++      end
++      if (!earlier(booked[flow], d[33:7]) || d[6:0] != 127)
++        fail($sformatf("late %s: flow %0d booked at %07h departed %012h, not aged", label, flow, booked[flow], d));
++      visit = signed_diff(add(d[33:7], AGE_LAG), start_time) / 256;
++      if (visit > release_at)
++        raised++;
++      if (label == "map" && visit <= release_at)
++        late_visit[flow] = visit;
++      else if (late_visit.exists(flow) && late_visit[flow] > release_at) begin
++        mapped++;
++        if (delivery_cycles[k] - start > late_visit[flow] + 1)
++          met++;
++      end
++    end
++    foreach (booked[f])
++      if (!count.exists(f) || count[f] != 1)
++        fail($sformatf("late %s: held flow %0d departed %0d times, expected once", label, f,
++                       count.exists(f) ? count[f] : 0));
++    if (label == "map")
++      $display("late map: %0d leaves released at hold cycle %0d, %0d words dated, first departure %0d cycles after the start of the CTRL write",
++               leaves.size(), release_at, late_visit.size(), late_rise);
++    else begin
++      $display("late %s: %0d leaves and %0d fillers released at hold cycle %0d, %0d departures in %0d cycles (%0.3f a departure), longest gap %0d, %0d of %0d mapped leaves met by the walk, %0d raised after the release",
++               label, leaves.size(), filler.size(), release_at, departed, last - rise + 1, per_departure, gap, met, mapped, raised);
++      if (met == 0)
++        fail($sformatf("late %s: the walk met none of its leaves after the release", label));
++    end
++    expect_counters({"after late ", label});
++  endtask
++
++  // Earliest mapped visit to an address over the eight macros, -1 where one is missing
++  function automatic int late_address_visit(int address);
++    int visit;
++    int flow;
++    visit = -1;
++    for (int m = 0; m < 8; m++) begin
++      flow = macro_flow(m, address & 2047);
++      if (!late_visit.exists(flow))
++        return -1;
++      if (visit < 0 || late_visit[flow] < visit)
++        visit = late_visit[flow];
++    end
++    return visit;
++  endfunction
++
++  // The mapped address that the walk reaches first at or after the earliest cycle, and from which
++  // it crosses the next span addresses in order. Slice -1 takes the first address of a group of four.
++  function automatic int late_region(int slice, int span, int earliest, output int visit);
++    int best;
++    int v;
++    int previous;
++    bit in_order;
++    best = -1;
++    visit = -1;
++    for (int a = 0; a < 2048; a++) begin
++      if (a % 32 >= 4 || (slice >= 0 && (a & 3) != slice) || (slice < 0 && a % 4 != 0))
++        continue;
++      v = late_address_visit(a);
++      if (v < earliest || (best >= 0 && v >= visit))
++        continue;
++      in_order = 1;
++      previous = v;
++      for (int r = a + 1; r < a + span; r++)
++        if ((r & 2047) % 32 < 4 && (slice < 0 || (r & 3) == slice)) begin
++          if (late_address_visit(r) < previous)
++            in_order = 0;
++          previous = late_address_visit(r);
++        end
++      if (in_order) begin
++        best = a;
++        visit = v;
++      end
++    end
++    return best;
++  endfunction
++
++  task automatic late_leaves();
++    string       names[4] = '{"one_address_ready", "one_slice_enable", "every_slice_ready", "every_slice_enable"};
++    int          spans[4] = '{1, LATE_ONE_SLICE, LATE_SPREAD, LATE_SPREAD};
++    int          leaves[$];
++    longint      start;
++    int unsigned start_time;
++    int          address;
++    int          visit;
++    int          gap;
++    real         per_departure;
++    bit          by_ready;
++    bit          every_slice;
++    int          ran;
++
++    // map the walk
++    for (int a = 0; a < 2048; a++)
++      if (a % 32 < 4)
++        for (int m = 0; m < 8; m++)
++          leaves.push_back(macro_flow(m, a));
++    late_hold(0, leaves, start, start_time);
++    late_release("map", 0, leaves, start, start_time, LATE_HOLD + LATE_MAP, per_departure, gap);
++
++    // C2's eight leaves on one address, leaves in one slice only, and several hundred in every
++    // slice held both ways
++    ran = 0;
++    foreach (names[c]) begin
++      by_ready = c % 2 == 0;
++      every_slice = c >= 2;
++      address = late_region(every_slice ? -1 : LATE_SLICE, spans[c], LATE_HOLD + LATE_LEAD + (by_ready ? 1 : late_rise),
++                            visit);
++      if (address < 0) begin
++        fail($sformatf("late %s: no mapped address that the walk reaches after hold cycle %0d", names[c], LATE_HOLD));
++        continue;
++      end
++      leaves.delete();
++      for (int r = address; r < address + spans[c]; r++)
++        if (every_slice || (r & 3) == LATE_SLICE)
++          for (int m = 0; m < 8; m++)
++            leaves.push_back(macro_flow(m, r & 2047));
++      late_hold(by_ready, leaves, start, start_time);
++      late_release(names[c], by_ready, leaves, start, start_time, visit - LATE_LEAD - (by_ready ? 1 : late_rise),
++                   per_departure, gap);
++      ran++;
++      if (every_slice && per_departure > late_rate)
++        late_rate = per_departure;
++      if (gap > late_gap)
++        late_gap = gap;
++    end
++
++    if (ran < $size(names)) begin
++      fail($sformatf("late leaves: %0d of %0d cases could be arranged, no figures", ran, $size(names)));
++      return;
++    end
++    $display("FIGURE cycles_per_departure_late %0.3f", late_rate);
++    $display("FIGURE longest_departure_gap_late %0d", late_gap);
++    if (late_limits && late_rate > DEPARTURE_LIMIT)
++      fail($sformatf("cycles_per_departure_late %0.3f above %0.1f", late_rate, DEPARTURE_LIMIT));
++    if (late_limits && late_gap > GAP_LIMIT)
++      fail($sformatf("longest_departure_gap_late %0d cycles, above %0d", late_gap, GAP_LIMIT));
++  endtask
++
+   // One schedule on each idle word must depart at now + gap, which a stale last would move
+   task automatic idle_schedules(int idle[$], int unsigned code[int], string label);
+     int          length[int];
+@@ -2813,6 +3137,11 @@
+     lag_largest = 0;
+     lag_errors = 0;
+     hot_next = 0;
++    late_window = 0;
++    lag_skip = 0;
++    late_rise = 0;
++    late_rate = 0.0;
++    late_gap = 0;
+     pclk_edges = 0;
+     abs_now = 0;
+     foreach (history[i]) begin
+@@ -2826,6 +3155,10 @@
+       test = "workload";
+     if (!$value$plusargs("seed=%d", seed))
+       seed = 1;
++    // +late_limits=0 turns off the two late-leaf targets and nothing else, so that a release that
++    // misses them, such as 1.1, can still be measured. The default keeps them in sign-off's runs.
++    if (!$value$plusargs("late_limits=%d", late_limits))
++      late_limits = 1;
+     void'($urandom(seed));
+     time_value = (test == "sweep") ? 27'h612_3456 : $urandom & TIME_MASK;
+     // The order run starts in the upper half and at least 2^20 ticks short of the wrap, so that
