@@ -404,3 +404,170 @@ are not the plan's S1 to S5 above.
      - the whole sign-off runs of ``release_1_2``: ``pacer_eco2``'s report names
        ``pacer_slice_eco2``'s Liberty, and ``pacer`` and ``pacer_eco1`` pass
        on release 1.0's slice
+
+Release 1.3
+-----------
+
+Release 1.3 is to fix finding C2 at its cause, as a metal-only change on release 1.2's spare
+cells. The job's text was worked through once against the released design before the work began,
+and its findings keep the ids of that reading, L1 to L9. Two rules were then built and each was
+worked through by a reviewer with no part in it, given the requirements, the specification and
+interface as changed and the RTL change, with the reviewer's own simulations: the first rule
+(findings LL1 to LL6) and the second (LM1 to LM5). Both leave serious findings open, so release
+1.3 is not released. The RTL patch in ``eco/`` holds the second rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 28 22
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - L1
+     - The specification's ``[frozen]`` example named the layers that a
+       metal-only change redraws, but the frozen check holds what it names,
+       so the smallest fix would fail it and V0, M1 and the power layers
+       would go unchecked.
+     - serious
+     - ``signoff/pacer_eco3.toml`` names the layers that must not change (V0,
+       M1, V7, M8, V8, M9) and *Pacer specification*, Metal-only changes, is
+       corrected. On a one-net case and on the 1.3 layout the check reports
+       each new V1 on a cell pin as an M1 change, while the GDS comparison
+       shows M1 and V0 unchanged, so the item stands in ``signoff/pending``
+       as a ``tool:`` row with the comparison in its place.
+     - ``signoff run --only frozen`` on the one-net case and the whole run of
+       ``pacer_eco3`` (runs/eco3_round_1.rst), ``make gds-compare``
+   * - L2
+     - A new bench run would be the top bench's thirteenth, which sign-off
+       does not take.
+     - serious
+     - The late-leaf cases join the ``aging`` run, and the twelve runs stay
+       within sign-off's 40 s.
+     - sign-off's bench check on both rules' RTL (runs/late_leaves_1.rst)
+   * - L3
+     - C2's own case, one slice, can never reach 5.0 cycles a departure, and
+       sign-off keeps one figure per name.
+     - serious
+     - The departure figure covers only the cases with late flows in every
+       slice, and each figure is printed once a run as the worst over its
+       cases.
+     - runs/late_leaves_1.rst
+   * - L4
+     - A hold through ``dep_ready`` alone fills the queue with the late
+       leaves themselves, and no stall shows.
+     - serious
+     - Eight earlier due flows fill the queue first, and the same hold runs
+       through ``CTRL.dep_enable`` = 0.
+     - runs/late_leaves_1.rst: gaps of 33 to 35 cycles on release 1.1 in the
+       one-address and one-slice cases
+   * - L5
+     - A used spare flop on the nearest leaf could take a gated or ``pclk``
+       leaf, or load a release leaf past the skew bound.
+     - serious
+     - Each new flop takes the leaf of an ungated ``clk`` register of its own
+       module, a leaf of its own, and the skew is taken after the route.
+     - equivalence and crossings in the ``pacer_eco3`` run, the targets
+       check's skew with the 52.5 ps bound (runs/eco3_round_1.rst)
+   * - L6
+     - The router also moves other wires and clock trunks.
+     - minor
+     - The record gives the nets that the router moved besides the patch's.
+     - runs/eco3_round_1.rst
+   * - L7
+     - Antenna repair would add diodes.
+     - minor
+     - No repair is run, and the route step fails if the router added a cell.
+       The router reported no antenna fault.
+     - runs/eco3_round_1.rst
+   * - L8
+     - Long holds could break sign-off's bench time.
+     - minor
+     - The cases share their holds, and the run times are recorded.
+     - runs/late_leaves_1.rst
+   * - L9
+     - Each group has one ``buf2`` and one ``buf4`` for hold fixes.
+     - minor
+     - Longer wiring is allowed as well. The second rule's layout took one
+       ``buf2`` spare for hold.
+     - runs/eco3_round_1.rst
+   * - LL1
+     - First rule (the port refuses every ``age`` for a slice whose
+       successor is late and pickable): every lane replays a refused word,
+       so within four words the whole scrubber waits. A flood of clamped
+       ``set_time`` on one slice kept the refusal on for 229,196 cycles, and
+       21 idle flows scheduled afterwards never departed.
+     - serious
+     - The second rule drops the ``age`` op instead and writes the word, so
+       the walk goes on.
+     - the reviewer's ``late_flood`` on the second rule passes, with the
+       idle words departing; no project bench case
+   * - LL2
+     - First rule: after a hold with every flow booked the walk took
+       1.249 x 2^24 ticks and 486 departures lay beyond ``AGE_THRESHOLD`` +
+       2^23 (largest 1.559 x 2^24).
+     - serious
+     - The second rule keeps the walk bound (16,376 cycles a pass); the lag
+       stays at 1.559 x 2^24 and is open (see LM1).
+     - the reviewer's ``late_drain +slices=4`` on both rules
+   * - LL3
+     - First rule: late refusals formed claims, and ``cmd_ready`` fell to 23
+       cycles a command through a four-slice drain.
+     - serious
+     - The second rule refuses nothing for lateness, and commands ran at 2.00
+       cycles each through both drains.
+     - the reviewer's ``late_drain`` on the second rule
+   * - LL4
+     - A flow configured after its booking is aged while its leaf is less
+       than ``AGE_THRESHOLD`` late, and such leaves chain as in release 1.1
+       (40 cycles).
+     - serious
+     - Open: the second rule leaves it as it was (LM2).
+     - the reviewers' ``late_release +configured=1``
+   * - LL5
+     - An ``age`` granted in the last held cycles delays the first pick after
+       a release: a run of 12 cycles.
+     - minor
+     - Open, and stated in *Pacer specification*, Aging round.
+     - the reviewers' ``late_release``
+   * - LL6
+     - Inexact statements in the documents.
+     - minor
+     - Corrected for the second rule, which LM5 reads again.
+     - reading
+   * - LM1
+     - Second rule: a dropped ``age`` writes ``last`` but leaves the leaf, so
+       a hold soon after a drop leaves it unraised; departures reached
+       1.897 x 2^24 behind ``now``, and by reasoning up to 2.5 x 2^24, past
+       ``QUARTER``.
+     - serious
+     - Open. The reviewer proposes writing the word back unchanged on a drop
+       so that it is aged at its next visit, which would keep every leaf at or
+       after its ``last``; not simulated.
+     - the reviewer's ``drop_hold``
+   * - LM2
+     - Second rule: configured flows still chain to 40 cycles (LL4).
+     - serious
+     - Open. Dropping at any lateness fixed it in the reviewer's copy (gap
+       12) but conflicts with aging under load once LM1's fix is added.
+     - the reviewer's ``late_release +configured=1``
+   * - LM3
+     - The specification's first bound for the lag in a drain did not hold.
+     - serious
+     - The derivation is withdrawn, and *Pacer specification*, Aging round,
+       gives the measured figures as open.
+     - reading, the reviewer's ``late_drain`` and ``drop_hold``
+   * - LM4
+     - A dropped ``age`` still needs queue room, so claims still form
+       (49,006 claim cycles in ``late_flood``), though no command rate was
+       lost.
+     - minor
+     - Open.
+     - the reviewer's ``late_flood``
+   * - LM5
+     - The check reads the successor of two cycles earlier, and bit 24 means
+       at least ``AGE_THRESHOLD``.
+     - minor
+     - Stated in *Pacer specification*, Aging round.
+     - reading

@@ -390,3 +390,12 @@ fast)                               transitions within 0.33%, and pin capacitanc
   +107.8 ps and +17.0 ps in the slice. The skew across the slice boundaries is 36.3 to 45.8 ps.
 - A later fix on the spares is a metal-only change. *Pacer specification*, Metal-only changes,
   lists the masks that it keeps and the layers that it may redraw.
+
+Release 1.3
+-----------
+
+Release 1.3 is to fix the late-leaf stall of releases 1.1 and 1.2 as a metal-only change of release
+1.2's top. It is not released, and release 1.2's views stand. In the layout that the project built
+for its second rule the masks that differ from release 1.2 are M2 to M7 and V1 to V6, with every
+base layer and V7 to M9 unchanged (``make gds-compare``); the LEF, pins and ports are release 1.2's,
+since no cell, pin or outline changes.

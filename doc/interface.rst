@@ -241,6 +241,10 @@ pick's ``clear_if``. The second rule differs between the releases:
   has an ``age`` op issuing to the slice in the pick cycle, or issued and not
   yet at its ``op_done``. An ``age`` op that is only queued does not block, and
   may be queued behind a pick's ``clear_if``.
+- Release 1.3 (not yet released): as release 1.1, and no ``age`` op of the
+  scrubber is queued for a slice while its successor is eligible, at least
+  ``AGE_THRESHOLD`` behind ``now`` and a pick is allowed. The scrubber still
+  writes the word.
 
 These rules keep a flow from departing twice on one leaf time, and they are
 invisible at the ports except through the departure rate. In release 1.1, while
@@ -249,8 +253,11 @@ due flow is in flight, ``age`` ops never block a pick: with flows due in every
 slice departures keep one per five cycles, and with a flow due and picks
 allowed no more than 11 cycles pass without a departure. Due flows that are
 more than ``AGE_THRESHOLD`` late, after departures were held back that long,
-can leave their slice blocked until the next scrubber round has passed them,
-at most one round. In release 1.0 departures fall far below one per five cycles
+can leave their slice blocked in release 1.1 until the next scrubber round has
+passed them, at most one round. The release 1.3 rule, which is not yet
+released, lets such flows depart in time order at the ordinary rate once picks
+are allowed again, except for flows configured after they were booked and the
+first pick after a release (*Pacer specification*, Aging round). In release 1.0 departures fall far below one per five cycles
 while the scrubber ages the idle words (see Scrubber).
 
 The departure queue holds 8 entries, first in first out. ``dep_valid`` is high

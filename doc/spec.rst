@@ -228,6 +228,14 @@ guard this differently:
   at the pick reaches the slice after it, finds the leaf empty and does
   nothing. An ``age`` changes only its own leaf, so one for another flow
   cannot make the ``clear_if`` miss.
+- Release 1.3, not yet released, keeps the pick blocking of release 1.1 and
+  keeps the scrubber's ``age`` ops away from a slice that picks flows far
+  behind. While a slice's successor is eligible, at least
+  ``AGE_THRESHOLD`` behind ``now`` and pickable (``CTRL.dep_enable`` set,
+  init done and room in the departure queue), an ``age`` op that the port
+  grants for that slice is not pushed into its queue. The scrubber writes the word as for any granted ``age``.
+  The check is registered in the successor select, one flop per slice, and
+  gates each slice's push (see Aging round).
 
 In release 1.1 each slice queue keeps a table of the ops in flight, eight
 entries filled at dispatch and freed in ``op_done`` order, holding the index of
@@ -374,7 +382,47 @@ Departures during a round:
   blocked until the walk has passed all its late leaves, at most one round.
   With eight such leaves on one address of the eight macros, 42 cycles
   passed without a departure (finding C2 of *Pacer design review*). Release
-  1.0 blocks every slice through the round, late leaves or not.
+  1.0 blocks every slice through the round, late leaves or not. This is the
+  limit of the release 1.1 rule that release 1.3 removes.
+
+Late leaves under the rule of release 1.3, not yet released:
+
+- The scrubber ages a word only when its ``last`` lies more than
+  ``AGE_THRESHOLD`` behind ``now``. For a leaf written by ``schedule`` or
+  ``set_time`` the leaf time equals ``last``, so its ``age`` comes only when
+  the leaf is more than ``AGE_THRESHOLD`` late, and the slice's successor,
+  the earliest of its leaves, is then at least that late too. While that
+  successor is pickable the ``age`` op is dropped, so none of these ops is in
+  flight when its leaf becomes the successor. The slice picks its late leaves
+  in time order, one every 12 cycles, as it picks any due flows, and with
+  late flows in every slice departures keep one per three cycles.
+- A due successor lies less than ``QUARTER`` behind ``now`` (Thresholds), so
+  bit 24 of its lateness alone marks one at least ``AGE_THRESHOLD`` late.
+- The walk goes on. The word is written with ``last = now - AGE_LAG`` as for
+  any granted ``age``, so the walk bound of Thresholds holds, and commands keep
+  their rate through a drain (2.00 cycles a command with every flow late).
+- The leaf of a dropped op is not raised, so it can lie earlier than its
+  ``last``, which the first bullet of Thresholds rules out for the earlier
+  releases. The slice picks its due leaves oldest first, so such a leaf departs
+  before every leaf booked after it, but its word is not aged again for
+  ``AGE_LAG`` plus up to one walk. With every flow late at 256 ticks a cycle,
+  departures at the end of a drain lay up to 1.559 x 2^24 behind ``now``, and a
+  second hold soon after a drop left leaves unraised until they departed
+  1.897 x 2^24 behind ``now`` (findings LL2 and LM1 of *Pacer design review*).
+  Both exceed the ``AGE_THRESHOLD`` + 2^23 of an ordinary round, and by
+  reasoning the second case can pass ``QUARTER``. This rule is therefore not
+  released.
+- An ``age`` op granted before picks were allowed again can still be in
+  flight for the late successor. It delays the first pick of its slice, and
+  the first departure can come 12 cycles after picks are allowed.
+- A leaf whose flow was configured after it was booked can be later than its
+  ``last``. Its ``age`` comes while the successor is less than
+  ``AGE_THRESHOLD`` late and is pushed, so such leaves still chain as in
+  release 1.1 (40 cycles without a departure, finding LM2).
+- The check reads the successor of two cycles earlier, and bit 24 marks a
+  lateness of at least ``AGE_THRESHOLD``.
+- The change costs one flop per slice for the registered check and a gate on
+  each slice's ``age`` push.
 
 Clocks and resets
 -----------------
@@ -740,11 +788,24 @@ masks, so it is never a metal-only change.
 
 The ECO stage starts from the routed database of release 1.2:
 
-- The fix is written as a netlist patch and mapped onto spare cells by name.
+- The fix is written as a netlist patch in the spare masters alone, a gate
+  that the group lacks being built from several, and mapped onto spare cells
+  by name, each patch cell to a free spare of its master near the pins that
+  it connects.
 - The used inputs of each used spare are taken off their ties and connected,
   and its output is connected. Its unused inputs stay on their ties.
-- A used flop takes its clock from the nearest leaf net of the tree, and can
-  join a chain through ``SI`` and ``SE``.
+- A used flop takes its clock from a leaf net of the clock of the register
+  that it implements (``clk``, never ``pclk``), with no clock gate between
+  unless the RTL gates that register, and then from that register's own gate.
+  Where several used flops would load one release leaf, they hang on a used
+  spare clock buffer fed from that leaf's branch net, so that no release
+  flop's clock moves by more than the skew bound allows. A used flop joins a
+  scan chain of its clock through ``SI`` and ``SE``, since the design is full
+  scan.
+- Hold misses on the new paths are mended with spare buffers or longer
+  wiring, never with new cells. The router's antenna repair inserts diodes,
+  which a metal-only change can't take, so antennas are mended by changing
+  the wire's layers alone.
 - No cell is added, moved, resized or removed, and every other cell is held.
   Fill and decap cells stay, because they are base-layer cells too.
 - The router works on the changed nets only (incremental global route, the
@@ -757,11 +818,16 @@ Sign-off of such a change keeps this ``[frozen]`` configuration, with release
 
     [frozen]
     keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-    layers = ["M2", "M3", "M4", "M5", "M6", "V1", "V2", "V3", "V4", "V5"]
+    layers = ["V0", "M1"]
 
-The top adds ``M7`` and ``V6`` to ``layers``. ``logic`` is not kept, since the
-function changes. A used spare flop or clock buffer becomes a new sink or
-branch of the tree, so its name stands under ``except`` with the reason.
+The frozen check holds unchanged what ``[frozen]`` names, so ``layers`` lists
+the layers that must not change, not those that a change redraws. The top adds
+its power layers ``V7``, ``M8``, ``V8`` and ``M9``. ``logic`` is not kept,
+since the function changes. A used spare flop or clock buffer becomes a new
+sink or branch of the tree, so its name stands under ``except`` with the
+reason, as does any release flop whose clock the change moves. A comparison of
+the two GDS files layer by layer stands beside the check and must show no
+difference on any base layer of the table above.
 
 Power grid
 ----------

@@ -78,7 +78,7 @@ case-scan-used:
 # The own checks on release 1.3's top with release 1.2's slice: flat timing, scan shift through
 # every chain with the used spare flops, reset X on the final netlists, the targets with the
 # 52.5 ps skew bound, the spare check with the used list and the GDS comparison with release 1.2.
-ECO3_USED ?= $(BUILD)/pacer_eco3/spares_used.txt
+ECO3_USED ?= $(ECO3_RESULTS)/spares_used.txt
 ECO3_CHECKS_VARIABLES = CHECKS=$(BUILD)/checks_eco3 \
 	SLICE_SIGNOFF=$(BUILD)/signoff/pacer_slice_eco2 TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco3 \
 	TARGETS_SLICE_DEF=$(BUILD)/pacer_slice_eco2/final.def TARGETS_TOP_DEF=$(BUILD)/pacer_eco3/final.def \

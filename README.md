@@ -17,6 +17,13 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 | 1.1 | `36d93f0` | release 1.0 with a functional ECO of the top, which keeps departures at their rate through the scrubber's aging round | signed off: `pacer_slice`, `pacer` and `pacer_eco1` | runs/release_1_1.rst |
 | 1.2 | `e40bebb` | releases 1.0's slice and 1.1's top with spare cells at both levels, and the top's boundary clock margin restored, as base-layer changes with no change of function | signed off: all five levels, with the release runs of `pacer_slice_eco2` and `pacer_eco2` | runs/release_1_2.rst |
 
+Release 1.3, the fix of finding C2 (*Pacer design review*) as a metal-only change on release
+1.2's spare cells, is not released: the late-leaf cases are in the bench and show the stall on
+release 1.1 (runs/late_leaves_1.rst), and two rules were built, mapped onto the spares within
+timing and reviewed, but both leave serious findings open (*Pacer design review*, Release 1.3,
+and runs/eco3_round_1.rst). The RTL and bench patches of the second rule stand in `eco/`, and
+the metal-only stage and its checks are in the make files, outside `make signoff`.
+
 No tag names a release, so each is named by its commit. The commits after `e40bebb` change
 documents and run records only. Release 1.1 keeps the slice partition, its layout and its views
 as released, and keeps the top's module name, ports, pins, pin order and outline, so the LEF and
@@ -188,16 +195,27 @@ integrator.
 
 ## Open items
 
-Nothing in `signoff/pending`. These weaknesses were seen in testing and break no target of the
-specification:
+`signoff/pending` holds one `tool:` row, for the frozen check of the unreleased release 1.3. These
+weaknesses were seen in testing and break no target of the specification:
 
 - Release 1.0 stalls departures through every aging round of the scrubber (9.85 cycles per
   departure and gaps of 111 cycles in the aging run, runs/aging_1.rst), and its scrubber all but
   stops when every command at full rate goes to one slice (finding C1). These are misses against
   release 1.0, which release 1.1 fixes (above).
-- In release 1.1, a slice whose due leaves are more than `AGE_THRESHOLD` late (after departures
-  were held that long) can stay blocked while the next round's ages pass its leaves, at most one
-  round (finding C2 and *Pacer specification*, Aging round). The bench does not cover it.
+- In releases 1.1 and 1.2, a slice whose due leaves are more than `AGE_THRESHOLD` late (after
+  departures were held that long) can stay blocked while the next round's ages pass its leaves
+  (finding C2). The late-leaf cases of the `aging` run measured runs of 33 to 35 cycles without
+  a departure on release 1.1's RTL against the 11 of an ordinary round (runs/late_leaves_1.rst).
+  The second rule of release 1.3 meets both figures of those cases, but its reviews found a
+  departure lag of up to 1.897 x 2^24 after a second hold and a 40-cycle run for flows configured
+  after their booking (LM1 and LM2), so it is not released. The case runs of both reviews are not
+  bench cases, and control mutant 96 of the 1.3 bench (the rule taken out in one slice other than
+  slice 1) survives, since the late-leaf cases that stall lie in slice 1 (runs/late_leaves_2.rst).
+- The metal-only stage (`make eco3`) maps the second rule onto 25 spares of release 1.2 with no
+  cell added, moved or removed, at +8.1 ps of setup at SS (release 1.2: +32.6 ps), because one
+  late bit on the lateness path into the departure queue takes a spare's wire. Sign-off's frozen
+  check reads each new V1 on a pin as an M1 change; the GDS comparison shows M1 unchanged, and the
+  item stands in `signoff/pending` as a `tool:` row (runs/eco3_round_1.rst).
 - Release 1.1's setup slack at SS is +32.6 ps, down from +48.6 ps, on a path from `now` into a
   departure-queue entry. The patch copies the pick logic
   whole, since it is reached through the four `blocked` nets, and is larger than the change needs
@@ -253,7 +271,8 @@ specification:
 directed bench at 2,048 flows per slice, the slice through global placement with its floorplan
 and constraint checks, the equivalence of that netlist with the RTL, and the top placed, with
 sign-off's early constraint and tap checks on that placement and the floorplan check, and the
-bench of release 1.1's patched RTL with its aging runs. It ends with a line `N passed, N failed`.
+bench of release 1.1's patched RTL with its aging runs, and the bench of release 1.3's patched RTL
+with the late-leaf cases, its mutants and coverage. It ends with a line `N passed, N failed`.
 In the CI run of release_1_1 it took 8 min 52 s.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
@@ -286,7 +305,7 @@ Everything that names those tools is kept in `tools/`.
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | flow configuration and the floorplan, grid, scan, clock tree and repair scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `eco/` | release 1.1's RTL and bench change as patches on the released sources |
+| `eco/` | the RTL and bench changes of releases 1.1 and 1.3 as patches on the released sources, and release 1.3's patch in spare cells |
 | `flow/spare_plan.json` | the spare groups, lattice and distance bound of release 1.2 |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes, checks |
