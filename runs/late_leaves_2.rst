@@ -76,12 +76,16 @@ Not covered
 
 - No bench case covers the reviewers' failing cases, so the bench passes on rule 2 while its
   reviews do not.
-- In the mutant draw that sign-off takes on rule 2 (``make function-eco3``: 2 of 2 items passed),
+- In the mutant draw that sign-off takes on rule 2 (``make function-eco3``: 93.3% of all and 95%
+  of control mutants caught; lines 100% and branches 99.6% covered),
   control mutant 96 survives: ``~late_successor[q]`` stuck at 1 in one slice's push, which takes
   the rule out for that slice. The one-address and one-slice cases lie in slice 1 only, and the
   every-slice cases show no stall even on release 1.1 (gaps of 10 and 11 cycles), so the bench
   cannot see the rule in slices 0, 2 and 3. The mutant needs a case in another slice, not yet
   written. Mutants 9 and 29 survive as well and were not read.
-- The second and third mutant draws were not run on rule 2.
+- The second and third mutant draws on rule 2 (``--only mutants --seed 2`` and ``--seed 3``, in
+  the working build) pass their bars, 96.7% and 90% and 93.3% and 90%, with the survivors of
+  release 1.1's draws (12, 97 and 104; 17, 20, 94 and 101, which was 100 there); none touches the
+  new logic, and they were not read again.
 - The reviewers' fixes for LM1 (write the word back unchanged on a drop) and LM2 (drop at any
   lateness) were not combined or simulated together; by reasoning they conflict under load.
