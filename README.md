@@ -22,7 +22,9 @@ Release 1.3, the fix of finding C2 (*Pacer design review*) as a metal-only chang
 release 1.1 (runs/late_leaves_1.rst), and two rules were built, mapped onto the spares within
 timing and reviewed, but both leave serious findings open (*Pacer design review*, Release 1.3,
 and runs/eco3_round_1.rst). The RTL and bench patches of the second rule stand in `eco/`, and
-the metal-only stage and its checks are in the make files, outside `make signoff`.
+the metal-only stage and its checks are in the make files, outside `make signoff`. After these
+changes, `make signoff` from a fresh clone of commit 0647f2a still gave SIGNOFF PASS at all five
+levels of releases 1.0 to 1.2 and passed every `make checks*` set, in 88 min 10 s.
 
 No tag names a release, so each is named by its commit. The commits after `e40bebb` change
 documents and run records only. Release 1.1 keeps the slice partition, its layout and its views
