@@ -410,11 +410,12 @@ Release 1.3
 
 Release 1.3 is to fix finding C2 at its cause, as a metal-only change on release 1.2's spare
 cells. The job's text was worked through once against the released design before the work began,
-and its findings keep the ids of that reading, L1 to L9. Two rules were then built and each was
+and its findings keep the ids of that reading, L1 to L9. Three rules were then built and each was
 worked through by a reviewer with no part in it, given the requirements, the specification and
 interface as changed and the RTL change, with the reviewer's own simulations: the first rule
-(findings LL1 to LL6) and the second (LM1 to LM5). Both leave serious findings open, so release
-1.3 is not released. The RTL patch in ``eco/`` holds the second rule.
+(findings LL1 to LL6), the second (LM1 to LM5) and the third (LR1 to LR4). The third rule answers
+LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not released. The RTL
+patch in ``eco/`` holds the third rule.
 
 .. list-table::
    :header-rows: 1
@@ -523,14 +524,19 @@ interface as changed and the RTL change, with the reviewer's own simulations: th
        than ``AGE_THRESHOLD`` late, and such leaves chain as in release 1.1
        (40 cycles).
      - serious
-     - Open: the second rule leaves it as it was (LM2).
-     - the reviewers' ``late_release +configured=1``
+     - The third rule drops every ``age`` of a slice whose due successor
+       lies within its window, whatever the flow's ``last``: 11 cycles on the
+       bench, 12 in the reviewer's case (LR3).
+     - the configured case of the ``aging`` run (41 cycles on release 1.1,
+       11 on the third rule), the reviewers' ``late_release +configured=1``
    * - LL5
      - An ``age`` granted in the last held cycles delays the first pick after
        a release: a run of 12 cycles.
      - minor
-     - Open, and stated in *Pacer specification*, Aging round.
-     - the reviewers' ``late_release``
+     - Open, and stated in *Pacer specification*, Aging round. Raised to
+       serious in the third review (LR3).
+     - FIGURE longest_first_gap_late of the ``aging`` run (11 on the third
+       rule), the reviewers' ``late_release`` (12)
    * - LL6
      - Inexact statements in the documents.
      - minor
@@ -542,16 +548,20 @@ interface as changed and the RTL change, with the reviewer's own simulations: th
        1.897 x 2^24 behind ``now``, and by reasoning up to 2.5 x 2^24, past
        ``QUARTER``.
      - serious
-     - Open. The reviewer proposes writing the word back unchanged on a drop
-       so that it is aged at its next visit, which would keep every leaf at or
-       after its ``last``; not simulated.
-     - the reviewer's ``drop_hold``
+     - The third rule writes nothing for a dropped ``age``, so every leaf
+       stays at or after its ``last``, and bounds the drops by the
+       successor's lateness and the word's (*Pacer specification*, Aging
+       round): lags of at most 1.252 x 2^24 in the reviewers' cases.
+     - the drop-then-hold case of the ``aging`` run (FIGURE
+       largest_lag_drop_hold, 1.250 x 2^24 against 1.75), the reviewer's
+       ``drop_hold``
    * - LM2
      - Second rule: configured flows still chain to 40 cycles (LL4).
      - serious
-     - Open. Dropping at any lateness fixed it in the reviewer's copy (gap
-       12) but conflicts with aging under load once LM1's fix is added.
-     - the reviewer's ``late_release +configured=1``
+     - The third rule drops at any lateness within the window, with the
+       word's own bound in place of aging under load.
+     - the configured case of the ``aging`` run, the reviewer's
+       ``late_release +configured=1``
    * - LM3
      - The specification's first bound for the lag in a drain did not hold.
      - serious
@@ -570,4 +580,46 @@ interface as changed and the RTL change, with the reviewer's own simulations: th
        at least ``AGE_THRESHOLD``.
      - minor
      - Stated in *Pacer specification*, Aging round.
+     - reading
+   * - LR1
+     - Third rule: past the window, pushed ``age`` ops chain again. Clamped
+       ``set_time`` on every flow of one slice at 256 ticks a cycle leaves
+       a backlog whose successor falls 2,560 ticks further behind at each
+       pick; after about 1,640 picks it passes ``AGE_THRESHOLD`` + 2^22, and
+       the ages, in walk order, block successive successors: a 23-cycle run
+       without a departure (189 on release 1.1), 25 with two slices.
+     - serious
+     - Open. No window answers it, since a one-slice backlog of 4,096 leaves
+       needs about 0.75 x 2^24 and the range allows less than 0.5 x 2^24.
+       The reviewer proposes a change of the slice: an ``age`` that leaves
+       alone a leaf that a pick has read, or a slice that raises its own
+       successor at the pick, so that an ``age`` need not block it.
+     - the reviewer's ``burst +slices=1`` and ``+slices=2``; no project
+       bench case
+   * - LR2
+     - Third rule: the registered pick block counts every ``age`` offered
+       for the successor, a dropped one too, so a drop can hold the
+       successor's pick for one cycle: a 12-cycle run with every leaf
+       inside the window.
+     - serious
+     - Open. Gating that term with the drop condition, whose parts are
+       registered, removes it; not yet in the RTL or the spare patch.
+     - the reviewer's ``burst +slices=1 +count=1500``
+   * - LR3
+     - Third rule: an ``age`` pushed while picks are held can block the
+       first pick after the release (LL5), 12 cycles in the reviewer's
+       ``late_release``, against the target of 11 in every case.
+     - serious
+     - Open. Dropping within the window while picks are held would answer
+       the ages inside it, not those past it (LR1).
+     - the reviewer's ``late_release``; FIGURE longest_first_gap_late of the
+       ``aging`` run, with no limit
+   * - LR4
+     - The bounds of the third rule are not yet those of every statement of
+       *Pacer specification*, Thresholds, and *Pacer interface*, Scrubber,
+       which still give a quarter wrap for every stored time; the leaf bound
+       needs a walk under 0.75 x 2^24, and the starved walk (0.625 x 2^24)
+       may lengthen when dropped words are offered at every visit.
+     - minor
+     - Open, with the rule.
      - reading

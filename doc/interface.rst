@@ -241,10 +241,11 @@ pick's ``clear_if``. The second rule differs between the releases:
   has an ``age`` op issuing to the slice in the pick cycle, or issued and not
   yet at its ``op_done``. An ``age`` op that is only queued does not block, and
   may be queued behind a pick's ``clear_if``.
-- Release 1.3 (not yet released): as release 1.1, and no ``age`` op of the
-  scrubber is queued for a slice while its successor is eligible, at least
-  ``AGE_THRESHOLD`` behind ``now`` and a pick is allowed. The scrubber still
-  writes the word.
+- Release 1.3 (not yet released): as release 1.1, and an ``age`` op of the
+  scrubber is dropped, with its flow-table word left as it was, while its
+  slice's successor is due and no more than ``AGE_THRESHOLD`` + 2^22 behind
+  ``now``, a pick is allowed, and the word is less than ``QUARTER`` behind
+  ``now``. The word is aged at a later visit.
 
 These rules keep a flow from departing twice on one leaf time, and they are
 invisible at the ports except through the departure rate. In release 1.1, while
@@ -256,8 +257,9 @@ more than ``AGE_THRESHOLD`` late, after departures were held back that long,
 can leave their slice blocked in release 1.1 until the next scrubber round has
 passed them, at most one round. The release 1.3 rule, which is not yet
 released, lets such flows depart in time order at the ordinary rate once picks
-are allowed again, except for flows configured after they were booked and the
-first pick after a release (*Pacer specification*, Aging round). In release 1.0 departures fall far below one per five cycles
+are allowed again, except for the first pick after a release, which can wait
+for an ``age`` op granted while picks were held back (*Pacer specification*,
+Aging round). In release 1.0 departures fall far below one per five cycles
 while the scrubber ages the idle words (see Scrubber).
 
 The departure queue holds 8 entries, first in first out. ``dep_valid`` is high
@@ -312,6 +314,11 @@ free one, and the command waits one slot). Aged words slow the walk:
   were aged up to 0.6 x 2^24 ticks after crossing (finding C3 of *Pacer
   design review*), within the walk bound. A macro that commands starve of
   read slots keeps the slower walk of its forced slots.
+- Release 1.3 (not yet released) drops the ``age`` ops of a slice whose due
+  flows are being picked (see the blocking rules above), so a word can stay
+  unaged until it lies ``QUARTER`` behind ``now`` while its slice picks due
+  flows, and a due leaf lies less than ``AGE_THRESHOLD`` + 2^22 plus one walk
+  behind ``now``.
 - Release 1.0 serves the lowest macro first, so the last macro's walk takes
   the whole round, about 37,000 cycles. At 256 ticks a cycle with departures
   at the four slices' full rate its words are aged close to 2^24 ticks after

@@ -229,13 +229,15 @@ guard this differently:
   nothing. An ``age`` changes only its own leaf, so one for another flow
   cannot make the ``clear_if`` miss.
 - Release 1.3, not yet released, keeps the pick blocking of release 1.1 and
-  keeps the scrubber's ``age`` ops away from a slice that picks flows far
-  behind. While a slice's successor is eligible, at least
-  ``AGE_THRESHOLD`` behind ``now`` and pickable (``CTRL.dep_enable`` set,
-  init done and room in the departure queue), an ``age`` op that the port
-  grants for that slice is not pushed into its queue. The scrubber writes the word as for any granted ``age``.
-  The check is registered in the successor select, one flop per slice, and
-  gates each slice's push (see Aging round).
+  drops the scrubber's ``age`` ops for a slice that is picking its due flows.
+  An ``age`` op that the port grants for a slice goes into no queue, and the
+  scrubber leaves its word unwritten, when three conditions hold: the slice's
+  successor was eligible two cycles earlier and then no more than
+  ``AGE_THRESHOLD`` + 2^22 behind ``now``, a pick is allowed
+  (``CTRL.dep_enable`` set, init done and room in the departure queue), and
+  the word was less than ``QUARTER`` behind ``now`` when its lane read it. The
+  first is registered in the successor select, one flop per slice, and the
+  last in each scrubber lane, one flop per lane (see Aging round).
 
 In release 1.1 each slice queue keeps a table of the ops in flight, eight
 entries filled at dispatch and freed in ``op_done`` order, holding the index of
@@ -385,44 +387,62 @@ Departures during a round:
   1.0 blocks every slice through the round, late leaves or not. This is the
   limit of the release 1.1 rule that release 1.3 removes.
 
-Late leaves under the rule of release 1.3, not yet released:
+Late leaves under the rule of release 1.3, not yet released (see Successor
+select for the rule):
 
-- The scrubber ages a word only when its ``last`` lies more than
-  ``AGE_THRESHOLD`` behind ``now``. For a leaf written by ``schedule`` or
-  ``set_time`` the leaf time equals ``last``, so its ``age`` comes only when
-  the leaf is more than ``AGE_THRESHOLD`` late, and the slice's successor,
-  the earliest of its leaves, is then at least that late too. While that
-  successor is pickable the ``age`` op is dropped, so none of these ops is in
-  flight when its leaf becomes the successor. The slice picks its late leaves
-  in time order, one every 12 cycles, as it picks any due flows, and with
-  late flows in every slice departures keep one per three cycles.
-- A due successor lies less than ``QUARTER`` behind ``now`` (Thresholds), so
-  bit 24 of its lateness alone marks one at least ``AGE_THRESHOLD`` late.
-- The walk goes on. The word is written with ``last = now - AGE_LAG`` as for
-  any granted ``age``, so the walk bound of Thresholds holds, and commands keep
-  their rate through a drain (2.00 cycles a command with every flow late).
-- The leaf of a dropped op is not raised, so it can lie earlier than its
-  ``last``, which the first bullet of Thresholds rules out for the earlier
-  releases. The slice picks its due leaves oldest first, so such a leaf departs
-  before every leaf booked after it, but its word is not aged again for
-  ``AGE_LAG`` plus up to one walk. With every flow late at 256 ticks a cycle,
-  departures at the end of a drain lay up to 1.559 x 2^24 behind ``now``, and a
-  second hold soon after a drop left leaves unraised until they departed
-  1.897 x 2^24 behind ``now`` (findings LL2 and LM1 of *Pacer design review*).
-  Both exceed the ``AGE_THRESHOLD`` + 2^23 of an ordinary round, and by
-  reasoning the second case can pass ``QUARTER``. This rule is therefore not
-  released.
-- An ``age`` op granted before picks were allowed again can still be in
-  flight for the late successor. It delays the first pick of its slice, and
-  the first departure can come 12 cycles after picks are allowed.
-- A leaf whose flow was configured after it was booked can be later than its
-  ``last``. Its ``age`` comes while the successor is less than
-  ``AGE_THRESHOLD`` late and is pushed, so such leaves still chain as in
-  release 1.1 (40 cycles without a departure, finding LM2).
-- The check reads the successor of two cycles earlier, and bit 24 marks a
-  lateness of at least ``AGE_THRESHOLD``.
-- The change costs one flop per slice for the registered check and a gate on
-  each slice's ``age`` push.
+- Every ``age`` op of the scrubber that reaches a slice while its due flows are
+  being picked can block one of them, whatever the lateness of the leaf or
+  how its flow was last written. While picks are allowed and the slice's
+  successor is due and no more than ``AGE_THRESHOLD`` + 2^22 behind ``now``,
+  the port therefore drops every ``age`` for that slice whose word is less
+  than ``QUARTER`` behind. The slice then picks its due leaves in time order,
+  one every 12 cycles, and with late flows in every slice departures keep one
+  per three cycles.
+- A dropped ``age`` leaves its word unwritten, so a leaf is never earlier than
+  its flow's ``last`` (first bullet of Thresholds), and the word is offered
+  again at its next visit, when its ``age`` is pushed unless the three
+  conditions hold again. The drop is a grant, so the walk and the command
+  rate are those of release 1.1 (2.00 cycles a command through a drain). A
+  dropped ``age`` still needs room in its queue, as a pushed one does.
+- Leaves stay in range. A drop needs the slice's successor, which is the
+  earliest of its leaves, to have been no more than ``AGE_THRESHOLD`` + 2^22
+  behind two cycles earlier. In two cycles ``now`` moves at most 512 ticks,
+  leaves are only raised or cleared, and a new leaf is never more than
+  ``AGE_THRESHOLD`` behind (``set_time`` clamps it), so every leaf of the slice
+  then lies at most ``AGE_THRESHOLD`` + 2^22 + 512 ticks behind. Its word is
+  visited again within one walk, and aged there unless the bound holds again.
+  A due leaf therefore lies less than ``AGE_THRESHOLD`` + 2^22 + 512 ticks and
+  one walk behind ``now``. With the largest walk of Thresholds (2^23.3 ticks)
+  that is 1.88 x 2^24, under ``QUARTER``. In a round at 256 ticks a cycle,
+  where the walk is 2^23 ticks, it is 1.75 x 2^24.
+- Words stay in range. A word is dropped only while it is less than
+  ``QUARTER`` behind, so a ``last`` lies less than ``QUARTER`` and one walk
+  behind ``now``, under half a wrap, which is all that ``schedule`` and the
+  scrubber's own test need of a ``last``. An idle word can thus stay unaged
+  for up to ``QUARTER`` behind while its slice picks due flows, where release
+  1.1 ages it at most 2^23 ticks after it passes ``AGE_THRESHOLD`` at 256 ticks
+  a cycle. A ``schedule`` on it takes ``base`` = ``now`` either way.
+- The window of 2^22 ticks holds the late leaves of a hold at 256 ticks a
+  cycle, which the walk leaves about ``AGE_THRESHOLD`` behind at its visits,
+  and costs the range above less than a walk. A window of 2^23 ticks would
+  reach ``QUARTER``.
+- An ``age`` op granted while picks were held back can still be in flight for
+  the successor when picks are allowed again. It delays the first pick of its
+  slice, and the first departure can come 12 cycles after picks are allowed.
+- Past the window the ``age`` ops are pushed again, and a backlog in one
+  slice can pass it: clamped ``set_time`` on every flow of one slice at 256
+  ticks a cycle left its successor falling 2,560 ticks further behind at
+  each pick, and past the window the ages chained to a 23-cycle run
+  without a departure (finding LR1 of *Pacer design review*). The window
+  cannot be widened, because the leaf bound above leaves it less than half
+  of ``AGE_THRESHOLD``. A dropped ``age`` offered for the successor also
+  holds its pick for one cycle through the registered block (LR2). This
+  rule is therefore not released.
+- The check reads the successor of two cycles earlier, and each lane's bit
+  the word of its own read.
+- The change costs four flops in the successor select, one in each of the
+  eight scrubber lanes, and gates on each slice's push and each lane's
+  pending write.
 
 Clocks and resets
 -----------------

@@ -1,6 +1,24 @@
 --- a/model/pacer_model_pkg.sv
 +++ b/model/pacer_model_pkg.sv
-@@ -383,7 +383,7 @@
+@@ -360,12 +360,13 @@
+       abs_now_hi = abs_now + sub(now.hi, now.lo);
+       case (cmd[63:62])
+         CMD_SCHEDULE: begin
+-          // A last left idle past the aging point and a whole walk has been aged behind now,
+-          // even when its unaged value would by now read as ahead. A timebase jump, which only
+-          // the bench makes, ends the count.
++          // A last left idle for QUARTER and a whole walk has been aged behind now, even when its
++          // unaged value would by now read as ahead. A timebase jump, which only the bench makes,
++          // ends the count. Release 1.3 drops the ages of a slice that picks due flows, so an
++          // idle word can stay unaged until it lies QUARTER behind.
+           last_at = last_abs.exists(flow) ? last_abs[flow] : sweep_abs;
+           written_at = written_abs.exists(flow) ? written_abs[flow] : sweep_written_abs;
+-          if (written_at > jump_abs && abs_now - last_at > longint'(AGE_THRESHOLD + WALK_LIMIT)) begin
++          if (written_at > jump_abs && abs_now - last_at > longint'(QUARTER + WALK_LIMIT)) begin
+             old_last.lo = sub(now.lo, AGE_LAG);
+             old_last.hi = sub(now.hi, AGE_LAG);
+           end
+@@ -383,7 +384,7 @@
          end
          CMD_CANCEL: begin
            supersede(flow, cycle, stall);
@@ -9,7 +27,7 @@
          end
          CMD_CONFIG: begin
            interval[flow] = cmd[11:0];
-@@ -502,7 +502,7 @@
+@@ -502,7 +503,7 @@
            bookings[flow][i].absorbable = 1;
        end
        if (bookings[flow][$].consumed)
@@ -20,7 +38,7 @@
  
 --- a/tb/pacer_tb.sv
 +++ b/tb/pacer_tb.sv
-@@ -20,6 +20,17 @@
+@@ -20,6 +20,26 @@
    localparam real DEPARTURE_LIMIT = 5.0;
    localparam int unsigned AGED_DELAY_LIMIT = 1 << 23;   // ticks from crossing AGE_THRESHOLD to the age
    localparam int SLOW_STEP = 16;         // ticks a cycle through the aging round
@@ -28,7 +46,16 @@
 +  localparam int LATE_MAP = 8192;        // cycles of the walk mapped after the shortest hold
 +  localparam int LATE_START = 5120;      // cycles from init done to the start of a late hold
 +  localparam int LATE_COMMANDS = 264;    // commands to every macro ahead of every late hold
-+  localparam int LATE_SLICE = 1;         // slice of the one-slice cases and of the queue fillers
++  localparam int LATE_SLICE = 1;         // slice of the one-address case and of the queue fillers
++  localparam int LATE_OTHER_SLICE = 2;   // slice of the one-slice case
++  localparam int LATE_CONFIGURED_SLICE = 3;
++  localparam int LATE_DROP_SLICE = 0;    // every flow booked in the drop-then-hold case
++  localparam int LATE_CONFIGURED_LAG = AGE_LAG + (1 << 22);   // lateness of a configured leaf at the mapped visit
++  localparam int LATE_DROP_COMMANDS = 520;   // commands to every macro ahead of the drop case's hold
++  localparam int LATE_DROP_START = 9216;
++  localparam int LATE_PICKS = 512;       // cycles of picks between the two holds of the drop case
++  localparam int LATE_REHOLD = 40960;    // cycles of its second hold, AGE_LAG and a quarter round
++  localparam int unsigned LATE_LAG_BOUND = AGE_THRESHOLD + (1 << 22) + 512 + (1 << 23);
 +  localparam int LATE_FILLER = 2045;     // address of the fillers, in LATE_SLICE
 +  localparam int LATE_PAD = 2046;        // address of the cancels that even out the commands
 +  localparam int LATE_SPREAD = 192;      // addresses of the every-slice case
@@ -38,40 +65,56 @@
  
    localparam bit [11:0] CTRL = 12'h000;
    localparam bit [11:0] STATUS = 12'h004;
-@@ -164,6 +175,15 @@
+@@ -164,6 +184,20 @@
    int          lag_errors;
    int          hot_next;                 // next of the hot flows to command
  
 +  // late leaves
 +  bit          late_limits;
-+  bit          late_window;              // the next departure opens the gap window
++  int          late_window;              // departures still to come before the gap window opens
 +  int          lag_skip;                 // departures that waited in the queue through a hold
 +  int          late_visit[int];          // cycle of the hold at which the walk last raised a mapped word
 +  int          late_rise;                // cycles from the start of a CTRL write to its first departure
 +  real         late_rate;                // worst over the every-slice cases
 +  int          late_gap;                 // worst over every case
++  int          late_pclk_rise;           // cycles from the first pclk edge of a CTRL write to its first departure
++  int          late_first;               // worst first gap after a release through CTRL
++  bit          late_lag_watch;
++  int          late_lag;                 // largest lag behind now at a pick
++  longint      apb_start;                // cycle of the first pclk edge of the last APB access
 +
    function automatic void fail(string message);
      errors++;
      if (errors <= 40)
-@@ -377,9 +397,15 @@
+@@ -377,9 +411,18 @@
          end
          if (record)
            delivery_cycles.push_back(cycle);
-+        if (late_window) begin
-+          window_from = cycle;
-+          late_window = 0;
++        if (late_window > 0) begin
++          late_window--;
++          if (late_window == 0)
++            window_from = cycle;
 +        end
          if (cycle >= window_from && cycle < window_to)
            window_departures++;
 -        if (lag_watch)
++        if (late_lag_watch && signed_diff(time_at(cycle - 1), dep_data[33:7]) > late_lag)
++          late_lag = signed_diff(time_at(cycle - 1), dep_data[33:7]);
 +        if (lag_watch && lag_skip > 0)
 +          lag_skip--;
 +        else if (lag_watch)
            watch_lag(dep_data);
          departed_history[cycle % HISTORY] = 1;
          held = 0;
-@@ -2191,6 +2217,7 @@
+@@ -437,6 +480,7 @@
+   task automatic apb(bit write, bit [11:0] address, bit [31:0] value,
+                      output bit [31:0] data, output bit error, output int waits);
+     @(posedge pclk);
++    apb_start = cycle;
+     psel <= 1;
+     penable <= 0;
+     pwrite <= write;
+@@ -2191,6 +2235,7 @@
      run_time(8, 0);
      expect_drained(200000, 0, "after the aging round");
      expect_counters("after the aging round");
@@ -79,7 +122,7 @@
    endtask
  
    // Picks and commands at full rate at 256 ticks a cycle. The walk bound shows at the ports in
-@@ -2359,6 +2386,303 @@
+@@ -2359,6 +2404,452 @@
      expect_counters("after every command on one slice");
    endtask
  
@@ -96,7 +139,8 @@
 +  // visit to that word before the release. Each case then books the addresses that the walk
 +  // reaches first after the shortest hold and is released just before the walk gets there. A
 +  // departure later than the mapped visit shows a leaf that the walk met while it was waiting.
-+  task automatic late_hold(bit by_ready, ref int leaves[$], output longint start, output int unsigned start_time);
++  task automatic late_hold(bit by_ready, bit configured, ref int leaves[$], input int per_macro, int start_cycles,
++                           output longint start, output int unsigned start_time);
 +    int unsigned n;
 +    int          count[8];
 +    longint      init_cycle;
@@ -135,31 +179,44 @@
 +        count[m]++;
 +      end
 +
-+    // leaves at the swept last, then cancels of an empty leaf up to the same count in every macro
++    // leaves at the swept last, or ahead and configured, then cancels of an empty leaf up to the
++    // same count in every macro
 +    foreach (leaves[i]) begin
-+      commands.push_back(set_time(leaves[i], sub(n, AGE_LAG)));
++      commands.push_back(set_time(leaves[i], configured ? late_configured_time(leaves[i], n) : sub(n, AGE_LAG)));
 +      count[(leaves[i] >> 2) & 7]++;
++      if (configured) begin
++        commands.push_back(configure(leaves[i], 0));
++        count[(leaves[i] >> 2) & 7]++;
++      end
 +    end
 +    foreach (count[m]) begin
-+      if (count[m] > LATE_COMMANDS)
++      if (count[m] > per_macro)
 +        fail($sformatf("late hold: %0d commands to macro %0d", count[m], m));
-+      for (int k = count[m]; k < LATE_COMMANDS; k++)
++      for (int k = count[m]; k < per_macro; k++)
 +        commands.push_back(cancel(macro_flow(m, LATE_PAD)));
 +    end
 +    wait_commands();
-+    if (cycle - init_cycle >= LATE_START)
-+      fail("late hold: the bookings took longer than LATE_START");
-+    while (cycle - init_cycle < LATE_START)
++    if (cycle - init_cycle >= start_cycles)
++      fail($sformatf("late hold: the bookings took longer than %0d cycles", start_cycles));
++    while (cycle - init_cycle < start_cycles)
 +      @(posedge clk);
 +    start = cycle;
 +    start_time = n;
 +    run_time(256, 0);
 +  endtask
 +
++  // A configured leaf is booked ahead, so that no visit before the release raises it, and is due
++  // by LATE_CONFIGURED_LAG when the walk reaches it after the release. The config puts its last
++  // at the swept one, so the word is aged at every visit as the others are.
++  function automatic int unsigned late_configured_time(int flow, int unsigned start_time);
++    return add(start_time, 256 * late_visit[flow] - LATE_CONFIGURED_LAG);
++  endfunction
++
 +  // Release at a cycle of the hold, wait for every held flow and check each one. The rise of
 +  // dep_enable is bounded by the start of the CTRL write. The bench cannot see the main copy of
-+  // CTRL, so the gap window of such a release opens with its first departure.
-+  task automatic late_release(string label, bit by_ready, ref int leaves[$], input longint start,
++  // CTRL, so the gap window of such a release opens with its second departure, and the first two
++  // departures are left to the first gap.
++  task automatic late_release(string label, bit by_ready, bit configured, ref int leaves[$], input longint start,
 +                              int unsigned start_time, int release_at, output real per_departure, output int gap);
 +    int unsigned booked[int];
 +    bit          filler[int];
@@ -175,7 +232,7 @@
 +    bit [47:0]   d;
 +
 +    foreach (leaves[i])
-+      booked[leaves[i]] = sub(start_time, AGE_LAG);
++      booked[leaves[i]] = configured ? late_configured_time(leaves[i], start_time) : sub(start_time, AGE_LAG);
 +    if (by_ready)
 +      for (int m = 0; m < 8; m++) begin
 +        booked[macro_flow(m, LATE_FILLER)] = sub(start_time, AGE_LAG + 1 + m);
@@ -204,7 +261,7 @@
 +    end
 +    else begin
 +      window_from = window_to;
-+      late_window = 1;
++      late_window = 2;
 +      apb_write(CTRL, 1);
 +    end
 +
@@ -226,8 +283,12 @@
 +    record = 0;
 +    gap = gap_longest;
 +    per_departure = departed > 0 ? real'(last - rise + 1) / real'(departed) : 1.0e9;
-+    if (label == "map")
++    if (label == "map") begin
 +      late_rise = delivery_cycles.size() > 0 ? delivery_cycles[0] - rise : 0;
++      late_pclk_rise = delivery_cycles.size() > 0 ? delivery_cycles[0] - apb_start : 0;
++    end
++    else if (!by_ready)
++      late_first_gap(label);
 +
 +    // once each, fillers as queued, leaves aged
 +    met = 0;
@@ -244,10 +305,11 @@
 +          fail($sformatf("late %s: filler %0d queued at %07h departed %012h", label, flow, booked[flow], d));
 +        continue;
 +      end
-+      if (!earlier(booked[flow], d[33:7]) || d[6:0] != 127)
-+        fail($sformatf("late %s: flow %0d booked at %07h departed %012h, not aged", label, flow, booked[flow], d));
++      if ((configured ? earlier(d[33:7], booked[flow]) : !earlier(booked[flow], d[33:7])) || d[6:0] != 127)
++        fail($sformatf("late %s: flow %0d booked at %07h departed %012h, %s", label, flow, booked[flow], d,
++                       configured ? "earlier than booked" : "not aged"));
 +      visit = signed_diff(add(d[33:7], AGE_LAG), start_time) / 256;
-+      if (visit > release_at)
++      if (d[33:7] != booked[flow] && visit > release_at)
 +        raised++;
 +      if (label == "map" && visit <= release_at)
 +        late_visit[flow] = visit;
@@ -265,13 +327,34 @@
 +      $display("late map: %0d leaves released at hold cycle %0d, %0d words dated, first departure %0d cycles after the start of the CTRL write",
 +               leaves.size(), release_at, late_visit.size(), late_rise);
 +    else begin
-+      $display("late %s: %0d leaves and %0d fillers released at hold cycle %0d, %0d departures in %0d cycles (%0.3f a departure), longest gap %0d, %0d of %0d mapped leaves met by the walk, %0d raised after the release",
-+               label, leaves.size(), filler.size(), release_at, departed, last - rise + 1, per_departure, gap, met, mapped, raised);
++      $display("late %s: %0d leaves and %0d fillers released at hold cycle %0d, %0d departures in %0d cycles (%0.3f a departure), longest gap %0d ending %0d cycles after the release, %0d of %0d mapped leaves met by the walk, %0d raised after the release",
++               label, leaves.size(), filler.size(), release_at, departed, last - rise + 1, per_departure, gap, gap_end - rise,
++               met, mapped, raised);
 +      if (met == 0)
 +        fail($sformatf("late %s: the walk met none of its leaves after the release", label));
 +    end
 +    expect_counters({"after late ", label});
 +  endtask
++
++  // An age granted in the last held cycles can be in flight for the successor at its first pick,
++  // or queued behind that pick's clear_if and in flight at the second. The first gap is the
++  // longer of the wait for the first departure and the gap before the second. The rise is taken
++  // from the map's release, which has leaves in every slice and so a slice whose first pick is
++  // free. The pclk edges walk across the main cycle, so the wait can be off by a cycle.
++  function automatic void late_first_gap(string label);
++    int first;
++    int second;
++    if (delivery_cycles.size() < 2)
++      return;
++    first = delivery_cycles[0] - apb_start - late_pclk_rise + 1;
++    second = delivery_cycles[1] - delivery_cycles[0] - 1;
++    $display("late %s: first departure %0d cycles after the rise of dep_enable, %0d cycles without one before the second",
++             label, first, second);
++    if (second > first)
++      first = second;
++    if (first > late_first)
++      late_first = first;
++  endfunction
 +
 +  // Earliest mapped visit to an address over the eight macros, -1 where one is missing
 +  function automatic int late_address_visit(int address);
@@ -319,9 +402,113 @@
 +    return best;
 +  endfunction
 +
++  // Every flow of one slice late, picks allowed for a short while, then held again for more than
++  // AGE_LAG and released. An age dropped in the picks must leave its word to be aged at a later
++  // visit, or the leaf stays where it was through the second hold. With every flow of the slice
++  // late, the walk raises the slice's successor at nearly every age for the slice, so an age
++  // granted in the last held cycles is likely in flight at the first release.
++  task automatic late_drop_hold(output int gap);
++    int          leaves[$];
++    longint      start;
++    int unsigned start_time;
++    int unsigned booked;
++    int          count[int];
++    int          flow;
++    int          departed;
++    longint      hold_from;
++    longint      last;
++    bit          check_order;
++    bit [47:0]   d;
++
++    // The model's order check scans the slice at every departure, too slow for a whole slice
++    check_order = model.check_order;
++    model.check_order = 0;
++    for (int i = 0; i < FLOWS_PER_SLICE; i++)
++      leaves.push_back(flow_in(LATE_DROP_SLICE, i));
++    late_hold(0, 0, leaves, LATE_DROP_COMMANDS, LATE_DROP_START, start, start_time);
++    booked = sub(start_time, AGE_LAG);
++    while (cycle - start < LATE_HOLD)
++      @(posedge clk);
++
++    // short picks
++    dep_log.delete();
++    delivery_cycles.delete();
++    logging = 1;
++    record = 1;
++    late_lag = 0;
++    late_lag_watch = 1;
++    gap_run = 0;
++    gap_longest = 0;
++    window_from = cycle + LATE_DRAIN;
++    window_to = cycle + LATE_DRAIN;
++    late_window = 2;
++    gap_watch = 1;
++    apb_write(CTRL, 1);
++    cycles(LATE_PICKS);
++    late_first_gap("drop_hold first release");
++    window_to = cycle;
++    apb_write(CTRL, 0);
++    cycles(READ_WINDOW + 4);
++    gap_watch = 0;
++    departed = dep_log.size();
++    $display("late drop_hold: %0d departures in %0d cycles of picks from hold cycle %0d", departed, LATE_PICKS,
++             LATE_HOLD);
++
++    // second hold, then every flow left
++    hold_from = cycle;
++    while (cycle - hold_from < LATE_REHOLD)
++      @(posedge clk);
++    if (dep_log.size() != departed)
++      fail("late drop_hold: departures in the second hold");
++    gap_run = 0;
++    window_from = cycle + LATE_DRAIN;
++    window_to = cycle + LATE_DRAIN;
++    late_window = 2;
++    gap_watch = 1;
++    delivery_cycles.delete();
++    apb_write(CTRL, 1);
++    last = cycle;
++    while (dep_log.size() < leaves.size() && cycle - hold_from < LATE_REHOLD + LATE_DRAIN) begin
++      @(posedge clk);
++      if (delivery_cycles.size() > 0)
++        last = delivery_cycles[$];
++    end
++    late_first_gap("drop_hold second release");
++    window_to = last + 1;
++    cycles(READ_WINDOW + 4);
++    gap_watch = 0;
++    logging = 0;
++    record = 0;
++    late_lag_watch = 0;
++    gap = gap_longest;
++
++    // once each, never earlier than booked, within the bound behind now
++    foreach (dep_log[k]) begin
++      d = dep_log[k];
++      flow = d[47:34];
++      count[flow] = count.exists(flow) ? count[flow] + 1 : 1;
++      if (earlier(d[33:7], booked))
++        fail($sformatf("late drop_hold: flow %0d booked at %07h departed %012h", flow, booked, d));
++    end
++    foreach (leaves[i])
++      if (!count.exists(leaves[i]) || count[leaves[i]] != 1)
++        fail($sformatf("late drop_hold: flow %0d departed %0d times, expected once", leaves[i],
++                       count.exists(leaves[i]) ? count[leaves[i]] : 0));
++    $display("late drop_hold: %0d departures after %0d cycles held again, longest gap %0d, largest lag %0.3f x 2^24 against %0.3f",
++             dep_log.size() - departed, LATE_REHOLD, gap, real'(late_lag) / real'(1 << 24),
++             real'(LATE_LAG_BOUND) / real'(1 << 24));
++    $display("FIGURE largest_lag_drop_hold %0d", late_lag);
++    if (late_lag > int'(LATE_LAG_BOUND))
++      fail($sformatf("late drop_hold: a departure %0d ticks behind now, beyond %0d", late_lag, LATE_LAG_BOUND));
++    expect_counters("after late drop_hold");
++    model.check_order = check_order;
++  endtask
++
 +  task automatic late_leaves();
-+    string       names[4] = '{"one_address_ready", "one_slice_enable", "every_slice_ready", "every_slice_enable"};
-+    int          spans[4] = '{1, LATE_ONE_SLICE, LATE_SPREAD, LATE_SPREAD};
++    string       names[5] = '{"one_address_ready", "one_slice_enable", "every_slice_ready", "every_slice_enable",
++                              "configured_enable"};
++    int          spans[5] = '{1, LATE_ONE_SLICE, LATE_SPREAD, LATE_SPREAD, LATE_ONE_SLICE};
++    int          slices[5] = '{LATE_SLICE, LATE_OTHER_SLICE, -1, -1, LATE_CONFIGURED_SLICE};
 +    int          leaves[$];
 +    longint      start;
 +    int unsigned start_time;
@@ -330,7 +517,7 @@
 +    int          gap;
 +    real         per_departure;
 +    bit          by_ready;
-+    bit          every_slice;
++    bit          configured;
 +    int          ran;
 +
 +    // map the walk
@@ -338,35 +525,39 @@
 +      if (a % 32 < 4)
 +        for (int m = 0; m < 8; m++)
 +          leaves.push_back(macro_flow(m, a));
-+    late_hold(0, leaves, start, start_time);
-+    late_release("map", 0, leaves, start, start_time, LATE_HOLD + LATE_MAP, per_departure, gap);
++    late_hold(0, 0, leaves, LATE_COMMANDS, LATE_START, start, start_time);
++    late_release("map", 0, 0, leaves, start, start_time, LATE_HOLD + LATE_MAP, per_departure, gap);
 +
-+    // C2's eight leaves on one address, leaves in one slice only, and several hundred in every
-+    // slice held both ways
++    // C2's eight leaves on one address, leaves in one slice only, several hundred in every slice
++    // held both ways, and configured leaves on the mapped words of one slice
 +    ran = 0;
 +    foreach (names[c]) begin
-+      by_ready = c % 2 == 0;
-+      every_slice = c >= 2;
-+      address = late_region(every_slice ? -1 : LATE_SLICE, spans[c], LATE_HOLD + LATE_LEAD + (by_ready ? 1 : late_rise),
-+                            visit);
++      by_ready = c % 2 == 0 && c < 4;
++      configured = c == 4;
++      address = late_region(slices[c], spans[c], LATE_HOLD + LATE_LEAD + (by_ready ? 1 : late_rise), visit);
 +      if (address < 0) begin
 +        fail($sformatf("late %s: no mapped address that the walk reaches after hold cycle %0d", names[c], LATE_HOLD));
 +        continue;
 +      end
 +      leaves.delete();
 +      for (int r = address; r < address + spans[c]; r++)
-+        if (every_slice || (r & 3) == LATE_SLICE)
++        if (slices[c] < 0 || (r & 3) == slices[c])
 +          for (int m = 0; m < 8; m++)
-+            leaves.push_back(macro_flow(m, r & 2047));
-+      late_hold(by_ready, leaves, start, start_time);
-+      late_release(names[c], by_ready, leaves, start, start_time, visit - LATE_LEAD - (by_ready ? 1 : late_rise),
-+                   per_departure, gap);
++            if (!configured || late_visit.exists(macro_flow(m, r & 2047)))
++              leaves.push_back(macro_flow(m, r & 2047));
++      late_hold(by_ready, configured, leaves, LATE_COMMANDS, LATE_START, start, start_time);
++      late_release(names[c], by_ready, configured, leaves, start, start_time,
++                   visit - LATE_LEAD - (by_ready ? 1 : late_rise), per_departure, gap);
 +      ran++;
-+      if (every_slice && per_departure > late_rate)
++      if (slices[c] < 0 && per_departure > late_rate)
 +        late_rate = per_departure;
 +      if (gap > late_gap)
 +        late_gap = gap;
 +    end
++
++    late_drop_hold(gap);
++    if (gap > late_gap)
++      late_gap = gap;
 +
 +    if (ran < $size(names)) begin
 +      fail($sformatf("late leaves: %0d of %0d cases could be arranged, no figures", ran, $size(names)));
@@ -374,6 +565,7 @@
 +    end
 +    $display("FIGURE cycles_per_departure_late %0.3f", late_rate);
 +    $display("FIGURE longest_departure_gap_late %0d", late_gap);
++    $display("FIGURE longest_first_gap_late %0d", late_first);
 +    if (late_limits && late_rate > DEPARTURE_LIMIT)
 +      fail($sformatf("cycles_per_departure_late %0.3f above %0.1f", late_rate, DEPARTURE_LIMIT));
 +    if (late_limits && late_gap > GAP_LIMIT)
@@ -383,7 +575,7 @@
    // One schedule on each idle word must depart at now + gap, which a stale last would move
    task automatic idle_schedules(int idle[$], int unsigned code[int], string label);
      int          length[int];
-@@ -2813,6 +3137,11 @@
+@@ -2813,6 +3304,16 @@
      lag_largest = 0;
      lag_errors = 0;
      hot_next = 0;
@@ -392,10 +584,15 @@
 +    late_rise = 0;
 +    late_rate = 0.0;
 +    late_gap = 0;
++    late_pclk_rise = 0;
++    late_first = 0;
++    late_lag_watch = 0;
++    late_lag = 0;
++    apb_start = 0;
      pclk_edges = 0;
      abs_now = 0;
      foreach (history[i]) begin
-@@ -2826,6 +3155,10 @@
+@@ -2826,6 +3327,10 @@
        test = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;

@@ -58,6 +58,7 @@ eco2_round_1        whole sign-off   +32.6      0       +9.1       n/a        0 
 release_1_2         release          +32.6      0       +9.1       n/a        0      n/a          21,979
 late_leaves_1       bench, 1.1       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 late_leaves_2       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
+late_leaves_3       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco3_round_1        whole sign-off   +8.1       0       +9.2       n/a        0      n/a          21,979
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
@@ -186,8 +187,9 @@ runs of both 1.2 levels, from a fresh clone of commit e40bebb (``release_1_2.rst
 row is the 1.2 top's.
 
 ``late_leaves_1`` measures finding C2 on release 1.1's RTL with the late-leaf cases of the
-``aging`` run, and ``late_leaves_2`` the two rules of release 1.3 on the same bench and in their
-reviews. ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
+``aging`` run, ``late_leaves_2`` the first two rules of release 1.3 on the same bench and in their
+reviews, and ``late_leaves_3`` the third rule, which answers the second review and leaves LR1 to
+LR3 of its own. ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing
 record. Its cell count leaves the spares and ties out. Neither rule is released.
