@@ -414,8 +414,10 @@ and its findings keep the ids of that reading, L1 to L9. Three rules were then b
 worked through by a reviewer with no part in it, given the requirements, the specification and
 interface as changed and the RTL change, with the reviewer's own simulations: the first rule
 (findings LL1 to LL6), the second (LM1 to LM5) and the third (LR1 to LR4). The third rule answers
-LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not released. The RTL
-patch in ``eco/`` holds the third rule.
+LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not released. After
+the review the third rule's drop moved from the port into the scrubber lanes, which answers LR2
+and LM4 and maps onto the spares with less delay; that form, which the RTL patch in ``eco/``
+holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) but no review of its own.
 
 .. list-table::
    :header-rows: 1
@@ -573,8 +575,9 @@ patch in ``eco/`` holds the third rule.
        (49,006 claim cycles in ``late_flood``), though no command rate was
        lost.
      - minor
-     - Open.
-     - the reviewer's ``late_flood``
+     - The lane form of the third rule drops a word before it reaches the
+       port, so a dropped ``age`` takes no queue room.
+     - the reviewer's ``late_flood`` on the lane form
    * - LM5
      - The check reads the successor of two cycles earlier, and bit 24 means
        at least ``AGE_THRESHOLD``.
@@ -591,6 +594,7 @@ patch in ``eco/`` holds the third rule.
      - serious
      - Open. No window answers it, since a one-slice backlog of 4,096 leaves
        needs about 0.75 x 2^24 and the range allows less than 0.5 x 2^24.
+       The lane form gives 12 cycles with one slice and 19 with two.
        The reviewer proposes a change of the slice: an ``age`` that leaves
        alone a leaf that a pick has read, or a slice that raises its own
        successor at the pick, so that an ``age`` need not block it.
@@ -602,16 +606,17 @@ patch in ``eco/`` holds the third rule.
        successor's pick for one cycle: a 12-cycle run with every leaf
        inside the window.
      - serious
-     - Open. Gating that term with the drop condition, whose parts are
-       registered, removes it; not yet in the RTL or the spare patch.
-     - the reviewer's ``burst +slices=1 +count=1500``
+     - The lane form offers no dropped ``age``, so none blocks a pick: 11
+       cycles in the same case.
+     - the reviewer's ``burst +slices=1 +count=1500`` on the lane form
    * - LR3
      - Third rule: an ``age`` pushed while picks are held can block the
        first pick after the release (LL5), 12 cycles in the reviewer's
        ``late_release``, against the target of 11 in every case.
      - serious
      - Open. Dropping within the window while picks are held would answer
-       the ages inside it, not those past it (LR1).
+       the ages inside it, not those past it (LR1). The lane form gives 13
+       cycles in the reviewer's case.
      - the reviewer's ``late_release``; FIGURE longest_first_gap_late of the
        ``aging`` run, with no limit
    * - LR4

@@ -241,9 +241,9 @@ pick's ``clear_if``. The second rule differs between the releases:
   has an ``age`` op issuing to the slice in the pick cycle, or issued and not
   yet at its ``op_done``. An ``age`` op that is only queued does not block, and
   may be queued behind a pick's ``clear_if``.
-- Release 1.3 (not yet released): as release 1.1, and an ``age`` op of the
-  scrubber is dropped, with its flow-table word left as it was, while its
-  slice's successor is due and no more than ``AGE_THRESHOLD`` + 2^22 behind
+- Release 1.3 (not yet released): as release 1.1, and the scrubber makes no
+  ``age`` op for a word, and leaves the word as it was, while the word's
+  slice has a due successor no more than ``AGE_THRESHOLD`` + 2^22 behind
   ``now``, a pick is allowed, and the word is less than ``QUARTER`` behind
   ``now``. The word is aged at a later visit.
 

@@ -229,15 +229,16 @@ guard this differently:
   nothing. An ``age`` changes only its own leaf, so one for another flow
   cannot make the ``clear_if`` miss.
 - Release 1.3, not yet released, keeps the pick blocking of release 1.1 and
-  drops the scrubber's ``age`` ops for a slice that is picking its due flows.
-  An ``age`` op that the port grants for a slice goes into no queue, and the
-  scrubber leaves its word unwritten, when three conditions hold: the slice's
-  successor was eligible two cycles earlier and then no more than
-  ``AGE_THRESHOLD`` + 2^22 behind ``now``, a pick is allowed
-  (``CTRL.dep_enable`` set, init done and room in the departure queue), and
-  the word was less than ``QUARTER`` behind ``now`` when its lane read it. The
-  first is registered in the successor select, one flop per slice, and the
-  last in each scrubber lane, one flop per lane (see Aging round).
+  keeps the scrubber's ``age`` ops from a slice that is picking its due
+  flows. A scrubber lane that reads an aged word neither offers it to the
+  ``age`` port nor writes it, and moves on to the next word, when three
+  conditions hold: the word's slice had a successor that was eligible two
+  cycles earlier and then no more than ``AGE_THRESHOLD`` + 2^22 behind
+  ``now``, a pick is allowed (``CTRL.dep_enable`` set, init done and room in
+  the departure queue), and the word is less than ``QUARTER`` behind ``now``.
+  The first is registered in the successor select, one flop per slice, and
+  each lane checks the other two on the word it has just read (see Aging
+  round).
 
 In release 1.1 each slice queue keeps a table of the ops in flight, eight
 entries filled at dispatch and freed in ``op_done`` order, holding the index of
@@ -394,16 +395,16 @@ select for the rule):
   being picked can block one of them, whatever the lateness of the leaf or
   how its flow was last written. While picks are allowed and the slice's
   successor is due and no more than ``AGE_THRESHOLD`` + 2^22 behind ``now``,
-  the port therefore drops every ``age`` for that slice whose word is less
-  than ``QUARTER`` behind. The slice then picks its due leaves in time order,
+  the lanes therefore drop every ``age`` for that slice whose word is less
+  than ``QUARTER`` behind, before it reaches the port. The slice then picks its due leaves in time order,
   one every 12 cycles, and with late flows in every slice departures keep one
   per three cycles.
 - A dropped ``age`` leaves its word unwritten, so a leaf is never earlier than
-  its flow's ``last`` (first bullet of Thresholds), and the word is offered
-  again at its next visit, when its ``age`` is pushed unless the three
-  conditions hold again. The drop is a grant, so the walk and the command
-  rate are those of release 1.1 (2.00 cycles a command through a drain). A
-  dropped ``age`` still needs room in its queue, as a pushed one does.
+  its flow's ``last`` (first bullet of Thresholds), and the word is read
+  again at its next visit, when its ``age`` is offered unless the three
+  conditions hold again. A dropped word takes no grant and no queue room, and
+  its lane goes on at once, so the walk is no slower than in release 1.1 and
+  commands keep their rate (2.00 cycles a command through a drain).
 - Leaves stay in range. A drop needs the slice's successor, which is the
   earliest of its leaves, to have been no more than ``AGE_THRESHOLD`` + 2^22
   behind two cycles earlier. In two cycles ``now`` moves at most 512 ticks,
@@ -412,7 +413,8 @@ select for the rule):
   then lies at most ``AGE_THRESHOLD`` + 2^22 + 512 ticks behind. Its word is
   visited again within one walk, and aged there unless the bound holds again.
   A due leaf therefore lies less than ``AGE_THRESHOLD`` + 2^22 + 512 ticks and
-  one walk behind ``now``. With the largest walk of Thresholds (2^23.3 ticks)
+  one walk behind ``now``. The lane reads the successor's flop one cycle
+  after the word, which the 512 ticks cover. With the largest walk of Thresholds (2^23.3 ticks)
   that is 1.88 x 2^24, under ``QUARTER``. In a round at 256 ticks a cycle,
   where the walk is 2^23 ticks, it is 1.75 x 2^24.
 - Words stay in range. A word is dropped only while it is less than
@@ -428,7 +430,8 @@ select for the rule):
   reach ``QUARTER``.
 - An ``age`` op granted while picks were held back can still be in flight for
   the successor when picks are allowed again. It delays the first pick of its
-  slice, and the first departure can come 12 cycles after picks are allowed.
+  slice, and the first departure can come 12 cycles after picks are allowed
+  (13 in one case of the third review, finding LR3).
 - Past the window the ``age`` ops are pushed again, and a backlog in one
   slice can pass it: clamped ``set_time`` on every flow of one slice at 256
   ticks a cycle left its successor falling 2,560 ticks further behind at
@@ -440,9 +443,8 @@ select for the rule):
   rule is therefore not released.
 - The check reads the successor of two cycles earlier, and each lane's bit
   the word of its own read.
-- The change costs four flops in the successor select, one in each of the
-  eight scrubber lanes, and gates on each slice's push and each lane's
-  pending write.
+- The change costs four flops in the successor select and gates on each
+  lane's offer and retry.
 
 Clocks and resets
 -----------------

@@ -1,46 +1,22 @@
 --- a/rtl/pacer.sv
 +++ b/rtl/pacer.sv
-@@ -137,9 +137,11 @@
-   logic [1:0]          push_slice;
-   logic [OP_WIDTH-1:0] push_data;
-   logic                age_valid;
--  logic [1:0]          age_slice;
-+  (* keep *) logic [1:0] age_slice;
+@@ -141,6 +141,7 @@
    logic [OP_WIDTH-1:0] age_data;
    logic                age_grant;
-+  logic                age_drop;
-+  logic                age_droppable;
    logic                hold_commands;
++  logic [3:0]          drop_slice;
  
    pacer_flow_table #(.FLOW_WIDTH(FW)) u_flow_table (
-@@ -160,6 +162,8 @@
+     .clk           (clk),
+@@ -160,6 +161,7 @@
      .age_slice     (age_slice),
      .age_data      (age_data),
      .age_grant     (age_grant),
-+    .age_drop      (age_drop),
-+    .age_droppable (age_droppable),
++    .drop_slice    (drop_slice),
      .hold_commands (hold_commands)
    );
  
-@@ -177,6 +181,7 @@
-   logic [3:0]            succ_valid;
-   logic [4*27-1:0]       succ_time;
-   logic [4*IW-1:0]       succ_flow;
-+  logic [3:0]            drop_slice;
- 
-   pacer_issue #(.OP_WIDTH(OP_WIDTH), .DEPTH(QUEUE_DEPTH)) u_issue (
-     .clk        (clk),
-@@ -192,6 +197,9 @@
-     .age_slice  (age_slice),
-     .age_data   (age_data),
-     .age_grant  (age_grant),
-+    .age_drop   (age_drop),
-+    .age_droppable (age_droppable),
-+    .drop_slice (drop_slice),
-     .pick_valid (pick_valid),
-     .pick_slice (pick_slice),
-     .pick_data  ({OP_CLEAR_IF, pick_index, pick_time}),
-@@ -261,7 +269,8 @@
+@@ -261,7 +263,8 @@
      .pick_slice    (pick_slice),
      .pick_index    (pick_index),
      .pick_time     (pick_time),
@@ -52,160 +28,91 @@
    // DEPARTURE QUEUE
 --- a/rtl/pacer_flow_table.sv
 +++ b/rtl/pacer_flow_table.sv
-@@ -21,6 +21,8 @@
+@@ -21,6 +21,7 @@
    output logic [1:0]             age_slice,
    output logic [FLOW_WIDTH+26:0] age_data,
    input  logic                   age_grant,
-+  input  logic                   age_drop,
-+  output logic                   age_droppable,
++  input  logic [3:0]             drop_slice,
    output logic                   hold_commands
  );
  
-@@ -221,6 +223,8 @@
+@@ -221,6 +222,7 @@
      .age_slice       (age_slice),
      .age_data        (age_data),
      .age_grant       (age_grant),
-+    .age_drop        (age_drop),
-+    .age_droppable   (age_droppable),
++    .drop_slice      (drop_slice),
      .hold_commands   (hold_commands)
    );
  
---- a/rtl/pacer_issue.sv
-+++ b/rtl/pacer_issue.sv
-@@ -16,6 +16,9 @@
-   input  logic [1:0]            age_slice,
-   input  logic [OP_WIDTH-1:0]   age_data,
-   output logic                  age_grant,
-+  output logic                  age_drop,
-+  input  logic                  age_droppable,
-+  input  logic [3:0]            drop_slice,
-   input  logic                  pick_valid,
-   input  logic [1:0]            pick_slice,
-   input  logic [OP_WIDTH-1:0]   pick_data,
-@@ -40,7 +43,8 @@
-   logic [SW-1:0] slack_next [4];
-   logic [3:0]    pop;
-   logic [3:0]    room;
--  logic [3:0]    scrub_push;
-+  (* keep *) logic [3:0] scrub_push;
-+  logic [3:0]    dropped;
- 
-   // An age may join a queue behind a pick's clear_if, since the delete register goes first.
-   assign age_grant = age_valid
-@@ -52,7 +56,14 @@
-     for (q = 0; q < 4; q = q + 1) begin : g_slice
-       logic push;
- 
--      assign scrub_push[q] = age_grant & age_slice == 2'(q);
-+      // An age for a slice that picks its due flows would block them. It is granted and dropped,
-+      // and its word stays as it was, so that the word is aged at a later visit. The grant is kept
-+      // as a net of its own for the metal-only change.
-+      (* keep *) logic age_to_slice;
-+
-+      assign age_to_slice = age_grant & age_slice == 2'(q);
-+      assign dropped[q] = age_to_slice & drop_slice[q] & age_droppable;
-+      assign scrub_push[q] = age_to_slice & ~dropped[q];
-       assign push = push_valid & push_slice == 2'(q) | scrub_push[q];
- 
-       assign slack_kept[q] = slack[q]
-@@ -96,6 +107,7 @@
-     end
-   endgenerate
- 
-+  assign age_drop = |dropped;
-   assign room_ok = &room & ~hold_commands;
- 
- endmodule
 --- a/rtl/pacer_scrubber.sv
 +++ b/rtl/pacer_scrubber.sv
-@@ -27,6 +27,8 @@
+@@ -27,6 +27,7 @@
    output logic [1:0]              age_slice,
    output logic [FLOW_WIDTH+26:0]  age_data,       // {kind, index, time}
    input  logic                    age_grant,
-+  input  logic                    age_drop,       // the granted age goes to no slice and its word is not written
-+  output logic                    age_droppable,  // the offered word lay less than QUARTER behind now
++  input  logic [3:0]              drop_slice,     // ages for the slice are dropped
    output logic                    hold_commands   // a refused age waits for its slice
  );
  
-@@ -42,13 +44,14 @@
-   // Lanes with an aged word take turns. The first trying lane at or after the pointer asks,
-   // the pointer moves past a granted lane, and every other lane replays its word.
-   logic [MACROS-1:0] trying;
--  logic [MACROS-1:0] granted;
--  logic [MB-1:0]     chosen;
-+  (* keep *) logic [MACROS-1:0] granted;
-+  (* keep *) logic [MB-1:0] chosen;
-   logic [MB-1:0]     pointer;
-   logic              claim_valid;
-   logic [MB-1:0]     claim_lane;
-   logic [4:0]        claim_wait;
-   logic [MACROS-1:0] refused;      // the lane's last offer was refused
-+  logic [MACROS-1:0] droppable;    // the word on offer lay less than QUARTER behind now
- 
-   always_comb begin
-     chosen = '0;
-@@ -113,10 +116,12 @@
-   always_comb begin
-     chosen_address = '0;
-     chosen_time = '0;
-+    age_droppable = 1'b0;
-     for (int m = 0; m < MACROS; m = m + 1) begin
-       if (chosen == MB'(m)) begin
-         chosen_address = pending_address[11*m +: 11];
-         chosen_time = pending_word[39*m +: 27];
-+        age_droppable = droppable[m];
-       end
-     end
-   end
-@@ -146,6 +151,7 @@
+@@ -146,6 +147,13 @@
        logic        replay;
        logic [26:0] behind;
        logic [2:0]  match;
 +      (* keep *) logic past_quarter;
++      logic [10:0] fetched_address;
++      logic        dropped;
++      (* keep *) logic released_offer; // try_age and retry as released
++      (* keep *) logic released_retry;
++      (* keep *) logic offer;
++      (* keep *) logic again;
  
        // in-flight commands on this word
        for (genvar k = 0; k < 3; k = k + 1) begin : g_match
-@@ -162,6 +168,12 @@
+@@ -162,6 +170,17 @@
        // signed (now - last) above AGE_THRESHOLD
        assign behind = now - read_data[39*m +: 27];
        assign aged = ~behind[26] & (behind[25] | behind[24] & behind[23:0] != 24'd0);
-+      assign past_quarter = behind[25];
 +
-+      // Taken with try_age, so it belongs to the word that the lane offers
-+      always_ff @(posedge clk) begin
-+        droppable[m] <= ~past_quarter;
-+      end
++      // An aged word of a slice that picks its due flows is neither offered nor written, and the
++      // lane moves on, since an age would block one of those picks. Only a word less than QUARTER
++      // behind is dropped, so it is aged at a later visit.
++      assign past_quarter = behind[25];
++      assign fetched_address = walker - 11'd1;
++      assign dropped = ~past_quarter & drop_slice[fetched_address[1:0]];
++      assign released_offer = ~rst & fetched & aged & loadable;
++      assign released_retry = ~rst & fetched & aged & ~loadable;
++      assign offer = released_offer & ~dropped;
++      assign again = released_retry & ~dropped;
        assign loadable = ~pending_valid[m] | pending_write[m];
        assign replay = retry | try_age & ~granted[m];
        assign trying[m] = try_age;
-@@ -188,16 +200,23 @@
+@@ -171,8 +190,6 @@
+         if (rst) begin
+           walker <= 11'd0;
+           fetched <= 1'b0;
+-          try_age <= 1'b0;
+-          retry <= 1'b0;
+         end else begin
+           if (replay) begin
+             walker <= walker - 11'd1;
+@@ -180,11 +197,15 @@
+             walker <= walker + 11'd1;
+           end
+           fetched <= scrub_read[m] & ~replay;
+-          try_age <= fetched & aged & loadable;
+-          retry <= fetched & aged & ~loadable;
+         end
+       end
+ 
++      // Reset is in the offer terms, as the released netlist has it.
++      always_ff @(posedge clk) begin
++        try_age <= offer;
++        retry <= again;
++      end
++
        // PENDING WRITE
        // The word is written on the write slot seven cycles after its read, the slot that a
        // command would have used, so it never meets a command write.
-+      // A dropped age sets no pending word, so its word is not written.
-       always_ff @(posedge clk) begin
-         if (rst) begin
-           pending_valid[m] <= 1'b0;
--          wait_slots <= 2'd0;
--        end else if (granted[m]) begin
-+        end else if (granted[m] && !age_drop) begin
-           pending_valid[m] <= 1'b1;
--          wait_slots <= 2'd2;
-         end else if (pending_write[m]) begin
-           pending_valid[m] <= 1'b0;
--        end else if (~read_slot & pending_valid[m]) begin
-+        end
-+      end
-+
-+      always_ff @(posedge clk) begin
-+        if (rst) begin
-+          wait_slots <= 2'd0;
-+        end else if (granted[m]) begin
-+          wait_slots <= 2'd2;
-+        end else if (!pending_write[m] && ~read_slot & pending_valid[m]) begin
-           wait_slots <= wait_slots - 2'd1;
-         end
-       end
 --- a/rtl/pacer_successor.sv
 +++ b/rtl/pacer_successor.sv
 @@ -15,11 +15,17 @@

@@ -15,7 +15,7 @@ Patch
 keeps by name (``pickable``, the late bits, each slice's grant) and the new flops, finds those nets
 in the old netlist by simulation, in either polarity, and writes the logic as a module. That
 module is mapped onto the spare masters alone (by synthesis, or by hand in
-``eco/pacer_eco3_spares.v``), turned into the patch in spare types, and the old netlist with the
+``eco/pacer_eco3_spares.v``, which the third rule's lane form no longer needs), turned into the patch in spare types, and the old netlist with the
 patch is proved equal to the new one (``make eco3-equiv``: EQUIVALENT for every patch below; the
 case with one patch gate changed ends NOT-EQUIVALENT, ``make case-eco3-equiv``). A patch found
 automatically by release 1.1's tool rebuilt 239 cells for the second rule, most of them queue

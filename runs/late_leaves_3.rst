@@ -97,9 +97,49 @@ x 2^24. LR2 (a dropped ``age`` still blocks one pick cycle through the registere
 slice for LR1: an ``age`` that leaves alone a leaf that a pick has read, so that no ``age`` needs
 to block a pick.
 
+Lane form
+---------
+
+Mapped onto the spares (runs/eco3_round_2.rst), the drop at the port put a select of the offering
+lane's bit behind the late ``chosen`` bits, at -217 ps. The drop therefore moved into the lanes:
+a lane that reads an aged word of a slice that drops, less than QUARTER behind, neither offers it
+nor writes it, and moves on. The bounds are the same, the port and the queues see no dropped
+``age`` (LR2, LM4), and the change is the lanes' offer and retry gated with their drop. The RTL
+patch in ``eco/`` holds this form. Its function check (make function-eco3)::
+
+    PASS  bench        16 of 16 items passed, 60 s
+    PASS  coverage     3 of 3 items passed, 66 s
+    PASS  mutants      2 of 2 items passed
+      note: survivor 90 (control): pacer_scrubber.sv:183: '~dropped' stuck at 1, in the logic of
+        u_flow_table.u_scrubber.g_lane[2].again
+    figures: ... bench_largest_lag_drop_hold=2.0981e+07 bench_cycles_per_departure_late=3.01
+      bench_longest_departure_gap_late=11 bench_longest_first_gap_late=11
+      bench_longest_departure_gap_aging_fast=10 ...
+
+Control mutant 90 takes the drop out of lane 2's retry, which matters only when the lane's pending
+word has not been written when the next aged word is read; no case of the bench reaches it in lane
+2. It stays a listed survivor.
+
+The reviewers' cases on the lane form (review3 copy of the bench, seed 1):
+
+================================================  ==============  ===============
+case (reviewer's task)                            port form       lane form
+================================================  ==============  ===============
+burst, one slice (LR1)                            23              12
+burst, two slices                                 25              19
+burst, four slices                                7               6
+burst, one slice, 1,500 flows (LR2)               12              11
+release right after a granted ``age`` (LR3)       12              13
+configured flows, late release                    12              12
+drop then hold: gap, largest lag                  11, 1.252       11, 1.252
+drain, four slices: gap, largest lag              11, 1.418       8, 1.376
+clamped ``set_time`` flood, then idle schedules   passes          passes
+================================================  ==============  ===============
+
+The lane form has had no review of its own.
+
 What was not done
 -----------------
 
-- LR2's gating of the pick block is not in the RTL.
 - No project bench case holds the reviewer's burst (LR1) or the release right after a grant (LR3).
 - Mutant draws 2 and 3 were not run on the third rule.

@@ -19,11 +19,13 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 
 Release 1.3, the fix of finding C2 (*Pacer design review*) as a metal-only change on release
 1.2's spare cells, is not released: the late-leaf cases are in the bench and show the stall on
-release 1.1 (runs/late_leaves_1.rst), and two rules were built, mapped onto the spares within
-timing and reviewed, but both leave serious findings open (*Pacer design review*, Release 1.3,
-and runs/eco3_round_1.rst). The RTL and bench patches of the second rule stand in `eco/`, and
-the metal-only stage and its checks are in the make files, outside `make signoff`. After these
-changes, `make signoff` from a fresh clone of commit 0647f2a still gave SIGNOFF PASS at all five
+release 1.1 (runs/late_leaves_1.rst), and three rules were built and reviewed. The third answers
+the second review (drop-then-hold lag 1.250 x 2^24, configured flows 11 cycles), but its review
+found a backlog in one slice that passes its window and chains again, and 12 to 13 cycles for the
+first pick after a release (*Pacer design review*, Release 1.3, LR1 and LR3; runs/late_leaves_3.rst).
+Its lane form stands in `eco/` and maps onto 121 spares; sign-off read setup 0.7 ps short at SS and
+62 pins over the slew limit (runs/eco3_round_2.rst). The metal-only stage and its checks are in the make files, outside
+`make signoff`. `make signoff` from a fresh clone of commit 0647f2a gave SIGNOFF PASS at all five
 levels of releases 1.0 to 1.2 and passed every `make checks*` set, in 88 min 10 s.
 
 No tag names a release, so each is named by its commit. The commits after `e40bebb` change
@@ -208,16 +210,20 @@ weaknesses were seen in testing and break no target of the specification:
   departures were held that long) can stay blocked while the next round's ages pass its leaves
   (finding C2). The late-leaf cases of the `aging` run measured runs of 33 to 35 cycles without
   a departure on release 1.1's RTL against the 11 of an ordinary round (runs/late_leaves_1.rst).
-  The second rule of release 1.3 meets both figures of those cases, but its reviews found a
-  departure lag of up to 1.897 x 2^24 after a second hold and a 40-cycle run for flows configured
-  after their booking (LM1 and LM2), so it is not released. The case runs of both reviews are not
-  bench cases, and control mutant 96 of the 1.3 bench (the rule taken out in one slice other than
-  slice 1) survives, since the late-leaf cases that stall lie in slice 1 (runs/late_leaves_2.rst).
-- The metal-only stage (`make eco3`) maps the second rule onto 25 spares of release 1.2 with no
-  cell added, moved or removed, at +8.1 ps of setup at SS (release 1.2: +32.6 ps), because one
-  late bit on the lateness path into the departure queue takes a spare's wire. Sign-off's frozen
-  check reads each new V1 on a pin as an M1 change; the GDS comparison shows M1 unchanged, and the
-  item stands in `signoff/pending` as a `tool:` row (runs/eco3_round_1.rst).
+  The third rule of release 1.3 meets both figures of those cases and the new drop-then-hold and
+  configured cases, but a clamped `set_time` backlog in one slice at 256 ticks a cycle passes its
+  window and chains again (12 cycles on the lane form, 23 on the port form, 189 on release 1.1),
+  and the first pick after a release can take 12 to 13 cycles (findings LR1 and LR3). No window
+  answers LR1 within the range bound; the reviewer's proposal changes the slice, so that an `age`
+  need not block a pick. The lane form has had no review of its own, and control mutant 90 of its
+  draw survives (runs/late_leaves_3.rst).
+- The metal-only stage (`make eco3`) maps the lane form of the third rule onto 121 spares of
+  release 1.2 with no cell added, moved or removed. Sign-off reads hold at FF +8.9 ps and setup at
+  SS -0.7 ps, through slice 3's late bit on the lateness path into the departure queue, and 62 pins
+  over the slew limit where spares read weak drivers across the die (runs/eco3_round_2.rst).
+  Sign-off's frozen check reads each new V1 on a pin as an M1 change, again with signoff 1.6d; the
+  GDS comparison of the second rule's layout showed M1 unchanged, and the item stands in
+  `signoff/pending` as a `tool:` row (runs/eco3_round_1.rst).
 - Release 1.1's setup slack at SS is +32.6 ps, down from +48.6 ps, on a path from `now` into a
   departure-queue entry. The patch copies the pick logic
   whole, since it is reached through the four `blocked` nets, and is larger than the change needs
@@ -307,7 +313,7 @@ Everything that names those tools is kept in `tools/`.
 | `constraints/` | SDC of both levels, modes `func` and `shift` |
 | `flow/` | flow configuration and the floorplan, grid, scan, clock tree and repair scripts |
 | `signoff/` | sign-off configurations, the locked limits and the open items |
-| `eco/` | the RTL and bench changes of releases 1.1 and 1.3 as patches on the released sources, and release 1.3's patch in spare cells |
+| `eco/` | the RTL and bench changes of releases 1.1 and 1.3 as patches on the released sources |
 | `flow/spare_plan.json` | the spare groups, lattice and distance bound of release 1.2 |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, design review, integration notes, checks |
