@@ -10,28 +10,27 @@ ECO3_LIBS = $(EQUIV_CELL_LIBS) $(EQUIV_LIB_DIR)/fakeram7_2048x39.lib $(ECO3_SLIC
 ECO3_PATCH ?= $(ECO3)/spare_patch.json
 
 # The nets that the change reads, kept by name in the 1.3 RTL, and the register whose clock
-# leaf each new flop shares (an ungated clk register of the same module). Each slice's age push
-# takes over the old net that holds the grant to that slice (in release 1.2's netlist the
-# complement, at the root of its buffer tree). Where a net comes in both polarities the patch
-# reads the one with the stronger driver: pickable from net8721 (a BUFx3), and the late bits of
-# slices 1 and 3 from _11788_ and _11920_ (an XNOR2 and an INVx1, not a full adder's sum), since
-# those bits lie on the lateness path into the departure queue. Release 1.2's netlist has no net
-# for bit 23 of slice 2's lateness, so the RTL forms that bit from the borrow into it, which it
-# keeps. Each new flop takes a leaf of its own: a successor flop that of its slice's candidate
-# register (slice 1 that of a time register, as in the second rule), a lane's flop that of the
-# lane's try_age register.
+# leaf each new flop shares (an ungated clk register of the same module). Each scrubber lane's
+# offer and retry, as released, are taken over by the same terms gated with the lane's drop. Where
+# a net comes in both polarities the patch reads the one with the stronger driver: pickable from
+# net8721 (a BUFx3), the late bits of slices 1 and 3 from _11788_ and _11920_ (an XNOR2 and an
+# INVx1, not a full adder's sum), since those bits lie on the lateness path into the departure
+# queue, and lane 3's bit 25 from _07638_ (an INVx1, not a full adder's sum), which lies on the
+# enable of its pending register. Release 1.2's netlist has no net for bit 23 of slice 2's
+# lateness, so the RTL forms that bit from the borrow into it, which it keeps. Each new flop takes
+# the leaf of its slice's candidate register (slice 1 that of a time register, as in the second
+# rule).
 ECO3_LANES := 0 1 2 3 4 5 6 7
-ECO3_ANCHORS := u_successor.pickable $(foreach slice,0 1 2 3,u_issue.g_slice[$(slice)].age_to_slice \
-	$(foreach bit,22 24 25,u_successor.g_late[$(slice)].late[$(bit)]) u_successor.g_late[$(slice)].borrow) \
-	$(foreach lane,$(ECO3_LANES),u_flow_table.u_scrubber.g_lane[$(lane)].past_quarter) \
-	$(foreach bit,0 1 2,u_flow_table.u_scrubber.chosen[$(bit)])
-ECO3_REPLACE := $(foreach slice,0 1 2 3,u_issue.scrub_push[$(slice)]=u_issue.g_slice[$(slice)].age_to_slice)
-ECO3_PREFER := net8721 _11788_ _11920_
+ECO3_ANCHORS := u_successor.pickable $(foreach slice,0 1 2 3,$(foreach bit,22 24 25,u_successor.g_late[$(slice)].late[$(bit)]) \
+	u_successor.g_late[$(slice)].borrow) \
+	$(foreach lane,$(ECO3_LANES),$(foreach net,past_quarter released_offer released_retry,u_flow_table.u_scrubber.g_lane[$(lane)].$(net)))
+ECO3_REPLACE := $(foreach lane,$(ECO3_LANES),u_flow_table.u_scrubber.g_lane[$(lane)].offer=u_flow_table.u_scrubber.g_lane[$(lane)].released_offer \
+	u_flow_table.u_scrubber.g_lane[$(lane)].again=u_flow_table.u_scrubber.g_lane[$(lane)].released_retry)
+ECO3_PREFER := net8721 _11788_ _11920_ _07638_
 ECO3_CLOCKS := u_successor.near_successor_q[0]$$_DFF_P_=u_successor.candidate[0]$$_SDFF_PP0_ \
 	u_successor.near_successor_q[1]$$_DFF_P_=u_successor.time_q[1][24]$$_DFF_P_ \
 	u_successor.near_successor_q[2]$$_DFF_P_=u_successor.candidate[2]$$_SDFF_PP0_ \
-	u_successor.near_successor_q[3]$$_DFF_P_=u_successor.candidate[3]$$_SDFF_PP0_ \
-	$(foreach lane,$(ECO3_LANES),u_flow_table.u_scrubber.droppable[$(lane)]$$_DFF_P_=u_flow_table.u_scrubber.g_lane[$(lane)].try_age$$_SDFF_PP0_)
+	u_successor.near_successor_q[3]$$_DFF_P_=u_successor.candidate[3]$$_SDFF_PP0_
 
 # Every cell of the spare masters' libraries but those masters and the low tie is barred.
 ECO3_MAP_LIBS = $(foreach group,INVBUF_LVT_SS_nldm_220122 SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120, \
@@ -64,30 +63,21 @@ $(ECO3)/cone.v $(ECO3)/cone.json $(ECO3)/cone.sdc &: $(ECO3)/cone.stamp
 
 # The cone mapped by synthesis onto the spare masters alone. A module mapped by hand with the
 # cone's ports (ECO3_SPARE_LOGIC) can stand in its place, with old nets and outputs of its own
-# onto release pins that read the changed nets; the equivalence below proves either. Release 1.3
-# uses eco/pacer_eco3_spares.v: release 1.2's netlist forms the push of slices 0, 2 and 3 once
-# more in their queues' counters, and each lane's pending_valid reads the lane's grant at the A1
-# pin of one gate, which takes the grant without the drop.
-ECO3_SPARE_LOGIC ?= eco/pacer_eco3_spares.v
+# onto release pins that read the changed nets; the equivalence below proves either. The third
+# rule's lanes gate their own offer and retry, so the cone holds the whole change and synthesis
+# maps it.
+ECO3_SPARE_LOGIC ?=
 # The late bits feed the lateness path into the departure queue with little slack, so the
 # mapping keeps their spares near their drivers. Each new flop stays near its clock register,
 # since its branch off the leaf must keep the clock slew limit, and its output, which a weak
 # SDFHx1 drives, stays short.
-ECO3_LATE_BITS := net5868 net5469 _11700_ _11799_ _11788_ _11790_ _11759_ _11769_ _12009_ _12011_ eco1_n1801 \
-	_11969_ _11920_ _12014_ _11908_ _11921_
-ECO3_WEIGHTS := $(addsuffix =8,$(ECO3_LATE_BITS)) \
-	$(foreach slice,0 1 2 3,eco3_u_successor_near_successor_q_$(slice)_qn=16 clock:u_successor.near_successor_q[$(slice)]$$_DFF_P_=12) \
-	$(foreach lane,$(ECO3_LANES),eco3_u_flow_table_u_scrubber_droppable_$(lane)_qn=16 clock:u_flow_table.u_scrubber.droppable[$(lane)]$$_DFF_P_=12)
-ECO3_GRANTS := eco1_n985 eco1_n1079 eco1_n1065 eco1_n1061 eco1_n1143 eco1_n1121 eco1_n997 eco1_n994
-ECO3_PENDING_GATES := eco1_g1104 _22601_ _22604_ _22607_ _22610_ _22612_ _22615_ _22619_
-ECO3_EXTRA_INPUTS := old_net8878=net8878 old_eco1_n1091=eco1_n1091 old_eco1_n1141=eco1_n1141 \
-	old_n_11799=_11799_ old_n_11769=_11769_ old_n_11921=_11921_ old_eco1_n1801=eco1_n1801 \
-	old_eco1_n105=eco1_n105 old_eco1_n18=eco1_n18 old_eco1_n227=eco1_n227 \
-	old_eco1_n16=eco1_n16 old_eco1_n14=eco1_n14 old_eco1_n157=eco1_n157 old_eco1_n133=eco1_n133 \
-	$(foreach net,$(ECO3_GRANTS),old_$(net)=$(net))
-ECO3_EXTRA_REWIRES := slice_2_refused=eco1_g1071/A2/net8878 slice_0_taken=eco1_g1088/B1/eco1_n1091 \
-	slice_3_taken=eco1_g1138/B1/eco1_n1141 \
-	$(join $(addsuffix _pending=,$(addprefix lane_,$(ECO3_LANES))),$(join $(addsuffix /A1/,$(ECO3_PENDING_GATES)),$(ECO3_GRANTS)))
+ECO3_LATE_BITS := net5868 net5469 _11700_ _11699_ _11788_ _11790_ _11759_ _11757_ _12009_ _12011_ net5342 \
+	_11969_ _11920_ _12014_ _11908_ _11915_
+ECO3_QUARTER_BITS := net5311 net5465 _07544_ _07638_ _07726_ _07813_ _07901_ _07916_
+ECO3_WEIGHTS := $(addsuffix =16,$(ECO3_LATE_BITS) $(ECO3_QUARTER_BITS)) \
+	$(foreach slice,0 1 2 3,eco3_u_successor_near_successor_q_$(slice)_qn=16 clock:u_successor.near_successor_q[$(slice)]$$_DFF_P_=12)
+ECO3_EXTRA_INPUTS :=
+ECO3_EXTRA_REWIRES :=
 
 $(ECO3)/mapped_synth.v: $(ECO3)/cone.v $(ECO3)/cone.sdc
 	python3 scripts/spare_patch.py barred --plan flow/spare_plan.json --allow TIELOx1_ASAP7_75t_L \
