@@ -57,7 +57,12 @@ coverage and record checks (``build/signoff/eco3_rule3``)::
             fail slew/func/SS: 62 pins over; worst spare_g216_xor2/A 0.4652 ns (at most 0.32)
     FAIL  frozen       11 of 14 items passed, 191 s
             fail layer/M1: 314 changes: _00096_ (VIA12 gone from 269.325 258.579), ...
-    PASS  equiv, rtl, gatesim, bench, crossings, clocks, sdc, constrained, lvs, power, ...
+    PASS  routing      6 of 6 items passed, 974 s
+    SIGNOFF FAIL pacer_eco3 (not signed off): 24 passed; failed: frozen, slack, electrical; not
+      applicable: antenna, rebuilt, faults; not run: coverage, mutants, drc, record
+
+Equiv, rtl, gatesim, bench, crossings, clocks, sdc, constrained, lvs, power, ir, routing and
+goals passed; the run took 16 min 19 s.
 
 Hold at FF is +8.9 ps (release 1.2: +9.1 ps). Setup misses by 0.7 ps on the slice-3 tap. The slew
 misses are nets that the synthesis mapping reads from weak drivers across the die: ``now[23]`` and

@@ -138,8 +138,14 @@ clamped ``set_time`` flood, then idle schedules   passes          passes
 
 The lane form has had no review of its own.
 
+Draws 2 and 3 on the lane form (``signoff run signoff/pacer_eco3.toml --only mutants --seed 2`` and
+``--seed 3``) pass their bars: 28 of 30 and 16 of 20 (93.3% and 80%), then 27 of 30 and 18 of 20
+(90% and 90%). Among their survivors, control mutant 92 inverts lane 3's bit 25 in the drop, so
+that lane drops the words at or beyond QUARTER instead of those short of it: no bench case holds a
+word near QUARTER in a dropping slice, and this is a weakness of the bench that stays listed.
+
 What was not done
 -----------------
 
 - No project bench case holds the reviewer's burst (LR1) or the release right after a grant (LR3).
-- Mutant draws 2 and 3 were not run on the third rule.
+- Mutant draws 2 and 3 were not run on the port form.

@@ -281,7 +281,8 @@ and constraint checks, the equivalence of that netlist with the RTL, and the top
 sign-off's early constraint and tap checks on that placement and the floorplan check, and the
 bench of release 1.1's patched RTL with its aging runs, and the bench of release 1.3's patched RTL
 with the late-leaf cases, its mutants and coverage. It ends with a line `N passed, N failed`.
-In the CI run of release_1_1 it took 8 min 52 s.
+In the CI run of release_1_1 it took 8 min 52 s; from a fresh clone of commit 5513b9e, with an
+empty home folder, it gave `10 passed, 0 failed` in 10 min 58 s.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
