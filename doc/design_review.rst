@@ -417,7 +417,8 @@ interface as changed and the RTL change, with the reviewer's own simulations: th
 LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not released. After
 the review the third rule's drop moved from the port into the scrubber lanes, which answers LR2
 and LM4 and maps onto the spares with less delay; that form, which the RTL patch in ``eco/``
-holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) but no review of its own.
+holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a review of its own
+(LN1 to LN4), which leaves two serious findings open.
 
 .. list-table::
    :header-rows: 1
@@ -628,3 +629,42 @@ holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) but no re
      - minor
      - Open, with the rule.
      - reading
+   * - LN1
+     - Lane form: the ``aging`` run keeps due flows in every slice with picks
+       allowed, so every ``age`` of its window is dropped (no grant and
+       112,896 drops in the reviewer's count), and the run no longer measures
+       an aging round at 16 ticks a cycle. The round comes only when idle
+       words pass ``QUARTER``, about 2^20 cycles later.
+     - serious
+     - Open. A window at the ``QUARTER`` crossing, or a second one, with a
+       count of grants that fails the run when the window holds too few.
+     - the reviewer's ``aging`` with lane counters; no project bench case
+   * - LN2
+     - Lane form: the model's limit for an idle word (``QUARTER`` +
+       ``WALK_LIMIT``, 3.0 x 2^24) is looser than the derived bound
+       (``QUARTER`` and one walk, 2.5 x 2^24 at 256 ticks a cycle), and
+       words were offered up to 2.500 x 2^24 behind in ``aging_fast``.
+     - minor
+     - Open. The model's limit with the run's walk, or a bench check of the
+       largest lag at an offer.
+     - the reviewer's ``aging_fast``, ``late_drain`` and ``late_flood``
+   * - LN3
+     - Lane form: a lane whose ``age`` was refused twice holds a claim and
+       ``cmd_ready`` low; if it then drops the word, the claim lasts until its
+       next offer is granted or 31 cycles pass, with no op left to queue. Not
+       seen in the reviewer's runs (by reasoning).
+     - minor
+     - Open, and stated in *Pacer interface*, Scrubber. Clearing the claim
+       and the lane's refusal on its drop would answer it.
+     - reading; the reviewer's ``claim_drop`` raised no claim
+   * - LN4
+     - Third rule, both forms: the drop looks at the word, not the leaf. A
+       flow configured after a booking ahead keeps a leaf up to ``QUARTER``
+       + ``AGE_LAG`` later than its ``last``; the word can pass ``QUARTER``
+       while the leaf is due inside the window, and its ``age`` is pushed and
+       blocks the successor although it cannot raise the leaf. Such leaves in
+       walk order could chain as in C2. Undecided, by reasoning.
+     - serious
+     - Open. The reviewer proposes that the block for the successor's own
+       ``age`` skip an ``age`` whose time is not later than the leaf's.
+     - no run

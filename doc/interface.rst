@@ -287,7 +287,8 @@ Scrubber
 ~~~~~~~~
 
 The scrubber keeps stored times within a quarter wrap of ``now`` while
-departures are held back. It visits every flow-table word in turn, in slots
+departures are held back (in releases 1.0 to 1.2; the release 1.3 rule below
+lets them fall further behind while their slice picks due flows). It visits every flow-table word in turn, in slots
 that commands leave free, and passes over a word while a command for that
 flow is in flight. When ``now - last``, read as a signed 27-bit number, is
 greater than ``AGE_THRESHOLD``, it writes ``last`` := ``now`` - ``AGE_LAG``
@@ -318,7 +319,9 @@ free one, and the command waits one slot). Aged words slow the walk:
   flows are being picked (see the blocking rules above), so a word can stay
   unaged until it lies ``QUARTER`` behind ``now`` while its slice picks due
   flows, and a due leaf lies less than ``AGE_THRESHOLD`` + 2^22 plus one walk
-  behind ``now``.
+  behind ``now``. A lane whose ``age`` op was refused twice, and which then
+  drops the word, keeps ``cmd_ready`` low until its next offer is queued or for
+  at most 31 cycles, though no op is left to queue (finding LN3).
 - Release 1.0 serves the lowest macro first, so the last macro's walk takes
   the whole round, about 37,000 cycles. At 256 ticks a cycle with departures
   at the four slices' full rate its words are aged close to 2^24 ticks after

@@ -276,7 +276,9 @@ Every stored time must stay within half a wrap (2^26 ticks) of every other and
 of ``now``, or the modulo comparison gives the wrong order and a due flow can
 read as far in the future and hide every flow behind it in its slice. We keep
 future times at most a quarter wrap ahead and due times at most a quarter wrap
-behind.
+behind. The bounds below are those of releases 1.0 to 1.2. The rule of release
+1.3, not yet released, lets a due leaf and an idle ``last`` fall further
+behind while their slice picks due flows, and Aging round gives its bounds.
 
 =================  ==========  ===========================================================
 constant           value       reason
@@ -415,7 +417,7 @@ select for the rule):
   A due leaf therefore lies less than ``AGE_THRESHOLD`` + 2^22 + 512 ticks and
   one walk behind ``now``. The lane reads the successor's flop one cycle
   after the word, which the 512 ticks cover. With the largest walk of Thresholds (2^23.3 ticks)
-  that is 1.88 x 2^24, under ``QUARTER``. In a round at 256 ticks a cycle,
+  that is 1.87 x 2^24, under ``QUARTER``. In a round at 256 ticks a cycle,
   where the walk is 2^23 ticks, it is 1.75 x 2^24.
 - Words stay in range. A word is dropped only while it is less than
   ``QUARTER`` behind, so a ``last`` lies less than ``QUARTER`` and one walk
@@ -435,12 +437,13 @@ select for the rule):
 - Past the window the ``age`` ops are pushed again, and a backlog in one
   slice can pass it: clamped ``set_time`` on every flow of one slice at 256
   ticks a cycle left its successor falling 2,560 ticks further behind at
-  each pick, and past the window the ages chained to a 23-cycle run
-  without a departure (finding LR1 of *Pacer design review*). The window
-  cannot be widened, because the leaf bound above leaves it less than half
-  of ``AGE_THRESHOLD``. A dropped ``age`` offered for the successor also
-  holds its pick for one cycle through the registered block (LR2). This
-  rule is therefore not released.
+  each pick, and past the window the ages chained to a 12-cycle run without
+  a departure, 19 cycles with two slices (finding LR1 of *Pacer design
+  review*). The window cannot be widened, because the leaf bound above
+  leaves it less than half of ``AGE_THRESHOLD``. A word whose flow was
+  configured after its booking can pass ``QUARTER`` while its leaf is due
+  inside the window, and its ``age`` is then pushed too (LN4). This rule is
+  therefore not released.
 - The check reads the successor of two cycles earlier, and each lane's bit
   the word of its own read.
 - The change costs four flops in the successor select and gates on each

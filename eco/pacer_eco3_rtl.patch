@@ -134,7 +134,7 @@
    // ELIGIBILITY AND ORDER (stage A)
    logic [3:0]    eligible;
    logic [3:0]    earlier [4];    // earlier[i][j]: slice i strictly earlier than slice j
-@@ -71,23 +77,44 @@
+@@ -71,23 +77,52 @@
    // LATENESS AT THE PICK (stage B)
    // Taken from the registered times, off the late slice outputs, and with now of the pick cycle.
    logic [6:0] lateness [4];
@@ -144,19 +144,27 @@
      for (i = 0; i < 4; i = i + 1) begin : g_late
 -      logic [26:0] late;
 +      (* keep *) logic [26:0] late;
-+      (* keep *) logic borrow;       // into bit 23
-+      logic [23:0]     low;
++      logic            bit23;
  
        assign late = now - time_q[i];
        assign lateness[i] = late[25:7] != 19'd0 ? 7'd127 : late[6:0];
 +
 +      // A due successor lies less than QUARTER behind now (Thresholds), so bits 25 to 22 tell
-+      // one no more than AGE_THRESHOLD + 2^22 late. Bit 23 is formed again from the borrow into
-+      // it, because the released netlist of one slice has no net for it.
-+      assign low = {1'b0, now[22:0]} - {1'b0, time_q[i][22:0]};
-+      assign borrow = low[23];
-+      assign near_successor[i] = candidate[i] & ~late[25]
-+                               & ~(late[24] & (now[23] ^ time_q[i][23] ^ borrow | late[22]));
++      // one no more than AGE_THRESHOLD + 2^22 late. The released netlist has no net for bit 23
++      // of slice 2, and slice 1's is a weak adder output on the lateness path into the departure
++      // queue, so these two slices form the bit again from the borrow into it.
++      if (i == 1 || i == 2) begin : g_borrow
++        (* keep *) logic borrow;
++        logic [23:0]     low;
++
++        assign low = {1'b0, now[22:0]} - {1'b0, time_q[i][22:0]};
++        assign borrow = low[23];
++        assign bit23 = now[23] ^ time_q[i][23] ^ borrow;
++      end else begin : g_difference
++        assign bit23 = late[23];
++      end
++
++      assign near_successor[i] = candidate[i] & ~late[25] & ~(late[24] & (bit23 | late[22]));
      end
    endgenerate
  

@@ -61,6 +61,7 @@ late_leaves_2       bench, 1.3       n/a        n/a     n/a        n/a        n/
 late_leaves_3       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco3_round_1        whole sign-off   +8.1       0       +9.2       n/a        0      n/a          21,979
 eco3_round_2        sign-off, no DRC -0.7       -0.7    +8.9       n/a        n/a    n/a          n/a
+eco3_round_3        whole sign-off   +9.3       0       +8.9       n/a        0      n/a          21,979
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -192,6 +193,9 @@ row is the 1.2 top's.
 reviews, and ``late_leaves_3`` the third rule, which answers the second review and leaves LR1 to
 LR3 of its own. ``eco3_round_2`` maps the third rule's lane form onto the spares, and its row is
 sign-off's run without DRC, which missed setup by 0.7 ps and the slew limit on 62 pins.
+``eco3_round_3`` closes that layout with spare buffers on the long nets and bit 23 read where
+release 1.2's netlist has it; its row is sign-off's whole run of the layout, whose only miss is the
+frozen check's M1 reading (a ``tool:`` row) and the missing record.
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing

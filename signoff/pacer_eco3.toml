@@ -25,9 +25,9 @@ except = [
   "spare_g167_flop",  # used spare, a new member of the clock tree
   "spare_g186_flop",  # used spare, a new member of the clock tree
   "spare_g190_flop",  # used spare, a new member of the clock tree
-  "spare_g216_flop",  # used spare, a new member of the clock tree
+  "spare_g205_flop",  # used spare, a new member of the clock tree
 ]
-reason = "the used spare flops and clock buffers join the clock tree as new sinks and buffers, and a release flop listed here takes its clock from another net; spares used as logic or hold buffers change no kept item and are not listed (117 of them)"
+reason = "the used spare flops and clock buffers join the clock tree as new sinks and buffers, and a release flop listed here takes its clock from another net; spares used as logic or hold buffers change no kept item and are not listed (144 of them)"
 
 # AGING ROUND
 [[goal]]

@@ -19,6 +19,9 @@ ECO3_PIN ?= $(ECO_PIN)
 # Used flops on one release leaf from which they hang on a spare clock buffer fed from the
 # leaf's branch net, rather than on the leaf itself
 ECO3_CLKBUF_FLOPS ?= 2
+# Slew at the slow corner above which a changed net gets a spare buffer at its driver, under the
+# limit of 320 ps by the margin that the map step's wire estimate needs against extraction
+ECO3_SLEW_PS ?= 260
 ECO3_COMMON := flow/scripts/eco_load.tcl flow/scripts/eco_scan.tcl flow/scripts/eco3_spares.tcl flow/scripts/eco2_boundary.tcl \
 	flow/scripts/top_slice_clock.tcl flow/scripts/top_layer_rc.tcl $(TOP_SDC) tools/tools.mk
 
@@ -73,11 +76,11 @@ $(ECO3)/flow_vars.sh: $(ECO3)/flow_vars.stamp
 # spare buffers. Writes the used spares, the changed nets and the mapped database.
 $(ECO3)/map.stamp: $(ECO3_PATCH) $(ECO3)/flow_vars.sh FORCE
 	$(call stamp,$@,$(ECO3_BASE)/6_final.odb $(ECO3_PATCH) $(ECO3)/flow_vars.sh $(ECO2_SLICE_LIBS) flow/spare_plan.json \
-		flow/scripts/eco3_map.tcl $(ECO3_COMMON),map $(ECO3_CLKBUF_FLOPS))
+		flow/scripts/eco3_map.tcl $(ECO3_COMMON),map $(ECO3_CLKBUF_FLOPS) $(ECO3_SLEW_PS))
 
 $(ECO3_RESULTS)/eco3_1_mapped.odb: $(ECO3)/map.stamp
 	$(call eco3_step,map,ECO_INPUT=$(ECO3_BASE)/6_final.odb ECO3_PATCH=$(abspath $(ECO3_PATCH)) SPARE_PLAN=$(PROJECT)/flow/spare_plan.json \
-		ECO3_CLKBUF_FLOPS=$(ECO3_CLKBUF_FLOPS),eco3_map.tcl)
+		ECO3_CLKBUF_FLOPS=$(ECO3_CLKBUF_FLOPS) ECO3_SLEW_PS=$(ECO3_SLEW_PS),eco3_map.tcl)
 
 # ROUTE
 # The changed nets lose their wires and are routed again, then the routed top is held to release
@@ -153,7 +156,7 @@ $(call expect_fail,(. $(ECO3)/flow_vars.sh && cd $(ECO3_CASES)/$(1) && $(2) ECO_
 endef
 
 ECO3_MAP_CASE = ECO_INPUT=$(ECO3_BASE)/6_final.odb ECO3_PATCH=$(ECO3_CASES)/$(1).json SPARE_PLAN=$(PROJECT)/flow/spare_plan.json \
-	ECO3_CLKBUF_FLOPS=$(ECO3_CLKBUF_FLOPS)
+	ECO3_CLKBUF_FLOPS=$(ECO3_CLKBUF_FLOPS) ECO3_SLEW_PS=$(ECO3_SLEW_PS)
 ECO3_ROUTE_CASE = ECO3_FAULT=$(1) ECO3_SCRIPT=$(PROJECT)/flow/scripts/eco3_route.tcl ECO_INPUT=$(ECO3_RESULTS)/eco3_1_mapped.odb
 ECO3_STEP_FILES := eco3_0_cells.txt eco_base_cells.txt eco3_1_nets.txt eco3_1_flops.txt spares_used.txt
 
@@ -195,3 +198,15 @@ case-eco3: $(ECO3_RESULTS)/6_1_fill.odb
 	$(call eco3_case,busy,ECO_INPUT=$(ECO3_CASES)/busy.odb,flow/scripts/eco3_check.tcl,spares off the list are connected)
 	$(call eco3_break,chain)
 	$(call eco3_case,chain,ECO_INPUT=$(ECO3_CASES)/chain.odb,flow/scripts/eco3_check.tcl,on 0 chains)
+
+# PICTURE
+# The routed top of release 1.3, drawn as release 1.2's, for doc/.
+.PHONY: routed-image-eco3 doc-routed-image-eco3
+routed-image-eco3: $(ECO3)/final.png
+
+$(ECO3)/final.png: $(ECO3)/final.def
+	DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=2200 SHOW_WIRES=1 MACRO_LEFS="$(PLATFORM_DIR)/lef/fakeram7_2048x39.lef $(SLICE_ECO2_VIEWS)/pacer_slice.lef" \
+		QT_QPA_PLATFORM=offscreen $(TOP_PIN) $(IMAGE_EXE) -exit flow/scripts/layout_image.tcl > $(ECO3)/final_image.log 2>&1
+
+doc-routed-image-eco3: $(ECO3)/final.png
+	convert $< -resize 40% -colors 32 doc/pacer_eco3_routed.png

@@ -591,6 +591,59 @@ report_slack "eco3_map: mapped"
 report_boundary "eco3_map: mapped"
 report_cells "eco3_map: mapped"
 
+# DRIVE
+# A changed net whose slew at the slow corner passes ECO3_SLEW_PS gets the nearest free buf4
+# beside its driver, and the buffer takes over the patch's loads on it. A release net keeps its
+# release loads. The spares' nets cross groups that lie up to 180 um apart, which an x1 driver (a
+# spare gate, a release flop's QN) cannot drive within the limit. One pass, since the estimate of
+# a net that a buffer has split is no better than the first.
+set slew_ps $::env(ECO3_SLEW_PS)
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    set slew [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max]
+    if {$slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+set heavy {}
+foreach name [changed_nets] {
+  set net [find_net $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getFirstOutput] eq "NULL"} { continue }
+  set slew [net_slew $net]
+  if {$slew > $slew_ps} { lappend heavy [list $net [$net getFirstOutput] $slew] }
+}
+if {[llength $heavy] > 0} {
+  global_route -start_incremental
+  foreach entry $heavy {
+    lassign $entry net driver slew
+    set patch_net [string match eco3_* [$net getName]]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} { continue }
+      if {$patch_net || [dict exists $used [[$iterm getInst] getName]]} { lappend loads $iterm }
+    }
+    set buffer [take_spare buf4 [pin_point $driver]]
+    set output [new_net eco3_drive]
+    attach [$buffer findITerm A] $net
+    attach [$buffer findITerm Y] $output
+    foreach iterm $loads { attach $iterm $output }
+    dict set used [$buffer getName] [$output getName]
+    puts [format "eco3_map: drive %s %.0f ps from %s, %s beside it takes %d loads" [$net getName] $slew \
+      [[$driver getInst] getName] [$buffer getName] [llength $loads]]
+  }
+  relock
+  check_drivers
+  global_route -end_incremental
+  report_slack "eco3_map: driven"
+}
+foreach name [changed_nets] {
+  set net [find_net $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  set slew [net_slew $net]
+  if {$slew > $slew_ps} { puts [format "eco3_map: drive left %s at %.0f ps" $name $slew] }
+}
+
 # HOLD
 # A data pin on a changed net that misses hold at the fast corner by the flow's margin gets a
 # spare buffer in front of it, the nearest free buf2, while its setup slack pays for one. Three
