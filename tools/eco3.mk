@@ -16,13 +16,15 @@ ECO3_PATCH ?= $(ECO3)/spare_patch.json
 # net8721 (a BUFx3), the late bits of slices 1 and 3 from _11788_ and _11920_ (an XNOR2 and an
 # INVx1, not a full adder's sum), since those bits lie on the lateness path into the departure
 # queue, and lane 3's bit 25 from _07638_ (an INVx1, not a full adder's sum), which lies on the
-# enable of its pending register. Release 1.2's netlist has no net for bit 23 of slice 2's
-# lateness, so the RTL forms that bit from the borrow into it, which it keeps. Each new flop takes
-# the leaf of its slice's candidate register (slice 1 that of a time register, as in the second
-# rule).
+# enable of its pending register. Slices 0 and 3 read bit 23 of their lateness from XOR2x2 and
+# XNOR2x2 outputs. Release 1.2's netlist has no net for slice 2's bit 23, and slice 1's is a
+# full adder's sum on the lateness path, so those two slices form the bit from the borrow into
+# it, which the RTL keeps. Each new flop takes the leaf of its slice's candidate register (slice
+# 1 that of a time register, as in the second rule).
 ECO3_LANES := 0 1 2 3 4 5 6 7
-ECO3_ANCHORS := u_successor.pickable $(foreach slice,0 1 2 3,$(foreach bit,22 24 25,u_successor.g_late[$(slice)].late[$(bit)]) \
-	u_successor.g_late[$(slice)].borrow) \
+ECO3_ANCHORS := u_successor.pickable \
+	$(foreach slice,0 3,$(foreach bit,22 23 24 25,u_successor.g_late[$(slice)].late[$(bit)])) \
+	$(foreach slice,1 2,$(foreach bit,22 24 25,u_successor.g_late[$(slice)].late[$(bit)]) u_successor.g_late[$(slice)].g_borrow.borrow) \
 	$(foreach lane,$(ECO3_LANES),$(foreach net,past_quarter released_offer released_retry,u_flow_table.u_scrubber.g_lane[$(lane)].$(net)))
 ECO3_REPLACE := $(foreach lane,$(ECO3_LANES),u_flow_table.u_scrubber.g_lane[$(lane)].offer=u_flow_table.u_scrubber.g_lane[$(lane)].released_offer \
 	u_flow_table.u_scrubber.g_lane[$(lane)].again=u_flow_table.u_scrubber.g_lane[$(lane)].released_retry)
@@ -71,8 +73,8 @@ ECO3_SPARE_LOGIC ?=
 # mapping keeps their spares near their drivers. Each new flop stays near its clock register,
 # since its branch off the leaf must keep the clock slew limit, and its output, which a weak
 # SDFHx1 drives, stays short.
-ECO3_LATE_BITS := net5868 net5469 _11700_ _11699_ _11788_ _11790_ _11759_ _11757_ _12009_ _12011_ net5342 \
-	_11969_ _11920_ _12014_ _11908_ _11915_
+ECO3_LATE_BITS := net5868 net5469 _11700_ _11799_ _11788_ _11790_ _11759_ _11757_ _12009_ _12011_ net5342 \
+	_11969_ _11920_ _11921_ _12014_ _11908_
 ECO3_QUARTER_BITS := net5311 net5465 _07544_ _07638_ _07726_ _07813_ _07901_ _07916_
 ECO3_WEIGHTS := $(addsuffix =16,$(ECO3_LATE_BITS) $(ECO3_QUARTER_BITS)) \
 	$(foreach slice,0 1 2 3,eco3_u_successor_near_successor_q_$(slice)_qn=16 clock:u_successor.near_successor_q[$(slice)]$$_DFF_P_=12)
