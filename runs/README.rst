@@ -59,6 +59,7 @@ release_1_2         release          +32.6      0       +9.1       n/a        0 
 late_leaves_1       bench, 1.1       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 late_leaves_2       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 late_leaves_3       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
+late_leaves_4       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco3_round_1        whole sign-off   +8.1       0       +9.2       n/a        0      n/a          21,979
 eco3_round_2        sign-off, no DRC -0.7       -0.7    +8.9       n/a        n/a    n/a          n/a
 eco3_round_3        whole sign-off   +9.3       0       +8.9       n/a        0      n/a          21,979
@@ -191,7 +192,8 @@ row is the 1.2 top's.
 ``late_leaves_1`` measures finding C2 on release 1.1's RTL with the late-leaf cases of the
 ``aging`` run, ``late_leaves_2`` the first two rules of release 1.3 on the same bench and in their
 reviews, and ``late_leaves_3`` the third rule, which answers the second review and leaves LR1 to
-LR3 of its own. ``eco3_round_2`` maps the third rule's lane form onto the spares, and its row is
+LR3 of its own, and ``late_leaves_4`` puts the cases of LR1 and LR3 into the bench, where the
+lane form misses the gap target (34 cycles). ``eco3_round_2`` maps the third rule's lane form onto the spares, and its row is
 sign-off's run without DRC, which missed setup by 0.7 ps and the slew limit on 62 pins.
 ``eco3_round_3`` closes that layout with spare buffers on the long nets and bit 23 read where
 release 1.2's netlist has it; its row is sign-off's whole run of the layout, whose only miss is the
