@@ -418,7 +418,9 @@ LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not 
 the review the third rule's drop moved from the port into the scrubber lanes, which answers LR2
 and LM4 and maps onto the spares with less delay; that form, which the RTL patch in ``eco/``
 holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a review of its own
-(LN1 to LN4), which leaves two serious findings open.
+(LN1 to LN4), which leaves two serious findings open. A fourth rule, which no longer needs an
+``age`` to block a pick, was studied and reviewed (LP1 to LP4, runs/late_leaves_4.rst); it meets
+the targets in every case of the reviews but is not yet mapped onto the spares.
 
 .. list-table::
    :header-rows: 1
@@ -599,8 +601,8 @@ holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a rev
        The reviewer proposes a change of the slice: an ``age`` that leaves
        alone a leaf that a pick has read, or a slice that raises its own
        successor at the pick, so that an ``age`` need not block it.
-     - the reviewer's ``burst +slices=1`` and ``+slices=2``; no project
-       bench case
+     - the bursts of the ``aging`` run (34 cycles on the lane form, a listed
+       miss in ``signoff/pending``), the reviewer's ``burst``
    * - LR2
      - Third rule: the registered pick block counts every ``age`` offered
        for the successor, a dropped one too, so a drop can hold the
@@ -618,8 +620,9 @@ holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a rev
      - Open. Dropping within the window while picks are held would answer
        the ages inside it, not those past it (LR1). The lane form gives 13
        cycles in the reviewer's case.
-     - the reviewer's ``late_release``; FIGURE longest_first_gap_late of the
-       ``aging`` run, with no limit
+     - the release sweep of the ``aging`` run, whose first gaps count into
+       FIGURE longest_departure_gap_late (13 cycles on the lane form), the
+       reviewer's ``late_release``
    * - LR4
      - The bounds of the third rule are not yet those of every statement of
        *Pacer specification*, Thresholds, and *Pacer interface*, Scrubber,
@@ -668,3 +671,35 @@ holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a rev
      - Open. The reviewer proposes that the block for the successor's own
        ``age`` skip an ``age`` whose time is not later than the leaf's.
      - no run
+   * - LP1
+     - Fourth rule (study): a set of the successor's flow at the head of the
+       queue counted for the clear's kind whether or not it issued. Held
+       behind the clear, it made the clear a ``clear_if``, which then missed
+       a leaf raised by a ``config``'s ``age`` ahead of it, and the old
+       booking departed a second time (4 of 132 flows with two slices
+       opening together).
+     - serious
+     - The head counts only when it issues (``runs/late_leaves_4_rule4.patch``).
+     - the reviewer's ``config_set_pick +other=1``, passing with the fix; no
+       project bench case, since the rule is not in ``eco/``
+   * - LP2
+     - Fourth rule: the reviewer's configured ``late_release`` needs about
+       3.3 M cycles and stops on the bench's watchdog.
+     - minor
+     - A longer watchdog for that case (11 cycles with it).
+     - the reviewer's ``late_release +configured=1 +watchdog=9000000``
+   * - LP3
+     - Fourth rule: the model's idle-word limit was loosened for the rules
+       that drop ages; with no drop, release 1.1's applies again.
+     - minor
+     - The model's limit goes back with the rule.
+     - the reviewer's runs with release 1.1's limit, all passing
+   * - LP4
+     - Fourth rule: ``op_valid`` to the slices now follows the successor
+       select's ``open`` and can fall without a transfer, so the op port's
+       rule that an offered op stays until taken no longer holds, and the
+       port's path is longer.
+     - minor
+     - *Pacer interface* must say that the top may withdraw an offered op,
+       and the ECO's sign-off times the port.
+     - reading

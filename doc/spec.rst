@@ -444,6 +444,15 @@ select for the rule):
   configured after its booking can pass ``QUARTER`` while its leaf is due
   inside the window, and its ``age`` is then pushed too (LN4). This rule is
   therefore not released.
+- A fourth rule needs no window. The pick's clear is an unconditional
+  ``clear`` unless a set of the picked flow may be ahead of it and not yet in
+  the successor, release 1.1's table of ages in flight tracks sets instead,
+  and a slice queue issues nothing from its queue while its slice may be
+  picked, so that the clear goes next. No ``age`` then blocks a pick, none is
+  dropped, and the reviewers' cases meet 11 cycles (*Pacer design review*,
+  Release 1.3, LP1 to LP4). Its metal-only patch has not been made, because
+  release 1.2's netlist has no net for the single index compares that it
+  reads.
 - The check reads the successor of two cycles earlier, and each lane's bit
   the word of its own read.
 - The change costs four flops in the successor select and gates on each

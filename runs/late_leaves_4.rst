@@ -60,3 +60,104 @@ the bench. They carry departures to 1.527 and 1.599 x 2^24 behind ``now``, past 
 bound of ``AGE_THRESHOLD`` + 2^23 that the ``aging`` run watches, though under the lane form's own
 bound of 1.75 x 2^24, and the second has a gap of 28 cycles. This is a further miss of the lane
 form, listed here and not in the bench.
+
+Review of the lane form
+-----------------------
+
+A reviewer with no part in the lane form read it against the requirements and the specification
+and ran the project bench and the earlier reviewers' cases on it (*Pacer design review*, Release
+1.3, LN1 to LN4). Two findings are serious:
+
+- LN1: the ``aging`` run keeps due flows in every slice with picks allowed, so the lane form drops
+  every ``age`` of its window (no grant against 112,896 drops in the reviewer's count), and the run
+  no longer meets an aging round at 16 ticks a cycle.
+- LN4 (undecided, by reasoning): a word whose flow was configured after a booking ahead can pass
+  ``QUARTER`` while its leaf is due inside the window, and its ``age`` then blocks the successor.
+
+LN2 (the model's idle-word limit is looser than the derived bound) and LN3 (a claim can outlive
+a dropped word) are minor. The reviewer found the drop against replay and retry, the pending
+write, the reset, the stored-time ranges and the walk sound.
+
+A fourth rule: the pick's clear
+-------------------------------
+
+Every miss above has one cause. Release 1.1 blocks a pick while an ``age`` of the successor's own
+flow may be ahead of the pick's ``clear_if``, since an ``age`` that raises the leaf makes the
+``clear_if`` miss and the flow would depart again at the raised time. The lane form only keeps
+ages away while its window holds. A study on scratch copies of the RTL looked for a rule in which
+no ``age`` needs to block a pick. The rule it found, with the fix of the review below, is
+``runs/late_leaves_4_rule4.patch`` (against release 1.1's RTL, in place of the lane form):
+
+- The pick's clear is an unconditional ``clear``, so that an ``age`` that raises the leaf ahead of
+  it cannot make it miss. It is the ``clear_if`` of release 1.1 only while a set (``schedule`` or
+  ``set_time``) of the picked flow may be ahead and not yet in the successor: then the
+  ``clear_if`` leaves the set's new time, and the flow departs again at it. Release 1.1's table of
+  ages in flight tracks sets instead, a set whose ``op_done`` falls in the check cycle is left out,
+  and a set at the head counts only when it issues.
+- A slice queue issues nothing from its queue while its slice may be picked, so the clear is the
+  next op to issue after a pick. Without this, an op issued in the pick cycle delayed the clear
+  and the slice's next pick by a cycle (13 cycles instead of 12).
+- No ``age`` blocks a pick, and no ``age`` is dropped: the scrubber is release 1.1's.
+
+Candidates that the study tried and set aside: dropping the successor's own word in the lanes
+(no change, 19 cycles with two slices), a mark in the leaf word that lets a ``clear_if`` clear a
+raised leaf (a slice change; it loses a ``set_time`` that is followed by a ``config``), and the
+unconditional clear without the hold (12 cycles). A variant built for this record
+(``runs/late_leaves_4_variant.patch``), which blocks a pick as release 1.1 does only while any set
+of the slice is in flight, gave 31 cycles in the
+one-slice burst and 25 with two, since the burst's own commands keep sets in flight.
+
+The rule was reviewed as the others were (LP1 to LP4). The reviewer found one serious fault, LP1:
+the study's rule counted a set at the head of the queue whether or not it issued, and a set held
+behind the clear then made it a ``clear_if`` that missed a leaf raised by a ``config``'s ``age``,
+so the old booking departed a second time (4 of 132 flows in a case with two slices opening
+together). Counting the head only when it issues fixes it, and the patch above holds that fix.
+LP2 to LP4 are minor: a reviewer's case that needs a longer watchdog, the model's idle-word limit
+(release 1.1's applies again, since no ``age`` is dropped), and ``op_valid`` to the slices, which
+now follows the successor select's ``open`` and can fall without a transfer.
+
+Figures of the rule on the reviewers' cases (seed 1; the reviewer's bench forces ``dep_enable``
+and reads nets inside the design, as the earlier reviews did):
+
+========================================  ===============  ==========================
+case                                      lane form        fourth rule
+========================================  ===============  ==========================
+burst, one slice / two / four slices      12 / 19 / 6      11 / 9 / 5
+burst, 1,500 flows                        11               11
+release right after a granted ``age``     13               11
+configured flows, late release            12               11
+drop then hold: gap, largest lag          11, 1.252        11, 1.205
+drain, four slices: gap                   8                8
+``set_config_pick``, ``config_set_pick``  pass             pass (with the LP1 fix)
+========================================  ===============  ==========================
+
+On the project bench above, the fourth rule gives 11 cycles in every burst and in the release
+sweep (largest lag 1.358 x 2^24), 2.000 cycles a command, 3.000 a departure, 3.000 through the
+aging round with a longest gap of 3, and a gap of 5 in ``aging_fast``. Those runs fail the
+bench's checks that belong to the lane form alone (no leaf aged while its slice drops, and the
+walk case's markers), which a bench for this rule would drop.
+
+Onto the spares
+---------------
+
+The fourth rule changes less logic than the lane form and adds no flop, but release 1.2's netlist
+does not have the nets that a metal-only patch of it would read. Release 1.1's ECO synthesis
+merged the index compares of the eight slots, the head and the second entry into one AND/OR
+structure per slice queue (``eco1_g5700`` and its neighbours for slice 0), so no net holds a
+single slot's compare or the head's. A trial of the cone step on a resynthesis with those compares kept by name (with a
+scratch change of the cone step for a rule that removes logic) stopped at ``head_match``: no net
+of the old netlist equals it. Built from
+the spares, the nine compares of each slice would take about 430 XOR2, against 314 in all.
+
+A patch that keeps the old structure has to work round three things, each by rewiring pins of
+release 1.2's cells rather than whole nets:
+
+- the table records sets instead of ages, which moves the kind decode at the slots' inputs;
+- the old term for an ``age`` at the head is cut, and a new compare of the head (12 XOR2 a slice)
+  adds the set at the head that issues;
+- a slot whose ``op_done`` falls in the check cycle leaves the match. The slice's latency is fixed
+  at ten cycles, so a shift register of nine spare flops a slice can clear each slot one cycle
+  early instead.
+
+That patch was not built. If it cannot be made, the rule needs a base-layer change of the top,
+as release 1.1's ECO was: about 60 to 140 cells by the study's synthesis estimate, and no flop.
