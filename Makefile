@@ -253,8 +253,8 @@ range-2048:
 # Every level from the RTL to GDS, the slice first since the top reads its views, then release
 # 1.0's top, the ECO of release 1.1 on it, the spare cells and clock fix of release 1.2 on both
 # levels, the sign-off command on each and the project's own checks on each top. Outside CI.
-# Release 1.3's metal-only change (signoff-eco3, checks-eco3) is not part of it until its patch
-# maps onto the spares (runs/eco3_round_1.rst).
+# Release 1.3's metal-only change (signoff-eco3, checks-eco3) is not part of it until its rule is
+# released (runs/late_leaves_4.rst).
 .PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3
 signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 checks-eco2
 

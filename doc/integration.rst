@@ -396,6 +396,8 @@ Release 1.3
 
 Release 1.3 is to fix the late-leaf stall of releases 1.1 and 1.2 as a metal-only change of release
 1.2's top. It is not released, and release 1.2's views stand. In the layout that the project built
-for its second rule the masks that differ from release 1.2 are M2 to M7 and V1 to V6, with every
-base layer and V7 to M9 unchanged (``make gds-compare``); the LEF, pins and ports are release 1.2's,
-since no cell, pin or outline changes.
+for the lane form of its third rule, which meets timing and slew on 148 spares, the masks that differ
+from release 1.2 are M2 to M7 and V1 to V6, with every base layer, V0, M1 and V7 to M9 unchanged
+(``make gds-compare``); the LEF, pins and ports are release 1.2's, since no cell, pin or outline
+changes. The netlist gains connections only, and the timing views and SPEF change with the wires.
+The rule itself misses the gap target after a long hold, so these masks may change again.

@@ -98,5 +98,21 @@ The map step's own estimate is not a good judge of the changed nets: it left 11 
 (one at 1,886 ps) and read setup at -932 ps in an earlier try. The routed, extracted timing of the
 flow and sign-off's own timing both show no slew miss, so only those are used for the record.
 
-What was not run in this round: the project's checks on this layout (``make checks-eco3``) and a
-run with ``--record``, since the rule is not released (late_leaves_3, late_leaves_4).
+A second whole run on the same layout, with the bench of late_leaves_4 and the pending rows keyed
+to ``pacer_eco3``, gave 28 passed, the frozen check's M1 item and the gap goal open (both in
+``signoff/pending``), and the record check failed for want of a ``--record`` run.
+
+The project's checks on this layout (``make checks-eco3``, 8 min 15 s)::
+
+    FLAT PASS  func SS setup +0.009 ns, hold +0.017 ns; func FF hold +0.009 ns
+    FLAT PASS  shift SS setup +0.766 ns; shift FF hold +0.009 ns
+    SCAN PASS  slice, and the top's 19 chains with the 4 used spare flops on them
+    RESET_X PASS  slice and top netlists
+    TARGETS PASS: 15 items   (skew across the boundaries 46.2, 39.9, 36.4, 42.8 ps, bound 52.5)
+    SPARES PASS: 11 items    (148 used spares listed and connected, every other on its ties)
+    GDS PASS: no base layer differs, 12 of 45 layers changed (M2 to M7 and V1 to V6)
+
+The GDS comparison finds V0 and M1 unchanged, which stands in for the frozen check's M1 item.
+The spare check prints the spares left by type and the largest distance from a standard cell to
+a group that still holds one: 90.0 um for buf4 and 74.1 um for oai21, where the patch took the
+groups around the lanes, and 17.8 um for the types that no patch used.

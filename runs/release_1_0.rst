@@ -189,3 +189,34 @@ Not run
 - DRC on every window of either die. The draws above are what was run.
 - Reset X on the final netlists is not part of ``make checks`` and ran only here.
 - The hand-off views were not read by any tool outside this project's checks.
+
+Release summary
+---------------
+
+This summary stood in the README until release 1.3 work began.
+
+Release 1.0 is commit ``d466c13``. Its release run (runs/release_1_0.rst)
+rebuilt both levels from a fresh clone with an empty build folder. The RTL is frozen at commit
+``252ad38`` (the last change under ``rtl/``), with the outlines below.
+
+- ``pacer_slice`` is signed off: ``make signoff`` and ``signoff run --release`` both give
+  ``SIGNOFF PASS`` (29 passed).
+- ``pacer`` is signed off: both give ``SIGNOFF PASS`` (30 passed), after the slice's.
+- ``make checks`` passes on those layouts: reset X at both levels, scan shift through every chain,
+  flat timing in ``func`` and ``shift`` at SS and FF, and the targets check. Reset X also passes on
+  the final netlists of both levels. ``signoff/pending`` is empty.
+- The hand-off views of both levels are built by ``make views`` and read back by
+  ``make check-handoff`` without a fault.
+- DRC with eight more seeds on the top and four more on the slice passes too, with no marker
+  beyond the rules that stock blocks break. The nine draws of the top cover 1,463 of its 1,944
+  windows and the five of the slice 74 of its 198 (runs/drc_draws_1.rst to runs/drc_draws_3.rst,
+  on the same layouts). No run covered a whole die.
+- The layouts equal byte for byte those of the earlier clean run at commit ``7c5c88d``
+  (runs/clean_signoff_1.rst).
+- After the release the reset X check was made to catch register banks whose clock gates ignore
+  the reset (runs/reset_x_gate_1.rst). Its bench is newer than the release commit, and it passes
+  on the release's RTL and netlists.
+- Also after the release, the top bench gained directed cases and the reference model ages
+  long-idle words (runs/bench_mutants_4.rst to runs/bench_mutants_6.rst). With it, a whole
+  sign-off run of the top at commit ``0e66c11`` on the release layout gives ``SIGNOFF PASS`` (30
+  passed), and the top's run in release_1_1 passes too.

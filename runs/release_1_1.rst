@@ -194,3 +194,73 @@ Not run
 - The second and third mutant draws on the ECO's patched RTL (run afterwards, ``bench_mutants_7``).
 - A release run of ``pacer`` (release 1.0's top); its ``make signoff`` run above passed.
 - The hand-off views were not read by any tool outside this project's checks.
+
+Release summary
+---------------
+
+This summary stood in the README until release 1.3 work began.
+
+Release 1.0 stalls departures once every round of the scrubber, in which every idle flow-table
+word is aged (about 41 us every 33.5 ms at the NIC's rate): an ``age`` op blocks picks from its whole
+slice, and each slice gets one every eight cycles. Release 1.1 changes the top alone, as an ECO of
+release 1.0's routed database. A pick is blocked only while an ``age`` for the successor's own flow
+issues or is in flight, the scrubber's macros take turns at the age port, a pick no longer refuses
+an age, and an age refused twice for room holds commands off until it is queued. The RTL and bench
+change stand as patches in ``eco/``, and ``make`` applies them to a copy of the released sources, so
+``make`` still rebuilds release 1.0 exactly. The design review of the change is in
+``doc/design_review.rst`` (E1 to E4, C1 to C3); C1 found that release 1.0's scrubber all but stops
+when every command goes to one slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - aging figure (top bench, runs/aging_1.rst and release_1_1)
+     - limit
+     - release 1.0
+     - release 1.1
+   * - cycles per departure through a round
+     - <= 5.0
+     - 9.849 (miss)
+     - 3.087
+   * - longest run without a departure, flow due
+     - <= 11 cycles
+     - 111 (miss)
+     - 9
+   * - longest run without a departure at 256 ticks a cycle
+     - none
+     - 93
+     - 11
+   * - held leaf behind ``now`` at release, 256 ticks a cycle
+     - <= 2^24 + 2^23 ticks
+     - 1.565 x 2^24 (miss)
+     - 1.023 x 2^24
+   * - idle words after every command on one slice
+     - depart at once
+     - not aged (miss, seen with the 1.1 claim cut out)
+     - pass
+   * - commands (workload run)
+     - 2.0 cycles
+     - 2.000
+     - 2.000
+   * - departures with commands (workload run)
+     - 5.0 cycles
+     - 3.78
+     - 3.00
+
+The release 1.0 figures are from aging_1, which ran the patched bench on release 1.0's RTL; the
+release 1.1 figures are sign-off's bench figures of ``pacer_eco1`` in release_1_1, and equal those of
+aging_1.
+
+The ECO (runs/eco1_round_1.rst, runs/eco1_round_2.rst) added 5,185 cells and removed 1,394, moved
+and resized no release cell, and rerouted 9,004 nets. Its new flops hang on copies of the clock
+branch buffers, so that no branch of release 1.0's tree gained a load.
+
+- ``make signoff`` from a clean clone of ``36d93f0`` gave ``SIGNOFF PASS`` for ``pacer_slice`` (28
+  passed), ``pacer`` (29 passed) and ``pacer_eco1`` (31 passed), and ``make checks`` and
+  ``make checks-eco1`` passed. The first two runs found no lock to compare, since the clone's
+  folder had none when they started; ``signoff run --only lock`` then passed on both.
+- ``signoff run signoff/pacer_eco1.toml --release`` gave ``SIGNOFF PASS`` (31 passed), and the
+  slice's release run passed too.
+- ``make views`` wrote the views of release 1.1 into ``build/handoff/pacer_eco1``, and
+  ``make check-handoff`` read them back without a fault. Reset X also passes on the ECO's final
+  netlist.

@@ -134,3 +134,43 @@ Not run
 - No metal-only change on the spares.
 - No mutant draw beyond the one that sign-off judges, since the RTL is that of releases 1.0 and
   1.1.
+
+Release summary
+---------------
+
+This summary stood in the README until release 1.3 work began.
+
+Release 1.2 readies the released layouts for tape-out. Neither level had a spare cell, so any later
+fix would have needed new base layers, and release 1.1 had left 1.3 ps of the 62.5 ps skew limit
+at slice 3's boundary. Release 1.2 adds spare groups to release 1.0's routed slice
+(``pacer_slice_eco2``) and to release 1.1's routed top (``pacer_eco2``), and moves the clock buffers
+of release 1.1's new flops nearer to them, as scripted base-layer stages on those databases. The
+RTL, benches, constraints, ports, pins and outlines are those of releases 1.0 and 1.1, and ``make``
+still rebuilds both earlier releases exactly.
+
+- The plan is in *Pacer specification*, Spare cells and Spare distance. A group holds 14 spares
+  (inverters and buffers in two strengths, NAND2, NOR2, AND2, OR2, AOI21, OAI21, XOR2, AO222, a
+  scan flop and a clock buffer of the level's tree) and 4 tie cells. Groups stand on a staggered
+  30 um lattice, so that no standard cell is more than 18 um from a group, the distance at which a
+  spare gate and its wire use up 5% of the period at SS. *Pacer specification*, Metal-only
+  changes, says how a later fix uses them.
+- The clock fix (runs/eco2_round_1.rst) hands the leaves of a branch copy that spread over 84 um
+  to its neighbours, moves the two changed branch copies to the centre of their leaves and sizes
+  the copies on slice 3's path. The skew across the slice boundaries went from 36.2 to 61.2 ps to
+  36.3 to 45.8 ps, against a bound of 52.5 ps for this release. Setup and hold are those of
+  release 1.1.
+- Spare cells are the one kind of cell that does not serve the function. Every one is named
+  ``spare_``, and no cell count of this README or the specification includes them. At the top they
+  are 20% as many as the routed cells, because the lattice covers the narrow strips between the
+  macros as well as the logic.
+
+- ``make signoff`` from a clean clone of ``e40bebb`` gave ``SIGNOFF PASS`` for ``pacer_slice`` (29
+  passed), ``pacer`` (30), ``pacer_eco1`` (31), ``pacer_slice_eco2`` (30) and ``pacer_eco2`` (31), and
+  ``make checks``, ``make checks-eco1`` and ``make checks-eco2`` passed, with the spare plan check on
+  both 1.2 layouts and the skew judged against 52.5 ps (runs/release_1_2.rst).
+- ``signoff run --release`` gave ``SIGNOFF PASS`` on ``pacer_slice_eco2`` (30 passed) and
+  ``pacer_eco2`` (31 passed). Both frozen checks passed with only the spares and the clock fix's
+  buffers excepted, and the top's report names the 1.2 slice's Liberty.
+- ``make views`` wrote the views of release 1.2 into ``build/handoff/pacer_slice_eco2`` and
+  ``build/handoff/pacer_eco2``, and ``make check-handoff`` read them back without a fault. Both LEFs
+  and both pin lists equal those of the release before.
