@@ -450,9 +450,10 @@ select for the rule):
   and a slice queue issues nothing from its queue while its slice may be
   picked, so that the clear goes next. No ``age`` then blocks a pick, none is
   dropped, and the reviewers' cases meet 11 cycles (*Pacer design review*,
-  Release 1.3, LP1 to LP4). Its metal-only patch has not been made, because
-  release 1.2's netlist has no net for the single index compares that it
-  reads.
+  Release 1.3, LP1 to LP4). Its metal-only patch has not been made. Release
+  1.2's netlist has no net for the single index compares that it reads, so the
+  patch must move pins of the merged compare logic rather than take over
+  nets.
 - The check reads the successor of two cycles earlier, and each lane's bit
   the word of its own read.
 - The change costs four flops in the successor select and gates on each

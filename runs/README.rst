@@ -196,8 +196,9 @@ LR3 of its own, and ``late_leaves_4`` puts the cases of LR1 and LR3 into the ben
 lane form misses the gap target (34 cycles). ``eco3_round_2`` maps the third rule's lane form onto the spares, and its row is
 sign-off's run without DRC, which missed setup by 0.7 ps and the slew limit on 62 pins.
 ``eco3_round_3`` closes that layout with spare buffers on the long nets and bit 23 read where
-release 1.2's netlist has it; its row is sign-off's whole run of the layout, whose only miss is the
-frozen check's M1 reading (a ``tool:`` row) and the missing record.
+release 1.2's netlist has it; its row is sign-off's whole run of the layout with ``--record``,
+SIGNOFF OPEN with only the two rows of ``signoff/pending`` open (the frozen check's M1 reading and
+the gap goal of the late-leaf rule).
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing

@@ -102,6 +102,12 @@ A second whole run on the same layout, with the bench of late_leaves_4 and the p
 to ``pacer_eco3``, gave 28 passed, the frozen check's M1 item and the gap goal open (both in
 ``signoff/pending``), and the record check failed for want of a ``--record`` run.
 
+A third whole run with ``--record`` (31 min 30 s, ``build/signoff/pacer_eco3_rec``) wrote
+``pacer_eco3``'s rows into ``runs/signoff.csv`` and ended::
+
+    SIGNOFF OPEN pacer_eco3 (not signed off): 28 passed; open: frozen, goals; not applicable:
+      antenna, rebuilt, faults, record
+
 The project's checks on this layout (``make checks-eco3``, 8 min 15 s)::
 
     FLAT PASS  func SS setup +0.009 ns, hold +0.017 ns; func FF hold +0.009 ns

@@ -149,15 +149,28 @@ scratch change of the cone step for a rule that removes logic) stopped at ``head
 of the old netlist equals it. Built from
 the spares, the nine compares of each slice would take about 430 XOR2, against 314 in all.
 
-A patch that keeps the old structure has to work round three things, each by rewiring pins of
-release 1.2's cells rather than whole nets:
+A second study read release 1.2's netlist for a patch that keeps the old structure and moves pins
+of its cells instead of whole nets. It found a plan of 52 spares (32 ao222, 8 and2, 8 inv1, 4
+aoi21, no flop and no xor2) and 78 pin moves for the four queues:
 
-- the table records sets instead of ages, which moves the kind decode at the slots' inputs;
-- the old term for an ``age`` at the head is cut, and a new compare of the head (12 XOR2 a slice)
-  adds the set at the head that issues;
-- a slot whose ``op_done`` falls in the check cycle leaves the match. The slice's latency is fixed
-  at ten cycles, so a shift register of nine spare flops a slice can clear each slot one cycle
-  early instead.
+- The table records sets instead of ages by moving the three inputs of the one gate that decodes
+  the head's kind for it (``eco1_g5914`` in queue 0) to the inverted kind bits and to ``pop``.
+  The old term for the head then reads exactly a set at the head that issues, with the old
+  compare.
+- The second entry's, the pushed command's and the offered ``age``'s terms are cut by moving one
+  pin each to a constant, taken from the tie cells that the clear's kind frees.
+- Each slot's live bit enters the match through one AO221 pin, which moves to a spare ao222 that
+  drops the slot whose ``op_done`` falls in the check cycle. No shift register is needed.
+- A spare aoi21 adds the hold to ``op_valid``, the age input of the pick's block moves to a tie,
+  and the kind bits of the delete register take ``age_blocked`` and its complement.
 
-That patch was not built. If it cannot be made, the rule needs a base-layer change of the top,
-as release 1.1's ECO was: about 60 to 140 cells by the study's synthesis estimate, and no flop.
+The study applied the plan to a copy of the netlist and simulated it against the rule's RTL on
+4,096 and 16,384 random register states: every queue register matched, and the unpatched netlist
+failed the same comparison. The plan and the study's scripts stay outside the repository; the
+next round writes it as a hand-mapped module for the metal-only stage (its ``ECO3_SPARE_LOGIC``
+and rewire inputs). Timing is the main risk: the pick's ``open`` now gates ``op_valid`` to the
+slices and reaches ``pop``, the kind decode and the table's enables in the same cycle, a path
+that release 1.2 was never timed for. Two moves span more than 100 um.
+
+If that patch cannot close, the rule needs a base-layer change of the top, as release 1.1's ECO
+was: about 60 to 140 cells by the first study's synthesis estimate, and no flop.

@@ -85,7 +85,9 @@ candidate uses 148 of the top's spares and none of the slice's:
 
 ## Open items
 
-`signoff/pending` holds two rows, both for the unreleased release 1.3:
+`signoff/pending` holds two rows, both for the unreleased release 1.3. Sign-off's whole run of
+the candidate with `--record` ends SIGNOFF OPEN, 28 passed, with those two open
+(runs/eco3_round_3.rst):
 
 - The late-leaf rule of release 1.3 misses the gap target in the review's cases now in the bench:
   34 cycles without a departure in a clamped `set_time` burst over two slices and 13 after a
@@ -94,6 +96,11 @@ candidate uses 148 of the top's spares and none of the slice's:
   that the `aging` run no longer meets an aging round at 16 ticks a cycle (LN1) and a possible
   chain through configured leaves (LN4), both serious and open (*Pacer design review*, Release
   1.3).
+- A fourth rule, in which no `age` blocks a pick, meets 11 cycles in every case of the bench and
+  the reviews and passed its review once finding LP1 was fixed (runs/late_leaves_4.rst, with its
+  patch beside it). It is not in `eco/` yet: release 1.2's netlist merges the index compares that
+  it reads. A netlist study found a metal-only plan of 52 spares and 78 pin moves, proved against
+  the RTL only by random simulation; the patch and its layout are still to be made.
 - Sign-off's frozen check reads each new V1 on a cell pin as an M1 change (a `tool:` row). The
   GDS comparison of release 1.2's and 1.3's layouts, which finds V0 and M1 unchanged, stands in
   for it (runs/eco3_round_3.rst).
@@ -137,8 +144,8 @@ and constraint checks, the equivalence of that netlist with the RTL, and the top
 sign-off's early constraint and tap checks on that placement and the floorplan check, and the
 bench of release 1.1's patched RTL with its aging runs, and the bench of release 1.3's patched RTL
 with the late-leaf cases, its mutants and coverage. It ends with a line `N passed, N failed`.
-In the CI run of release_1_1 it took 8 min 52 s; from a fresh clone of commit 5513b9e, with an
-empty home folder, it gave `10 passed, 0 failed` in 10 min 58 s.
+From a fresh clone of commit f8c14ff, with an empty home folder, it gave `10 passed, 0 failed` in
+16 min 23 s, beside a sign-off run on the same machine.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
