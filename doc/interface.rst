@@ -43,6 +43,8 @@ Constants
 Handshake
    Every valid/ready pair transfers on a rising ``clk`` edge at which both are
    high. Data offered with valid high must stay stable until the transfer.
+   The slice's op port is the one exception (see Timing of
+   ``pacer_slice``).
 
 Slice ``pacer_slice``
 ---------------------
@@ -106,6 +108,15 @@ Timing
 - Ops complete in acceptance order. Each op sees the result of every earlier
   op on the same leaf, node word and index, however close, so a sequence of
   ops on one leaf gives the result of applying them one by one in order.
+- The slice takes an op only on an edge at which ``op_valid`` and
+  ``op_ready`` are both high, and an op offered without that edge leaves no
+  trace. The top relies on this. In every release a pick's clear can replace
+  a queued op on offer before it is taken, and in release 1.3 the top also
+  lowers ``op_valid`` without a transfer, withdrawing a queued op while the
+  slice may be picked so that the pick's clear goes first (see Departures).
+  When it raises ``op_valid`` again it may offer a different op. The slice of
+  every release follows this rule, since ``op_ready`` depends only on the ops
+  that it took.
 
 Reset
 ~~~~~
@@ -228,11 +239,11 @@ not later than ``now``. Every cycle the top picks at most one departure. Among
 the eligible slices that are not blocked, the earliest time wins, and the
 lower slice wins a tie. A pick is made only while ``CTRL.dep_enable`` is set
 and the departure queue has room for it. The pick pushes the departure into
-the queue and sends ``clear_if(index, time)`` to that slice ahead of any
-command ops queued for it.
+the queue and sends a clear of the flow to that slice ahead of any ops queued
+for it. In releases 1.0 and 1.1 this is ``clear_if(index, time)``.
 
 A slice is blocked from picks from a pick until the ``op_done`` of that
-pick's ``clear_if``. The second rule differs between the releases:
+pick's clear. The second rule differs between the releases:
 
 - Release 1.0: a slice is also blocked from the moment an ``age`` op for it is
   queued until that op's ``op_done``, and no ``age`` op is queued for a slice
@@ -241,11 +252,13 @@ pick's ``clear_if``. The second rule differs between the releases:
   has an ``age`` op issuing to the slice in the pick cycle, or issued and not
   yet at its ``op_done``. An ``age`` op that is only queued does not block, and
   may be queued behind a pick's ``clear_if``.
-- Release 1.3 (not yet released): as release 1.1, and the scrubber makes no
-  ``age`` op for a word, and leaves the word as it was, while the word's
-  slice has a due successor no more than ``AGE_THRESHOLD`` + 2^22 behind
-  ``now``, a pick is allowed, and the word is less than ``QUARTER`` behind
-  ``now``. The word is aged at a later visit.
+- Release 1.3 (not yet released): no ``age`` op blocks a pick. The pick
+  sends ``clear(index)``, unless a ``set`` for the index was accepted by the
+  slice no later than the cycle before the pick and had not raised its
+  ``op_done`` by that cycle. Then it sends ``clear_if(index, time)``. While
+  the slice may be picked (its successor eligible, the slice not blocked and a
+  pick allowed), the top offers it no queued op, so the pick's clear is the
+  first op that the slice accepts after the pick.
 
 These rules keep a flow from departing twice on one leaf time, and they are
 invisible at the ports except through the departure rate. In release 1.1, while
@@ -255,12 +268,12 @@ slice departures keep one per five cycles, and with a flow due and picks
 allowed no more than 11 cycles pass without a departure. Due flows that are
 more than ``AGE_THRESHOLD`` late, after departures were held back that long,
 can leave their slice blocked in release 1.1 until the next scrubber round has
-passed them, at most one round. The release 1.3 rule, which is not yet
-released, lets such flows depart in time order at the ordinary rate once picks
-are allowed again, except for the first pick after a release, which can wait
-for an ``age`` op granted while picks were held back (*Pacer specification*,
-Aging round). In release 1.0 departures fall far below one per five cycles
-while the scrubber ages the idle words (see Scrubber).
+passed them, at most one round. In release 1.3, which is not yet released, no
+``age`` op blocks a pick, so such flows depart in time order at the ordinary
+rate once picks are allowed again, and the bound of 11 cycles holds for them
+and for the first pick after a release (*Pacer specification*, Aging round).
+In release 1.0 departures fall far below one per five cycles while the
+scrubber ages the idle words (see Scrubber).
 
 The departure queue holds 8 entries, first in first out. ``dep_valid`` is high
 while it is not empty, and the head leaves on an edge with ``dep_valid`` and
@@ -272,14 +285,13 @@ Throughput and latency
 
 ``cmd_ready`` is high only when init is done, the main domain is out of reset
 and every slice queue has room for every command in flight plus one. It may
-be low in the cycle after an accepted command. In release 1.1 it is also held
-low for up to 32 cycles after the scrubber's ``age`` op for a slice was
-refused twice because that slice's queue was full, until the ``age`` op is
-queued. The top sustains one command
-every two cycles and, over four slices, one departure every five cycles, both
-at once. The top bench reports ``FIGURE cycles_per_command`` (at most 2.0) and
-``FIGURE cycles_per_departure`` (at most 5.0) in the steady state of its
-workload run. The depth from ``cmd_data`` to a departure is not fixed by this
+be low in the cycle after an accepted command. In releases 1.1 and 1.3 it is
+also held low for up to 32 cycles after the scrubber's ``age`` op for a slice
+was refused twice because that slice's queue was full, until the ``age`` op is
+queued. The top sustains one command every two cycles and, over four slices,
+one departure every five cycles, both at once. The top bench reports
+``FIGURE cycles_per_command`` (at most 2.0) and ``FIGURE cycles_per_departure``
+(at most 5.0) in the steady state of its workload run. The depth from ``cmd_data`` to a departure is not fixed by this
 interface, and checks must rest on the ordering rules below rather than on a
 cycle count.
 
@@ -287,8 +299,7 @@ Scrubber
 ~~~~~~~~
 
 The scrubber keeps stored times within a quarter wrap of ``now`` while
-departures are held back (in releases 1.0 to 1.2; the release 1.3 rule below
-lets them fall further behind while their slice picks due flows). It visits every flow-table word in turn, in slots
+departures are held back. It visits every flow-table word in turn, in slots
 that commands leave free, and passes over a word while a command for that
 flow is in flight. When ``now - last``, read as a signed 27-bit number, is
 greater than ``AGE_THRESHOLD``, it writes ``last`` := ``now`` - ``AGE_LAG``
@@ -315,13 +326,8 @@ free one, and the command waits one slot). Aged words slow the walk:
   were aged up to 0.6 x 2^24 ticks after crossing (finding C3 of *Pacer
   design review*), within the walk bound. A macro that commands starve of
   read slots keeps the slower walk of its forced slots.
-- Release 1.3 (not yet released) drops the ``age`` ops of a slice whose due
-  flows are being picked (see the blocking rules above), so a word can stay
-  unaged until it lies ``QUARTER`` behind ``now`` while its slice picks due
-  flows, and a due leaf lies less than ``AGE_THRESHOLD`` + 2^22 plus one walk
-  behind ``now``. A lane whose ``age`` op was refused twice, and which then
-  drops the word, keeps ``cmd_ready`` low until its next offer is queued or for
-  at most 31 cycles, though no op is left to queue (finding LN3).
+- Release 1.3 (not yet released) keeps the scrubber of release 1.1 and its
+  bounds. Its ``age`` ops block no pick (see Departures).
 - Release 1.0 serves the lowest macro first, so the last macro's walk takes
   the whole round, about 37,000 cycles. At 256 ticks a cycle with departures
   at the four slices' full rate its words are aged close to 2^24 ticks after
@@ -438,15 +444,14 @@ Commands on one slice
 A departure against a command for the same flow
    A flow picked while a ``schedule`` or ``set_time`` for it is in flight
    departs at the picked (old) time. When the new time differs from the old,
-   the ``clear_if`` finds the new time and leaves it, and the flow departs
-   again at the new time. When the new time equals the old, the order is
-   free: if the ``set`` reached the slice before the ``clear_if`` the flow
-   departs once, otherwise twice. A ``cancel`` whose ``clear`` has not reached
-   ``op_done`` does not stop a pick of that flow. The departure is delivered
-   and the leaf ends empty. A flow picked while a ``config`` for it is in
-   flight departs exactly once, at the picked time when the pick comes first,
-   or at the time of the ``config``'s ``age`` op when that op reached the leaf
-   first.
+   the pick's clear leaves the new time, and the flow departs again at the new
+   time. When the new time equals the old, the order is free: if the ``set``
+   reached the slice before the pick's clear the flow departs once, otherwise
+   twice. A ``cancel`` whose ``clear`` has not reached ``op_done`` does not
+   stop a pick of that flow. The departure is delivered and the leaf ends
+   empty. A flow picked while a ``config`` for it is in flight departs exactly
+   once, at the picked time, which is the time of the ``config``'s ``age`` op
+   when that op had reached the successor before the pick.
 
 The scrubber against commands
    The scrubber never writes a word with a command for it in flight, so its

@@ -121,8 +121,8 @@ flow table         eight macros behind one wrapper, one read-modify-write per co
                    the scrubber and the init sweep
 next departure     ``max(now, last) + ((length x interval) >> S)``, pipelined 16 x 12
                    multiplier, clamp to ``now + QUARTER``
-slice dispatch     one op queue per slice, ``clear_if`` entered at the head, one op per
-                   slice every two cycles
+slice dispatch     one op queue per slice, the pick's clear entered at the head, one op
+                   per slice every two cycles
 successor select   four successor registers, eligibility, earliest wins, pick blocking
 departure queue    8 entries of 48 bits in flops
 timebase           ``timebase`` registered at the port and distributed as ``now``
@@ -177,6 +177,7 @@ pending write. The releases differ in the choice between lanes:
   two or three read slots later, finds room. The claim ends with the grant,
   or after 31 cycles if the lane has left the word (a command for it came
   in).
+- Release 1.3, not yet released, keeps release 1.1's scrubber as it is.
 
 After a main reset the init sweep writes every word to ``{0, now - AGE_LAG}``.
 It uses every cycle of every macro, since no command reads during the sweep,
@@ -200,14 +201,16 @@ Successor select
 The top holds the four slice successors in registers, marks each eligible when
 it is valid and not later than ``now``, and picks the earliest eligible
 unblocked one, the lower slice on a tie. The pick writes the departure queue
-and enters ``clear_if`` at the head of that slice's queue. The four-way
-compare is one of the top's known timing risks, and the successor select
-sits under slices 1 and 2 to keep the four ``succ_*`` buses short.
+and loads a clear of the picked flow into the delete register of that slice's
+queue, which issues it ahead of every queued op. In releases 1.0 and 1.1 this
+clear is a ``clear_if`` with the picked time. The four-way compare is one of
+the top's known timing risks, and the successor select sits under slices 1
+and 2 to keep the four ``succ_*`` buses short.
 
 The top counts ops in flight per slice and keeps the slice blocked from a
-pick until the ``op_done`` of that pick's own ``clear_if``. Until then the
-successor registers can still show the departed flow, and an earlier op's
-``op_done`` must not unblock it. Both releases do this.
+pick until the ``op_done`` of that pick's own clear. Until then the successor
+registers can still show the departed flow, and an earlier op's ``op_done``
+must not unblock it. Every release does this.
 
 The second case guards ``age`` ops. An ``age`` that reaches the picked flow's
 leaf between the pick and its ``clear_if`` raises the stored time, the
@@ -228,22 +231,23 @@ guard this differently:
   at the pick reaches the slice after it, finds the leaf empty and does
   nothing. An ``age`` changes only its own leaf, so one for another flow
   cannot make the ``clear_if`` miss.
-- Release 1.3, not yet released, keeps the pick blocking of release 1.1 and
-  keeps the scrubber's ``age`` ops from a slice that is picking its due
-  flows. A scrubber lane that reads an aged word neither offers it to the
-  ``age`` port nor writes it, and moves on to the next word, when three
-  conditions hold: the word's slice had a successor that was eligible two
-  cycles earlier and then no more than ``AGE_THRESHOLD`` + 2^22 behind
-  ``now``, a pick is allowed (``CTRL.dep_enable`` set, init done and room in
-  the departure queue), and the word is less than ``QUARTER`` behind ``now``.
-  The first is registered in the successor select, one flop per slice, and
-  each lane checks the other two on the word it has just read (see Aging
-  round).
+- Release 1.3, not yet released, blocks no pick for an ``age``. The pick's
+  clear is an unconditional ``clear`` instead, which empties the leaf whatever
+  an ``age`` ahead of it has written. It stays a ``clear_if`` only while a set
+  (``schedule`` or ``set_time``) of the picked flow may be ahead of it and is
+  not yet in the picked successor. The ``clear_if`` then leaves the set's new
+  time, and the flow departs again at it. A slice queue also holds back its
+  queued ops while its slice may be picked, that is while the slice is
+  eligible and unblocked and a pick is allowed (``CTRL.dep_enable`` set, init
+  done and room in the departure queue). The clear is therefore the first op
+  to issue after its pick, and only ops issued before the pick can reach the
+  leaf ahead of it. The pick's own clear is the only block left.
 
 In release 1.1 each slice queue keeps a table of the ops in flight, eight
 entries filled at dispatch and freed in ``op_done`` order, holding the index of
 each ``age`` among them. At most 7 ops are in flight at the bound latency of 13
-cycles, one every two cycles.
+cycles, one every two cycles. Release 1.3 keeps the table and marks the sets
+in it instead of the ages.
 
 The pick is one of the top's known timing risks, so the check is registered
 and the pick reads one flop per slice, as it read the barrier in release 1.0.
@@ -259,6 +263,25 @@ alone, without the push and the offer, would miss that ``age``, and it could
 raise the leaf under the pick. The check blocks more than needed (an ``age``
 behind the head, an offer that is refused, an entry freed in that cycle), at
 most for a few cycles of one flow.
+
+Release 1.3 decides the clear's kind with the same registered check, made one
+cycle ahead on ``succ_flow``, and the result sets the kind bits of the delete
+register as the pick loads it. Since the queue issues nothing in the pick
+cycle, a set can be ahead of the clear only when it is in flight in the cycle
+before or issues in it. The check compares the index with the sets in flight
+and with a set at the head that issues in that cycle. Two sets are left out
+on purpose:
+
+- A set in flight whose ``op_done`` falls in the check cycle is already in
+  the successor that is picked, so its time is the one that departs.
+- A set at the head that does not issue in the check cycle stays behind the
+  clear and writes its leaf after it. Release 1.1's check counts an ``age``
+  at the head whether it issues or not.
+
+Counting either would make the clear a ``clear_if`` that misses a leaf raised
+by an ``age`` ahead of it, and the old booking would depart a second time
+(finding LP1 of *Pacer design review*). Queued ops behind the head, pushes and
+scrubber offers are not compared, because none of them can pass the clear.
 
 APB
 ~~~
@@ -276,9 +299,8 @@ Every stored time must stay within half a wrap (2^26 ticks) of every other and
 of ``now``, or the modulo comparison gives the wrong order and a due flow can
 read as far in the future and hide every flow behind it in its slice. We keep
 future times at most a quarter wrap ahead and due times at most a quarter wrap
-behind. The bounds below are those of releases 1.0 to 1.2. The rule of release
-1.3, not yet released, lets a due leaf and an idle ``last`` fall further
-behind while their slice picks due flows, and Aging round gives its bounds.
+behind. The bounds below hold in every release. Release 1.3 drops no ``age``
+op and keeps release 1.1's scrubber, so its stored times keep them too.
 
 =================  ==========  ===========================================================
 constant           value       reason
@@ -375,7 +397,7 @@ Departures during a round:
   cycles.
 - In that case the longest run of cycles without a departure, while a flow
   is due and picks are allowed, is L + 2 = 11 cycles, with L = 9 the slice's
-  op latency. A pick's ``clear_if`` waits at most one cycle for ``op_ready``,
+  op latency. A pick's clear waits at most one cycle for ``op_ready``,
   the barrier ends in the cycle after its ``op_done``, and the next pick from
   that slice comes 12 cycles after the one before. A departure leaves the
   queue one cycle after its pick.
@@ -393,71 +415,47 @@ Departures during a round:
 Late leaves under the rule of release 1.3, not yet released (see Successor
 select for the rule):
 
-- Every ``age`` op of the scrubber that reaches a slice while its due flows are
-  being picked can block one of them, whatever the lateness of the leaf or
-  how its flow was last written. While picks are allowed and the slice's
-  successor is due and no more than ``AGE_THRESHOLD`` + 2^22 behind ``now``,
-  the lanes therefore drop every ``age`` for that slice whose word is less
-  than ``QUARTER`` behind, before it reaches the port. The slice then picks its due leaves in time order,
-  one every 12 cycles, and with late flows in every slice departures keep one
-  per three cycles.
-- A dropped ``age`` leaves its word unwritten, so a leaf is never earlier than
-  its flow's ``last`` (first bullet of Thresholds), and the word is read
-  again at its next visit, when its ``age`` is offered unless the three
-  conditions hold again. A dropped word takes no grant and no queue room, and
-  its lane goes on at once, so the walk is no slower than in release 1.1 and
-  commands keep their rate (2.00 cycles a command through a drain).
-- Leaves stay in range. A drop needs the slice's successor, which is the
-  earliest of its leaves, to have been no more than ``AGE_THRESHOLD`` + 2^22
-  behind two cycles earlier. In two cycles ``now`` moves at most 512 ticks,
-  leaves are only raised or cleared, and a new leaf is never more than
-  ``AGE_THRESHOLD`` behind (``set_time`` clamps it), so every leaf of the slice
-  then lies at most ``AGE_THRESHOLD`` + 2^22 + 512 ticks behind. Its word is
-  visited again within one walk, and aged there unless the bound holds again.
-  A due leaf therefore lies less than ``AGE_THRESHOLD`` + 2^22 + 512 ticks and
-  one walk behind ``now``. The lane reads the successor's flop one cycle
-  after the word, which the 512 ticks cover. With the largest walk of Thresholds (2^23.3 ticks)
-  that is 1.87 x 2^24, under ``QUARTER``. In a round at 256 ticks a cycle,
-  where the walk is 2^23 ticks, it is 1.75 x 2^24.
-- Words stay in range. A word is dropped only while it is less than
-  ``QUARTER`` behind, so a ``last`` lies less than ``QUARTER`` and one walk
-  behind ``now``, under half a wrap, which is all that ``schedule`` and the
-  scrubber's own test need of a ``last``. An idle word can thus stay unaged
-  for up to ``QUARTER`` behind while its slice picks due flows, where release
-  1.1 ages it at most 2^23 ticks after it passes ``AGE_THRESHOLD`` at 256 ticks
-  a cycle. A ``schedule`` on it takes ``base`` = ``now`` either way.
-- The window of 2^22 ticks holds the late leaves of a hold at 256 ticks a
-  cycle, which the walk leaves about ``AGE_THRESHOLD`` behind at its visits,
-  and costs the range above less than a walk. A window of 2^23 ticks would
-  reach ``QUARTER``.
-- An ``age`` op granted while picks were held back can still be in flight for
-  the successor when picks are allowed again. It delays the first pick of its
-  slice, and the first departure can come 12 cycles after picks are allowed
-  (13 in one case of the third review, finding LR3).
-- Past the window the ``age`` ops are pushed again, and a backlog in one
-  slice can pass it: clamped ``set_time`` on every flow of one slice at 256
-  ticks a cycle left its successor falling 2,560 ticks further behind at
-  each pick, and past the window the ages chained to a 12-cycle run without
-  a departure, 19 cycles with two slices (finding LR1 of *Pacer design
-  review*). The window cannot be widened, because the leaf bound above
-  leaves it less than half of ``AGE_THRESHOLD``. A word whose flow was
-  configured after its booking can pass ``QUARTER`` while its leaf is due
-  inside the window, and its ``age`` is then pushed too (LN4). This rule is
-  therefore not released.
-- A fourth rule needs no window. The pick's clear is an unconditional
-  ``clear`` unless a set of the picked flow may be ahead of it and not yet in
-  the successor, release 1.1's table of ages in flight tracks sets instead,
-  and a slice queue issues nothing from its queue while its slice may be
-  picked, so that the clear goes next. No ``age`` then blocks a pick, none is
-  dropped, and the reviewers' cases meet 11 cycles (*Pacer design review*,
-  Release 1.3, LP1 to LP4). Its metal-only patch has not been made. Release
-  1.2's netlist has no net for the single index compares that it reads, so the
-  patch must move pins of the merged compare logic rather than take over
-  nets.
-- The check reads the successor of two cycles earlier, and each lane's bit
-  the word of its own read.
-- The change costs four flops in the successor select and gates on each
-  lane's offer and retry.
+- No pick waits on an ``age``. A slice is blocked only from a pick until the
+  ``op_done`` of that pick's clear, so a slice with due flows is picked every
+  12 cycles, however late its leaves are and whatever ``age`` ops are queued
+  or in flight. The bound above of 11 cycles without a departure, while a
+  flow is due and picks are allowed, then holds for late leaves too, and so
+  does one departure per three cycles with late flows in every slice. The
+  first pick after picks are allowed again waits for no ``age`` either.
+- No flow departs twice on one leaf time. Only ops issued by the pick cycle
+  can reach the leaf ahead of the clear. An ``age`` among them can only raise
+  the leaf, and the unconditional clear empties it all the same, so the flow
+  departs once, at the picked time. A ``cancel``'s ``clear`` leaves nothing to
+  miss. Only a set of the picked flow makes the clear a ``clear_if``, which
+  then misses only a leaf that the set has written (and an ``age`` behind the
+  set may have raised). The second departure is then the set's own booking,
+  as *Pacer interface*, Requests that meet, gives it.
+- None is hidden. No ``age`` is dropped and the scrubber is release 1.1's, so
+  every stored time keeps the bounds of Thresholds. A due leaf lies at most
+  ``AGE_THRESHOLD`` and one walk behind ``now``, and a word is aged at most
+  one walk after its ``last`` passes ``AGE_THRESHOLD``. The bench's reference
+  model takes release 1.1's limit for an idle word again, ``AGE_THRESHOLD`` +
+  ``WALK_LIMIT`` (2 x 2^24 ticks).
+- The price is the hold of the queued ops. A slice that may be picked and is
+  not has lost to a pick from another slice, and every picked slice stays
+  blocked for the 11 cycles after its pick. An open slice is therefore picked
+  within four cycles unless it stops being open first, and a queued op waits
+  at most four cycles in a row, then behind the pick's clear. A slice picked
+  every 12 cycles still issues its clear and up to five queued ops in every
+  12 cycles. Without the hold, an op issued in the pick cycle would delay the
+  clear and the slice's next pick by a cycle (13 cycles instead of 12).
+- The rule adds no flop and needs no window. On the bench it gives 11 cycles
+  in every burst and in the release sweep, 3.000 cycles a departure and 2.000
+  a command, and at most 11 cycles in every case of the reviews (record
+  late_leaves_4).
+
+Release 1.3 was first to take the third late-leaf rule in its lane form, in
+which the scrubber lanes dropped the ``age`` ops of a slice that was picking
+due flows, within a window of ``AGE_THRESHOLD`` + 2^22 behind ``now`` (record
+late_leaves_3). It was studied and dropped, because it misses the gap target
+of 11 cycles in the bench's bursts and release sweep with 34 cycles (record
+late_leaves_4), and its review left two serious findings open (LN1 and LN4 of
+*Pacer design review*).
 
 Clocks and resets
 -----------------
@@ -829,6 +827,10 @@ The ECO stage starts from the routed database of release 1.2:
   it connects.
 - The used inputs of each used spare are taken off their ties and connected,
   and its output is connected. Its unused inputs stay on their ties.
+- Where the fix reads or changes a signal that has no net of its own in
+  release 1.2's netlist, because synthesis merged it into a larger structure,
+  single input pins of release cells are moved instead, onto other nets, a
+  tie or a spare's output. A moved pin changes metal and vias only.
 - A used flop takes its clock from a leaf net of the clock of the register
   that it implements (``clk``, never ``pclk``), with no clock gate between
   unless the RTL gates that register, and then from that register's own gate.
@@ -847,6 +849,17 @@ The ECO stage starts from the routed database of release 1.2:
   changed nets' wires destroyed, detailed route). If the detailed router stops
   on a pin without access on a net that was not changed, that net is routed
   again too, which still touches only metal and vias.
+
+Release 1.3's rule (see Successor select) is mapped onto the spares in this way.
+Release 1.1's ECO synthesis merged the index compares that the rule reads
+into one AND/OR structure per slice queue, so the patch keeps that structure
+and moves pins of its cells. A study of release 1.2's netlist found a plan of
+52 spares (32 ``ao222``, 8 ``and2``, 8 ``inv1`` and 4 ``aoi21``, no flop) and
+78 pin moves for the four queues, which matched the rule's RTL on every queue
+register in random simulation (record late_leaves_4). The hold adds a path
+in one cycle from the successor select's ``open`` through ``op_valid`` to the
+slices and to each queue's pop, kind decode and table enables, which release
+1.2 was never timed for, so timing is the main risk of its layout.
 
 Sign-off of such a change keeps this ``[frozen]`` configuration, with release
 1.2's routed database as its start::

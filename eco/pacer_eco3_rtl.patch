@@ -1,191 +1,196 @@
 --- a/rtl/pacer.sv
 +++ b/rtl/pacer.sv
-@@ -141,6 +141,7 @@
-   logic [OP_WIDTH-1:0] age_data;
-   logic                age_grant;
-   logic                hold_commands;
-+  logic [3:0]          drop_slice;
+@@ -177,6 +177,7 @@
+   logic [3:0]            succ_valid;
+   logic [4*27-1:0]       succ_time;
+   logic [4*IW-1:0]       succ_flow;
++  logic [3:0]            open_slice;
  
-   pacer_flow_table #(.FLOW_WIDTH(FW)) u_flow_table (
-     .clk           (clk),
-@@ -160,6 +161,7 @@
-     .age_slice     (age_slice),
-     .age_data      (age_data),
-     .age_grant     (age_grant),
-+    .drop_slice    (drop_slice),
-     .hold_commands (hold_commands)
+   pacer_issue #(.OP_WIDTH(OP_WIDTH), .DEPTH(QUEUE_DEPTH)) u_issue (
+     .clk        (clk),
+@@ -201,6 +202,7 @@
+     .op_done    (op_done),
+     .succ_flow  (succ_flow),
+     .hold_commands (hold_commands),
++    .open_slice (open_slice),
+     .room_ok    (room_ok),
+     .busy       (busy)
    );
- 
 @@ -261,7 +263,8 @@
      .pick_slice    (pick_slice),
      .pick_index    (pick_index),
      .pick_time     (pick_time),
 -    .pick_lateness (pick_lateness)
 +    .pick_lateness (pick_lateness),
-+    .drop_slice    (drop_slice)
++    .open_slice    (open_slice)
    );
  
    // DEPARTURE QUEUE
---- a/rtl/pacer_flow_table.sv
-+++ b/rtl/pacer_flow_table.sv
-@@ -21,6 +21,7 @@
-   output logic [1:0]             age_slice,
-   output logic [FLOW_WIDTH+26:0] age_data,
-   input  logic                   age_grant,
-+  input  logic [3:0]             drop_slice,
-   output logic                   hold_commands
+--- a/rtl/pacer_issue.sv
++++ b/rtl/pacer_issue.sv
+@@ -25,6 +25,7 @@
+   input  logic [3:0]            op_done,
+   input  logic [4*(OP_WIDTH-29)-1:0] succ_flow,
+   input  logic                  hold_commands,
++  input  logic [3:0]            open_slice,     // the slice may be picked in this cycle
+   output logic                  room_ok,
+   output logic [3:0]            busy
  );
+@@ -90,6 +91,7 @@
+         .command_data (push_data),
+         .age_data    (age_data),
+         .next_index  (succ_flow[q*IW +: IW]),
++        .open        (open_slice[q]),
+         .pop         (pop[q]),
+         .busy        (busy[q])
+       );
+--- a/rtl/pacer_slice_queue.sv
++++ b/rtl/pacer_slice_queue.sv
+@@ -19,6 +19,7 @@
+   input  logic [OP_WIDTH-1:0] command_data,
+   input  logic [OP_WIDTH-1:0] age_data,
+   input  logic [OP_WIDTH-30:0] next_index,    // slice successor, registered by the top next
++  input  logic                open,           // the slice may be picked in this cycle
+   output logic                pop,
+   output logic                busy            // no pick may be taken from this slice
+ );
+@@ -27,7 +28,8 @@
+   localparam int CW = $clog2(DEPTH + 1);
+   localparam int IW = OP_WIDTH - 29;
+   localparam int FLIGHT = 8;              // ops in flight, at most 7 at a latency of 13
+-  localparam logic [1:0] OP_AGE = 2'd3;
++  localparam logic [1:0] OP_SET = 2'd0;
++  localparam logic [1:0] OP_CLEAR = 2'd1;
  
-@@ -221,6 +222,7 @@
-     .age_slice       (age_slice),
-     .age_data        (age_data),
-     .age_grant       (age_grant),
-+    .drop_slice      (drop_slice),
-     .hold_commands   (hold_commands)
+   // QUEUE
+   logic [OP_WIDTH-1:0] entries [DEPTH];
+@@ -87,6 +89,7 @@
+   logic                delete_valid;
+   logic [OP_WIDTH-1:0] delete_op;
+   logic                transfer;
++  logic [OP_WIDTH-1:0] delete_word;
+ 
+   assign transfer = op_valid & op_ready;
+   assign pop = transfer & ~delete_valid;
+@@ -106,11 +109,13 @@
+     .rst     (rst),
+     .scan_en (scan_en),
+     .load    (delete_load),
+-    .d       (delete_data),
++    .d       (delete_word),
+     .q       (delete_op)
    );
  
---- a/rtl/pacer_scrubber.sv
-+++ b/rtl/pacer_scrubber.sv
-@@ -27,6 +27,7 @@
-   output logic [1:0]              age_slice,
-   output logic [FLOW_WIDTH+26:0]  age_data,       // {kind, index, time}
-   input  logic                    age_grant,
-+  input  logic [3:0]              drop_slice,     // ages for the slice are dropped
-   output logic                    hold_commands   // a refused age waits for its slice
- );
+-  assign op_valid = delete_valid | count != '0;
++  // A queued op is held while the slice may be picked. Issued in the pick cycle it would keep the
++  // slice busy in the next one, and the clear and the slice's next pick would come a cycle late.
++  assign op_valid = delete_valid | count != '0 & ~open;
+   assign op_data = delete_valid ? delete_op : head;
  
-@@ -146,6 +147,13 @@
-       logic        replay;
-       logic [26:0] behind;
-       logic [2:0]  match;
-+      (* keep *) logic past_quarter;
-+      logic [10:0] fetched_address;
-+      logic        dropped;
-+      (* keep *) logic released_offer; // try_age and retry as released
-+      (* keep *) logic released_retry;
-+      (* keep *) logic offer;
-+      (* keep *) logic again;
+   // OPS IN FLIGHT
+@@ -142,9 +147,9 @@
+     end
+   end
  
-       // in-flight commands on this word
-       for (genvar k = 0; k < 3; k = k + 1) begin : g_match
-@@ -162,6 +170,17 @@
-       // signed (now - last) above AGE_THRESHOLD
-       assign behind = now - read_data[39*m +: 27];
-       assign aged = ~behind[26] & (behind[25] | behind[24] & behind[23:0] != 24'd0);
+-  // AGES IN FLIGHT
++  // SETS IN FLIGHT
+   // Every issued op takes the next slot and its op_done frees the oldest one. A slot is live
+-  // while its op is an age that has not reached op_done.
++  // while its op is a set that has not reached op_done.
+   logic [2:0]        issue_slot;
+   logic [2:0]        done_slot;
+   logic [FLIGHT-1:0] age_live;
+@@ -153,7 +158,7 @@
+   logic              age_issue;
+   logic [FLIGHT-1:0] age_match;
+ 
+-  assign head_age = ~delete_valid & count != '0 & head[OP_WIDTH-1 -: 2] == OP_AGE;
++  assign head_age = ~delete_valid & count != '0 & head[OP_WIDTH-1 -: 2] == OP_SET;
+   assign age_issue = transfer & head_age;
+ 
+   always_ff @(posedge clk) begin
+@@ -183,37 +188,21 @@
+     end
+   end
+ 
+-  // PICK BLOCKING
+-  // A pick is blocked while the successor's flow has an age issuing in the pick cycle or in
+-  // flight, since that age can raise its leaf under the clear_if. A queued age is harmless,
+-  // because the clear_if goes ahead of it. The check is registered to keep it off the pick
+-  // path, so it is made one cycle early on the index that the top registers next, against
+-  // every age that can be in flight or at the head in the next cycle: those in flight now,
+-  // the head, the entry behind it, and an age pushed or offered now.
+-  logic [PW-1:0] second_pointer;
+-  logic [OP_WIDTH-1:0] second;
+-  logic [3:0]    candidate_match;
+-  logic          age_blocked;
+-
+-  assign second_pointer = read_pointer == PW'(DEPTH - 1) ? '0 : read_pointer + PW'(1);
+-
+-  always_comb begin
+-    second = '0;
+-    for (int e = 0; e < DEPTH; e++) begin
+-      if (second_pointer == PW'(e)) begin
+-        second = entries[e];
+-      end
+-    end
+-  end
+-
+-  assign candidate_match[0] = count != '0 & head[OP_WIDTH-1 -: 2] == OP_AGE & head[27 +: IW] == next_index;
+-  assign candidate_match[1] = count > CW'(1) & second[OP_WIDTH-1 -: 2] == OP_AGE & second[27 +: IW] == next_index;
+-  assign candidate_match[2] = command_push & command_data[OP_WIDTH-1 -: 2] == OP_AGE & command_data[27 +: IW] == next_index;
+-  assign candidate_match[3] = age_offer & age_data[27 +: IW] == next_index;
++  // KIND OF THE PICK'S CLEAR
++  // The pick's clear is unconditional, so that an age that raises the leaf between the pick and
++  // the clear cannot make it miss. Only a set of the picked flow that is ahead of the clear and
++  // not yet in the successor makes it a clear_if, which then leaves the set's new time. The check
++  // is registered, so it is made one cycle early on the index that the top registers next,
++  // against the sets in flight and a set at the head that issues now. The head is held while the
++  // slice may be picked, so no other queued op can go before the clear. A set whose op_done comes
++  // in the check cycle is already in the successor and is left out, and so is a set at the head
++  // that does not issue, which stays behind the clear: either would make the clear a clear_if that
++  // misses a leaf that an age ahead of it has raised.
++  logic age_blocked;                    // a set of the successor's flow may be ahead
+ 
+   always_comb begin
+     for (int k = 0; k < FLIGHT; k++) begin
+-      age_match[k] = age_live[k] & age_index[k] == next_index;
++      age_match[k] = age_live[k] & ~(op_done & done_slot == 3'(k)) & age_index[k] == next_index;
+     end
+   end
+ 
+@@ -221,10 +210,12 @@
+     if (rst) begin
+       age_blocked <= 1'b0;
+     end else begin
+-      age_blocked <= candidate_match != '0 | age_match != '0;
++      age_blocked <= age_issue & head[27 +: IW] == next_index | age_match != '0;
+     end
+   end
+ 
+-  assign busy = delete_valid | barrier != 4'd0 | age_blocked;
++  assign delete_word = {age_blocked ? delete_data[OP_WIDTH-1 -: 2] : OP_CLEAR, delete_data[OP_WIDTH-3:0]};
 +
-+      // An aged word of a slice that picks its due flows is neither offered nor written, and the
-+      // lane moves on, since an age would block one of those picks. Only a word less than QUARTER
-+      // behind is dropped, so it is aged at a later visit.
-+      assign past_quarter = behind[25];
-+      assign fetched_address = walker - 11'd1;
-+      assign dropped = ~past_quarter & drop_slice[fetched_address[1:0]];
-+      assign released_offer = ~rst & fetched & aged & loadable;
-+      assign released_retry = ~rst & fetched & aged & ~loadable;
-+      assign offer = released_offer & ~dropped;
-+      assign again = released_retry & ~dropped;
-       assign loadable = ~pending_valid[m] | pending_write[m];
-       assign replay = retry | try_age & ~granted[m];
-       assign trying[m] = try_age;
-@@ -171,8 +190,6 @@
-         if (rst) begin
-           walker <= 11'd0;
-           fetched <= 1'b0;
--          try_age <= 1'b0;
--          retry <= 1'b0;
-         end else begin
-           if (replay) begin
-             walker <= walker - 11'd1;
-@@ -180,11 +197,15 @@
-             walker <= walker + 11'd1;
-           end
-           fetched <= scrub_read[m] & ~replay;
--          try_age <= fetched & aged & loadable;
--          retry <= fetched & aged & ~loadable;
-         end
-       end
++  assign busy = delete_valid | barrier != 4'd0;
  
-+      // Reset is in the offer terms, as the released netlist has it.
-+      always_ff @(posedge clk) begin
-+        try_age <= offer;
-+        retry <= again;
-+      end
-+
-       // PENDING WRITE
-       // The word is written on the write slot seven cycles after its read, the slot that a
-       // command would have used, so it never meets a command write.
+ endmodule
 --- a/rtl/pacer_successor.sv
 +++ b/rtl/pacer_successor.sv
-@@ -15,11 +15,17 @@
+@@ -15,7 +15,8 @@
    output logic [1:0]               pick_slice,
    output logic [INDEX_WIDTH-1:0]   pick_index,
    output logic [26:0]              pick_time,
 -  output logic [6:0]               pick_lateness
 +  output logic [6:0]               pick_lateness,
-+  output logic [3:0]               drop_slice      // scrubber ages for the slice are dropped
++  output logic [3:0]               open_slice      // the slice may be picked in this cycle
  );
  
    localparam int IW = INDEX_WIDTH;
- 
-+  // Kept as a net of its own for the metal-only change of release 1.3
-+  (* keep *) logic pickable;
-+
-+  assign pickable = enable & room;
-+
-   // ELIGIBILITY AND ORDER (stage A)
-   logic [3:0]    eligible;
-   logic [3:0]    earlier [4];    // earlier[i][j]: slice i strictly earlier than slice j
-@@ -71,23 +77,52 @@
-   // LATENESS AT THE PICK (stage B)
-   // Taken from the registered times, off the late slice outputs, and with now of the pick cycle.
-   logic [6:0] lateness [4];
-+  logic [3:0] near_successor;
- 
-   generate
-     for (i = 0; i < 4; i = i + 1) begin : g_late
--      logic [26:0] late;
-+      (* keep *) logic [26:0] late;
-+      logic            bit23;
- 
-       assign late = now - time_q[i];
-       assign lateness[i] = late[25:7] != 19'd0 ? 7'd127 : late[6:0];
-+
-+      // A due successor lies less than QUARTER behind now (Thresholds), so bits 25 to 22 tell
-+      // one no more than AGE_THRESHOLD + 2^22 late. The released netlist has no net for bit 23
-+      // of slice 2, and slice 1's is a weak adder output on the lateness path into the departure
-+      // queue, so these two slices form the bit again from the borrow into it.
-+      if (i == 1 || i == 2) begin : g_borrow
-+        (* keep *) logic borrow;
-+        logic [23:0]     low;
-+
-+        assign low = {1'b0, now[22:0]} - {1'b0, time_q[i][22:0]};
-+        assign borrow = low[23];
-+        assign bit23 = now[23] ^ time_q[i][23] ^ borrow;
-+      end else begin : g_difference
-+        assign bit23 = late[23];
-+      end
-+
-+      assign near_successor[i] = candidate[i] & ~late[25] & ~(late[24] & (bit23 | late[22]));
-     end
-   endgenerate
- 
-+  // SLICES THAT DROP AGES
-+  // Registered to keep the 27-bit difference off the age ops' push.
-+  logic [3:0] near_successor_q;
-+
-+  always_ff @(posedge clk) begin
-+    near_successor_q <= near_successor;
-+  end
-+
-+  assign drop_slice = near_successor_q & {4{pickable}};
-+
-   // PICK (stage B)
-   // A slice wins over a lower one only when strictly earlier, and over a higher one unless
-   // that one is strictly earlier.
-   logic [3:0] open;
+@@ -88,6 +89,7 @@
    logic [3:0] win;
  
--  assign open = candidate & ~blocked & {4{enable & room}};
-+  assign open = candidate & ~blocked & {4{pickable}};
+   assign open = candidate & ~blocked & {4{enable & room}};
++  assign open_slice = open;
  
    always_comb begin
      for (int a = 0; a < 4; a = a + 1) begin

@@ -314,6 +314,11 @@ def write_spares(options):
     # Module ports stand for old nets, the new flops' outputs or new nets; every other net of the
     # mapped module is new.
     extra_old = dict(item.split("=", 1) for item in options.extra_input)
+    input_ports = set()
+    if options.old_ports:
+        text = re.sub(r"//[^\n]*", "", open(options.mapped).read())
+        for names in re.findall(r"^\s*input\s+([^;]+);", text, re.M):
+            input_ports |= {name for name in re.split(r"\s*,\s*", names.strip())}
 
     def net_of(name):
         kind = summary["ports"].get(name)
@@ -321,6 +326,8 @@ def write_spares(options):
             return kind[1]
         if name in extra_old:
             return extra_old[name]
+        if name in input_ports and name.startswith("old_") and name not in summary["ports"]:
+            return name[len("old_"):]
         return f"{options.prefix}_{name}"
 
     ties = set()
@@ -340,6 +347,15 @@ def write_spares(options):
         if net in ties or net in CONSTANTS:
             return None
         return net_of(net)
+
+    # A net that the module neither declares nor takes as a port would be an implicit wire, open
+    # in the patch.
+    declared = set(mapped.wires) | set(mapped.ports)
+    for instance in mapped.instances.values():
+        for bits in instance.pins.values():
+            for bit in bits:
+                if bit not in declared and bit not in CONSTANTS and re.sub(r"\[\d+\]$", "", bit) not in declared:
+                    raise PatchError(f"{instance.name}: net {bit} is neither a port nor a wire of the module")
 
     patch_cells = []
     counts = {}
@@ -384,7 +400,9 @@ def write_spares(options):
             rewire.append({"instance": instance, "pin": pin, "net": net, "was": item["old"]})
     # Extra rewires: a hand-mapped module's own outputs onto release pins that read the nets it
     # changes, given as PORT=INSTANCE/PIN/WAS.
-    for item in options.rewire:
+    moves = [f"{port}={instance}/{pin}/{was}" for instance, pin, was, port in read_moves(options.moves)] \
+        if options.moves else []
+    for item in list(options.rewire) + moves:
         name, target = item.split("=", 1)
         instance, pin, was = target.rsplit("/", 2)
         net = resolve(name)
@@ -437,6 +455,9 @@ def write_applied(options):
     new_nets = sorted({net for cell in patch["cells"] for net in cell["pins"].values()
                        if net not in netlist.wires and net not in netlist.ports and not net.endswith("]")}
                       | {item["net"] for item in patch["rewire"]} - set(netlist.wires))
+    stray = [net for net in new_nets if not net.startswith("eco3_")]
+    if stray:
+        raise PatchError(f"the patch reads nets that the old netlist lacks: {stray[:6]}")
     # New nets are declared ahead of every instance, since a net used before its declaration
     # is taken as declared twice.
     declarations = "".join(f"  wire {verilog_net(net)};\n" for net in new_nets)
@@ -471,9 +492,29 @@ def verilog_net(name):
     return "\\" + name + " "
 
 
+# Pin moves of a hand-mapped module: each row moves a release pin from the net it was on to an
+# output of the module.
+def read_moves(path):
+    rows = []
+    with open(path) as handle:
+        lines = [line.rstrip("\n") for line in handle if line.strip() and not line.startswith("#")]
+    if not lines or lines[0].split("\t") != ["instance", "pin", "was", "port"]:
+        raise PatchError(f"{path}: the first line must be the header instance, pin, was, port")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 4 or not all(fields):
+            raise PatchError(f"{path}:{number}: four tab-separated fields wanted: {line!r}")
+        rows.append(fields)
+    if not rows:
+        raise PatchError(f"{path}: no moves")
+    return rows
+
+
 # PORTS
 # A module mapped by hand must have the cone's ports, each in the same direction.
 def check_ports(options):
+    if options.moves:
+        options.extra_output = list(options.extra_output) + [row[3] for row in read_moves(options.moves)]
     def ports(path):
         text = re.sub(r"//[^\n]*", "", open(path).read())
         return {name: kind for kind, names in re.findall(r"^\s*(input|output)\s+([^;]+);", text, re.M)
@@ -517,6 +558,7 @@ def main():
     ports.add_argument("--cone", required=True)
     ports.add_argument("--mapped", required=True)
     ports.add_argument("--extra-output", action="append", default=[], help="an output that --rewire connects")
+    ports.add_argument("--moves", default=None, help="pin moves of a hand-mapped module (instance, pin, was, port)")
     barred = sub.add_parser("barred")
     barred.add_argument("--plan", required=True)
     barred.add_argument("--level", default="pacer")
@@ -552,6 +594,8 @@ def main():
     spares.add_argument("--prefix", default="eco3")
     spares.add_argument("--extra-input", action="append", default=[], help="PORT=OLDNET for a hand-mapped module")
     spares.add_argument("--rewire", action="append", default=[], help="PORT=INSTANCE/PIN/WAS for a hand-mapped module")
+    spares.add_argument("--moves", default=None, help="pin moves of a hand-mapped module (instance, pin, was, port)")
+    spares.add_argument("--old-ports", action="store_true", help="an input old_NET of a hand-mapped module reads NET")
     spares.add_argument("--weight", action="append", default=[], help="NET=N: the mapping counts the net N times")
     spares.add_argument("--output", required=True)
     apply = sub.add_parser("apply")

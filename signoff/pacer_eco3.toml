@@ -22,12 +22,8 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "placement", "cl
 layers = ["V0", "M1", "V7", "M8", "V8", "M9"]
 # Written by scripts/eco3_frozen.py from the map step's list (build/pacer_eco3/flow/results/asap7/pacer/eco3/eco3_1_changes.txt).
 except = [
-  "spare_g167_flop",  # used spare, a new member of the clock tree
-  "spare_g186_flop",  # used spare, a new member of the clock tree
-  "spare_g190_flop",  # used spare, a new member of the clock tree
-  "spare_g205_flop",  # used spare, a new member of the clock tree
 ]
-reason = "the used spare flops and clock buffers join the clock tree as new sinks and buffers, and a release flop listed here takes its clock from another net; spares used as logic or hold buffers change no kept item and are not listed (144 of them)"
+reason = "the used spare flops and clock buffers join the clock tree as new sinks and buffers, and a release flop listed here takes its clock from another net; spares used as logic or hold buffers change no kept item and are not listed (70 of them)"
 
 # AGING ROUND
 [[goal]]

@@ -8,6 +8,9 @@ ECO3_SRC_PATH := $(patsubst $(PROJECT)/%,%,$(ECO3_SRC))
 ECO3_PATCHES := $(ECO1_PATCHES) $(sort $(wildcard eco/pacer_eco3_*.patch))
 ECO3_OWN_RTL = $(addprefix $(ECO3_SRC)/,$(TOP_OWN_RTL))
 ECO3_SLICE_VIEWS ?= $(BUILD)/pacer_slice_eco2
+# The rule mapped by hand onto spare masters, and the release pins that it moves
+ECO3_SPARE_LOGIC ?= eco/pacer_eco3_spares.v
+ECO3_MOVES ?= eco/pacer_eco3_moves.tsv
 
 .PHONY: eco3-src synth-eco3
 eco3-src: $(ECO3_SRC)/design.json
