@@ -1,23 +1,17 @@
 --- a/model/pacer_model_pkg.sv
 +++ b/model/pacer_model_pkg.sv
-@@ -360,12 +360,13 @@
-       abs_now_hi = abs_now + sub(now.hi, now.lo);
+@@ -361,8 +361,9 @@
        case (cmd[63:62])
          CMD_SCHEDULE: begin
--          // A last left idle past the aging point and a whole walk has been aged behind now,
+           // A last left idle past the aging point and a whole walk has been aged behind now,
 -          // even when its unaged value would by now read as ahead. A timebase jump, which only
 -          // the bench makes, ends the count.
-+          // A last left idle for QUARTER and a whole walk has been aged behind now, even when its
-+          // unaged value would by now read as ahead. A timebase jump, which only the bench makes,
-+          // ends the count. Release 1.3 drops the ages of a slice that picks due flows, so an
-+          // idle word can stay unaged until it lies QUARTER behind.
++          // even when its unaged value would by now read as ahead. No age is dropped, so this
++          // holds while the word's slice picks due flows as well. A timebase jump, which only the
++          // bench makes, ends the count.
            last_at = last_abs.exists(flow) ? last_abs[flow] : sweep_abs;
            written_at = written_abs.exists(flow) ? written_abs[flow] : sweep_written_abs;
--          if (written_at > jump_abs && abs_now - last_at > longint'(AGE_THRESHOLD + WALK_LIMIT)) begin
-+          if (written_at > jump_abs && abs_now - last_at > longint'(QUARTER + WALK_LIMIT)) begin
-             old_last.lo = sub(now.lo, AGE_LAG);
-             old_last.hi = sub(now.hi, AGE_LAG);
-           end
+           if (written_at > jump_abs && abs_now - last_at > longint'(AGE_THRESHOLD + WALK_LIMIT)) begin
 @@ -383,7 +384,7 @@
          end
          CMD_CANCEL: begin
@@ -38,7 +32,7 @@
  
 --- a/tb/pacer_tb.sv
 +++ b/tb/pacer_tb.sv
-@@ -20,6 +20,43 @@
+@@ -20,6 +20,44 @@
    localparam real DEPARTURE_LIMIT = 5.0;
    localparam int unsigned AGED_DELAY_LIMIT = 1 << 23;   // ticks from crossing AGE_THRESHOLD to the age
    localparam int SLOW_STEP = 16;         // ticks a cycle through the aging round
@@ -55,7 +49,7 @@
 +  localparam int LATE_DROP_START = 9216;
 +  localparam int LATE_PICKS = 512;       // cycles of picks between the two holds of the drop case
 +  localparam int LATE_REHOLD = 40960;    // cycles of its second hold, AGE_LAG and a quarter round
-+  localparam int unsigned LATE_LAG_BOUND = AGE_THRESHOLD + (1 << 22) + 512 + (1 << 23);
++  localparam int unsigned LATE_LAG_BOUND = AGE_THRESHOLD + AGED_DELAY_LIMIT;
 +  localparam int LATE_FILLER = 2045;     // address of the fillers, in LATE_SLICE
 +  localparam int LATE_PAD = 2046;        // address of the cancels that even out the commands
 +  localparam int LATE_SPREAD = 192;      // addresses of the every-slice case
@@ -63,7 +57,6 @@
 +  localparam int LATE_DRAIN = 60000;     // cycles for a release to empty its hold, at most
 +  localparam int LATE_LEAD = 8;          // cycles from the first departure to the walk's first visit
 +  localparam int LATE_BURST_LIMIT = 120000;   // cycles for a burst to book and drain, at most
-+  localparam int LATE_SETTLE = 64;       // cycles around a change of a slice's drop before it is judged
 +  localparam int LATE_SWEEP_ADDRESS = 256;    // address of the eight leaves of the release sweep
 +  localparam int LATE_SWEEP_START = 64;  // cycles from init done to the start of its hold
 +  localparam int LATE_SWEEP_MAP = 2048;  // cycles of the hold before the release that dates the ages
@@ -79,10 +72,12 @@
 +  localparam int LATE_WALK_HOLD = 1600;  // and to the one that holds them again
 +  localparam int LATE_WALK_RELEASE = 2800;
 +  localparam int LATE_WALK_MARGIN = 16;  // cycles for the two dated markers, four words apart
++  localparam int LATE_SET_ADDRESS = 600; // first address of the set-at-the-pick case
++  localparam int LATE_SET_STEPS = 40;    // cycles from the start of the CTRL write to the config, one a pass
  
    localparam bit [11:0] CTRL = 12'h000;
    localparam bit [11:0] STATUS = 12'h004;
-@@ -164,6 +201,22 @@
+@@ -164,6 +202,21 @@
    int          lag_errors;
    int          hot_next;                 // next of the hot flows to command
  
@@ -99,13 +94,12 @@
 +  int          late_first;               // worst first gap after a release through CTRL
 +  bit          late_lag_watch;
 +  int          late_lag;                 // largest lag behind now at a pick
-+  int          late_lags[$];             // lag of each departure while late_lag_watch is set
 +  longint      apb_start;                // cycle of the first pclk edge of the last APB access
 +
    function automatic void fail(string message);
      errors++;
      if (errors <= 40)
-@@ -377,9 +430,21 @@
+@@ -377,9 +430,18 @@
          end
          if (record)
            delivery_cycles.push_back(cycle);
@@ -117,18 +111,15 @@
          if (cycle >= window_from && cycle < window_to)
            window_departures++;
 -        if (lag_watch)
-+        if (late_lag_watch) begin
-+          late_lags.push_back(signed_diff(time_at(cycle - 1), dep_data[33:7]));
-+          if (late_lags[$] > late_lag)
-+            late_lag = late_lags[$];
-+        end
++        if (late_lag_watch && signed_diff(time_at(cycle - 1), dep_data[33:7]) > late_lag)
++          late_lag = signed_diff(time_at(cycle - 1), dep_data[33:7]);
 +        if (lag_watch && lag_skip > 0)
 +          lag_skip--;
 +        else if (lag_watch)
            watch_lag(dep_data);
          departed_history[cycle % HISTORY] = 1;
          held = 0;
-@@ -437,6 +502,7 @@
+@@ -437,6 +499,7 @@
    task automatic apb(bit write, bit [11:0] address, bit [31:0] value,
                       output bit [31:0] data, output bit error, output int waits);
      @(posedge pclk);
@@ -136,7 +127,7 @@
      psel <= 1;
      penable <= 0;
      pwrite <= write;
-@@ -2191,6 +2257,7 @@
+@@ -2191,6 +2254,7 @@
      run_time(8, 0);
      expect_drained(200000, 0, "after the aging round");
      expect_counters("after the aging round");
@@ -144,7 +135,7 @@
    endtask
  
    // Picks and commands at full rate at 256 ticks a cycle. The walk bound shows at the ports in
-@@ -2359,6 +2426,903 @@
+@@ -2359,6 +2423,927 @@
      expect_counters("after every command on one slice");
    endtask
  
@@ -425,10 +416,10 @@
 +  endfunction
 +
 +  // Every flow of one slice late, picks allowed for a short while, then held again for more than
-+  // AGE_LAG and released. An age dropped in the picks must leave its word to be aged at a later
-+  // visit, or the leaf stays where it was through the second hold. With every flow of the slice
-+  // late, the walk raises the slice's successor at nearly every age for the slice, so an age
-+  // granted in the last held cycles is likely in flight at the first release.
++  // AGE_LAG and released. The words aged while the slice picks must be aged again in the second
++  // hold, or their leaves fall behind the lag bound. With every flow of the slice late, the walk
++  // raises the slice's successor at nearly every age for the slice, so an age granted in the last
++  // held cycles is likely in flight at the first release.
 +  task automatic late_drop_hold(output int gap);
 +    int          leaves[$];
 +    longint      start;
@@ -549,29 +540,22 @@
 +  endtask
 +
 +  // Clamped set_time on every flow of the first slices at 256 ticks a cycle, picks allowed
-+  // throughout. A one-slice backlog falls 2,560 ticks further behind at each pick, so its successor
-+  // leaves the drop window part way through. Until then the walk must age no word of a burst slice
-+  // that lies less than QUARTER behind, and a leaf that departs aged dates the visit that aged it.
-+  // The idle words cross AGE_THRESHOLD 32,768 cycles after init, so the delay moves the aging round
++  // throughout. A one-slice backlog falls 2,560 ticks further behind at each pick, so the walk
++  // raises many of its leaves while they wait, and the successor's own ages meet its picks. The
++  // idle words cross AGE_THRESHOLD 32,768 cycles after init, so the delay moves the aging round
 +  // against the backlog.
 +  task automatic late_burst(string label, int slices, int count, int delay, output int gap, output int lag);
 +    int unsigned n;
 +    int          flows[$];
 +    int unsigned booked[int];
 +    int          count_of[int];
-+    longint      exit_cycle[4];
 +    longint      base_cycle;
 +    int unsigned base_time;
 +    longint      first_accept;
 +    longint      last;
-+    longint      visit;
-+    int unsigned visit_time;
 +    int          aged;
-+    int          early;
 +    int          flow;
-+    int          slice;
 +    bit          check_order;
-+    string       exits;
 +    bit [47:0]   d;
 +
 +    check_order = model.check_order;
@@ -586,7 +570,6 @@
 +    dep_log.delete();
 +    delivery_cycles.delete();
 +    accept_cycles.delete();
-+    late_lags.delete();
 +    logging = 1;
 +    record = 1;
 +    late_lag = 0;
@@ -630,19 +613,8 @@
 +    if (time_at(cycle) != add(base_time, 256 * (cycle - base_cycle)))
 +      fail($sformatf("late %s: the timebase left its step of 256", label));
 +
-+    // A slice drops while its successor is within AGE_THRESHOLD + 2^22, and the successor is the
-+    // leaf of its next departure
-+    foreach (exit_cycle[s])
-+      exit_cycle[s] = last + LATE_SETTLE;
-+    foreach (dep_log[k]) begin
-+      slice = dep_log[k][35:34];
-+      if (late_lags[k] >= int'(AGE_THRESHOLD + (1 << 22)) - 256 * LATE_SETTLE && delivery_cycles[k] < exit_cycle[slice])
-+        exit_cycle[slice] = delivery_cycles[k];
-+    end
-+
-+    // once each, never before the clamped time, aged only where the slice left the window
++    // once each, never before the clamped time
 +    aged = 0;
-+    early = 0;
 +    foreach (dep_log[k]) begin
 +      d = dep_log[k];
 +      flow = d[47:34];
@@ -656,28 +628,14 @@
 +      if (signed_diff(d[33:7], booked[flow]) <= (1 << 22))
 +        continue;
 +      aged++;
-+      visit_time = add(d[33:7], AGE_LAG);
-+      visit = base_cycle + signed_diff(visit_time, base_time) / 256;
-+      if (visit > first_accept + LATE_SETTLE && visit < exit_cycle[flow & 3] - LATE_SETTLE
-+          && signed_diff(visit_time, booked[flow]) < int'(QUARTER) - 256 * LATE_SETTLE) begin
-+        early++;
-+        if (early <= 4)
-+          fail($sformatf("late %s: flow %0d departed %012h, aged at cycle %0d while its slice dropped until cycle %0d",
-+                         label, flow, d, visit - first_accept, exit_cycle[flow & 3] - first_accept));
-+      end
 +    end
 +    foreach (flows[k])
 +      if (!count_of.exists(flows[k]) || count_of[flows[k]] != 1)
 +        fail($sformatf("late %s: flow %0d departed %0d times, expected once", label, flows[k],
 +                       count_of.exists(flows[k]) ? count_of[flows[k]] : 0));
-+    if (early > 0)
-+      fail($sformatf("late %s: %0d leaves aged while their slice dropped", label, early));
-+    exits = "";
-+    for (int s = 0; s < slices; s++)
-+      exits = {exits, $sformatf(" %0d", exit_cycle[s] > last ? -1 : exit_cycle[s] - first_accept)};
-+    $display("INFO late %s: %0d flows in %0d slices, %0d departures in %0d cycles, longest gap %0d ending %0d cycles after the first command, largest lag %0d (%0.3f x 2^24), %0d departed aged, window left at cycle%s",
++    $display("INFO late %s: %0d flows in %0d slices, %0d departures in %0d cycles, longest gap %0d ending %0d cycles after the first command, largest lag %0d (%0.3f x 2^24), %0d departed aged",
 +             label, flows.size(), slices, dep_log.size(), last - first_accept + 1, gap, gap_end - first_accept,
-+             lag, real'(lag) / real'(1 << 24), aged, exits);
++             lag, real'(lag) / real'(1 << 24), aged);
 +    if (lag > int'(LATE_LAG_BOUND))
 +      fail($sformatf("late %s: a departure %0d ticks behind now, beyond %0d", label, lag, LATE_LAG_BOUND));
 +    expect_drained(40000, 0, {"late ", label});
@@ -829,13 +787,14 @@
 +    expect_counters("after the late release sweep");
 +  endtask
 +
-+  // A dropped word must not hold its lane. Macro 2 holds clamped idle words of slice 3 between
-+  // leaves of slice 0, so that each age granted for slice 3 is still being written when the lane
-+  // reads the next word, which slice 0 drops while it picks a backlog of earlier leaves from other
-+  // macros. Picks are held while the lane passes the first and the last stretch of the leaves,
-+  // where they are aged and date its visits, and allowed in between. The undated stretch must take
-+  // no more than one read slot a word and one more for each granted age, two cycles a slot.
-+  task automatic late_walk_drop();
++  // The lane must keep its pace while the slice of the words it ages picks. Macro 2 holds clamped
++  // idle words of slice 3 between leaves of slice 0, so that each age granted for slice 3 is still
++  // being written when the lane reads the next word. Slice 0 picks a backlog of earlier leaves
++  // from other macros while the lane crosses the middle of its leaves, and is held at both ends.
++  // Every leaf is aged and dates the lane's visit. The whole stretch must take no more than one
++  // read slot a word and one more for each granted age, the leaves' own included, two cycles a
++  // slot.
++  task automatic late_walk();
 +    int unsigned n;
 +    int unsigned marker_time;
 +    int          markers[int];
@@ -844,8 +803,6 @@
 +    longint      start;
 +    int          flow;
 +    int          address;
-+    int          first_kept;
-+    int          last_kept;
 +    int          opening;
 +    int          closing;
 +    int          words;
@@ -874,7 +831,7 @@
 +        commands.push_back(set_time(macro_flow(m, a), sub(n, QUARTER)));
 +    wait_commands();
 +    if (cycle - start >= LATE_WALK_START)
-+      fail($sformatf("late walk_drop: the bookings took longer than %0d cycles", LATE_WALK_START));
++      fail($sformatf("late walk: the bookings took longer than %0d cycles", LATE_WALK_START));
 +    while (cycle - start < LATE_WALK_START)
 +      @(posedge clk);
 +    start = cycle;
@@ -909,53 +866,110 @@
 +      if (((flow >> 2) & 7) != 2 || !markers.exists(address))
 +        continue;
 +      if (earlier(d[33:7], marker_time))
-+        fail($sformatf("late walk_drop: flow %0d booked at %07h departed %012h", flow, marker_time, d));
++        fail($sformatf("late walk: flow %0d booked at %07h departed %012h", flow, marker_time, d));
 +      else if (d[33:7] != marker_time)
 +        visit[address] = signed_diff(add(d[33:7], AGE_LAG), n) / 256;
 +    end
 +    foreach (markers[a])
 +      if (!count.exists(markers[a]) || count[markers[a]] != 1)
-+        fail($sformatf("late walk_drop: flow %0d departed %0d times, expected once", markers[a],
++        fail($sformatf("late walk: flow %0d departed %0d times, expected once", markers[a],
 +                       count.exists(markers[a]) ? count[markers[a]] : 0));
 +    for (int a = LATE_WALK_BACKLOG; a < LATE_WALK_BACKLOG + 256; a += 4)
 +      for (int m = 0; m < 2; m++)
 +        if (!count.exists(macro_flow(m, a)) || count[macro_flow(m, a)] != 1)
-+          fail($sformatf("late walk_drop: backlog flow %0d departed %0d times, expected once", macro_flow(m, a),
++          fail($sformatf("late walk: backlog flow %0d departed %0d times, expected once", macro_flow(m, a),
 +                         count.exists(macro_flow(m, a)) ? count[macro_flow(m, a)] : 0));
 +
-+    // the stretch between the last marker aged in the first hold and the first of the second
-+    first_kept = -1;
-+    last_kept = -1;
++    // every marker dated, then the stretch from the first to the last
 +    foreach (markers[a])
-+      if (!visit.exists(a)) begin
-+        if (first_kept < 0)
-+          first_kept = a;
-+        last_kept = a;
-+      end
-+    opening = first_kept - 4;
-+    closing = last_kept + 4;
-+    if (first_kept < 0 || !visit.exists(opening) || !visit.exists(closing) || opening < LATE_WALK_HELD
-+        || closing >= LATE_WALK_END) begin
-+      fail($sformatf("late walk_drop: picks allowed from marker %0d to %0d, not inside the markers", opening, closing));
++      if (!visit.exists(a))
++        fail($sformatf("late walk: marker %0d departed unaged", a));
++    opening = LATE_WALK_HELD;
++    closing = LATE_WALK_END - 4;
++    if (!visit.exists(opening) || !visit.exists(closing)) begin
 +      model.check_order = check_order;
 +      return;
 +    end
-+    for (int a = opening + 4; a < closing; a += 4)
-+      if (visit.exists(a))
-+        fail($sformatf("late walk_drop: marker %0d aged while picks were allowed", a));
 +    words = closing - opening;
 +    granted = 0;
 +    for (int a = LATE_WALK_FROM; a < LATE_WALK_TO; a += 4)
 +      if (a + 3 > opening && a + 3 < closing)
 +        granted++;
++    foreach (markers[a])
++      if (a > opening && a < closing)
++        granted++;
 +    limit = 2 * (words + granted) + LATE_WALK_MARGIN;
-+    $display("INFO late walk_drop: %0d words and %0d granted ages between markers %0d and %0d in %0d cycles, at most %0d",
++    $display("INFO late walk: %0d words and %0d granted ages between markers %0d and %0d in %0d cycles, at most %0d",
 +             words, granted, opening, closing, visit[closing] - visit[opening], limit);
 +    if (visit[closing] - visit[opening] > limit)
-+      fail($sformatf("late walk_drop: lane 2 took %0d cycles over %0d words with %0d ages, above %0d", visit[closing] - visit[opening],
++      fail($sformatf("late walk: lane 2 took %0d cycles over %0d words with %0d ages, above %0d", visit[closing] - visit[opening],
 +                     words, granted, limit));
-+    expect_drained(20000, 0, "late walk_drop");
-+    expect_counters("after late walk_drop");
++    expect_drained(20000, 0, "late walk");
++    expect_counters("after late walk");
++    model.check_order = check_order;
++  endtask
++
++  // A config and a set_time of a late flow reach its slice queue while the flow is picked. The
++  // config's age raises the leaf, and a set still held at the head of the queue must not turn the
++  // pick's clear into a clear_if, which would miss the raised leaf and let the old booking depart
++  // again. A late flow of the neighbouring slice opens with it. The commands are sent a cycle
++  // later against the CTRL write that allows picks at every pass, so one of them meets the pick.
++  task automatic late_set_pick();
++    int          flow;
++    int          other;
++    int          seen;
++    int          counts[int];
++    bit          check_order;
++    bit [47:0]   d;
++
++    check_order = model.check_order;
++    model.check_order = 1;
++    run_time(1, 0);
++    for (int s = 0; s < 4; s++)
++      for (int step = 0; step < LATE_SET_STEPS; step++) begin
++        flow = flow_in(s, LATE_SET_ADDRESS + step);
++        other = flow_in(s ^ 1, LATE_SET_ADDRESS + step);
++
++        // both flows late, picks held
++        apb_write(CTRL, 0);
++        commands.push_back(set_time(other, sub(current_time(), AGE_THRESHOLD + 5000)));
++        wait_commands();
++        cycles(20);
++        commands.push_back(set_time(flow, sub(current_time(), AGE_THRESHOLD + 5000)));
++        wait_commands();
++        settle();
++
++        // release, and the config and set_time step cycles into it
++        dep_log.delete();
++        logging = 1;
++        fork
++          apb_write(CTRL, 1);
++          begin
++            @(posedge pclk);
++            cycles(step);
++            commands.push_back(configure(flow, 0));
++            commands.push_back(set_time(flow, sub(current_time(), 1000)));
++          end
++        join
++        wait_commands();
++        cycles(READ_WINDOW + PICK_WINDOW + 200);
++        logging = 0;
++
++        // the old or aged time once, the set_time's once
++        seen = 0;
++        foreach (dep_log[k]) begin
++          d = dep_log[k];
++          if (d[47:34] == flow)
++            seen++;
++        end
++        counts[seen] = counts.exists(seen) ? counts[seen] + 1 : 1;
++        if (seen == 0 || seen > 2)
++          fail($sformatf("late set_pick: flow %0d departed %0d times, %0d cycles into the CTRL write", flow, seen, step));
++      end
++    foreach (counts[n])
++      $display("INFO late set_pick: %0d flows departed %0d times", counts[n], n);
++    expect_drained(20000, 0, "late set_pick");
++    expect_counters("after late set_pick");
 +    model.check_order = check_order;
 +  endtask
 +
@@ -1029,7 +1043,8 @@
 +    late_gap = gap > late_gap ? gap : late_gap;
 +    late_release_sweep(gap);
 +    late_gap = gap > late_gap ? gap : late_gap;
-+    late_walk_drop();
++    late_walk();
++    late_set_pick();
 +    late_gap = late_first > late_gap ? late_first : late_gap;
 +
 +    if (ran < $size(names)) begin
@@ -1048,7 +1063,7 @@
    // One schedule on each idle word must depart at now + gap, which a stale last would move
    task automatic idle_schedules(int idle[$], int unsigned code[int], string label);
      int          length[int];
-@@ -2813,6 +3777,18 @@
+@@ -2813,6 +3798,17 @@
      lag_largest = 0;
      lag_errors = 0;
      hot_next = 0;
@@ -1062,12 +1077,11 @@
 +    late_first = 0;
 +    late_lag_watch = 0;
 +    late_lag = 0;
-+    late_lags.delete();
 +    apb_start = 0;
      pclk_edges = 0;
      abs_now = 0;
      foreach (history[i]) begin
-@@ -2826,6 +3802,10 @@
+@@ -2826,6 +3822,10 @@
        test = "workload";
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;

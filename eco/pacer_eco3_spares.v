@@ -1,5 +1,34 @@
-// Fourth late-leaf rule of release 1.3 in spare masters, with the old nets it reads and moves pins onto.
-module spare_logic (old__03744_, old__04358_, old__04610_, old__04616_, old__04618_, old__04870_, old__04876_, old__05130_, old__05138_, old__05386_, old__05392_, old__08793_, old__08855_, old__08916_, old__13365_, old_eco1_n1009, old_eco1_n1010, old_eco1_n1017, old_eco1_n1024, old_eco1_n1030, old_eco1_n1036, old_eco1_n1039, old_eco1_n1326, old_eco1_n2760, old_eco1_n2761, old_eco1_n2762, old_eco1_n2763, old_eco1_n2764, old_eco1_n2765, old_eco1_n2766, old_eco1_n2767, old_eco1_n2768, old_eco1_n2769, old_eco1_n2870, old_eco1_n2871, old_eco1_n2872, old_eco1_n2873, old_eco1_n2874, old_eco1_n2875, old_eco1_n2876, old_eco1_n2877, old_eco1_n2878, old_eco1_n2879, old_eco1_n2980, old_eco1_n2981, old_eco1_n2982, old_eco1_n2983, old_eco1_n2984, old_eco1_n2985, old_eco1_n2986, old_eco1_n2987, old_eco1_n2988, old_eco1_n2989, old_eco1_n3090, old_eco1_n3091, old_eco1_n3092, old_eco1_n3093, old_eco1_n3094, old_eco1_n3095, old_eco1_n3096, old_eco1_n3097, old_eco1_n3098, old_eco1_n3099, old_eco1_n4709, old_eco1_n6849, old_eco1_n6851, old_eco1_n6857, old_eco1_n6863, old_eco1_n6869, old_eco1_n6875, old_eco1_n7155, old_eco1_n7157, old_eco1_n7167, old_eco1_n7175, old_eco1_n7183, old_eco1_n7191, old_eco1_n7479, old_eco1_n7481, old_eco1_n7487, old_eco1_n7493, old_eco1_n7499, old_eco1_n7505, old_eco1_n7797, old_eco1_n7799, old_eco1_n7805, old_eco1_n7811, old_eco1_n7817, old_eco1_n7823, old_net14, old_net15, old_net16, old_net17, old_net2664, old_net2671, old_net2672, old_net2791, old_net4, old_net5, old_net5800, old_net6, old_net7, q0_head_39_inverted, q0_pop, q0_head_40_inverted, q0_one, q0_zero, q0_op_valid, q0_op_valid_slice, q0_blocked, q0_unblocked, q0_slot0_idle, q0_slot1_idle, q0_slot2_idle, q0_slot3_idle, q0_slot4_idle, q0_slot5_idle, q0_slot6_idle, q0_slot7_idle, q1_head_39, q1_head_40, q1_pop_inverted, q1_zero, q1_one, q1_op_valid, q1_op_valid_slice, q1_blocked, q1_unblocked, q1_slot0_idle, q1_slot1_idle, q1_slot2_idle, q1_slot3_idle, q1_slot4_idle, q1_slot5_idle, q1_slot6_idle, q1_slot7_idle, q2_head_39, q2_head_40, q2_pop_inverted, q2_zero, q2_one, q2_op_valid, q2_op_valid_slice, q2_blocked, q2_unblocked, q2_slot0_idle, q2_slot1_idle, q2_slot2_idle, q2_slot3_idle, q2_slot4_idle, q2_slot5_idle, q2_slot6_idle, q2_slot7_idle, q3_head_39_inverted, q3_pop, q3_head_40_inverted, q3_zero, q3_one, q3_op_valid, q3_op_valid_slice, q3_blocked, q3_unblocked, q3_slot0_idle, q3_slot1_idle, q3_slot2_idle, q3_slot3_idle, q3_slot4_idle, q3_slot5_idle, q3_slot6_idle, q3_slot7_idle, q1_set_issue_inverted);
+// Release 1.3 late-leaf rule in spare masters, over release 1.2 nets.
+
+module spare_logic (
+  old__03744_, old__04358_, old__04610_, old__04616_, old__04618_, old__04870_, old__04876_,
+  old__05130_, old__05138_, old__05386_, old__05392_, old__08793_, old__08855_, old__08916_,
+  old__13365_, old_eco1_n1009, old_eco1_n1010, old_eco1_n1017, old_eco1_n1024, old_eco1_n1030,
+  old_eco1_n1036, old_eco1_n1039, old_eco1_n1326, old_eco1_n2760, old_eco1_n2761, old_eco1_n2762,
+  old_eco1_n2763, old_eco1_n2764, old_eco1_n2765, old_eco1_n2766, old_eco1_n2767, old_eco1_n2768,
+  old_eco1_n2769, old_eco1_n2870, old_eco1_n2871, old_eco1_n2872, old_eco1_n2873, old_eco1_n2874,
+  old_eco1_n2875, old_eco1_n2876, old_eco1_n2877, old_eco1_n2878, old_eco1_n2879, old_eco1_n2980,
+  old_eco1_n2981, old_eco1_n2982, old_eco1_n2983, old_eco1_n2984, old_eco1_n2985, old_eco1_n2986,
+  old_eco1_n2987, old_eco1_n2988, old_eco1_n2989, old_eco1_n3090, old_eco1_n3091, old_eco1_n3092,
+  old_eco1_n3093, old_eco1_n3094, old_eco1_n3095, old_eco1_n3096, old_eco1_n3097, old_eco1_n3098,
+  old_eco1_n3099, old_eco1_n4709, old_eco1_n6849, old_eco1_n6851, old_eco1_n6857, old_eco1_n6863,
+  old_eco1_n6869, old_eco1_n6875, old_eco1_n7155, old_eco1_n7157, old_eco1_n7167, old_eco1_n7175,
+  old_eco1_n7183, old_eco1_n7191, old_eco1_n7479, old_eco1_n7481, old_eco1_n7487, old_eco1_n7493,
+  old_eco1_n7499, old_eco1_n7505, old_eco1_n7797, old_eco1_n7799, old_eco1_n7805, old_eco1_n7811,
+  old_eco1_n7817, old_eco1_n7823, old_net14, old_net15, old_net16, old_net17, old_net2664,
+  old_net2671, old_net2672, old_net2791, old_net4, old_net5, old_net5800, old_net6, old_net7,
+  q0_head_39_inverted, q0_pop, q0_head_40_inverted, q0_one, q0_zero, q0_op_valid, q0_op_valid_slice,
+  q0_blocked, q0_unblocked, q0_slot0_idle, q0_slot1_idle, q0_slot2_idle, q0_slot3_idle,
+  q0_slot4_idle, q0_slot5_idle, q0_slot6_idle, q0_slot7_idle, q1_head_39, q1_head_40,
+  q1_pop_inverted, q1_zero, q1_one, q1_op_valid, q1_op_valid_slice, q1_blocked, q1_unblocked,
+  q1_slot0_idle, q1_slot1_idle, q1_slot2_idle, q1_slot3_idle, q1_slot4_idle, q1_slot5_idle,
+  q1_slot6_idle, q1_slot7_idle, q2_head_39, q2_head_40, q2_pop_inverted, q2_zero, q2_one,
+  q2_op_valid, q2_op_valid_slice, q2_blocked, q2_unblocked, q2_slot0_idle, q2_slot1_idle,
+  q2_slot2_idle, q2_slot3_idle, q2_slot4_idle, q2_slot5_idle, q2_slot6_idle, q2_slot7_idle,
+  q3_head_39_inverted, q3_pop, q3_head_40_inverted, q3_zero, q3_one, q3_op_valid, q3_op_valid_slice,
+  q3_blocked, q3_unblocked, q3_slot0_idle, q3_slot1_idle, q3_slot2_idle, q3_slot3_idle,
+  q3_slot4_idle, q3_slot5_idle, q3_slot6_idle, q3_slot7_idle, q1_set_issue_inverted
+);
   input  old__03744_;
   input  old__04358_;
   input  old__04610_;
