@@ -414,13 +414,14 @@ and its findings keep the ids of that reading, L1 to L9. Three rules were then b
 worked through by a reviewer with no part in it, given the requirements, the specification and
 interface as changed and the RTL change, with the reviewer's own simulations: the first rule
 (findings LL1 to LL6), the second (LM1 to LM5) and the third (LR1 to LR4). The third rule answers
-LM1 and LM2, but its review leaves serious findings open, so release 1.3 is not released. After
-the review the third rule's drop moved from the port into the scrubber lanes, which answers LR2
-and LM4 and maps onto the spares with less delay; that form, which the RTL patch in ``eco/``
-holds, has had the reviewer's cases run on it (runs/late_leaves_3.rst) and a review of its own
-(LN1 to LN4), which leaves two serious findings open. A fourth rule, which no longer needs an
-``age`` to block a pick, was studied and reviewed (LP1 to LP4, runs/late_leaves_4.rst); it meets
-the targets in every case of the reviews but is not yet mapped onto the spares.
+LM1 and LM2, but its review leaves serious findings open. After the review the third rule's drop
+moved from the port into the scrubber lanes, which answers LR2 and LM4; that form had the
+reviewer's cases run on it (runs/late_leaves_3.rst) and a review of its own (LN1 to LN4), which
+left two serious findings open, and it misses the gap target on the bench. A fourth rule, which
+no longer needs an ``age`` to block a pick, was studied and reviewed (LP1 to LP4,
+runs/late_leaves_4.rst). It meets the targets in every case of the reviews, and it is the rule of
+release 1.3 in ``eco/``, mapped onto the spares (runs/eco3_round_4.rst). The rows of the first
+three rules stay as they were read; where the fourth rule answers one, its last columns say so.
 
 .. list-table::
    :header-rows: 1
@@ -473,9 +474,11 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        leaf, or load a release leaf past the skew bound.
      - serious
      - Each new flop takes the leaf of an ungated ``clk`` register of its own
-       module, a leaf of its own, and the skew is taken after the route.
+       module, a leaf of its own, and the skew is taken after the route. The
+       fourth rule uses no spare flop, so no clock net changes.
      - equivalence and crossings in the ``pacer_eco3`` run, the targets
-       check's skew with the 52.5 ps bound (runs/eco3_round_1.rst)
+       check's skew with the 52.5 ps bound (runs/eco3_round_1.rst,
+       runs/eco3_round_4.rst), the map step's test patch with three flops
    * - L6
      - The router also moves other wires and clock trunks.
      - minor
@@ -595,14 +598,13 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        the ages, in walk order, block successive successors: a 23-cycle run
        without a departure (189 on release 1.1), 25 with two slices.
      - serious
-     - Open. No window answers it, since a one-slice backlog of 4,096 leaves
+     - No window answers it, since a one-slice backlog of 4,096 leaves
        needs about 0.75 x 2^24 and the range allows less than 0.5 x 2^24.
-       The lane form gives 12 cycles with one slice and 19 with two.
-       The reviewer proposes a change of the slice: an ``age`` that leaves
-       alone a leaf that a pick has read, or a slice that raises its own
-       successor at the pick, so that an ``age`` need not block it.
-     - the bursts of the ``aging`` run (34 cycles on the lane form, a listed
-       miss in ``signoff/pending``), the reviewer's ``burst``
+       The lane form gives 12 cycles with one slice and 19 with two. The
+       fourth rule lets no ``age`` block a pick: 9 to 11 cycles in every
+       burst.
+     - the bursts of the ``aging`` run (34 cycles on the lane form, 11 on
+       the fourth rule, runs/bench_mutants_8.rst), the reviewer's ``burst``
    * - LR2
      - Third rule: the registered pick block counts every ``age`` offered
        for the successor, a dropped one too, so a drop can hold the
@@ -617,12 +619,13 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        first pick after the release (LL5), 12 cycles in the reviewer's
        ``late_release``, against the target of 11 in every case.
      - serious
-     - Open. Dropping within the window while picks are held would answer
-       the ages inside it, not those past it (LR1). The lane form gives 13
-       cycles in the reviewer's case.
+     - Dropping within the window while picks are held would answer the
+       ages inside it, not those past it (LR1). The lane form gives 13
+       cycles in the reviewer's case. Under the fourth rule no ``age``
+       blocks the first pick: 11 cycles in all 40 releases of the sweep.
      - the release sweep of the ``aging`` run, whose first gaps count into
-       FIGURE longest_departure_gap_late (13 cycles on the lane form), the
-       reviewer's ``late_release``
+       FIGURE longest_departure_gap_late (13 cycles on the lane form, 11 on
+       the fourth rule), the reviewer's ``late_release``
    * - LR4
      - The bounds of the third rule are not yet those of every statement of
        *Pacer specification*, Thresholds, and *Pacer interface*, Scrubber,
@@ -630,7 +633,8 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        needs a walk under 0.75 x 2^24, and the starved walk (0.625 x 2^24)
        may lengthen when dropped words are offered at every visit.
      - minor
-     - Open, with the rule.
+     - The fourth rule drops no ``age``, so the bounds of Thresholds and
+       Scrubber are release 1.1's again and hold as written.
      - reading
    * - LN1
      - Lane form: the ``aging`` run keeps due flows in every slice with picks
@@ -639,26 +643,29 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        an aging round at 16 ticks a cycle. The round comes only when idle
        words pass ``QUARTER``, about 2^20 cycles later.
      - serious
-     - Open. A window at the ``QUARTER`` crossing, or a second one, with a
-       count of grants that fails the run when the window holds too few.
-     - the reviewer's ``aging`` with lane counters; no project bench case
+     - The lane form is dropped. The fourth rule drops no ``age``, so the
+       ``aging`` run measures a whole aging round again (3.000 cycles a
+       departure, gap 3).
+     - the reviewer's ``aging`` with lane counters; the ``aging`` run on the
+       fourth rule
    * - LN2
      - Lane form: the model's limit for an idle word (``QUARTER`` +
        ``WALK_LIMIT``, 3.0 x 2^24) is looser than the derived bound
        (``QUARTER`` and one walk, 2.5 x 2^24 at 256 ticks a cycle), and
        words were offered up to 2.500 x 2^24 behind in ``aging_fast``.
      - minor
-     - Open. The model's limit with the run's walk, or a bench check of the
-       largest lag at an offer.
-     - the reviewer's ``aging_fast``, ``late_drain`` and ``late_flood``
+     - The lane form is dropped, and the model takes release 1.1's limit
+       again (LP3).
+     - the reviewer's ``aging_fast``, ``late_drain`` and ``late_flood``; the
+       bench on the fourth rule
    * - LN3
      - Lane form: a lane whose ``age`` was refused twice holds a claim and
        ``cmd_ready`` low; if it then drops the word, the claim lasts until its
        next offer is granted or 31 cycles pass, with no op left to queue. Not
        seen in the reviewer's runs (by reasoning).
      - minor
-     - Open, and stated in *Pacer interface*, Scrubber. Clearing the claim
-       and the lane's refusal on its drop would answer it.
+     - The lane form is dropped; release 1.1's scrubber drops no word, so no
+       claim outlives its op.
      - reading; the reviewer's ``claim_drop`` raised no claim
    * - LN4
      - Third rule, both forms: the drop looks at the word, not the leaf. A
@@ -668,9 +675,9 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        blocks the successor although it cannot raise the leaf. Such leaves in
        walk order could chain as in C2. Undecided, by reasoning.
      - serious
-     - Open. The reviewer proposes that the block for the successor's own
-       ``age`` skip an ``age`` whose time is not later than the leaf's.
-     - no run
+     - The lane form is dropped. Under the fourth rule no ``age`` blocks a
+       pick, so such leaves cannot chain.
+     - no run; the configured case of the ``aging`` run (11 cycles)
    * - LP1
      - Fourth rule (study): a set of the successor's flow at the head of the
        queue counted for the clear's kind whether or not it issued. Held
@@ -680,8 +687,10 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        opening together).
      - serious
      - The head counts only when it issues (``runs/late_leaves_4_rule4.patch``).
-     - the reviewer's ``config_set_pick +other=1``, passing with the fix; no
-       project bench case, since the rule is not in ``eco/``
+     - the reviewer's ``config_set_pick +other=1``, passing with the fix; the
+       ``late set_pick`` case of the ``aging`` run, driven at the ports,
+       which fails without the fix (4 flows departing three times,
+       runs/bench_mutants_8.rst)
    * - LP2
      - Fourth rule: the reviewer's configured ``late_release`` needs about
        3.3 M cycles and stops on the bench's watchdog.
@@ -693,13 +702,15 @@ the targets in every case of the reviews but is not yet mapped onto the spares.
        that drop ages; with no drop, release 1.1's applies again.
      - minor
      - The model's limit goes back with the rule.
-     - the reviewer's runs with release 1.1's limit, all passing
+     - the reviewer's runs with release 1.1's limit, all passing; the bench
+       of release 1.3 (runs/bench_mutants_8.rst)
    * - LP4
      - Fourth rule: ``op_valid`` to the slices now follows the successor
        select's ``open`` and can fall without a transfer, so the op port's
        rule that an offered op stays until taken no longer holds, and the
        port's path is longer.
      - minor
-     - *Pacer interface* must say that the top may withdraw an offered op,
-       and the ECO's sign-off times the port.
-     - reading
+     - *Pacer interface*, Timing of ``pacer_slice``, says that the top may
+       withdraw an offered op, and the ECO's sign-off times the port.
+     - reading; the slack check of the ``pacer_eco3`` run
+       (runs/eco3_round_4.rst)

@@ -853,13 +853,16 @@ The ECO stage starts from the routed database of release 1.2:
 Release 1.3's rule (see Successor select) is mapped onto the spares in this way.
 Release 1.1's ECO synthesis merged the index compares that the rule reads
 into one AND/OR structure per slice queue, so the patch keeps that structure
-and moves pins of its cells. A study of release 1.2's netlist found a plan of
-52 spares (32 ``ao222``, 8 ``and2``, 8 ``inv1`` and 4 ``aoi21``, no flop) and
-78 pin moves for the four queues, which matched the rule's RTL on every queue
-register in random simulation (record late_leaves_4). The hold adds a path
-in one cycle from the successor select's ``open`` through ``op_valid`` to the
-slices and to each queue's pop, kind decode and table enables, which release
-1.2 was never timed for, so timing is the main risk of its layout.
+and moves pins of its cells. The patch is written by hand in spare masters
+(``eco/pacer_eco3_spares.v``) with the release pins that it moves
+(``eco/pacer_eco3_moves.tsv``), and is proved equal to the resynthesized RTL.
+It takes 70 spares (32 ``ao222``, 13 ``buf4``, 10 ``and2``, 9 ``inv1``, 4
+``aoi21`` and 2 ``buf2``, no flop) and moves 83 pins (record eco3_round_4).
+The hold adds a path in one cycle from the successor select's ``open``
+through ``op_valid`` to the slices and to each queue's pop, kind decode and
+table enables, which release 1.2 was never timed for. Spare buffers take the
+slices' ``op_valid`` pins and two queues' ``open`` loads, and one queue's set
+gates move in front of two hold buffers that release 1.2 had put there.
 
 Sign-off of such a change keeps this ``[frozen]`` configuration, with release
 1.2's routed database as its start::

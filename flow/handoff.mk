@@ -37,7 +37,7 @@ fi
 endef
 
 .PHONY: handoff views-top views-slice-handoff views-eco1 case-pin-list
-handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2
+handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2 views-eco3
 
 # TOP
 # Release 1.0's routed top by default. Release 1.1's views come from the same rules, run again
@@ -172,8 +172,8 @@ views-eco2: views-slice-eco2-handoff
 	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO2) HANDOFF_TOP_RESULTS=$(ECO2_RESULTS) \
 		HANDOFF_TOP_BUILD=$(ECO2) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco2 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
 
-# Release 1.3 is a metal-only change of release 1.2's top, timed with release 1.2's slice. Its
-# views join the hand-off once its layout is signed off.
+# Release 1.3 is a metal-only change of release 1.2's top, timed with release 1.2's slice, whose
+# views it shares.
 HANDOFF_ECO3 := $(HANDOFF)/pacer_eco3
 .PHONY: views-eco3
 views-eco3: views-slice-eco2-handoff
@@ -208,6 +208,9 @@ check-handoff: handoff
 	$(call handoff_check,pacer,$(HANDOFF_ECO1),$(ECO1)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE)/pacer_slice)
 	$(call handoff_check,pacer_slice,$(HANDOFF_SLICE_ECO2),$(SLICE_ECO2)/final.def,$(SLICE_MACROS),)
 	$(call handoff_check,pacer,$(HANDOFF_ECO2),$(ECO2)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
+	$(call handoff_check,pacer,$(HANDOFF_ECO3),$(ECO3)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
+	cmp $(HANDOFF_ECO2)/pacer.lef $(HANDOFF_ECO3)/pacer.lef
+	cmp $(HANDOFF_ECO2)/pins.txt $(HANDOFF_ECO3)/pins.txt
 
 # CONSTRAINTS CASE
 # Copies of the slice's mode SDCs, one with another clk period and one without its case

@@ -174,3 +174,11 @@ that release 1.2 was never timed for. Two moves span more than 100 um.
 
 If that patch cannot close, the rule needs a base-layer change of the top, as release 1.1's ECO
 was: about 60 to 140 cells by the first study's synthesis estimate, and no flop.
+
+The patch was then written as planned and closed (runs/eco3_round_4.rst). The plan held as the
+study gave it: the first layout of it was proved equal to the resynthesized RTL by the
+equivalence check, and missed setup at SS by 80 ps on the new path from ``open``. Five further
+tries put the slices' ``op_valid`` pins and two ``open`` loads on spare buffers, took pop for
+two kind decodes from spares of their own, and moved one queue's set gates in front of two
+hold buffers of release 1.2. The result uses 70 spares and moves 83 pins, with setup at SS
++22.3 ps and hold at FF +9.4 ps in the flow's timing.
