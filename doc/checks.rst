@@ -218,6 +218,11 @@ master and patch cell) is given to them as ``SPARES_USED``.
        spare flop (``tests/cases/scan_spare.py used``). The same flop put onto
        the chain passes (``chained``, ``make case-scan-used``)
 
+The patch step (``scripts/spare_patch.py spares``) refuses a hand-mapped
+module in which a cell pin is on a net that the module neither declares nor
+takes as a port, since that net would be an open wire of the patch. Its bad
+input is the module with one cell input renamed (``make case-eco3-patch``).
+
 With the list the spare check also prints how many spares of each type are
 left, and for each type the largest distance from a standard cell to a group
 that still holds one. These figures are not judged. Without ``SPARES_USED``

@@ -394,10 +394,37 @@ fast)                               transitions within 0.33%, and pin capacitanc
 Release 1.3
 -----------
 
-Release 1.3 is to fix the late-leaf stall of releases 1.1 and 1.2 as a metal-only change of release
-1.2's top. It is not released, and release 1.2's views stand. In the layout that the project built
-for the lane form of its third rule, which meets timing and slew on 148 spares, the masks that differ
-from release 1.2 are M2 to M7 and V1 to V6, with every base layer, V0, M1 and V7 to M9 unchanged
-(``make gds-compare``); the LEF, pins and ports are release 1.2's, since no cell, pin or outline
-changes. The netlist gains connections only, and the timing views and SPEF change with the wires.
-The rule itself misses the gap target after a long hold, so these masks may change again.
+Release 1.3 fixes the late-leaf stall of releases 1.1 and 1.2 (finding C2 of *Pacer design
+review*) as a metal-only change of release 1.2's top. The slice is release 1.2's, and ``make
+views`` writes the top's views into ``build/handoff/pacer_eco3`` by the same rules, timed with the
+1.2 slice. ``make check-handoff`` reads them back and compares the LEF and the pin list with
+release 1.2's. Against release 1.2's top, in the working build of the release commit:
+
+==================================  ======================================================
+file                                release 1.3 against release 1.2
+==================================  ======================================================
+``pacer.lef``, ``pins.txt``         equal, byte for byte
+``pacer_func.sdc``,                 equal, byte for byte
+``pacer_shift.sdc``
+``pacer_slow.lib`` (typical,        the same cell, pins and 470 arcs; delays within 1.6%,
+fast)                               transitions within 4.7%, constraints within 1.4 ps;
+                                    ``scan_out[18]`` gains 6.6 fF of pin capacitance from
+                                    wires that the router moved beside it
+``pacer.v``                         the same instances; 70 spare cells take connections
+                                    and 83 input pins of release cells move to other nets
+``*_SS.spef`` (TT, FF)              changed with the wires
+``pacer.gds``                       M2 to M7 and V1 to V6 redrawn; every base layer, V0,
+                                    M1 and V7 to M9 unchanged (``make gds-compare``)
+==================================  ======================================================
+
+- At the ports the rule differs from release 1.2 only in the departure rate after a long hold.
+  No ``age`` op blocks a pick, so with a flow due and picks allowed no more than 11 cycles pass
+  without a departure, after a hold too (*Pacer interface*, Departures). The commands, the
+  registers and the other rates are those of release 1.2.
+- The masks that release 1.3 changes are M2 to M7 and V1 to V6. The base layers, V0, M1 and the
+  power layers V7 to M9 are release 1.2's.
+- The 70 used spares keep their names (``spare_g<NNN>_<cell>``). Every other spare stays tied,
+  with its output open (*Pacer specification*, Spare cells). No spare flop is used, so the scan
+  chains and the clock tree are release 1.2's.
+- Setup at SS in ``func`` is +32.3 ps and hold at FF +9.0 ps at the top (release 1.2: +32.6 and
+  +9.1 ps). The skew across the slice boundaries is 36.1 to 45.9 ps.

@@ -63,6 +63,9 @@ late_leaves_4       bench, 1.3       n/a        n/a     n/a        n/a        n/
 eco3_round_1        whole sign-off   +8.1       0       +9.2       n/a        0      n/a          21,979
 eco3_round_2        sign-off, no DRC -0.7       -0.7    +8.9       n/a        n/a    n/a          n/a
 eco3_round_3        whole sign-off   +9.3       0       +8.9       n/a        0      n/a          21,979
+bench_mutants_8     bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
+eco3_round_4        whole sign-off   +32.3      0       +9.0       n/a        0      n/a          21,979
+release_1_3         release          +32.3      0       +9.0       n/a        0      n/a          21,979
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -199,6 +202,10 @@ sign-off's run without DRC, which missed setup by 0.7 ps and the slew limit on 6
 release 1.2's netlist has it; its row is sign-off's whole run of the layout with ``--record``,
 SIGNOFF OPEN with only the two rows of ``signoff/pending`` open (the frozen check's M1 reading and
 the gap goal of the late-leaf rule).
+``bench_mutants_8`` is the bench of release 1.3 on the fourth rule, with its three mutant draws,
+and ``eco3_round_4`` maps that rule onto the spares by hand; its row is sign-off's whole run with
+``--record``, SIGNOFF OPEN with only the frozen check's M1 reading open. ``release_1_3`` is the
+release run.
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing

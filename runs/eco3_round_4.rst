@@ -80,11 +80,15 @@ Results
 figure                                 release 1.2           this round
 =====================================  ====================  ====================
 setup at SS, func (flow)               +23.7 ps              +22.3 ps
+setup at SS, sign-off                  +32.6 ps              +32.3 ps
 hold at FF, func (flow)                +9.4 ps               +9.4 ps
+hold at FF, sign-off                   +9.1 ps               +9.0 ps
+skew across the slice boundaries       36.3 to 45.8 ps       36.1 to 45.9 ps
 spares used                            none                  70: 32 ao222, 13 buf4, 10 and2,
                                                              9 inv1, 4 aoi21, 2 buf2
 release pins moved                     none                  83
 nets rerouted (flow)                   none                  693 (203 by the patch, 490 moved)
+nets rerouted (sign-off)               none                  763
 router violations, antennas            none                  0, 0
 cells added, moved, resized, removed   none                  0
 =====================================  ====================  ====================
@@ -93,3 +97,55 @@ The drive pass of the map step buffered nine of the changed nets (the ``age_live
 now feed only their AO222, estimated at 267 to 384 ps at SS), so 13 of the ``buf4`` spares are
 four slice-pin buffers and nine drive buffers. No spare flop is used, so no clock net changes and
 the frozen check's exceptions are empty.
+
+Sign-off
+--------
+
+Sign-off's whole run of ``signoff/pacer_eco3.toml`` with ``--record`` on this layout and the
+bench of bench_mutants_8 (``build/signoff/pacer_eco3``, 28 min 30 s)::
+
+    PASS  slack        42 of 42 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        6 of 6 items passed
+    OPEN  frozen       12 of 13 items passed
+            fail layer/M1: 374 changes: _00432_ (VIA12 new at 230.391 165.591), ... [open: tool: ...]
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    SIGNOFF OPEN pacer_eco3 (not signed off): 29 passed; open: frozen; not applicable: antenna,
+      rebuilt, faults, record
+
+Its figures include ``setup_slack_ns=0.032343``, ``hold_slack_ns=0.008978``,
+``nets_rerouted=763``, ``cells_added=0``, ``cells_moved=0``, ``ir_drop_pct=1.82``,
+``drc_violations=0``, ``bench_longest_departure_gap_late=11`` and
+``bench_cycles_per_departure_late=3.01``, and the
+run wrote ``pacer_eco3``'s rows into ``runs/signoff.csv``. The twelve bench runs took 35.5 s in
+its bench check (the simulator's own wall times, ``aging`` 12.4 s and ``aging_fast`` 7.6 s). The
+frozen check's M1 item is the ``tool:`` row of ``signoff/pending``: each of the 374 is a new V1
+on a cell pin, and the GDS comparison below finds M1 and V0 unchanged.
+
+Setup and hold lie 0.3 and 0.1 ps below release 1.2's. Sign-off's worst setup path runs from
+``u_timebase.now[0]`` through a subtractor into ``u_departures.g_entry[6].q[2]`` and its worst
+hold path from ``u_departures.g_entry[2].q[42]`` to ``slice_rst_n[3]``. Neither passes a used
+spare or a moved pin; both moved by the wires that the router shifted beside them. The paths
+through the patch have at least +22 ps in the flow's timing.
+
+The project's checks on this layout (``make checks-eco3``, 10 min 34 s)::
+
+    FLAT PASS  func SS setup +0.032 ns, hold +0.029 ns; func FF hold +0.009 ns
+    FLAT PASS  shift SS setup +0.766 ns; shift FF hold +0.009 ns
+    SCAN PASS  slice, and the top's 19 chains, longest 2141 flops, 106116 bits compared
+    RESET_X PASS  slice and top netlists
+    TARGETS PASS: 15 items   (skew across the boundaries 45.9, 40.0, 36.1, 39.1 ps, bound 52.5)
+    SPARES PASS: 11 items    (70 used spares listed and connected, every other on its ties)
+    GDS PASS: no base layer differs, 12 of 45 layers changed (M2 to M7 and V1 to V6)
+
+The spare check gives the largest distance from a standard cell to a group that still holds each
+type: 69.9 um for ``ao222`` (282 left), 56.2 um for ``buf4`` (301 left), 41.0 um for ``inv1`` and
+40.4 um for ``and2``, and 17.8 um for the types that the patch did not use.
+
+Not run on this round: the map step's own cases and the equivalence case were run separately
+(release_1_3), and no spare flop is used, so the scan chains are release 1.2's.
