@@ -61,7 +61,7 @@ late_leaves_2       bench, 1.3       n/a        n/a     n/a        n/a        n/
 late_leaves_3       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 late_leaves_4       bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco3_round_1        whole sign-off   +8.1       0       +9.2       n/a        0      n/a          21,979
-eco3_round_2        sign-off, no DRC -0.7       -0.7    +8.9       n/a        n/a    n/a          n/a
+eco3_round_2        sign-off no DRC  -0.7       -0.7    +8.9       n/a        n/a    n/a          n/a
 eco3_round_3        whole sign-off   +9.3       0       +8.9       n/a        0      n/a          21,979
 bench_mutants_8     bench, 1.3       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco3_round_4        whole sign-off   +32.3      0       +9.0       n/a        0      n/a          21,979

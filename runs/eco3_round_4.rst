@@ -30,26 +30,26 @@ Rounds
 Each try was one run of ``make eco3`` (map, route, check and the flow's timing, about 4 minutes
 with the equivalence). The worst setup at SS, from the flow's extracted timing in ``func``:
 
-==  ==========================================================  =========  =====================
-try change                                                      setup SS   worst path
-==  ==========================================================  =========  =====================
-1   the study's plan as it stands                               -80.3 ps   queue 0 ``open`` to
-                                                                           ``age_blocked``
-2   far ``op_valid`` loads on a spare buffer, queue 0's pop     -33.7 ps   queue 1 ``open`` to
-    from its own inverter                                                  slot 1's
-                                                                           ``age_index``
-3   queue 1's slot 1 set gate off release 1.2's hold buffers    +0.8 ps    queue 0 ``barrier``
-                                                                           to the departure
-                                                                           queue
-4   all five set gates behind those buffers moved, queue 0's    +20.6 ps   queue 2 ``barrier``
-    ``open`` buffered into its AOI21                                       to the departure
-                                                                           queue
-5   queues 2 and 3 likewise, queue 3's kind decode on the       +10.1 ps   queue 3 ``open`` to
-    unbuffered pop                                                         ``age_blocked``
-6   queue 3 without the ``open`` buffer, its kind decode on a   +22.3 ps   queue 0 ``barrier``
-    pop of two spare AND2s                                                 to the departure
-                                                                           queue
-==  ==========================================================  =========  =====================
+===  ==========================================================  =========  =====================
+try  change                                                      setup SS   worst path
+===  ==========================================================  =========  =====================
+1    the study's plan as it stands                               -80.3 ps   queue 0 ``open`` to
+                                                                            ``age_blocked``
+2    far ``op_valid`` loads on a spare buffer, queue 0's pop     -33.7 ps   queue 1 ``open`` to
+     from its own inverter                                                  slot 1's
+                                                                            ``age_index``
+3    queue 1's slot 1 set gate off release 1.2's hold buffers    +0.8 ps    queue 0 ``barrier``
+                                                                            to the departure
+                                                                            queue
+4    all five set gates behind those buffers moved, queue 0's    +20.6 ps   queue 2 ``barrier``
+     ``open`` buffered into its AOI21                                       to the departure
+                                                                            queue
+5    queues 2 and 3 likewise, queue 3's kind decode on the       +10.1 ps   queue 3 ``open`` to
+     unbuffered pop                                                         ``age_blocked``
+6    queue 3 without the ``open`` buffer, its kind decode on a   +22.3 ps   queue 0 ``barrier``
+     pop of two spare AND2s                                                 to the departure
+                                                                            queue
+===  ==========================================================  =========  =====================
 
 Causes and fixes, in order:
 
