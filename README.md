@@ -26,9 +26,10 @@ same, and the runs they name.
 Release 1.3 is the current release. No tag names a release, so each is named by its commit. Each
 release keeps every port, pin and outline of the one before, and its LEFs and pin lists are byte
 for byte those of release 1.0. The netlists, timing views, SPEF and GDS change (*Pacer
-integration notes*). `make signoff` from a fresh clone of release 1.3's commit is the release
-run of runs/release_1_3.rst; a first run was killed by the out-of-memory killer when a second
-sign-off ran beside it, and its repeat had not finished when this README was written.
+integration notes*). `make signoff` from a fresh clone of commit `cd573c1` gave SIGNOFF PASS at
+the five levels of releases 1.0 to 1.2 and SIGNOFF OPEN at `pacer_eco3`, with only the `tool:` row
+open, and passed every `make checks*` set and the patch proof, in 148 min 12 s
+(runs/release_1_3.rst).
 
 ## Targets and results
 
@@ -146,7 +147,7 @@ the spare plan check (`make checks-eco2`), and `make views` writes their views i
 `build/handoff/pacer_slice_eco2` and `build/handoff/pacer_eco2`. Release 1.3's metal-only stage
 (`make eco3`, with the patch proof `make eco3-equiv`) is signed off with `signoff/pacer_eco3.toml`
 and checked with `make checks-eco3`, and its views go to `build/handoff/pacer_eco3`. From a clean
-clone `make signoff` took 88 min 10 s without release 1.3 (commit 0647f2a).
+clone `make signoff` took 148 min 12 s (runs/release_1_3.rst).
 
 ## Tools
 
