@@ -199,6 +199,13 @@ include tools/eco.mk
 -include tools/eco3.mk
 -include flow/pacer/eco3.mk
 
+# RELEASE 1.4
+# The reset mends at the APB port, as release 1.3's metal-only change was made: the patched RTL,
+# the patch on release 1.3's free spares with its proof, and the layout stage on release 1.3's top.
+-include flow/pacer/eco4_rtl.mk
+-include tools/eco4.mk
+-include flow/pacer/eco4.mk
+
 # HAND-OFF
 -include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
@@ -210,8 +217,8 @@ synth-top: $(TOP_BUILD)/synth.v
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
 # its constraint and tap checks on that placement, and the top held to its floorplan.
-CI_STEPS ?= function-slice function-top function-eco1 function-eco3 range-2048 ci-place equiv-slice place-top early-top check-top
-.PHONY: ci function-slice function-top function-eco1 function-eco3 early-top
+CI_STEPS ?= function-slice function-top function-eco1 function-eco3 function-eco4 range-2048 ci-place equiv-slice place-top early-top check-top
+.PHONY: ci function-slice function-top function-eco1 function-eco3 function-eco4 early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -230,6 +237,11 @@ function-eco1: eco1-src
 # mutants and coverage
 function-eco3: eco3-src
 	signoff run signoff/pacer_eco3.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/eco3_function
+
+# Release 1.4's patched RTL against its bench, with the reset cases at the APB port, its mutants
+# and coverage
+function-eco4: eco4-src
+	signoff run signoff/pacer_eco4.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/eco4_function
 
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
