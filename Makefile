@@ -264,11 +264,11 @@ range-2048:
 # SIGN-OFF
 # Every level from the RTL to GDS, the slice first since the top reads its views, then release
 # 1.0's top, the ECO of release 1.1 on it, the spare cells and clock fix of release 1.2 on both
-# levels, release 1.3's metal-only change of release 1.2's top, the sign-off command on each and
-# the project's own checks on each top. Outside CI.
-.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3
+# levels, release 1.3's metal-only change of release 1.2's top and release 1.4's of release 1.3's,
+# the sign-off command on each and the project's own checks on each top. Outside CI.
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3 signoff-eco4
 signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 checks-eco2 \
-	signoff-eco3 checks-eco3
+	signoff-eco3 checks-eco3 signoff-eco4 checks-eco4
 
 signoff-slice: final-slice views-slice
 	signoff run signoff/pacer_slice.toml --out $(BUILD)/signoff/pacer_slice
@@ -287,6 +287,9 @@ signoff-eco2: signoff-eco1 signoff-slice-eco2 eco2
 
 signoff-eco3: signoff-eco2 eco3 eco3-equiv
 	signoff run signoff/pacer_eco3.toml --out $(BUILD)/signoff/pacer_eco3
+
+signoff-eco4: signoff-eco3 eco4 eco4-equiv
+	signoff run signoff/pacer_eco4.toml --out $(BUILD)/signoff/pacer_eco4
 
 # The own checks again, on the ECO's layout, netlist and patched RTL
 checks-eco1: eco1-src

@@ -37,7 +37,7 @@ fi
 endef
 
 .PHONY: handoff views-top views-slice-handoff views-eco1 case-pin-list
-handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2 views-eco3
+handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2 views-eco3 views-eco4
 
 # TOP
 # Release 1.0's routed top by default. Release 1.1's views come from the same rules, run again
@@ -180,6 +180,13 @@ views-eco3: views-slice-eco2-handoff
 	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO3) HANDOFF_TOP_RESULTS=$(ECO3_RESULTS) \
 		HANDOFF_TOP_BUILD=$(ECO3) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco3 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
 
+# Release 1.4 is a metal-only change of release 1.3's top, with the same slice views.
+HANDOFF_ECO4 := $(HANDOFF)/pacer_eco4
+.PHONY: views-eco4
+views-eco4: views-slice-eco2-handoff
+	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO4) HANDOFF_TOP_RESULTS=$(ECO4_RESULTS) \
+		HANDOFF_TOP_BUILD=$(ECO4) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco4 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
+
 # PIN LIST CASE
 # A copy of the top's final DEF without one pin, on which the pin list must fail.
 case-pin-list: $(HANDOFF_TOP)/pacer.v
@@ -211,6 +218,9 @@ check-handoff: handoff
 	$(call handoff_check,pacer,$(HANDOFF_ECO3),$(ECO3)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
 	cmp $(HANDOFF_ECO2)/pacer.lef $(HANDOFF_ECO3)/pacer.lef
 	cmp $(HANDOFF_ECO2)/pins.txt $(HANDOFF_ECO3)/pins.txt
+	$(call handoff_check,pacer,$(HANDOFF_ECO4),$(ECO4)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
+	cmp $(HANDOFF_ECO3)/pacer.lef $(HANDOFF_ECO4)/pacer.lef
+	cmp $(HANDOFF_ECO3)/pins.txt $(HANDOFF_ECO4)/pins.txt
 
 # CONSTRAINTS CASE
 # Copies of the slice's mode SDCs, one with another clk period and one without its case

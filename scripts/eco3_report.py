@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarizes release 1.3's metal-only layout against release 1.2's."""
+"""Summarizes a metal-only layout against the release that it changes."""
 
 import argparse
 import collections
@@ -33,9 +33,11 @@ def last(lines, pattern):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base-def", required=True, help="release 1.2's final DEF")
+    parser.add_argument("--base-def", required=True, help="the base release's final DEF")
+    parser.add_argument("--base-release", default="1.2")
+    parser.add_argument("--release", default="1.3")
     parser.add_argument("--eco-def", required=True)
-    parser.add_argument("--base-timing", required=True, help="folder with release 1.2's final_timing_MODE.log")
+    parser.add_argument("--base-timing", required=True, help="folder with the base release's final_timing_MODE.log")
     parser.add_argument("--eco-dir", required=True)
     parser.add_argument("--results", required=True)
     args = parser.parse_args()
@@ -64,7 +66,7 @@ def main():
     plain_changed = {name.replace("\\", "") for name in changed}
     by_patch = {n for n in rerouted | nets_added if n.replace("\\", "") in plain_changed}
 
-    print("Release 1.3 against release 1.2's layout")
+    print(f"Release {args.release} against release {args.base_release}'s layout")
     print()
     print(f"cells added        {len(added):6d}  {listed(added) or 'none'}")
     print(f"cells removed      {len(removed):6d}  {listed(removed) or 'none'}")
@@ -73,7 +75,7 @@ def main():
     print(f"fill and decap   {fill_before:8d} before, {fill_after} after")
     print(f"nets added         {len(nets_added):6d}  {listed(nets_added) or 'none'}")
     print(f"nets removed       {len(nets_removed):6d}  {listed(nets_removed) or 'none'}")
-    print(f"nets rerouted      {len(rerouted):6d}  wires that differ from release 1.2's, {len(by_patch & rerouted)} of them "
+    print(f"nets rerouted      {len(rerouted):6d}  wires that differ from release {args.base_release}'s, {len(by_patch & rerouted)} of them "
           f"changed by the patch and {len(rerouted - by_patch)} moved by the router")
     print(f"                           {listed(rerouted)}")
     print(f"design name, die area and ports {'unchanged' if base_frame == eco_frame else 'CHANGED'}")
@@ -137,7 +139,7 @@ def main():
     print()
     print(f"{'mode':6s} {'':12s} {'setup':>8s} {'tns':>8s} {'hold':>8s}")
     for mode in ("func", "shift", "flow"):
-        for label, folder in (("release 1.2", args.base_timing), ("release 1.3", args.eco_dir)):
+        for label, folder in ((f"release {args.base_release}", args.base_timing), (f"release {args.release}", args.eco_dir)):
             figures = timing_figures(os.path.join(folder, f"final_timing_{mode}.log"))
             if not figures:
                 print(f"{mode:6s} {label:12s} {'missing':>8s}")

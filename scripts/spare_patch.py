@@ -455,7 +455,7 @@ def write_applied(options):
     new_nets = sorted({net for cell in patch["cells"] for net in cell["pins"].values()
                        if net not in netlist.wires and net not in netlist.ports and not net.endswith("]")}
                       | {item["net"] for item in patch["rewire"]} - set(netlist.wires))
-    stray = [net for net in new_nets if not net.startswith("eco3_")]
+    stray = [net for net in new_nets if not net.startswith(options.prefix + "_")]
     if stray:
         raise PatchError(f"the patch reads nets that the old netlist lacks: {stray[:6]}")
     # New nets are declared ahead of every instance, since a net used before its declaration
@@ -603,6 +603,7 @@ def main():
     apply.add_argument("--top", required=True)
     apply.add_argument("--patch", required=True)
     apply.add_argument("--patched", required=True)
+    apply.add_argument("--prefix", default="eco3", help="the patch's new nets begin with PREFIX_")
     options = parser.parse_args()
     try:
         {"cone": write_cone, "spares": write_spares, "apply": write_applied, "barred": write_barred,

@@ -158,7 +158,7 @@ endef
 ECO3_MAP_CASE = ECO_INPUT=$(ECO3_BASE)/6_final.odb ECO3_PATCH=$(ECO3_CASES)/$(1).json SPARE_PLAN=$(PROJECT)/flow/spare_plan.json \
 	ECO3_CLKBUF_FLOPS=$(ECO3_CLKBUF_FLOPS) ECO3_SLEW_PS=$(ECO3_SLEW_PS)
 ECO3_ROUTE_CASE = ECO3_FAULT=$(1) ECO3_SCRIPT=$(PROJECT)/flow/scripts/eco3_route.tcl ECO_INPUT=$(ECO3_RESULTS)/eco3_1_mapped.odb
-ECO3_STEP_FILES := eco3_0_cells.txt eco_base_cells.txt eco3_1_nets.txt eco3_1_flops.txt spares_used.txt
+ECO3_STEP_FILES := eco3_0_cells.txt eco_base_cells.txt eco3_1_nets.txt eco3_1_flops.txt spares_used.txt spares_taken.txt
 
 # eco3_break: case, made from the routed top by tests/cases/eco3_break.tcl
 define eco3_break
@@ -193,7 +193,7 @@ case-eco3: $(ECO3_RESULTS)/6_1_fill.odb
 	$(call eco3_break,wire)
 	$(call eco3_case,wire,ECO_INPUT=$(ECO3_CASES)/wire.odb,flow/scripts/eco3_check.tcl,changed nets have no wire)
 	$(call eco3_break,moved)
-	$(call eco3_case,moved,ECO_INPUT=$(ECO3_CASES)/moved.odb,flow/scripts/eco3_check.tcl,the cells differ from release 1.2)
+	$(call eco3_case,moved,ECO_INPUT=$(ECO3_CASES)/moved.odb,flow/scripts/eco3_check.tcl,the cells differ from the input layout)
 	$(call eco3_break,busy)
 	$(call eco3_case,busy,ECO_INPUT=$(ECO3_CASES)/busy.odb,flow/scripts/eco3_check.tcl,spares off the list are connected)
 	$(call eco3_break,chain)

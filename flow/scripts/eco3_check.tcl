@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] eco3_spares.tcl]
 proc pin_count {net} { expr {[llength [$net getITerms]] + [llength [$net getBTerms]]} }
 
 # CELLS
-# Every cell of release 1.2, fill and decap included, with its master, place, orientation and
-# placement status, and no other cell.
+# Every cell of the input layout, fill and decap included, with its master, place, orientation
+# and placement status, and no other cell.
 set release [dict create]
 set handle [open $results/eco3_0_cells.txt]
 foreach line [split [string trim [read $handle]] "\n"] {
@@ -27,7 +27,7 @@ foreach inst [$block getInsts] {
 }
 set lost [expr {[dict size $release] - $kept}]
 puts "eco3_check: [llength [$block getInsts]] cells, [llength $faults] changed or new, $lost lost"
-if {[llength $faults] > 0 || $lost != 0} { error "eco3_check.tcl: the cells differ from release 1.2: [lrange $faults 0 9]" }
+if {[llength $faults] > 0 || $lost != 0} { error "eco3_check.tcl: the cells differ from the input layout: [lrange $faults 0 9]" }
 
 # WIRES
 # Each changed net with two pins or more has its wire, and so has every other such net.
@@ -47,8 +47,8 @@ if {[llength $unrouted] > 0} { error "eco3_check.tcl: [llength $unrouted] nets h
 puts "eco3_check: [llength $changed] changed nets, all with two pins or more wired"
 
 # SPARES
-# The used spares are those of the list, and every other spare still has its inputs on its ties
-# and its output open.
+# The used spares are those of the list, and every other spare but those that the input layout
+# had connected still has its inputs on its ties and its output open.
 set used [dict create]
 foreach line [read_names $results/spares_used.txt] {
   lassign $line name master cell
@@ -57,15 +57,20 @@ foreach line [read_names $results/spares_used.txt] {
   if {[is_free $inst]} { error "eco3_check.tcl: used spare $name is still free" }
   dict set used [$inst getName] $cell
 }
+set taken [dict create]
+foreach name [read_names $results/spares_taken.txt] {
+  if {$name ne ""} { dict set taken $name 1 }
+}
 set busy {}
 set spares 0
 foreach inst [$block getInsts] {
   if {![regexp {^spare_g\d{3}_(\w+)$} [$inst getName] -> type] || [string match tie* $type]} { continue }
   incr spares
+  if {[dict exists $taken [$inst getName]]} { continue }
   if {![dict exists $used [$inst getName]] && ![is_free $inst]} { lappend busy [$inst getName] }
 }
 if {[llength $busy] > 0} { error "eco3_check.tcl: [llength $busy] spares off the list are connected: [lrange $busy 0 9]" }
-puts "eco3_check: [dict size $used] of $spares spares used, every other one free"
+puts "eco3_check: [dict size $used] of $spares spares used, [dict size $taken] taken before, every other one free"
 
 set lengths [check_eco3_chains $block]
 puts "eco3_check: chains [join $lengths {, }]"

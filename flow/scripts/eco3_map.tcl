@@ -15,6 +15,9 @@ proc read_json {file} {
   return $value
 }
 set patch [read_json $::env(ECO3_PATCH)]
+# Release 1.4 runs this stage on release 1.3's top, whose own new nets keep their eco3_ names.
+set net_prefix eco3
+if {[info exists ::env(ECO_NET_PREFIX)]} { set net_prefix $::env(ECO_NET_PREFIX) }
 set plans [dict get [read_json $::env(SPARE_PLAN)] levels]
 if {![dict exists $plans pacer]} { error "eco3_map.tcl: the spare plan has no level pacer" }
 set plan [dict get $plans pacer]
@@ -71,10 +74,18 @@ proc clock_changed_flops {} {
 }
 
 # SPARES
+# Spares that an earlier release connected are listed, so that the check can tell them from
+# spares that this stage connected by mistake.
 set free [free_spares $block $type_masters]
 dict for {type spares} $free {
   puts "eco3_map: [llength $spares] free $type spares"
 }
+set handle [open $results/spares_taken.txt w]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_g\d{3}_(\w+)$} [$inst getName] -> type] || [string match tie* $type]} { continue }
+  if {![is_free $inst]} { puts $handle [$inst getName] }
+}
+close $handle
 
 # CHECK THE PATCH
 # Every fault is listed before the step stops.
@@ -100,11 +111,11 @@ proc check_net {name where} {
     if {[string match spare_g*_net $name]} { fault "$where: $name is a spare tie net" }
     return
   }
-  if {[string match eco3_* $name]} {
+  if {[string match ${::net_prefix}_* $name]} {
     dict set ::new_nets $name 1
     return
   }
-  fault "$where: no net $name, and a new net must be named eco3_*"
+  fault "$where: no net $name, and a new net must be named ${::net_prefix}_*"
 }
 
 set names [dict create]
@@ -511,7 +522,7 @@ dict for {leaf entries} $leaf_flops {
   for {set first 0} {$first < [llength $spares]} {incr first 12} {
     set group [lrange $spares $first [expr {$first + 11}]]
     set buffer [take_spare clkbuf [nearest_pin_point $branch [centre [lmap spare $group {inst_point $spare}]]]]
-    set output [new_net eco3_clk]
+    set output [new_net ${net_prefix}_clk]
     $output setSigType CLOCK
     attach [$buffer findITerm A] $branch
     attach [$buffer findITerm Y] $output
@@ -547,7 +558,7 @@ foreach entry $flop_cells {
   lassign $best detour bit before after
   set output [[$spare findITerm QN] getNet]
   if {$output eq "NULL"} {
-    set output [new_net eco3_scan]
+    set output [new_net ${net_prefix}_scan]
     attach [$spare findITerm QN] $output
   }
   set previous [[$before findITerm QN] getNet]
@@ -617,14 +628,14 @@ if {[llength $heavy] > 0} {
   global_route -start_incremental
   foreach entry $heavy {
     lassign $entry net driver slew
-    set patch_net [string match eco3_* [$net getName]]
+    set patch_net [string match ${net_prefix}_* [$net getName]]
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       if {$patch_net || [dict exists $used [[$iterm getInst] getName]]} { lappend loads $iterm }
     }
     set buffer [take_spare buf4 [pin_point $driver]]
-    set output [new_net eco3_drive]
+    set output [new_net ${net_prefix}_drive]
     attach [$buffer findITerm A] $net
     attach [$buffer findITerm Y] $output
     foreach iterm $loads { attach $iterm $output }
@@ -666,7 +677,7 @@ for {set round 1} {$round <= 3} {incr round} {
   foreach entry $short {
     lassign $entry iterm hold
     set buffer [take_spare buf2 [pin_point $iterm]]
-    set output [new_net eco3_hold]
+    set output [new_net ${net_prefix}_hold]
     attach [$buffer findITerm A] [$iterm getNet]
     attach [$buffer findITerm Y] $output
     attach $iterm $output
