@@ -8,7 +8,8 @@ its own logic, 18,190 standard cells once routed. These notes give what the
 chip integrator needs to place, supply and time it.
 
 The figures come from the release run ``release_1_0`` (runs records), which
-rebuilt both levels from a clean checkout and signed them off. Paths through
+rebuilt both levels from a clean checkout and signed them off, except where a
+later release's run is named. Paths through
 an SRAM, and the power of the SRAMs, rest on the kit's typical-only SRAM views
 and are estimates.
 
@@ -180,20 +181,25 @@ port           at the boundary
                and their side of the handshake.
 ``rst_n``      main reset, asserted low asynchronously and released through a
                synchronizer in each clock domain, so its release needs no timing at
-               the boundary.
-``presetn``    APB reset, as ``rst_n``.
+               the boundary. Its fall forces ``cmd_ready`` and ``dep_valid`` low at
+               once, at any phase of ``clk``.
+``presetn``    APB reset, as ``rst_n``. Its fall forces ``pready``, ``pslverr``
+               and ``prdata`` low at once, at any phase of ``pclk`` (release 1.4).
 ``scan_en``    held low in the function, high while the chains shift.
 =============  ======================================================================
 
 The insertion delay is the mean arrival of the clock at the top's registers,
-measured from the pin:
+measured from the pin. On release 1.4's layout (sign-off's run with
+``--record``, ``eco4_round_1``) it is:
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
 =========  ==========  ==========  ==========
-``clk``    461 ps      333 ps      259 ps
-``pclk``   161 ps      113 ps      86 ps
+``clk``    471 ps      340 ps      265 ps
+``pclk``   162 ps      114 ps      87 ps
 =========  ==========  ==========  ==========
+
+Release 1.0's ``clk`` arrived 10, 7 and 6 ps earlier at SS, TT and FF.
 
 The port budgets below count from these arrivals, so the chip's clock tree
 must deliver the edge at the ``clk`` and ``pclk`` pins that much ahead of its
@@ -214,14 +220,20 @@ Resets, gives the behaviour in full. In short:
 
 - Main reset alone. From the first ``clk`` edge after ``rst_n`` falls,
   ``cmd_ready`` and ``dep_valid`` are low and commands in flight are lost.
-  After the release the flow table and the slices are swept, and with
-  ``presetn`` high ``cmd_ready`` rises within 2,200 ``clk`` cycles of the
-  synchronized release. The APB side keeps
-  running, shows the reset in ``STATUS.main_in_reset``, and keeps ``CTRL``,
-  which takes effect again after the sweep.
+  Both fall asynchronously with ``rst_n``, so a transmit scheduler that keeps
+  running through a main reset of the pacer alone must sample them as
+  asynchronous while ``rst_n`` falls, or be reset with ``rst_n``. After the
+  release the flow table and the slices are swept, and with ``presetn`` high
+  ``cmd_ready`` rises within 2,200 ``clk`` cycles of the first ``clk`` edge at
+  which ``rst_n`` is high. The APB side keeps running, shows the reset in
+  ``STATUS.main_in_reset``, and keeps ``CTRL``, which takes effect again after
+  the sweep.
 - APB reset alone. ``CTRL`` returns to 0, so departures stop, and ``pready``
-  stays low until the release is synchronized. The main domain keeps
-  accepting commands and delivers the departures already queued.
+  stays low until the release is synchronized. From release 1.4 on,
+  ``pready``, ``pslverr`` and ``prdata`` fall asynchronously with ``presetn``,
+  so an APB master must not sample them as a completed access in that window.
+  The main domain keeps accepting commands and delivers the departures
+  already queued.
 
 Port budgets
 ------------
@@ -244,9 +256,18 @@ APB inputs and outputs                      pclk   5.0 ns          5.0 ns
 ==========================================  =====  ==============  ==============
 
 The resets and the crossings between ``clk`` and ``pclk`` are bounded by
-their wire delay alone, one ``clk`` period, and have no hold check. The top
-meets these budgets at every corner in both modes: setup +48.6 ps at SS in
-``func`` and +0.77 ns in ``shift``, hold +10.5 ps at FF.
+their wire delay alone, one ``clk`` period, and have no hold check. The bound
+of ``rst_n`` ends at the clear pins of its synchronizers. From there its fall
+reaches ``cmd_ready`` and ``dep_valid`` through the clear of the main
+synchronizer's flop and the gates behind it, whatever the phase of ``clk``,
+and the fall of ``presetn`` reaches ``pready``, ``pslverr`` and ``prdata`` in
+the same way. The timer follows such a path only with its clear arcs switched
+on. With them, on release 1.4's layout at SS, ``rst_n`` reaches ``cmd_ready``
+and ``dep_valid`` within 509 ps and ``presetn`` reaches the APB outputs within
+681 ps of the pin, inside the 1.25 ns bound of the reset pins (``make
+reset-ports``, in ``make checks-eco4``).
+The top meets these budgets at every corner in both modes: setup +48.6 ps at
+SS in ``func`` and +0.77 ns in ``shift``, hold +10.5 ps at FF.
 
 Views
 -----

@@ -21,7 +21,14 @@ Time
 now
    The top registers ``timebase`` at the port and uses the registered value as
    ``now``. ``timebase`` must advance by 0 to 256 ticks between consecutive
-   ``clk`` edges, modulo 2^27.
+   ``clk`` edges, modulo 2^27. While commands leave one flow-table macro no
+   free read slot, ``timebase`` must also advance less than 2^24 ticks in one
+   walk of that macro's scrubber. The walk takes 2^25 + 2^12 cycles, and
+   16,386 cycles more for every ``age`` op of the macro that its slice queue
+   refuses or that waits behind another macro's (*Pacer specification*,
+   Thresholds). The NIC's rate of 0.3125 ticks a cycle leaves room for 1,228
+   such ops in a walk. Otherwise that macro's due leaves can fall more than a
+   quarter wrap behind ``now`` and hide.
 
 Flow ID
    14 bits at ``FLOWS_PER_SLICE`` = 4096 and 13 bits at 2048. Bits [1:0]
@@ -143,9 +150,11 @@ port           dir  width  clock         meaning
 ``pclk``       in   1                    APB clock, 100 MHz, asynchronous to ``clk``
 ``presetn``    in   1      async assert  APB reset, active low
 ``cmd_valid``  in   1      ``clk``       command offered
-``cmd_ready``  out  1      ``clk``       registered, command can be taken
+``cmd_ready``  out  1      ``clk``       registered, command can be taken, forced
+                                         low at once while ``rst_n`` is low
 ``cmd_data``   in   64     ``clk``       command
-``dep_valid``  out  1      ``clk``       registered, departure queue not empty
+``dep_valid``  out  1      ``clk``       registered, departure queue not empty,
+                                         forced low at once while ``rst_n`` is low
 ``dep_ready``  in   1      ``clk``       departure taken
 ``dep_data``   out  48     ``clk``       registered, head of the departure queue
 ``timebase``   in   27     ``clk``       current time in ticks
@@ -154,9 +163,13 @@ port           dir  width  clock         meaning
 ``pwrite``     in   1      ``pclk``      APB write
 ``paddr``      in   12     ``pclk``      byte address, bits [1:0] ignored
 ``pwdata``     in   32     ``pclk``      write data
-``prdata``     out  32     ``pclk``      read data
-``pready``     out  1      ``pclk``      access complete
-``pslverr``    out  1      ``pclk``      access error, valid with ``pready``
+``prdata``     out  32     ``pclk``      registered, read data, forced low at once
+                                         while ``presetn`` is low
+``pready``     out  1      ``pclk``      registered, access complete, forced low at
+                                         once while ``presetn`` is low
+``pslverr``    out  1      ``pclk``      registered, access error, valid with
+                                         ``pready``, forced low at once while
+                                         ``presetn`` is low
 ``scan_en``    in   1                    scan shift enable
 ``scan_in``    in   19                   chain inputs
 ``scan_out``   out  19                   chain outputs
@@ -195,8 +208,11 @@ Command effects
 ~~~~~~~~~~~~~~~
 
 Each flow has a word ``{interval[11:0], last[26:0]}`` in the flow table. In
-the formulas ``now`` is the value when the command reads its word, and ``f``
-is the flow ID. Arithmetic on times is modulo 2^27, and ``d`` in
+the formulas ``now`` is the value registered at the sixth ``clk`` edge after
+the edge that accepts the command, or at the seventh when the command waits
+for its flow-table read slot. A forced scrubber slot (see Scrubber) delays
+the command it holds back and the one behind it by two more edges. ``f`` is
+the flow ID. Arithmetic on times is modulo 2^27, and ``d`` in
 ``set_time`` is ``(t - now) mod 2^27`` read as a signed 27-bit number.
 
 ============  ===============================================================================  =========================
@@ -235,12 +251,15 @@ bits       field
 =========  ===============================================================
 
 A slice's successor is *eligible* when ``succ_valid`` is high and its time is
-not later than ``now``. Every cycle the top picks at most one departure. Among
-the eligible slices that are not blocked, the earliest time wins, and the
-lower slice wins a tie. A pick is made only while ``CTRL.dep_enable`` is set
-and the departure queue has room for it. The pick pushes the departure into
-the queue and sends a clear of the flow to that slice ahead of any ops queued
-for it. In releases 1.0 and 1.1 this is ``clear_if(index, time)``.
+not later than ``now``. Eligibility is registered, so a successor is picked at
+the earliest in the cycle after the one in which its time is not later than
+``now``. Every cycle the top picks at most one departure. Among the eligible
+slices that are not blocked, the earliest time wins, and the lower slice wins
+a tie. A pick is made only while ``CTRL.dep_enable`` is set and the departure
+queue holds fewer than 8 entries. A departure leaving in the same cycle does
+not make room. The pick pushes the departure into the queue and sends a clear
+of the flow to that slice ahead of any ops queued for it. In releases 1.0 and
+1.1 this is ``clear_if(index, time)``.
 
 A slice is blocked from picks from a pick until the ``op_done`` of that
 pick's clear. The second rule differs between the releases:
@@ -252,10 +271,9 @@ pick's clear. The second rule differs between the releases:
   has an ``age`` op issuing to the slice in the pick cycle, or issued and not
   yet at its ``op_done``. An ``age`` op that is only queued does not block, and
   may be queued behind a pick's ``clear_if``.
-- Release 1.3 (not yet released): no ``age`` op blocks a pick. The pick
-  sends ``clear(index)``, unless a ``set`` for the index was accepted by the
-  slice no later than the cycle before the pick and had not raised its
-  ``op_done`` by that cycle. Then it sends ``clear_if(index, time)``. While
+- Release 1.3: no ``age`` op blocks a pick. The pick sends ``clear(index)``,
+  unless a ``set`` for the index was accepted by the slice no later than the
+  cycle before the pick and had not raised its ``op_done`` by that cycle. Then it sends ``clear_if(index, time)``. While
   the slice may be picked (its successor eligible, the slice not blocked and a
   pick allowed), the top offers it no queued op, so the pick's clear is the
   first op that the slice accepts after the pick.
@@ -268,12 +286,12 @@ slice departures keep one per five cycles, and with a flow due and picks
 allowed no more than 11 cycles pass without a departure. Due flows that are
 more than ``AGE_THRESHOLD`` late, after departures were held back that long,
 can leave their slice blocked in release 1.1 until the next scrubber round has
-passed them, at most one round. In release 1.3, which is not yet released, no
-``age`` op blocks a pick, so such flows depart in time order at the ordinary
-rate once picks are allowed again, and the bound of 11 cycles holds for them
-and for the first pick after a release (*Pacer specification*, Aging round).
-In release 1.0 departures fall far below one per five cycles while the
-scrubber ages the idle words (see Scrubber).
+passed them, at most one round. In release 1.3 no ``age`` op blocks a pick,
+so such flows depart in time order at the ordinary rate once picks are allowed
+again, and the bound of 11 cycles holds for them and for the first pick after
+a release (*Pacer specification*, Aging round). In release 1.0 departures fall
+far below one per five cycles while the scrubber ages the idle words (see
+Scrubber).
 
 The departure queue holds 8 entries, first in first out. ``dep_valid`` is high
 while it is not empty, and the head leaves on an edge with ``dep_valid`` and
@@ -285,15 +303,26 @@ Throughput and latency
 
 ``cmd_ready`` is high only when init is done, the main domain is out of reset
 and every slice queue has room for every command in flight plus one. It may
-be low in the cycle after an accepted command. In releases 1.1 and 1.3 it is
+be low in the cycle after an accepted command, and for two cycles more while
+a forced scrubber slot holds a command back. In releases 1.1 and 1.3 it is
 also held low for up to 32 cycles after the scrubber's ``age`` op for a slice
 was refused twice because that slice's queue was full, until the ``age`` op is
-queued. The top sustains one command every two cycles and, over four slices,
-one departure every five cycles, both at once. The top bench reports
+queued. No limit is promised on how long ``cmd_ready`` stays low. A queue that
+commands keep full gains room only as its slice takes ops, and while
+``cmd_ready`` is low the scrubber's ``age`` ops take that room first.
+
+The top sustains one command every two cycles and, over four slices, one
+departure every five cycles, both at once. The top bench reports
 ``FIGURE cycles_per_command`` (at most 2.0) and ``FIGURE cycles_per_departure``
-(at most 5.0) in the steady state of its workload run. The depth from ``cmd_data`` to a departure is not fixed by this
-interface, and checks must rest on the ordering rules below rather than on a
-cycle count.
+(at most 5.0) in the steady state of its workload run.
+
+The depth from ``cmd_data`` to a departure is not fixed by this interface, and
+checks must rest on the ordering rules below rather than on a cycle count. No
+bound is promised from a command's acceptance to its op's effect at the
+successor select either, even for an empty slice queue, since a pick's clear
+goes ahead of the op and, in release 1.3, a slice that may be picked is
+offered no queued op. At the earliest, a ``set_time`` to a past time is
+delivered 22 cycles after its acceptance, with ``dep_ready`` high.
 
 Scrubber
 ~~~~~~~~
@@ -309,9 +338,10 @@ eight flow-table macros share one path for ``age`` ops, which takes at most one
 every two cycles.
 
 A macro visits each word at least once every 4,096 cycles when commands leave
-it free slots and no word is aged, and at least once every 2^25 cycles when
-they use every slot (one command slot is taken after 2^14 cycles without a
-free one, and the command waits one slot). Aged words slow the walk:
+it free slots and no word is aged, and at least once every 2^25 + 2^12
+cycles when they use every slot (one command slot is taken after 2^14 cycles
+without a free one, and the command waits one slot). Aged words slow the
+walk:
 
 - Words that no command touches are aged together, about once every
   ``AGE_LAG`` (33.5 ms at the NIC's 0.3125 ticks a cycle), in a round of
@@ -326,8 +356,8 @@ free one, and the command waits one slot). Aged words slow the walk:
   were aged up to 0.6 x 2^24 ticks after crossing (finding C3 of *Pacer
   design review*), within the walk bound. A macro that commands starve of
   read slots keeps the slower walk of its forced slots.
-- Release 1.3 (not yet released) keeps the scrubber of release 1.1 and its
-  bounds. Its ``age`` ops block no pick (see Departures).
+- Release 1.3 keeps the scrubber of release 1.1 and its bounds. Its ``age``
+  ops block no pick (see Departures).
 - Release 1.0 serves the lowest macro first, so the last macro's walk takes
   the whole round, about 37,000 cycles. At 256 ticks a cycle with departures
   at the four slices' full rate its words are aged close to 2^24 ticks after
@@ -367,9 +397,15 @@ only. The counters wrap at 2^32.
 Access rules:
 
 - Reads of ``CTRL`` and ``STATUS`` complete in the access phase with no wait
-  state. A read of ``CTRL`` returns the ``pclk`` register.
+  state, and return the bits as they are at the ``pclk`` edge that ends the
+  setup phase. A read of ``CTRL`` returns the ``pclk`` register.
 - A read of a main-domain register holds ``pready`` low until the handshake
-  returns the value, a few ``pclk`` cycles.
+  returns the value, 4 wait states at the rated clocks. After either reset
+  the ``pclk`` value of ``CTRL`` is sent again ahead of any access, so a read
+  set up in the first ``pclk`` cycle after ``STATUS.main_in_reset`` clears
+  waits 6, and one set up in the first ``pclk`` cycle after ``presetn`` rises
+  waits 7. No read set up after ``presetn`` rises waits longer at the rated
+  clocks.
 - A write of ``CTRL`` updates the ``pclk`` register at once and completes when
   the main copy has been updated through the handshake.
 - An unmapped offset, or a write to a read-only register, completes with no
@@ -378,11 +414,21 @@ Access rules:
   completes at once with ``pslverr`` = 1 and ``prdata`` = 0, and a write of
   ``CTRL`` updates the ``pclk`` register and completes at once without error.
   An access already waiting on the handshake when the bit sets completes in
-  the same way.
+  the same way, unless the main end answered its read before the main reset.
+  That read completes with the value that the main end sampled, since the
+  handshake's read value and acknowledge clear only with the ``pclk`` end's
+  reset.
 - ``pready`` is low while ``presetn`` is asserted and until its release has
   passed the ``pclk`` synchronizer, so no access is acknowledged during or
-  right after the APB reset.
+  right after the APB reset. ``pready``, ``pslverr`` and ``prdata`` fall at
+  once when ``presetn`` falls, so no access completes at a ``pclk`` edge at
+  which ``presetn`` is low.
 - ``pslverr`` and ``prdata`` are 0 whenever ``pready`` is low.
+- In releases 1.0 to 1.3 the three ports are registers that clear at the
+  first ``pclk`` edge after ``presetn`` falls, so an access whose ``pready``
+  is already high completes at that edge. A main reset there also clears the
+  handshake's read value, and a read that the main end answered just before
+  it can complete with ``prdata`` 0 and ``pslverr`` 0.
 
 Resets
 ------
@@ -391,7 +437,9 @@ Resets
 synchronizer in their own domain. Each is also carried into the other domain
 through a synchronizer followed by two flops. Its assertion reaches the logic
 of that domain at the second edge of the receiving clock after the pin falls,
-and its release at the fourth edge after the pin rises.
+and its release at the fourth edge after the pin rises. An assertion of any
+length is a full reset of its domain. The only limit is the minimum pulse
+width of the clear of the synchronizer flops.
 
 Main reset alone
 ~~~~~~~~~~~~~~~~
@@ -403,12 +451,13 @@ Main reset alone
   cleared, and the main copy of ``CTRL`` returns to 0.
 - After release the flow table is swept to ``{interval 0, last now -
   AGE_LAG}`` (2,048 cycles, every macro written in every cycle) while the
-  slices run their own sweep. The ``pclk`` value of ``CTRL`` is then sent
-  again through the handshake, and only after that is ``init_done`` set.
-  ``cmd_ready`` and ``dep_valid`` stay low until ``init_done``. With
-  ``presetn`` high, ``init_done`` is set no later than 2,200 ``clk`` cycles
-  after the first edge at which the synchronized ``rst_n`` is high. With
-  ``presetn`` also asserted, it waits for the release of the APB reset.
+  slices run their own sweep. While the flow table is swept, the ``pclk``
+  value of ``CTRL`` is sent again through the handshake, and ``init_done`` is
+  set once both are done. ``cmd_ready`` and ``dep_valid`` stay low until
+  ``init_done``. With ``presetn`` high, ``init_done`` is set no later than
+  2,200 ``clk`` cycles after the first ``clk`` edge at which ``rst_n`` is
+  high. With ``presetn`` also asserted, it does not wait for the APB reset,
+  and picks stay off until ``CTRL`` is written after it.
 - A command offered in the first cycle in which ``cmd_ready`` is high is
   accepted normally. A ``schedule`` before any ``config`` then uses an
   interval of 0 and ``base`` = ``now``, whatever the value of ``now``.
@@ -421,7 +470,8 @@ APB reset alone
 
 - ``CTRL`` and its main copy return to 0, so picks stop. Both ends of the
   handshake are held in reset while either reset is asserted, and an access
-  in progress is abandoned without ``pready``.
+  in progress is abandoned without ``pready``. ``pready``, ``pslverr`` and
+  ``prdata`` are forced low at once when ``presetn`` falls.
 - The rest of the main domain keeps running. Commands are accepted, commands
   in flight complete, and departures already in the queue are delivered.
 - ``pready`` stays low while ``presetn`` is low and until its release is
@@ -461,15 +511,16 @@ The scrubber against commands
 
 Departure queue full, ``dep_ready`` held low
    Picks stop when the queue holds 8 entries, and ``dep_data`` holds the head.
-   Commands continue at full rate. The scrubber keeps every due leaf within
-   a quarter wrap behind ``now``, so when ``dep_ready`` rises every due flow
-   departs, earliest time first, none hidden. The same holds while
-   ``dep_enable`` is 0.
+   Commands continue at full rate. While ``timebase`` keeps to the limits
+   given under ``now``, the scrubber keeps every due leaf within a quarter
+   wrap behind ``now``, so when ``dep_ready`` rises every due flow departs,
+   earliest time first, none hidden. The same holds while ``dep_enable`` is 0.
 
 Wrap
-   ``now``, ``last`` and leaf times wrap at 2^27 with no effect on order,
-   because every stored time stays within ``QUARTER`` ahead of ``now`` and, for
-   due leaves, within ``AGE_THRESHOLD`` plus one walk period behind it.
+   ``now``, ``last`` and leaf times wrap at 2^27 with no effect on order while
+   ``timebase`` keeps to the limits given under ``now``, because every stored
+   time then stays within ``QUARTER`` ahead of ``now`` and, for due leaves,
+   within ``AGE_THRESHOLD`` plus one walk period behind it.
 
 Saturation
    ``schedule`` and ``set_time`` clamp as given above, lateness saturates at

@@ -177,7 +177,7 @@ pending write. The releases differ in the choice between lanes:
   two or three read slots later, finds room. The claim ends with the grant,
   or after 31 cycles if the lane has left the word (a command for it came
   in).
-- Release 1.3, not yet released, keeps release 1.1's scrubber as it is.
+- Release 1.3 keeps release 1.1's scrubber as it is.
 
 After a main reset the init sweep writes every word to ``{0, now - AGE_LAG}``.
 It uses every cycle of every macro, since no command reads during the sweep,
@@ -231,9 +231,9 @@ guard this differently:
   at the pick reaches the slice after it, finds the leaf empty and does
   nothing. An ``age`` changes only its own leaf, so one for another flow
   cannot make the ``clear_if`` miss.
-- Release 1.3, not yet released, blocks no pick for an ``age``. The pick's
-  clear is an unconditional ``clear`` instead, which empties the leaf whatever
-  an ``age`` ahead of it has written. It stays a ``clear_if`` only while a set
+- Release 1.3 blocks no pick for an ``age``. The pick's clear is an
+  unconditional ``clear`` instead, which empties the leaf whatever an ``age``
+  ahead of it has written. It stays a ``clear_if`` only while a set
   (``schedule`` or ``set_time``) of the picked flow may be ahead of it and is
   not yet in the picked successor. The ``clear_if`` then leaves the set's new
   time, and the flow departs again at it. A slice queue also holds back its
@@ -332,11 +332,16 @@ walk period        < 2^24      ticks between visits of one word, keeps due leave
 - The walk of one macro is 2,048 words on one read slot every two cycles, so
   4,096 cycles when commands leave free slots and none of its words is aged.
   At the largest timebase step of 256 ticks a cycle that is 2^20 ticks. When
-  a macro is starved, one forced slot per 2^14 cycles gives a walk of 2^25
-  cycles. At the NIC's real rate of 0.3125 ticks a cycle that is about
-  1.05 x 10^7 ticks (2^23.3), still under 2^24. The forced slot costs a
-  command one slot in 2^14 cycles. Aged words slow the walk, because each one
-  waits for the ``age`` port (see Aging round below).
+  a macro is starved, it reads one word at a forced slot every 8,193 read
+  slots (16,386 cycles), so its walk takes 2^25 + 2^12 cycles and stays under
+  2^24 ticks only below about 0.5 ticks a cycle. At the NIC's real rate of
+  0.3125 ticks a cycle the walk is about 1.05 x 10^7 ticks (2^23.3). The
+  forced slot costs a command one slot in 2^14 cycles. Aged words slow the
+  walk, because each one waits for the ``age`` port (see Aging round below).
+  In a starved macro an aged word whose ``age`` op is refused for room or
+  loses the port to another lane is read again only at the next forced slot,
+  so each such op adds 16,386 cycles to the walk. The NIC's rate leaves room
+  for 1,228 of them in a walk (1.6 x 2^25 cycles in all).
 - With ``S`` = 8 the gap is (length x code) / 256 ticks, so code c paces a
   flow at 512/c Gbit/s, from 512 Gbit/s at code 1 to 125 Mbit/s at code 4095,
   with steps of 1% or finer at 5.12 Gbit/s and below. The product is 28 bits and the
@@ -412,8 +417,8 @@ Departures during a round:
   1.0 blocks every slice through the round, late leaves or not. This is the
   limit of the release 1.1 rule that release 1.3 removes.
 
-Late leaves under the rule of release 1.3, not yet released (see Successor
-select for the rule):
+Late leaves under the rule of release 1.3 (see Successor select for the
+rule):
 
 - No pick waits on an ``age``. A slice is blocked only from a pick until the
   ``op_done`` of that pick's clear, so a slice with due flows is picked every
@@ -479,17 +484,31 @@ followed by two ordinary flops in the receiving domain, and only their output
 feeds that domain's logic, so assertion is synchronous there too. All other
 registers use the synchronized reset synchronously, because no ASAP7 scan flop
 has an asynchronous reset. Each slice receives a registered copy of the main
-reset on its ``rst_n``.
+reset on its ``rst_n``. The main synchronizer's output also gates
+``cmd_ready`` and ``dep_valid`` after their flops, so that no command or
+departure transfers at the first edge after ``rst_n`` falls. Both ports
+therefore fall asynchronously with ``rst_n``. From release 1.4 on the APB
+synchronizer's output gates ``pready``, ``pslverr`` and ``prdata`` in the same
+way, so no access completes at a ``pclk`` edge while ``presetn`` is low.
 
 Both ends of the handshake and the main copy of ``CTRL`` are held in reset
 while either reset is asserted, so neither side can see a stale toggle after
-one domain alone has been reset.
+one domain alone has been reset. The ``pclk`` end learns of a main reset two
+``pclk`` edges after the main end, and until then it may still complete a read
+from the main end's acknowledge and read value. From release 1.4 on these two
+clear only with the ``pclk`` end's reset as the main end sees it, or with the
+``clk`` copy of the APB reset, and hold through a main reset alone, in which
+the main end serves no request. A read that the main end answered before the
+main reset therefore returns the value that it sampled, and any other waiting
+read completes with ``pslverr``. Releases 1.0 to 1.3 clear both with the main
+reset.
 
 A main reset alone clears the trees, sweeps the flow table, empties the
-departure queue and clears the counters and the main copy of ``CTRL``. Before
-``init_done`` is set the main side asks for ``CTRL`` again through the
-handshake, because the ``pclk`` register kept its value through the main
-reset. The ``pclk`` side meanwhile answers main-domain accesses with
+departure queue and clears the counters and the main copy of ``CTRL``. The
+``pclk`` register keeps its value through the main reset, so the main side
+sets ``init_done`` only after ``CTRL`` has been sent again through the
+handshake, unless the APB side is in reset, when ``CTRL`` is 0 on both
+sides. The ``pclk`` side meanwhile answers main-domain accesses with
 ``pslverr``, decided from its copy of the main reset.
 
 An APB reset alone returns ``CTRL`` and its main copy to 0 and leaves the rest

@@ -355,11 +355,14 @@ reason = "in shift the crossings carry no function: each chain shifts on one clo
 # RESETS
 # The pins reach only the four reset synchronizers. The copy of each reset in the other domain
 # passes two ordinary flops there before any logic reads it, so it asserts synchronously there.
+# In its own domain a synchronizer's output also gates that domain's outputs, which fall with the
+# pin: cmd_ready and dep_valid with rst_n, and from release 1.4 on pready, pslverr and prdata with
+# presetn.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and release through a two-flop reset synchronizer in each of the two domains"
+reason = "both resets assert asynchronously and release through a two-flop reset synchronizer in each of the two domains; outputs gated by a synchronizer's output fall asynchronously with the pin, which the interface states"
 
 # APB HANDSHAKE
 [[crossing]]
@@ -372,7 +375,7 @@ reason = "request and acknowledge toggles, the registered reset of the handshake
 scheme = "qualified"
 from = ["u_handshake.request_write", "u_handshake.request_index", "u_handshake.request_value", "u_handshake.u_read_value.q"]
 modes = ["func"]
-reason = "held stable from the request toggle until the acknowledge returns, and read only after the synchronized toggle"
+reason = "held stable from the request toggle until the acknowledge returns, and read only after the synchronized toggle; from release 1.4 on the read value and the acknowledge also hold through a main reset and clear only with the pclk end's reset, while in releases 1.0 to 1.3 a main reset clears them while the pclk end can still read them"
 
 # STRUCTURE
 [[allow]]
