@@ -233,6 +233,40 @@ flattened. Its comparison with itself took 5 min 14 s to 5 min 42 s in three
 runs, in at most 1.3 GB. The XOR takes 4 to 5 minutes of that and the labels
 about one.
 
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only change on release 1.3's free spares, checked as
+release 1.3 is (``make checks-eco4``). The used list joins the spares of both
+changes, and ``gds-compare`` compares release 1.4's top GDS with release
+1.3's. One check is added:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 26 30
+
+   * - check
+     - reads
+     - limit
+     - bad input
+   * - ``reset-ports``
+     - the top's and the slice's final netlists and SS parasitics, the SDC in
+       ``func``, timed by OpenSTA with its clear and preset arcs on
+       (``scripts/reset_ports.tcl``)
+     - the fall of ``rst_n`` reaches ``cmd_ready`` and ``dep_valid``, and the
+       fall of ``presetn`` reaches ``pready``, ``pslverr`` and every bit of
+       ``prdata``, within 1,250 ps of the pin at SS. An output with no such
+       path fails
+     - the same run with a bound of 100 ps (``make case-reset-ports``)
+
+The patch writer (``scripts/eco4_spares.py``) stops on any structure around
+its named registers other than the one it maps. Its bad input is release
+1.3's netlist with the ``pready`` buffer reading its register's QN directly
+(``make case-eco4-spares``). The layout stage's check, which accepts the
+spares that release 1.3 connected, fails when they are not listed
+(``make case-eco4``). ``make check-cases-eco4`` runs ``case-reset-ports`` and
+``case-gds-compare`` on release 1.4's layouts.
+
 What has been run
 -----------------
 

@@ -75,6 +75,29 @@ pacer_eco3,setup_slack_ns,0.032343
 pacer_eco3,synth_cells,14994
 pacer_eco3,timed_endpoints,18544
 pacer_eco3,wire_length_um,517391
+pacer_eco4,bench_cycles_per_command,2
+pacer_eco4,bench_cycles_per_departure,3
+pacer_eco4,bench_cycles_per_departure_aging,3
+pacer_eco4,bench_cycles_per_departure_late,3.01
+pacer_eco4,bench_largest_lag_aging_fast,1.73996e+07
+pacer_eco4,bench_largest_lag_drop_hold,1.78232e+07
+pacer_eco4,bench_longest_departure_gap_aging,3
+pacer_eco4,bench_longest_departure_gap_aging_fast,5
+pacer_eco4,bench_longest_departure_gap_late,11
+pacer_eco4,bench_longest_first_gap_late,11
+pacer_eco4,cell_area_um2,3910.37
+pacer_eco4,core_area_um2,190060
+pacer_eco4,die_area_um2,191987
+pacer_eco4,excepted_endpoints,316
+pacer_eco4,exceptions,8
+pacer_eco4,hold_slack_ns,0.008978
+pacer_eco4,max_delays_ns,1.25
+pacer_eco4,period_ns,1.25
+pacer_eco4,power_mw,249.311
+pacer_eco4,setup_slack_ns,0.032343
+pacer_eco4,synth_cells,14997
+pacer_eco4,timed_endpoints,18544
+pacer_eco4,wire_length_um,522504
 pacer_slice,bench_cycles_per_op,2
 pacer_slice,bench_op_latency_cycles,9
 pacer_slice,cell_area_um2,2321.78
