@@ -449,3 +449,45 @@ fast)                               transitions within 4.7%, constraints within 
   chains and the clock tree are release 1.2's.
 - Setup at SS in ``func`` is +32.3 ps and hold at FF +9.0 ps at the top (release 1.2: +32.6 and
   +9.1 ps). The skew across the slice boundaries is 36.1 to 45.9 ps.
+
+Release 1.4
+-----------
+
+Release 1.4 mends two reset faults at the APB port as a metal-only change of release 1.3's top.
+The slice is release 1.2's, and ``make views`` writes the top's views into
+``build/handoff/pacer_eco4``, timed with the 1.2 slice. ``make check-handoff`` reads them back
+and compares the LEF and the pin list with release 1.3's. Against release 1.3's top, in the
+clean build of the release run (``release_1_4``):
+
+==================================  ======================================================
+file                                release 1.4 against release 1.3
+==================================  ======================================================
+``pacer.lef``, ``pins.txt``         equal, byte for byte
+``pacer_func.sdc``,                 equal, byte for byte
+``pacer_shift.sdc``
+``pacer_slow.lib`` (typical,        the same cell, pins and 470 arcs. ``pready``,
+fast)                               ``pslverr`` and ``prdata`` leave up to 418 ps later at
+                                    SS (``pready``, 812 ps) and 255 ps later at FF, through
+                                    the spare gates and their wires, and gain up to 1.4 fF
+                                    of pin capacitance. The APB inputs' constraints move by
+                                    up to 4.9 ps, ``scan_out[18]`` leaves up to 23 ps later,
+                                    and every other value moves by 1.4 ps or 0.4 fF at most
+``pacer.v``                         the same instances; 43 more spare cells take
+                                    connections and 41 more input pins of release cells
+                                    move to other nets
+``*_SS.spef`` (TT, FF)              changed with the wires
+``pacer.gds``                       M2 to M7 and V1 to V6 redrawn; every base layer, V0,
+                                    M1 and V7 to M9 unchanged (``make gds-compare``)
+==================================  ======================================================
+
+- At the ports, ``pready``, ``pslverr`` and ``prdata`` fall at once with ``presetn``, so no APB
+  access completes at a ``pclk`` edge at which ``presetn`` is low, and a main-domain read that a
+  main reset catches completes with the value that the main end sampled, or with ``pslverr``
+  and ``prdata`` 0 (*Pacer interface*, Access rules). Everything else is release 1.3's.
+- The masks that release 1.4 changes are M2 to M7 and V1 to V6. The base layers, V0, M1 and the
+  power layers V7 to M9 are release 1.3's.
+- The 113 spares used by releases 1.3 and 1.4 keep their names. Every other spare stays tied,
+  with its output open. No spare flop or clock buffer is used, so the scan chains and the clock
+  tree are release 1.3's.
+- Setup at SS in ``func`` is +32.3 ps and hold at FF +9.0 ps at the top, as in release 1.3. The
+  skew across the slice boundaries is 36.8 to 46.6 ps.
