@@ -213,6 +213,9 @@ synth-top: $(TOP_BUILD)/synth.v
 # OWN CHECKS
 -include scripts/checks.mk
 
+# PROBES
+-include scripts/probes.mk
+
 # CI
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
