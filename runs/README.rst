@@ -69,6 +69,7 @@ release_1_3         release          +32.3      0       +9.0       n/a        0 
 bench_mutants_9     bench, 1.4       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco4_round_1        whole sign-off   +32.3      0       +9.0       n/a        0      n/a          21,979
 release_1_4         release          +32.3      0       +9.0       n/a        0      n/a          21,979
+reset_read_wait_1   probe, 1.0-1.4   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -213,6 +214,9 @@ release run.
 1.4, and ``eco4_round_1`` maps their mend onto release 1.3's free spares; its row is sign-off's
 whole run with ``--record``, SIGNOFF OPEN with only the frozen check's M1 reading open.
 ``release_1_4`` is the release run.
+``reset_read_wait_1`` derives the wait states of a read set up just after a reset and measures
+them with a probe on the RTL of every release; it found that a short ``presetn`` pulse lets the
+handshake's main end serve the last request once more.
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing

@@ -13,7 +13,7 @@ The picture is the routed top of release 1.4 (runs/eco4_round_1.rst): release 1.
 43 more spare cells connected and 41 more pins moved, in metal and vias alone. The pictures of
 earlier releases are `doc/pacer_eco3_routed.png` and `doc/pacer_eco2_routed.png`. The figures
 below are from the release commit `6088307` and the runs that they name; the commits after it
-change documents only.
+change documents and add a probe (runs/reset_read_wait_1.rst), not the design.
 
 ## Releases
 
@@ -104,6 +104,13 @@ of the top's spares and release 1.4 43 more, and neither uses the slice's (`make
   one of release 1.4's two handshake mends: the main reset reaches the APB slave's error answer no
   later than a cleared acknowledge could pass its synchronizer. The read value's mend and the
   output gates are each caught (runs/bench_mutants_9.rst).
+- After a `presetn` pulse that falls and rises between two `pclk` edges, the handshake's main end
+  can leave its reset before the `pclk` end's reset reaches it, and serve the last request once
+  more. The main copy of `CTRL` can then hold its old value up to 13.75 ns after `presetn` falls,
+  against 3.75 ns otherwise, and the first read after the reset waits one cycle more (up to 9
+  wait states). Every release does this; the design is unchanged. It was found while the read
+  waits of *Pacer interface*, Access rules, were derived, and seen in the probe of
+  runs/reset_read_wait_1.rst, which is not part of the bench.
 - The reset pins' fall through the synchronizers' clear to the ports is outside sign-off's
   timing, which follows no clear arc. The own check `make reset-ports` times it on release 1.4
   (runs/eco4_round_1.rst).
@@ -186,7 +193,7 @@ Everything that names those tools is kept in `tools/`.
 | `signoff/` | sign-off configurations, the locked limits and the open items |
 | `eco/` | the RTL and bench changes of releases 1.1, 1.3 and 1.4 as patches on the released sources, and release 1.3's patch in spare cells with its pin moves (release 1.4's is written from release 1.3's netlist by `scripts/eco4_spares.py`) |
 | `flow/spare_plan.json` | the spare groups, lattice and distance bound of release 1.2 |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and a probe of the read waits after a reset (`make probe-reset-read`) |
 | `doc/` | specification, interface, design review, integration notes, checks |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tests/cases/` | inputs of the project's own tests and the bad inputs its checks fail on |
