@@ -108,3 +108,12 @@ V0 or M1), and ``reset-ports``::
     reset_ports: rst_n -> dep_valid 495.0 ps at SS (ok)
     reset_ports: presetn -> pready 681.3 ps at SS (ok)
     RESET_PORTS PASS: every output within 1250 ps of its reset pin's fall at SS
+
+Frozen check tried again
+------------------------
+
+On 2026-12-25, with the same signoff 1.6d, ``signoff run signoff/pacer_eco3.toml --only frozen``
+and the same for ``signoff/pacer_eco4.toml``, each on its release's layout in that machine's
+build, read the same way: 12 of 13 items passed, and ``layer/M1`` failed with 374 changes at
+``pacer_eco3`` and 135 at ``pacer_eco4``, each listed as a new ``VIA12``, both on their ``tool:``
+rows (SIGNOFF PARTIAL, as ``--only`` gives). The rows stay.

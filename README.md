@@ -94,9 +94,10 @@ of the top's spares and release 1.4 43 more, and neither uses the slice's (`make
 
 - Sign-off's frozen check reads each new V1 on a cell pin as an M1 change, so `pacer_eco3` and
   `pacer_eco4` end SIGNOFF OPEN, and their release runs fail, on that one item, a `tool:` row of
-  `signoff/pending` for each. Signoff 1.6d was tried again on `pacer_eco4` and reads it the same
-  way. The GDS comparison with the release before (`make gds-compare`), which finds every base
-  layer, V0 and M1 unchanged, stands in for it (runs/eco3_round_4.rst, runs/eco4_round_1.rst).
+  `signoff/pending` for each. Signoff 1.6d was tried again on both on 2026-12-25 (`--only frozen`,
+  runs/eco4_round_1.rst) and reads it the same way. The GDS comparison with the release before
+  (`make gds-compare`), which finds every base layer, V0 and M1 unchanged, stands in for it
+  (runs/eco3_round_4.rst, runs/eco4_round_1.rst).
 - Setup and hold at the top (+32.3 and +9.0 ps in releases 1.3 and 1.4) lie 0.3 and 0.1 ps below
   release 1.2's, on release paths whose neighbour wires the router moved in release 1.3
   (runs/eco3_round_4.rst).
