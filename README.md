@@ -109,9 +109,11 @@ of the top's spares and release 1.4 43 more, and neither uses the slice's (`make
   can leave its reset before the `pclk` end's reset reaches it, and serve the last request once
   more. The main copy of `CTRL` can then hold its old value up to 13.75 ns after `presetn` falls,
   against 3.75 ns otherwise, and the first read after the reset waits one cycle more (up to 9
-  wait states). Every release does this; the design is unchanged. It was found while the read
-  waits of *Pacer interface*, Access rules, were derived, and seen in the probe of
-  runs/reset_read_wait_1.rst, which is not part of the bench.
+  wait states). Every release does this; the design is unchanged, and the comment at the main
+  end's reset in `rtl/pacer_handshake.sv`, which says that no stale toggle can look like a
+  request, is left as released. It was found while the read waits of *Pacer interface*, Access
+  rules, were derived, and seen in the probe of runs/reset_read_wait_1.rst, which is not part of
+  the bench.
 - The reset pins' fall through the synchronizers' clear to the ports is outside sign-off's
   timing, which follows no clear arc. The own check `make reset-ports` times it on release 1.4
   (runs/eco4_round_1.rst).
