@@ -206,6 +206,12 @@ include tools/eco.mk
 -include tools/eco4.mk
 -include flow/pacer/eco4.mk
 
+# RELEASE 1.5
+# The handshake's reset mend, as release 1.4's metal-only change was made, on release 1.4's top.
+-include flow/pacer/eco5_rtl.mk
+-include tools/eco5.mk
+-include flow/pacer/eco5.mk
+
 # HAND-OFF
 -include flow/handoff.mk
 synth-top: $(TOP_BUILD)/synth.v
@@ -220,8 +226,8 @@ synth-top: $(TOP_BUILD)/synth.v
 # The benches with their mutants and coverage at both levels, the slice through global placement with its
 # floorplan and constraint checks, the equivalence of that netlist with the RTL, then the top placed,
 # its constraint and tap checks on that placement, and the top held to its floorplan.
-CI_STEPS ?= function-slice function-top function-eco1 function-eco3 function-eco4 range-2048 ci-place equiv-slice place-top early-top check-top
-.PHONY: ci function-slice function-top function-eco1 function-eco3 function-eco4 early-top
+CI_STEPS ?= function-slice function-top function-eco1 function-eco3 function-eco4 function-eco5 range-2048 ci-place equiv-slice place-top early-top check-top
+.PHONY: ci function-slice function-top function-eco1 function-eco3 function-eco4 function-eco5 early-top
 
 ci:
 	scripts/ci.sh $(CI_STEPS)
@@ -246,6 +252,11 @@ function-eco3: eco3-src
 function-eco4: eco4-src
 	signoff run signoff/pacer_eco4.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/eco4_function
 
+# Release 1.5's patched RTL against its bench, with the short APB reset case, its mutants and
+# coverage
+function-eco5: eco5-src
+	signoff run signoff/pacer_eco5.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/ci/eco5_function
+
 early-top: $(TOP_BUILD)/placed.def
 	signoff run signoff/pacer.toml --early $< --out $(BUILD)/ci/top_early
 
@@ -267,11 +278,12 @@ range-2048:
 # SIGN-OFF
 # Every level from the RTL to GDS, the slice first since the top reads its views, then release
 # 1.0's top, the ECO of release 1.1 on it, the spare cells and clock fix of release 1.2 on both
-# levels, release 1.3's metal-only change of release 1.2's top and release 1.4's of release 1.3's,
+# levels, and the metal-only changes of releases 1.3, 1.4 and 1.5, each on the release before,
 # the sign-off command on each and the project's own checks on each top. Outside CI.
-.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3 signoff-eco4
+.PHONY: signoff signoff-slice signoff-top signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 signoff-eco3 signoff-eco4 \
+	signoff-eco5
 signoff: signoff-slice signoff-top checks signoff-eco1 checks-eco1 signoff-slice-eco2 signoff-eco2 checks-eco2 \
-	signoff-eco3 checks-eco3 signoff-eco4 checks-eco4
+	signoff-eco3 checks-eco3 signoff-eco4 checks-eco4 signoff-eco5 checks-eco5
 
 signoff-slice: final-slice views-slice
 	signoff run signoff/pacer_slice.toml --out $(BUILD)/signoff/pacer_slice
@@ -293,6 +305,9 @@ signoff-eco3: signoff-eco2 eco3 eco3-equiv
 
 signoff-eco4: signoff-eco3 eco4 eco4-equiv
 	signoff run signoff/pacer_eco4.toml --out $(BUILD)/signoff/pacer_eco4
+
+signoff-eco5: signoff-eco4 eco5 eco5-equiv
+	signoff run signoff/pacer_eco5.toml --out $(BUILD)/signoff/pacer_eco5
 
 # The own checks again, on the ECO's layout, netlist and patched RTL
 checks-eco1: eco1-src

@@ -1,8 +1,9 @@
 # HAND-OFF VIEWS
 # What the chip integrator gets of each level, in build/handoff/LEVEL. The routed databases and
 # final files are the flow's to rebuild, so they are read by content alone and never asked for
-# as targets: make final-slice, views-slice and final-top first, eco for release 1.1, and
-# eco2-slice, views-slice-eco2 and eco2 for release 1.2.
+# as targets: make final-slice, views-slice and final-top first, eco for release 1.1,
+# eco2-slice, views-slice-eco2 and eco2 for release 1.2, and eco3, eco4 and eco5 for releases 1.3
+# to 1.5.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_TOP := $(HANDOFF)/pacer
 HANDOFF_SLICE := $(HANDOFF)/pacer_slice
@@ -37,7 +38,7 @@ fi
 endef
 
 .PHONY: handoff views-top views-slice-handoff views-eco1 case-pin-list
-handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2 views-eco3 views-eco4
+handoff: views-top views-slice-handoff views-eco1 views-slice-eco2-handoff views-eco2 views-eco3 views-eco4 views-eco5
 
 # TOP
 # Release 1.0's routed top by default. Release 1.1's views come from the same rules, run again
@@ -187,6 +188,13 @@ views-eco4: views-slice-eco2-handoff
 	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO4) HANDOFF_TOP_RESULTS=$(ECO4_RESULTS) \
 		HANDOFF_TOP_BUILD=$(ECO4) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco4 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
 
+# Release 1.5 is a metal-only change of release 1.4's top, with the same slice views.
+HANDOFF_ECO5 := $(HANDOFF)/pacer_eco5
+.PHONY: views-eco5
+views-eco5: views-slice-eco2-handoff
+	$(MAKE) --no-print-directory views-top HANDOFF_TOP=$(HANDOFF_ECO5) HANDOFF_TOP_RESULTS=$(ECO5_RESULTS) \
+		HANDOFF_TOP_BUILD=$(ECO5) TOP_SIGNOFF=$(BUILD)/signoff/pacer_eco5 HANDOFF_BLOCK_VIEWS=$(SLICE_ECO2)
+
 # PIN LIST CASE
 # A copy of the top's final DEF without one pin, on which the pin list must fail.
 case-pin-list: $(HANDOFF_TOP)/pacer.v
@@ -221,6 +229,9 @@ check-handoff: handoff
 	$(call handoff_check,pacer,$(HANDOFF_ECO4),$(ECO4)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
 	cmp $(HANDOFF_ECO3)/pacer.lef $(HANDOFF_ECO4)/pacer.lef
 	cmp $(HANDOFF_ECO3)/pins.txt $(HANDOFF_ECO4)/pins.txt
+	$(call handoff_check,pacer,$(HANDOFF_ECO5),$(ECO5)/final.def,$(TOP_MACROS),$(HANDOFF_SLICE_ECO2)/pacer_slice)
+	cmp $(HANDOFF_ECO4)/pacer.lef $(HANDOFF_ECO5)/pacer.lef
+	cmp $(HANDOFF_ECO4)/pins.txt $(HANDOFF_ECO5)/pins.txt
 
 # CONSTRAINTS CASE
 # Copies of the slice's mode SDCs, one with another clk period and one without its case

@@ -185,3 +185,4 @@ case-targets:
 include scripts/checks_eco2.mk
 -include scripts/checks_eco3.mk
 -include scripts/checks_eco4.mk
+-include scripts/checks_eco5.mk
