@@ -228,14 +228,12 @@ Resets, gives the behaviour in full. In short:
   which ``rst_n`` is high. The APB side keeps running, shows the reset in
   ``STATUS.main_in_reset``, and keeps ``CTRL``, which takes effect again after
   the sweep.
-- APB reset alone. ``CTRL`` returns to 0, so departures stop, and ``pready``
-  stays low until the release is synchronized. After a ``presetn`` pulse that
-  falls and rises between two ``pclk`` edges, picks can go on up to 13.75 ns
-  after the fall (*Pacer interface*, APB reset alone). From release 1.4 on,
-  ``pready``, ``pslverr`` and ``prdata`` fall asynchronously with ``presetn``,
-  so an APB master must not sample them as a completed access in that window.
-  The main domain keeps accepting commands and delivers the departures already
-  queued.
+- APB reset alone. ``CTRL`` returns to 0 for a ``presetn`` pulse of any
+  length, so picks stop, and ``pready`` stays low until the release is
+  synchronized. From release 1.4 on, ``pready``, ``pslverr`` and ``prdata``
+  fall asynchronously with ``presetn``, so an APB master must not sample them
+  as a completed access in that window. The main domain keeps accepting
+  commands and delivers the departures already queued.
 
 Port budgets
 ------------

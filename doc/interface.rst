@@ -409,34 +409,42 @@ Access rules:
   any phase of the two clocks at the rated frequencies:
 
   - A read set up in the first ``pclk`` cycle after
-    ``STATUS.main_in_reset`` clears waits up to 7 in release 1.4 (8 in the
-    one case given after this list) and up to 6 in releases 1.0 to 1.3. In
-    release 1.4 the acknowledge clears at the
-    third ``clk`` edge after the first ``pclk`` edge at which the ``pclk``
-    end is in reset. When the ``pclk`` copy of the main reset is asserted at
-    two ``pclk`` edges only, as after a ``rst_n`` pulse that falls and rises
-    between two ``pclk`` edges, the resend waits one cycle for that clear,
-    and the read waits 7; otherwise 6.
-  - A read whose setup phase is driven after ``presetn`` rises, in the same
-    ``pclk`` cycle, waits up to 9, and one set up in the next cycle up to 8
-    (9 in the one case given after this list). The APB synchronizer releases the ``pclk`` side at the second ``pclk``
-    edge after the rise. When the first ``pclk`` edge at which the ``pclk``
-    end is in reset is the one before the release, as after a ``presetn``
-    pulse that falls and rises between two ``pclk`` edges, the acknowledge
-    can still be 1 at that edge: the ``clk`` copy of the APB reset may clear
-    it only after that edge, or the main end may have served the last
-    request once more (see APB reset alone, below). It is cleared for good at
-    the third ``clk`` edge after that edge, and the resend waits one cycle
-    for the clear. Otherwise the two reads wait up to 8 and 7.
-  - No read set up after ``presetn`` rises waits longer than 9.
+    ``STATUS.main_in_reset`` clears waits up to 7 from release 1.4 on (8 in
+    the one case given after this list) and up to 6 in releases 1.0 to 1.3.
+    From release 1.4 on the acknowledge clears at the third ``clk`` edge
+    after the first ``pclk`` edge at which the ``pclk`` end is in reset.
+    When the ``pclk`` copy of the main reset is asserted at two ``pclk``
+    edges only, as after a ``rst_n`` pulse that falls and rises between two
+    ``pclk`` edges, the resend waits one cycle for that clear, and the read
+    waits 7; otherwise 6.
+  - A read whose setup phase is driven after ``presetn`` rises waits up to
+    8, whether it is set up in the same ``pclk`` cycle, within the APB input
+    budget (*Pacer integration notes*, Port budgets), or in the next. In
+    releases 1.0 to 1.4 the read set up in the same cycle waits up to 9,
+    and so does the one set up in the next cycle in the one case given
+    after this list. The APB synchronizer releases the ``pclk`` side at the
+    second ``pclk`` edge after the rise, and the resend can go at the next
+    edge. The acknowledge clears at the third ``clk`` edge after ``presetn``
+    falls, and the resend also waits for that clear to pass the acknowledge
+    synchronizer, so it goes no earlier than the second ``pclk`` edge after
+    the first one that follows that ``clk`` edge. When the pulse holds no
+    ``pclk`` edge and that ``clk`` edge comes after the first ``pclk`` edge
+    after the fall, which needs ``presetn`` to fall less than 3.75 ns before
+    that ``pclk`` edge, the resend waits one cycle for the clear. The read
+    set up in the next cycle then waits 8. A read driven after such a rise
+    in the same cycle misses the input budget, and waits 9. Otherwise the
+    two reads wait up to 8 and 7.
+  - No read whose setup phase meets the APB input budget waits longer than
+    8 after ``presetn`` rises, or 9 in releases 1.0 to 1.4.
 
   These figures take each synchronizer flop to pass a change at the first
   edge after it. A change inside a flop's sampling window can pass one edge
   later. When both edges of a reset pulse fall inside the sampling window
   of one ``pclk`` edge, the ``pclk`` end can then be in reset at one edge
   only, the edge after it. After such a ``presetn`` pulse a read set up in
-  the cycle after that edge waits up to 9. After such a ``rst_n`` pulse, in
-  release 1.4, the read after ``STATUS.main_in_reset`` clears waits up to 8.
+  the cycle after that edge waits up to 8, or 9 in releases 1.0 to 1.4.
+  After such a ``rst_n`` pulse, from release 1.4 on, the read after
+  ``STATUS.main_in_reset`` clears waits up to 8.
 - A write of ``CTRL`` updates the ``pclk`` register at once and completes when
   the main copy has been updated through the handshake.
 - An unmapped offset, or a write to a read-only register, completes with no
@@ -499,20 +507,14 @@ Main reset alone
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-- ``CTRL`` and its main copy return to 0, so picks stop. Both ends of the
-  handshake are held in reset while either reset is asserted, and an access
-  in progress is abandoned without ``pready``. ``pready``, ``pslverr`` and
-  ``prdata`` are forced low at once when ``presetn`` falls.
-- After a ``presetn`` pulse that falls and rises between two ``pclk``
-  edges, the main end of the handshake can leave its reset, at the fourth
-  ``clk`` edge after the rise, before the ``pclk`` end's reset, which starts
-  at the first ``pclk`` edge after the fall, has reached it. It then serves
-  the handshake's last request once more. If that request was a ``CTRL``
-  write, the main copy of ``CTRL`` takes the written value again until the
-  third ``clk`` edge after that ``pclk`` edge, up to 13.75 ns after
-  ``presetn`` fell, and picks can go on until then. Otherwise the main copy
-  is 0 from the third ``clk`` edge after the fall. This holds in every
-  release.
+- ``CTRL`` and its main copy return to 0, so picks stop. The main copy is 0
+  from the third ``clk`` edge after ``presetn`` falls until ``CTRL`` is
+  written again, for a pulse of any length, and no pick is made in a cycle
+  that starts in that time.
+- Both ends of the handshake are held in reset while either reset is
+  asserted, and an access in progress is abandoned without ``pready``.
+  ``pready``, ``pslverr`` and ``prdata`` are forced low at once when
+  ``presetn`` falls.
 - The rest of the main domain keeps running. Commands are accepted, commands
   in flight complete, and departures already in the queue are delivered.
 - ``pready`` stays low while ``presetn`` is low and until its release is

@@ -492,23 +492,19 @@ synchronizer's output gates ``pready``, ``pslverr`` and ``prdata`` in the same
 way, so no access completes at a ``pclk`` edge while ``presetn`` is low.
 
 Both ends of the handshake and the main copy of ``CTRL`` are held in reset
-while either reset is asserted. After a main reset the main end stays in reset
-until the ``pclk`` end's reset has reached it, so neither end sees a stale
-toggle. After an APB reset the main end leaves its reset with the ``clk`` copy
-of the APB reset, at the fourth ``clk`` edge after ``presetn`` rises, without
-that wait. When a ``presetn`` pulse falls and rises between two ``pclk``
-edges, this can come before the ``pclk`` end's reset, which starts at the
-first ``pclk`` edge after the fall, reaches the main end. The main end then
-takes the ``pclk`` end's last request toggle for a new request and serves that
-request once more (*Pacer interface*, APB reset alone). The ``pclk`` end
-learns of a main reset two ``pclk`` edges after the main end, and until then
-it may still complete a read from the main end's acknowledge and read value.
-From release 1.4 on these two clear only with the ``pclk`` end's reset as the
-main end sees it, or with the ``clk`` copy of the APB reset, and hold through
-a main reset alone, in which the main end serves no request. A read that the
-main end answered before the main reset therefore returns the value that it
-sampled, and any other waiting read completes with ``pslverr``. Releases 1.0
-to 1.3 clear both with the main reset.
+while either reset is asserted. After either reset the main end stays in reset
+until the ``pclk`` end's reset has reached it and has cleared, however short
+the reset pulse, so neither end sees a stale toggle. The ``pclk`` end's reset
+and a request sent at its first edge out of reset cross through the same
+number of flops, so the wait adds nothing to that request's round trip. The
+``pclk`` end learns of a main reset two ``pclk`` edges after the main end, and
+until then it may still complete a read from the main end's acknowledge and
+read value. From release 1.4 on these two clear only with the ``pclk`` end's
+reset as the main end sees it, or with the ``clk`` copy of the APB reset, and
+hold through a main reset alone, in which the main end serves no request. A
+read that the main end answered before the main reset therefore returns the
+value that it sampled, and any other waiting read completes with ``pslverr``.
+Releases 1.0 to 1.3 clear both with the main reset.
 
 A main reset alone clears the trees, sweeps the flow table, empties the
 departure queue and clears the counters and the main copy of ``CTRL``. The

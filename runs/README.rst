@@ -70,6 +70,7 @@ bench_mutants_9     bench, 1.4       n/a        n/a     n/a        n/a        n/
 eco4_round_1        whole sign-off   +32.3      0       +9.0       n/a        0      n/a          21,979
 release_1_4         release          +32.3      0       +9.0       n/a        0      n/a          21,979
 reset_read_wait_1   probe, 1.0-1.4   n/a        n/a     n/a        n/a        n/a    n/a          n/a
+reset_read_wait_2   probe, 1.0-1.5   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -217,6 +218,8 @@ whole run with ``--record``, SIGNOFF OPEN with only the frozen check's M1 readin
 ``reset_read_wait_1`` derives the wait states of a read set up just after a reset and measures
 them with a probe on the RTL of every release; it found that a short ``presetn`` pulse lets the
 handshake's main end serve the last request once more.
+``reset_read_wait_2`` runs that probe on release 1.5's RTL too and derives the figures again for
+its handshake, whose main end waits for the ``pclk`` end's reset after either reset.
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing
