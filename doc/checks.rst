@@ -267,6 +267,21 @@ spares that release 1.3 connected, fails when they are not listed
 (``make case-eco4``). ``make check-cases-eco4`` runs ``case-reset-ports`` and
 ``case-gds-compare`` on release 1.4's layouts.
 
+Release 1.5
+-----------
+
+Release 1.5 is a metal-only change on release 1.4's free spares, checked as
+release 1.4 is (``make checks-eco5``). The used list joins the spares of all
+three changes, and ``gds-compare`` compares release 1.5's top GDS with release
+1.4's. No check is added. The patch writer (``scripts/eco5_spares.py``) stops
+on any structure around the main end's hold flag other than the one it maps.
+Its bad input is release 1.4's netlist with the flag's set term read from
+``main_rst``'s register directly (``make case-eco5-spares``). The proof of the
+patch fails with its NAND2 changed to a NOR2 (``make case-eco5-equiv``), and
+the layout stage's check fails when the spares of releases 1.3 and 1.4 are not
+listed (``make case-eco5``). ``make check-cases-eco5`` runs
+``case-reset-ports`` and ``case-gds-compare`` on release 1.5's layouts.
+
 What has been run
 -----------------
 

@@ -98,6 +98,29 @@ pacer_eco4,setup_slack_ns,0.032343
 pacer_eco4,synth_cells,14997
 pacer_eco4,timed_endpoints,18544
 pacer_eco4,wire_length_um,522504
+pacer_eco5,bench_cycles_per_command,2
+pacer_eco5,bench_cycles_per_departure,3
+pacer_eco5,bench_cycles_per_departure_aging,3
+pacer_eco5,bench_cycles_per_departure_late,3.01
+pacer_eco5,bench_largest_lag_aging_fast,1.73996e+07
+pacer_eco5,bench_largest_lag_drop_hold,1.78232e+07
+pacer_eco5,bench_longest_departure_gap_aging,3
+pacer_eco5,bench_longest_departure_gap_aging_fast,5
+pacer_eco5,bench_longest_departure_gap_late,11
+pacer_eco5,bench_longest_first_gap_late,11
+pacer_eco5,cell_area_um2,3910.37
+pacer_eco5,core_area_um2,190060
+pacer_eco5,die_area_um2,191987
+pacer_eco5,excepted_endpoints,316
+pacer_eco5,exceptions,8
+pacer_eco5,hold_slack_ns,0.008978
+pacer_eco5,max_delays_ns,1.25
+pacer_eco5,period_ns,1.25
+pacer_eco5,power_mw,249.311
+pacer_eco5,setup_slack_ns,0.032343
+pacer_eco5,synth_cells,14976
+pacer_eco5,timed_endpoints,18544
+pacer_eco5,wire_length_um,522533
 pacer_slice,bench_cycles_per_op,2
 pacer_slice,bench_op_latency_cycles,9
 pacer_slice,cell_area_um2,2321.78
