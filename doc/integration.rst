@@ -189,8 +189,8 @@ port           at the boundary
 =============  ======================================================================
 
 The insertion delay is the mean arrival of the clock at the top's registers,
-measured from the pin. On release 1.4's layout (sign-off's run with
-``--record``, ``eco4_round_1``) it is:
+measured from the pin. On release 1.5's layout (sign-off's run with
+``--record``, ``eco5_round_1``) it is:
 
 =========  ==========  ==========  ==========
 clock      SS          TT          FF
@@ -262,10 +262,10 @@ reaches ``cmd_ready`` and ``dep_valid`` through the clear of the main
 synchronizer's flop and the gates behind it, whatever the phase of ``clk``,
 and the fall of ``presetn`` reaches ``pready``, ``pslverr`` and ``prdata`` in
 the same way. The timer follows such a path only with its clear arcs switched
-on. With them, on release 1.4's layout at SS, ``rst_n`` reaches ``cmd_ready``
+on. With them, on release 1.5's layout at SS, ``rst_n`` reaches ``cmd_ready``
 and ``dep_valid`` within 509 ps and ``presetn`` reaches the APB outputs within
 681 ps of the pin, inside the 1.25 ns bound of the reset pins (``make
-reset-ports``, in ``make checks-eco4``).
+reset-ports``, in ``make checks-eco5``).
 The top meets these budgets at every corner in both modes: setup +48.6 ps at
 SS in ``func`` and +0.77 ns in ``shift``, hold +10.5 ps at FF.
 
@@ -491,3 +491,27 @@ fast)                               ``pslverr`` and ``prdata`` leave up to 418 p
   tree are release 1.3's.
 - Setup at SS in ``func`` is +32.3 ps and hold at FF +9.0 ps at the top, as in release 1.3. The
   skew across the slice boundaries is 36.8 to 46.6 ps.
+
+Release 1.5
+-----------
+
+Release 1.5 mends the handshake's reset as a metal-only change of release 1.4's top. After an
+APB reset too, the main end of the handshake stays in reset until the ``pclk`` end's reset has
+reached it. The slice is release 1.2's, and ``make views`` writes the top's views into
+``build/handoff/pacer_eco5``, timed with the 1.2 slice. ``make check-handoff`` reads them back
+and compares the LEF and the pin list with release 1.4's.
+
+The netlist differs from release 1.4's by one spare NAND2 that takes connections and one input
+pin of a release cell that moves to its output. Its views have not yet been compared file by
+file with release 1.4's.
+
+- At the ports, ``CTRL``'s main copy stays 0 after a ``presetn`` pulse of any length until
+  ``CTRL`` is written again, and a read set up just after ``presetn`` rises waits one state less
+  in some phases (*Pacer interface*, Access rules). Everything else is release 1.4's.
+- The masks that release 1.5 changes are M2 to M6 and V1 to V5. The base layers, V0, M1 and
+  V6 to M9 are release 1.4's.
+- The 114 spares used by releases 1.3 to 1.5 keep their names. Every other spare stays tied,
+  with its output open. No spare flop or clock buffer is used, so the scan chains and the clock
+  tree are release 1.4's.
+- Setup at SS in ``func`` is +32.3 ps and hold at FF +9.0 ps at the top, as in release 1.4. The
+  skew across the slice boundaries is 37.0 to 46.8 ps.
