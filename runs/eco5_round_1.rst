@@ -96,6 +96,8 @@ release 1.4's and ``reset-ports``::
 
 The GDS comparison finds M2 to M6 and V1 to V5 changed, and every base layer, V0, M1 and V6 to
 M9 unchanged (4.9 min). That is what stands in for the frozen check's M1 reading.
+``make check-cases-eco5`` passed in 8 min 44 s: ``reset-ports`` fails with a bound of 100 ps,
+and ``gds-compare`` fails on a GDS with one M1 shape moved 4 nm.
 
 What was not run
 ----------------

@@ -157,8 +157,9 @@ bench of release 1.1's patched RTL with its aging runs, the bench of release 1.3
 with the late-leaf cases, its mutants and coverage, and the same for the patched RTL of release
 1.4, with the reset cases at the APB port, and of release 1.5, with the short `presetn` pulses.
 It ends with a line `N passed, N failed`.
-From a fresh clone of commit 6088307, with an empty home folder, it gave `11 passed, 0 failed` in
-20 min 58 s, beside `make signoff` on the same machine.
+From a fresh clone of commit 66b30e4, with an empty home folder, it gave `12 passed, 0 failed` in
+23 min 48 s, beside `make signoff` and other runs that held the machine's 15 cores at a load of
+about 20; release 1.4's 11 steps took 20 min 58 s beside `make signoff` alone.
 
 `make signoff` rebuilds every level from the RTL to GDS, runs the sign-off command on each level
 and then the project's own checks (`make checks`: reset X simulation, scan shift through every
