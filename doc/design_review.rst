@@ -99,10 +99,14 @@ left.
      - Each reset is also synchronized into the other domain, both handshake
        ends are held in reset by either reset, main-domain accesses answer
        ``pslverr`` during a main reset and ``pready`` waits for the
-       ``pclk`` reset release.
+       ``pclk`` reset release. From release 1.5 the main end also waits
+       for the ``pclk`` end's reset after an APB reset, so a ``presetn``
+       pulse between two ``pclk`` edges cannot replay the last request.
      - top bench ``+test=main_reset`` and ``+test=apb_reset``: each reset
        alone in mid-traffic and mid-access, and an access in the first cycle
-       after each reset (``bench_mutants_1``, ``clean_signoff_1``)
+       after each reset (``bench_mutants_1``, ``clean_signoff_1``), and
+       ``presetn`` pulses between two ``pclk`` edges with flows due
+       (``bench_mutants_10``)
    * - R9
      - At 2,048 flows per slice, flow 0x2001 lands on the leaf of 0x0001 and
        departs under the wrong ID.
