@@ -501,9 +501,23 @@ reached it. The slice is release 1.2's, and ``make views`` writes the top's view
 ``build/handoff/pacer_eco5``, timed with the 1.2 slice. ``make check-handoff`` reads them back
 and compares the LEF and the pin list with release 1.4's.
 
-The netlist differs from release 1.4's by one spare NAND2 that takes connections and one input
-pin of a release cell that moves to its output. Its views have not yet been compared file by
-file with release 1.4's.
+Against release 1.4's top, in the clean build of the release run (``release_1_5``):
+
+==================================  ======================================================
+file                                release 1.5 against release 1.4
+==================================  ======================================================
+``pacer.lef``, ``pins.txt``         equal, byte for byte
+``pacer_func.sdc``,                 equal, byte for byte
+``pacer_shift.sdc``
+``pacer_slow.lib`` (typical,        the same cell, pins and 470 arcs, every value within
+fast)                               0.31% (``prdata[11]`` leaves up to 1.1 ps later at SS)
+``pacer.v``                         the same instances; one more spare cell
+                                    (``spare_g265_nand2``) takes connections and one more
+                                    input pin of a release cell moves to its output
+``*_SS.spef`` (TT, FF)              changed with the wires
+``pacer.gds``                       M2 to M6 and V1 to V5 redrawn; every base layer, V0,
+                                    M1 and V6 to M9 unchanged (``make gds-compare``)
+==================================  ======================================================
 
 - At the ports, ``CTRL``'s main copy stays 0 after a ``presetn`` pulse of any length until
   ``CTRL`` is written again, and a read set up just after ``presetn`` rises waits one state less

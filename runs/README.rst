@@ -73,6 +73,7 @@ reset_read_wait_1   probe, 1.0-1.4   n/a        n/a     n/a        n/a        n/
 reset_read_wait_2   probe, 1.0-1.5   n/a        n/a     n/a        n/a        n/a    n/a          n/a
 bench_mutants_10    bench, 1.5       n/a        n/a     n/a        n/a        n/a    n/a          n/a
 eco5_round_1        whole sign-off   +32.3      0       +9.0       n/a        0      n/a          21,979
+release_1_5         release          +32.3      0       +9.0       n/a        0      n/a          21,979
 ==================  ===============  =========  ======  =========  =========  =====  ===========  ======
 
 ``slice_place_1`` and ``slice_place_2`` share the record ``slice_place_1.rst``. ``slice_grt_1``
@@ -225,7 +226,7 @@ its handshake, whose main end waits for the ``pclk`` end's reset after either re
 ``bench_mutants_10`` adds the case of a ``presetn`` pulse between two ``pclk`` edges to the bench
 of release 1.5, and ``eco5_round_1`` maps the handshake's mend onto one of release 1.4's free
 spares; its row is sign-off's whole run with ``--record``, SIGNOFF OPEN with only the frozen
-check's M1 reading open.
+check's M1 reading open. ``release_1_5`` is the release run.
 ``eco3_round_1`` maps the rules onto release 1.2's spare cells as metal-only changes; its
 row is the whole sign-off run of the second rule's layout in this machine's working build, without
 ``--record``, which failed only the frozen check's M1 reading (a ``tool:`` row) and the missing

@@ -102,6 +102,8 @@ and ``gds-compare`` fails on a GDS with one M1 shape moved 4 nm.
 What was not run
 ----------------
 
-- No ``make signoff`` from a clean clone had ended when this record was written; the README
-  says which run its figures come from.
-- The flat timing, scan and reset checks ran on this layout only, not on a clean rebuild.
+- The checks of this record ran in the working build. The clean rebuild of the release run
+  (release_1_5) repeated sign-off and ``make checks-eco5`` on its own layout.
+- The sampling-window case was not simulated, since the simulator has no metastability. The
+  short ``presetn`` case ran on the layout's netlists only as part of sign-off's gate-level runs
+  of the bench.

@@ -12,7 +12,7 @@ top holds the flow table in eight SRAMs, 44 macros in all.
 The picture is the routed top of release 1.5 (runs/eco5_round_1.rst): release 1.4's layout with
 one more spare cell connected and one more pin moved, in metal and vias alone. The pictures of
 earlier releases are `doc/pacer_eco4_routed.png` to `doc/pacer_eco2_routed.png`. The figures
-below are from the runs that they name, on the inputs of commit `66b30e4`.
+below are from the runs that they name, on the inputs of the release commit `66b30e4`.
 
 ## Releases
 
@@ -23,16 +23,16 @@ below are from the runs that they name, on the inputs of commit `66b30e4`.
 | 1.2 | `e40bebb` | releases 1.0's slice and 1.1's top with spare cells at both levels, and the top's boundary clock margin restored, as base-layer changes with no change of function | signed off: all five levels, with the release runs of `pacer_slice_eco2` and `pacer_eco2` | runs/release_1_2.rst |
 | 1.3 | `cd573c1` | release 1.2 with finding C2 of *Pacer design review* fixed as a metal-only change on the top's spares: no `age` op blocks a pick, so departures after a long hold keep their rate | released with one open `tool:` item: sign-off ends SIGNOFF OPEN at `pacer_eco3` on the frozen check's M1 reading, for which the GDS comparison stands in | runs/release_1_3.rst |
 | 1.4 | `6088307` | release 1.3 with two reset faults at the APB port mended as a metal-only change on the top's spares: `pready`, `pslverr` and `prdata` fall at once with `presetn`, and a read caught by a main reset returns its sampled value or an error | released with the same open `tool:` item at `pacer_eco3` and `pacer_eco4` | runs/release_1_4.rst |
-| 1.5 | `66b30e4` | release 1.4 with the handshake mended as a metal-only change on one of the top's spares: after an APB reset too its main end waits for the `pclk` end's reset, so a `presetn` pulse shorter than a `pclk` cycle no longer lets it serve its last request again and picks stay stopped | sign-off's whole run in the working build ends SIGNOFF OPEN at `pacer_eco5` on the same `tool:` item; no clean-clone run of `make signoff` has ended yet | runs/eco5_round_1.rst |
+| 1.5 | `66b30e4` | release 1.4 with the handshake mended as a metal-only change on one of the top's spares: after an APB reset too its main end waits for the `pclk` end's reset, so a `presetn` pulse shorter than a `pclk` cycle no longer lets it serve its last request again and picks stay stopped | released with the same open `tool:` item at `pacer_eco3`, `pacer_eco4` and `pacer_eco5` | runs/release_1_5.rst |
 
 Release 1.5 is the current release. No tag names a release, so each is named by its commit. Each
 release keeps every port, pin and outline of the one before, and its LEFs and pin lists are byte
 for byte those of release 1.0. The netlists, timing views, SPEF and GDS change (*Pacer
-integration notes*). For release 1.4, `make signoff` from a fresh clone of commit `6088307` gave SIGNOFF PASS at
-the five levels of releases 1.0 to 1.2 and SIGNOFF OPEN at `pacer_eco3` and `pacer_eco4`, with
-only the frozen check's `tool:` rows open, and passed every `make checks*` set and both patch
-proofs, in 174 min 15 s; `make views` and `make check-handoff` then passed in 4 min
-(runs/release_1_4.rst).
+integration notes*). `make signoff` from a fresh clone of commit `66b30e4` gave SIGNOFF PASS at
+the five levels of releases 1.0 to 1.2 and SIGNOFF OPEN at `pacer_eco3`, `pacer_eco4` and
+`pacer_eco5`, with only the frozen check's `tool:` rows open, and passed every `make checks*` set
+and the three patch proofs, in 178 min 33 s; `make views` and `make check-handoff` then passed in
+4 min 35 s (runs/release_1_5.rst). The commits after `66b30e4` change documents only.
 
 ## Targets and results
 
@@ -180,7 +180,7 @@ stage (`make eco4`, with `make eco4-equiv`) works on release 1.3's top in the sa
 (`make eco5`, `make eco5-equiv`) on release 1.4's top, with `signoff/pacer_eco5.toml`,
 `make checks-eco5` and `build/handoff/pacer_eco5`. Every earlier ECO's
 scripts and patches stay in use, since each release is built on the one before. From a clean
-clone `make signoff` took 174 min 15 s (runs/release_1_4.rst).
+clone `make signoff` took 178 min 33 s (runs/release_1_5.rst).
 
 ## Tools
 
